@@ -1,0 +1,522 @@
+Interface of tds_sync
+=====================
+
+This manual gives every port, packet, configuration register and status field of ``tds_sync``, and the outcome wherever two requests meet on one address or resource. The function behind the ports is given in the block specification (doc/plan.rst, section Function). Bit 0 is the least significant bit. Signed fields are two's complement.
+
+Ports
+-----
+
+Every port is synchronous to the clock in the clock column, sampled or launched at its rising edge. Inputs are driven by a ``sky130_fd_sc_hd__buf_2`` and outputs drive 10 fF in the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - north
+     - core clock, 81.92 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``clk_fe``
+     - in
+     - 1
+     - 
+     - south
+     - front-end clock, 10.24 MHz, asynchronous to ``clk_core``
+   * - ``rst_fe_n``
+     - in
+     - 1
+     - async
+     - south
+     - front-end reset, active low
+   * - ``fe_valid``
+     - in
+     - 1
+     - clk_fe
+     - south
+     - front-end word valid
+   * - ``fe_data``
+     - in
+     - 32
+     - clk_fe
+     - south
+     - antenna 0 I [7:0], antenna 0 Q [15:8], antenna 1 I [23:16], antenna 1 Q [31:24]
+   * - ``jd_smp_valid``
+     - out
+     - 1
+     - clk_core
+     - south
+     - interpolated sample valid
+   * - ``jd_smp_phase``
+     - out
+     - 1
+     - clk_core
+     - south
+     - sample phase within the chip (0 or 1)
+   * - ``jd_smp_data``
+     - out
+     - 32
+     - clk_core
+     - south
+     - same field order as ``fe_data``
+   * - ``jd_est_valid``, ``jd_est_ready``, ``jd_est_last``
+     - out, in, out
+     - 1
+     - clk_core
+     - south
+     - serving-cell estimate stream handshake
+   * - ``jd_est_data``
+     - out
+     - 32
+     - clk_core
+     - south
+     - estimate word {Q[15:0], I[15:0]}
+   * - ``pkt_in_valid``, ``pkt_in_ready``, ``pkt_in_last``
+     - in, out, in
+     - 1
+     - clk_core
+     - north
+     - configuration packet handshake
+   * - ``pkt_in_data``
+     - in
+     - 32
+     - clk_core
+     - north
+     - packet word
+   * - ``pkt_out_valid``, ``pkt_out_ready``, ``pkt_out_last``
+     - out, in, out
+     - 1
+     - clk_core
+     - north
+     - response packet handshake
+   * - ``pkt_out_data``
+     - out
+     - 32
+     - clk_core
+     - north
+     - packet word
+   * - ``xo_valid``
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse when ``xo_word`` is updated
+   * - ``xo_word``
+     - out
+     - 16
+     - clk_core
+     - north
+     - crystal control word, signed
+   * - ``ft_valid``
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse when ``ft_word`` is updated
+   * - ``ft_word``
+     - out
+     - 16
+     - clk_core
+     - north
+     - frame timer correction in eighths of a chip, signed
+   * - ``sym_in_valid``, ``sym_in_data``
+     - in
+     - 1, 128
+     - clk_core
+     - west
+     - symbol bus from the joint detector
+   * - ``sym_out_valid``, ``sym_out_data``
+     - out
+     - 1, 128
+     - clk_core
+     - east
+     - symbol bus to the channel decoder
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - test mode, 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - north
+     - scan shift enable, 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - 
+     - north
+     - scan chains 0 to 15
+
+Handshakes
+~~~~~~~~~~
+
+The estimate stream and both packet ports transfer a word in every cycle in which valid and ready are both high at the clock edge. A word that is offered is held, with its last flag, until it is taken. Valid never waits for ready.
+
+The front end has no back-pressure. A word is taken at each rising ``clk_fe`` edge at which ``fe_valid`` is high, at most one word every second ``clk_fe`` cycle (four samples per chip at the nominal rate). The core side reads each word within a few core cycles, so the eight-word FIFO never fills at that rate.
+
+The symbol bus has no handshake. ``sym_out_valid`` and ``sym_out_data`` equal ``sym_in_valid`` and ``sym_in_data`` two ``clk_core`` edges earlier, in every cycle, through a core reset too.
+
+The joint-detector sample port has no back-pressure. For each chip it presents two words in consecutive or later cycles, phase 0 first, each marked by ``jd_smp_valid``.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock domain. A port accepts no transfer while the logic behind it is in reset, and every valid output of the core logic is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - Front-end side
+   * - ``rst_core_n`` low
+     - every core register returns to its reset value, configuration included, ``pkt_in_ready`` is low, a packet or estimate stream in progress is cut without a last word
+     - the FIFO write side is held in reset through a synchronized copy, and front-end words are discarded
+   * - ``rst_fe_n`` low
+     - the FIFO read side and the interpolator are cleared through a synchronized copy, the sample counter returns to 0, a pending timing step is dropped, a measurement whose window was not complete is abandoned (``abandon_count``), and alignment is lost
+     - ``fe_rx`` and the FIFO write side are in reset, and front-end words are discarded
+   * - either reset released
+     - ``pkt_in_ready`` rises at the third rising ``clk_core`` edge after ``rst_core_n`` rises
+     - ``fe_valid`` is first sampled at the third rising ``clk_fe`` edge after the later of ``rst_fe_n`` and ``rst_core_n`` rises
+
+After either reset, alignment is lost. No capture region opens and no measurement runs until an ``ALIGN`` packet arrives. The symbol bus is not reset.
+
+In ``test_mode`` every synchronized reset follows its reset port directly.
+
+Packets
+-------
+
+Configuration, commands and requests arrive on ``pkt_in``, and responses leave on ``pkt_out``. A packet is a header word followed by ``LENGTH`` payload words. ``pkt_in_last`` (``pkt_out_last``) is high on the final word, which is the header itself for a packet without payload.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:24
+     - pattern
+     - ``0xA5`` on ``pkt_in``, ``0x5A`` on ``pkt_out``
+   * - 23:20
+     - type
+     - see the table of packet types
+   * - 19:10
+     - length
+     - number of payload words, 0 to 1023
+   * - 9:2
+     - argument
+     - as the type gives it
+   * - 1
+     - reserved
+     - 0
+   * - 0
+     - parity
+     - chosen so that the 32 header bits have even parity (their XOR is 0)
+
+Packet types
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Length
+     - Argument
+     - Payload and action
+   * - 1
+     - ``WRITE_CFG``
+     - 1
+     - register index, 0 to 15
+     - the new value of that shadow register
+   * - 2
+     - ``WRITE_CODE``
+     - 1
+     - {cell[1:0], word[1:0]} in bits 3:0
+     - bits 31:0 of the payload are code bits b[32 word + 31 : 32 word] of that cell's shadow code
+   * - 3
+     - ``COMMIT``
+     - 0
+     - 0
+     - the shadow set becomes active at the next measurement start, or at once while alignment is lost
+   * - 4
+     - ``ALIGN``
+     - 1
+     - 0
+     - signed offset in chips in bits 15:0, applied to the sample counter; bits 31:16 are ignored
+   * - 5
+     - ``STATUS_REQ``
+     - 0
+     - 0
+     - request for one ``STATUS`` response
+   * - 6
+     - ``EST_READ``
+     - 0
+     - cell, 0 to 3
+     - request for that cell's 512 estimates in one ``ESTIMATES`` response
+
+Responses use the same header layout with pattern ``0x5A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Length
+     - Argument
+     - Payload
+   * - 5
+     - ``STATUS``
+     - 18
+     - 0
+     - the status words below
+   * - 6
+     - ``ESTIMATES``
+     - 513
+     - cell
+     - estimate SRAM words at addresses 0 to 511 in order, then {``measurement_count`` when address 0 was read, ``measurement_count`` when address 511 was read} in bits 31:16 and 15:0
+
+Errors
+~~~~~~
+
+A packet takes effect only when its final payload word arrives with ``pkt_in_last`` at the stated length, and only if its header is valid. The header is invalid when the pattern, the reserved bit or the parity is wrong, when the type is not in the table, or when the length differs from the type's. A packet is also refused when its payload is out of range:
+
+* ``WRITE_CFG`` of ``PERIOD`` below 256, of ``WINDOW_OFFSET`` above 128, or with an index above 15
+* ``ALIGN`` whose offset does not lie strictly between minus and plus the active ``PERIOD``
+* ``EST_READ`` of a cell above 3
+
+An invalid or refused packet, a packet whose ``pkt_in_last`` comes before its stated length, and one with no ``pkt_in_last`` at its stated length are dropped. Every word up to and including the next word with ``pkt_in_last`` is discarded, and ``packet_error_count`` is incremented once. After a core reset the parser expects a header.
+
+While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused so that the active set is never a mix of two configurations. Each such packet is dropped whole and counts in ``rejected_write_count``, not in ``packet_error_count``. The host reads ``commit_pending`` in the status to know when writes are accepted again.
+
+Responses
+~~~~~~~~~
+
+One response is sent at a time, header first, without gaps other than those caused by ``pkt_out_ready`` or by estimate SRAM arbitration. One further request may wait while a response is sent. ``pkt_in_ready`` is low while a request waits, so a third request is held on the port until the first response has ended.
+
+Configuration
+-------------
+
+Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0
+     - ``PERIOD``
+     - 16
+     - 6400
+     - measurement period in chips, at least 256
+   * - 1
+     - ``REGION_START``
+     - 16
+     - 0
+     - sample counter value of the first chip of the capture region; at or above ``PERIOD`` no region opens
+   * - 2
+     - ``WINDOW_OFFSET``
+     - 8
+     - 64
+     - first chip of the 128-chip correlation window within the region, 0 to 128
+   * - 3
+     - ``APPLY_CHIP``
+     - 16
+     - 6352
+     - sample counter value after which a pending timing step is applied
+   * - 4 to 7
+     - ``CELL0`` to ``CELL3``
+     - 8
+     - 0
+     - bit 7 enables the cell, bits 6:0 hold its basic midamble number; cell 0 is the serving cell
+   * - 8
+     - ``REL_THRESH``
+     - 8
+     - 64
+     - first-path threshold over the noise floor, in sixteenths
+   * - 9
+     - ``ABS_MIN``
+     - 32
+     - 4096
+     - least tap power of a first path
+   * - 10
+     - ``AVG_SHIFT``
+     - 3
+     - 2
+     - profile averaging weight 2^-AVG_SHIFT
+   * - 11
+     - ``REF_TAP``
+     - 7
+     - 16
+     - tap at which the serving path is held
+   * - 12
+     - ``EARLY_MARGIN``
+     - 7
+     - 8
+     - taps ahead of ``REF_TAP`` at which the first-path search starts
+   * - 13
+     - ``TIMING_GAIN``
+     - 8
+     - 8
+     - timing loop gain in sixteenths
+   * - 14
+     - ``XO_KP``
+     - 8
+     - 16
+     - crystal loop proportional gain, in 2^-6
+   * - 15
+     - ``XO_KI``
+     - 8
+     - 4
+     - crystal loop integral gain, in 2^-8
+
+The code table holds 128 bits for each cell, b[0] to b[127]. A bit of 0 stands for +1 and a bit of 1 for -1. Its reset value is all zeros.
+
+At a commit, a cell whose entry differs from the active one, or whose code was written since the last commit, restarts its profile (the next measurement writes instead of averaging). A change of cell 0 also clears the previous serving-cell taps.
+
+``ALIGN`` is not part of the shadow set. It applies at once, to the next chip counted, whether or not a commit is pending, and clears the alignment-lost flag.
+
+Status
+------
+
+The ``STATUS`` payload has 18 words. Counters saturate at their largest value and clear only at a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:16
+     - ``chip_count``, the sample counter when the response was formed
+   * - 0
+     - 15:0
+     - ``measurement_count``, measurements completed, wrapping
+   * - 1
+     - 31:24
+     - ``overrun_count``, windows completed while a measurement was still running
+   * - 1
+     - 23:16
+     - ``abandon_count``, measurements abandoned by a front-end reset or an ``ALIGN`` before their window was complete
+   * - 1
+     - 15:8
+     - ``packet_error_count``
+   * - 1
+     - 7:0
+     - ``rejected_write_count``
+   * - 2
+     - 31:24
+     - ``jd_abort_count``, estimate streams cut short by the next measurement
+   * - 2
+     - 23:8
+     - 0
+   * - 2
+     - 7:0
+     - flags: bit 0 ``align_lost``, 1 ``commit_pending``, 2 ``busy`` (a measurement is running), 3 ``path_valid`` (serving cell, last measurement), 4 ``rotation_valid`` (last measurement), 5 ``previous_taps_valid``, 6 ``step_pending``, 7 is 0
+   * - 3
+     - 31:16
+     - ``xo_word``
+   * - 3
+     - 15:0
+     - ``ft_word``
+   * - 4
+     - 31:16
+     - ``pending_step``, sign-extended
+   * - 4
+     - 15:0
+     - ``applied_timing``, the sum of applied steps in eighths of a chip
+   * - 5 + 3c
+     - 31
+     - cell c: ``path_valid``
+   * - 5 + 3c
+     - 30
+     - cell c: ``profile_valid``
+   * - 5 + 3c
+     - 15:0
+     - cell c: first-path offset from ``REF_TAP`` in eighths of a chip, sign-extended from 11 bits (0 without a valid path)
+   * - 6 + 3c
+     - 31:0
+     - cell c: power of the first path (0 without a valid path)
+   * - 7 + 3c
+     - 31:0
+     - cell c: noise floor
+   * - 17
+     - 15:0
+     - ``rotation``, the last serving-cell rotation between measurements, in 2^-16 turns
+   * - 17
+     - 31:16
+     - 0
+
+Per-cell fields, flags 3 to 5 and word 17 describe the last completed measurement. A disabled cell keeps its last values.
+
+Joint-detector estimate stream
+------------------------------
+
+After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511.
+
+When the next measurement starts before the last word was taken, the stream is cut so that the measurement is never delayed. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - sample SRAM port 0
+     - capture write, correlator read
+     - the capture write wins and the correlator stalls for that cycle
+   * - estimate SRAM port 0
+     - correlator readout, ``jd_reader`` (SRAM 0 only), ``EST_READ``
+     - in that order of priority; the lower ones wait
+   * - profile SRAM port 0
+     - correlator readout (read and write), first-path search
+     - the readout wins and the search waits
+   * - estimate SRAM 0
+     - next measurement's writes, unsent ``jd_reader`` words
+     - the stream is cut with the abort word, as above
+   * - estimates read by ``EST_READ``
+     - a measurement writing the same cell
+     - the response returns each word as it is when read; the two counters in its last word differ when a measurement completed during the read
+   * - shadow set
+     - ``WRITE_CFG`` or ``WRITE_CODE`` while a commit is pending
+     - the packet is refused and counted
+   * - active set
+     - ``COMMIT`` during a measurement
+     - the copy waits for the next measurement start, so a measurement always runs on one set
+   * - sample counter
+     - ``ALIGN`` while a region is being captured
+     - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
+   * - window complete
+     - a measurement still running
+     - the new measurement is skipped, ``overrun_count`` is incremented, and the previous serving-cell taps are cleared
+   * - interpolator phase
+     - a new timing step while one is pending
+     - the new step replaces the pending one, and ``ft_word`` always equals ``applied_timing`` plus ``pending_step``
+   * - two responses
+     - ``STATUS_REQ`` or ``EST_READ`` while a response is sent
+     - the request waits; ``pkt_in_ready`` is low while it waits

@@ -1,0 +1,310 @@
+tds_sync block specification
+============================
+
+``tds_sync`` estimates the channels of the serving cell and three neighbour cells from the TD-SCDMA midamble, tracks the first significant path and the frequency error of the serving cell, and closes the handset's timing and crystal loops. Received samples arrive from the front end on their own clock, are interpolated to an eighth of a chip, and are captured around the midamble of the measured slot. A correlator array then computes 128 cyclic taps for each cell, antenna and sample phase. A profile unit averages tap power over measurements, and a timing and frequency unit turns the serving cell's first path and rotation into the frame timer word ``ft_word`` and the crystal word ``xo_word``. The joint detector reads the serving-cell estimates as a stream, and its symbol bus crosses the block through two register stages.
+
+The block is one flat level on sky130hd (``sky130_fd_sc_hd``) with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 81.92 MHz, 64 times the chip rate of 1.28 Mchip/s. Ports, packets, registers and status are specified in the interface manual (doc/interface.rst).
+
+Function
+--------
+
+All arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic right shift, which rounds towards minus infinity. ``sat_n(v)`` limits v to the signed n-bit range. ``mod`` returns a value between 0 and the modulus minus 1.
+
+Front end
+~~~~~~~~~
+
+Each front-end word holds one sample of each antenna, at four samples per chip. For antenna a, sample n is x_a[n] = I + jQ with I = ``fe_data[16a+7:16a]`` and Q = ``fe_data[16a+15:16a+8]``, both signed 8-bit. Word n is the n-th word taken since the interpolator was last cleared (by either reset).
+
+Interpolator
+~~~~~~~~~~~~
+
+Positions are counted in eighths of a chip from input sample 0, so that input sample n lies at position 2n. The interpolator emits chips k = 0, 1, 2 and so on. Chip k has its phase 0 sample at position q_k and its phase 1 sample at q_k + 4, where
+
+* q_0 = 8
+* q_(k+1) = q_k + 8 + d_k, where d_k is the timing step applied after chip k (normally 0, see Timing loop).
+
+The sample of antenna a at position q, with m = floor(q / 2), is
+
+* x_a[m] for even q
+* h(x_a[m-1], x_a[m], x_a[m+1], x_a[m+2]) for odd q, where h(w, x, y, z) = sat_8((-w + 9x + 9y - z + 8) >>> 4), applied to I and Q separately.
+
+Chip k is emitted once input sample floor(q_k / 2) + 4 has been taken, for both phases together. It is emitted at most 32 ``clk_core`` cycles after the ``clk_fe`` edge that takes that word. Each chip gives two words on the joint-detector sample port, phase 0 and then phase 1, in the field order of ``fe_data``.
+
+Sample counter and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample counter ``chip_count`` gives each emitted chip a number from 0 to ``PERIOD`` - 1. The first chip after a reset is numbered 0, and each later chip is numbered one more than the previous, modulo ``PERIOD``. An ``ALIGN`` offset o is added once. The first chip counted after it is numbered ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``, where c is the number of the chip before it.
+
+A chip whose region address r = (``chip_count`` - ``REGION_START``) mod ``PERIOD`` is below 256 belongs to the capture region, and is written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost.
+
+The correlation window is region addresses ``WINDOW_OFFSET`` to ``WINDOW_OFFSET`` + 127. The window is complete when the chip at address ``WINDOW_OFFSET`` + 127 is written. A measurement starts then, on that region, and the rest of the region is still written while it runs. The window of antenna a and phase p is x_(a,p)[i], i = 0 to 127, the samples at region addresses ``WINDOW_OFFSET`` + i.
+
+Correlator
+~~~~~~~~~~
+
+Cell c's basic midamble is b_c[i] = +1 for code bit 0 and -1 for code bit 1, and its complex midamble is m_c[i] = j^i b_c[i]. For each enabled cell, antenna a, phase p and shift s from 0 to 127 the correlator computes
+
+  h_(c,a,p)[s] = sum over i = 0 to 127 of x_(a,p)[(s + i) mod 128] * conj(m_c[i]).
+
+conj(m_c[i]) is +1, -j, -1 or +j times b_c[i] for i mod 4 = 0, 1, 2, 3, so each product is a sign change and a swap of I and Q. The sums are exact in 16 bits, because each term lies between -128 and 128. The estimate is stored as {Q, I} at address {a, p, s} of estimate SRAM c.
+
+Profile
+~~~~~~~
+
+At each measurement and for each enabled cell, the tap power at phase p and shift s is
+
+  P = I0^2 + Q0^2 + I1^2 + Q1^2
+
+with the estimates of antennas 0 and 1. P is at most 2^30. The profile word A at that position becomes
+
+* P, if the cell's profile is not valid (after a reset, a change of the cell at a commit, or on its first measurement)
+* A + ((P - A) >>> ``AVG_SHIFT``), otherwise.
+
+The cell's profile is valid once all 256 positions have been written. Cells 0 and 2 are kept in profile SRAM 0 and cells 1 and 3 in profile SRAM 1, at address {c[1], p, s}.
+
+Noise floor and first path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Positions are numbered in half chips, g = 2s + p, from 0 to 255, and A[g] below is the profile word just written. The noise floor is N = (sum of the 256 values A[g]) >> 8. A position passes when
+
+  16 A[g] >= N * ``REL_THRESH``  and  A[g] >= ``ABS_MIN``.
+
+The search starts at g_0 = 2 (``REF_TAP`` - ``EARLY_MARGIN``) mod 256 and visits g_0 + n mod 256 for n = 0 to 255. The first position that passes is g. Then, up to three times, g advances by one (mod 256) while A[g + 1] > A[g]. With L = A[g - 1], C = A[g] and R = A[g + 1], all mod 256, the correction e is +1 if 4 (R - L) > C, -1 if 4 (R - L) < -C, and 0 otherwise.
+
+The path lies at v = (4g + e) mod 1024 in eighths of a chip. Its offset from the reference tap is
+
+  f = ((v - 8 (``REF_TAP`` - ``EARLY_MARGIN``)) mod 1024) - 8 ``EARLY_MARGIN``
+
+which lies between -8 ``EARLY_MARGIN`` and 1023 - 8 ``EARLY_MARGIN``. So a path up to ``EARLY_MARGIN`` taps early is read as early, not as very late. The path's power is C. Without a passing position the cell has no valid path.
+
+Strongest taps and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During each measurement of the serving cell (cell 0), the four positions with the largest P are kept, with both antennas' estimates. Positions are compared in readout order: phase 0 taps 0 to 127, then phase 1 taps 0 to 127. A position enters the list only with a P strictly larger than that of the fourth entry, so the earlier of two equal positions stays.
+
+When the previous measurement's list is valid, the rotation sum over its four positions k and both antennas is
+
+  z = sum of h_new * conj(h_old)
+
+where h_old is the kept estimate and h_new the estimate of this measurement at the same position and antenna. The real and imaginary parts are exact in 36 bits.
+
+The angle of z is found by this vectoring CORDIC, in units of 2^-16 of a turn:
+
+1. s is the least value from 0 up for which X = Re(z) >>> s and Y = Im(z) >>> s both lie in [-2^17, 2^17).
+2. If X < 0, X and Y are negated and the angle starts at 32768, else at 0.
+3. For i = 0 to 13: if Y >= 0, then X, Y = X + (Y >>> i), Y - (X >>> i) and the angle adds T[i], otherwise X, Y = X - (Y >>> i), Y + (X >>> i) and the angle subtracts T[i]. X and Y are 20-bit signed.
+4. The rotation is the angle modulo 2^16, read as a signed 16-bit value.
+
+T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(2^16 atan(2^-i) / 2 pi)).
+
+The rotation is valid when the previous list was valid and z is not 0. After the serving cell's passes the new list replaces the old one and becomes valid. The list is cleared by a core reset, a front-end reset, a change of cell 0 at a commit, an abandoned or overrun measurement, and a measurement in which cell 0 is disabled.
+
+Timing loop
+~~~~~~~~~~~
+
+With a valid serving path at offset f, the timing step is u = max(-7, min(7, (f * ``TIMING_GAIN``) >>> 4)) eighths of a chip. u becomes the pending step, replacing any step still pending, and ``ft_word`` = ``applied_timing`` + u (16 bits, wrapping).
+
+A pending step is applied after the chip whose ``chip_count`` equals ``APPLY_CHIP``, as d_k of the interpolator. ``applied_timing`` then adds the step, and nothing is pending. The phase of the received slot therefore changes only in the guard period that ``APPLY_CHIP`` marks, not inside the slot, and a step that wraps the phase drops or repeats a chip there. The host sets ``APPLY_CHIP`` to the guard period after the measured slot.
+
+The step is limited to just under one chip, because the interpolator holds only a few samples of history. A larger initial timing error is removed by ``ALIGN`` in whole chips.
+
+Crystal loop
+~~~~~~~~~~~~
+
+With a valid rotation r:
+
+* integral = sat_16(integral + ((r * ``XO_KI``) >>> 8))
+* ``xo_word`` = sat_16(integral + ((r * ``XO_KP``) >>> 6))
+
+The integral is 0 after a core reset.
+
+Loop outputs
+~~~~~~~~~~~~
+
+Both loops are evaluated once a measurement's serving-cell first path and rotation are known. In that cycle ``ft_valid`` pulses if the path is valid and ``xo_valid`` pulses if the rotation is valid. A loop without valid input holds its word and gives no pulse, and the status flags say which input was missing.
+
+Measurement sequence
+~~~~~~~~~~~~~~~~~~~~
+
+A measurement starts when its window is complete. At that moment a pending commit is applied, and a joint-detector stream still in progress is cut. The enabled cells are then correlated in order 0 to 3. The measurement completes when the last enabled cell's first path is found, and ``measurement_count`` then increments. A measurement with no enabled cell completes at once.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tds_sync``
+     - top level, wiring only
+   * - ``fe_rx``
+     - input register of ``fe_valid`` and ``fe_data`` on ``clk_fe``
+   * - ``sample_fifo``
+     - asynchronous FIFO of 8 words of 32 bits in flip-flops, Gray pointers through two-stage synchronizers
+   * - ``interp``
+     - interpolator, joint-detector sample port, pending and applied timing step
+   * - ``capture``
+     - sample counter, capture region, sample SRAM writes, window-complete event
+   * - ``corr_ctrl``
+     - measurement and pass sequencing, sample SRAM reads, broadcast root, code ring loading, readout to the estimate SRAMs
+   * - ``corr_bcast``
+     - registered broadcast tree with one kept copy register for each group of eight lanes
+   * - ``corr_ring``
+     - 128-entry code ring
+   * - ``corr_lane``
+     - one complex accumulate and its shadow register in the readout chain
+   * - ``corr_array``
+     - the lanes, their ring taps and the readout chain
+   * - ``profile``
+     - tap power, profile averaging, noise floor and first-path search
+   * - ``tf_unit``
+     - strongest taps, rotation, CORDIC, timing and crystal loop filters
+   * - ``cfg``
+     - packet parser, shadow and active sets, code tables, status and estimate responses
+   * - ``jd_reader``
+     - serving-cell estimate stream
+   * - ``sym_pipe``
+     - two register stages of the symbol bus, without reset
+   * - ``sram_512x32``
+     - wrapper of one SRAM with its launch and capture registers
+   * - ``clock_gate``
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   * - ``sync_2ff``, ``reset_sync``
+     - wrappers of the two-stage synchronizers
+
+Sample path
+~~~~~~~~~~~
+
+``fe_rx`` registers each front-end word, and the FIFO writes it at the next ``clk_fe`` edge. The core side reads a word whenever the FIFO is not empty, about one word every 16 core cycles. ``interp`` keeps a short history of samples for each antenna and emits a chip on the rules above, with 16-bit multiply-free arithmetic (9x = 8x + x). ``capture`` numbers the chips and writes the region.
+
+Correlator passes
+~~~~~~~~~~~~~~~~~
+
+One pass correlates one (cell, antenna, phase) for ``LANES`` consecutive shifts s_0 to s_0 + ``LANES`` - 1. With G = ceil(128 / ``LANES``) shift groups, each enabled cell takes 4G passes in the order phase, shift group, antenna:
+
+  for p in 0, 1: for group in 0 to G-1 (s_0 = ``LANES`` group): for a in 0, 1: one pass
+
+A pass reads the 128 window samples from the sample SRAM of its antenna, one a cycle, and takes 128 cycles plus one for each capture write that stalls it. ``corr_ctrl`` sends each sample, the two-bit chip index (i - s_0) mod 4 and the pass controls through ``corr_bcast``. Each copy register there drives eight lanes, so the accumulate loop in a lane sees only a local net.
+
+Lane l accumulates the product for shift s_0 + l. At window sample i it needs code element (i - s_0 - l) mod 128. The code ring holds the cell's code so that lane l taps ring position l. At the first pass of a phase the ring is loaded with position l = b[(-l) mod 128]. It rotates by one position with each window sample, and is back at its start after the pass. Between shift groups it is rotated by ``LANES`` positions at once, which is fixed wiring.
+
+At the end of a pass each lane copies its sums into its shadow register. The shadow registers form a chain that is drained lane 0 first, one result every two cycles, during the next pass. Results for shifts of 128 or more are not written, and lanes whose shift is 128 or more are clock-gated for that pass. A drain period follows a measurement's last pass.
+
+Readout
+~~~~~~~
+
+A result of antenna 0 is written to the estimate SRAM. A result of antenna 1 reads the antenna 0 estimate of the same position from the estimate SRAM, is written, and gives the power P to ``profile``, which reads and writes the profile word. Each result therefore needs two cycles of estimate SRAM port 0, which is why the chain drains at half rate. At 48 lanes a drain takes 96 of the 128 cycles of the next pass.
+
+``profile`` sums the new profile words into the noise floor as they are written. When a cell's last result is written, its first-path search reads the profile SRAM, yielding to readout accesses of the next cells. ``tf_unit`` takes the serving cell's results as they drain, for the strongest taps and the rotation sum.
+
+Loop latency
+~~~~~~~~~~~~
+
+The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. At 48 lanes it is about 2,300 cycles, against the limit of 12,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - FIFO, interpolator and sample SRAM write
+     - about 40
+   * - serving-cell passes (12 of 129 cycles) and the last drain
+     - about 1,650
+   * - first-path search (256 profile reads, pipelined)
+     - about 300
+   * - rotation products, CORDIC and both loop filters
+     - about 80
+
+The neighbour cells' passes and searches follow, about 4,700 cycles more. A whole measurement at 48 lanes takes about 6,500 cycles, well inside the shortest period of 256 chips (16,384 cycles).
+
+Memory map
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Word
+     - Address
+   * - sample 0, 1
+     - ``u_sram_sample0``, ``u_sram_sample1``
+     - {phase 1 Q, phase 1 I, phase 0 Q, phase 0 I} of one chip, 8 bits each
+     - {region, chip[7:0]}
+   * - estimate 0 to 3
+     - ``u_sram_est0`` to ``u_sram_est3``
+     - {Q[15:0], I[15:0]}
+     - {antenna, phase, tap[6:0]}
+   * - profile 0, 1
+     - ``u_sram_prof0``, ``u_sram_prof1``
+     - averaged power, unsigned 32 bits
+     - {cell[1], phase, tap[6:0]}; SRAM index is cell[0]
+
+Each SRAM is used through port 0 only. Port 1 is tied inactive (``csb1`` high). The wrapper ``sram_512x32`` registers the request (launch registers), and registers ``dout0`` at the edge after the read (capture register), because the read data arrive after the falling edge. A request presented in cycle c is taken by the SRAM at the end of cycle c + 1, and its read data are on the wrapper's output in cycle c + 3. The chip select is held inactive while ``scan_en`` is high.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 12.207 ns
+     - everything but the front-end input side
+   * - ``clk_fe``
+     - 97.656 ns
+     - ``fe_rx``, the FIFO storage and write pointer
+   * - both, in scan shift
+     - 50 ns
+     - every flip-flop
+
+The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period.
+
+Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is reset by the front-end reset and by a synchronized copy of the core reset, and the read side by the core reset and a synchronized copy of the front-end reset, so that neither pointer is ever compared against a stale one. A core-side register that sees the synchronized front-end reset sets the alignment-lost flag and abandons a measurement whose window is not complete. In ``test_mode`` each ``reset_sync`` output follows its reset port.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
+
+Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
+
+Timing budget
+-------------
+
+At the slow corner (ss, 1.60 V, 100 C) a core cycle of 12.207 ns leaves about 10.0 ns of logic after 0.37 ns of uncertainty, 5% derate, clock-to-output and setup. The accumulate loop of a lane is one 16-bit addition behind a local copy register. The squarers, the rotation products and the loop-filter products are pipelined with one multiplier stage per cycle, and the CORDIC performs one iteration per cycle.
+
+The symbol bus has three hops: west pin to stage 1 (about 700 um, 6.3 ns left after the 5.5 ns input delay), stage 1 to stage 2 (about 1,500 um, one cycle) and stage 2 to the east pin (about 700 um, 6.3 ns). The broadcast and symbol-bus nets keep at least 0.6 ns of setup slack in the closed database, because the kit update adds 12% wire capacitance on met1 to met3 and 8% on met4 and met5.
+
+SRAM read data arrive after the falling edge, leaving half a period on a typical-only model. Those paths, and every figure that rests on them, are estimates.
+
+Floorplan and power
+-------------------
+
+The floorplan is derived from the data flow. The eight macros (683.1 um by 416.54 um each, 2.276 mm2 together) stand in two columns at the west and east core edges, in pairs that share a data channel, and the logic fills the centre between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west column, 15 um from the west core edge, north to south
+     - pair 1: profile 0 (MY) over estimate 1 (R180); pair 2: estimate 0 (MY) over sample 0 (R180)
+   * - east column, 15 um from the east core edge
+     - pair 1: profile 1 (R0) over estimate 3 (MX); pair 2: estimate 2 (R0) over sample 1 (MX)
+   * - shared channel inside each pair, 80 um, with rows
+     - the SRAM launch and capture registers only
+   * - 20 um gap between the pairs, 15 um strips at the outer edge and under the bottom macro, no rows
+     - routing to the port 1 tie connections
+   * - bus channel across the top of both columns, about 130 um
+     - ``sym_in_*`` pins on the west edge and ``sym_out_*`` on the east edge, one met3 track apart within the channel's height; stage 1 at the inner end of the west channel and stage 2 at the inner end of the east channel
+   * - centre, about 1,450 um wide
+     - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array around the broadcast root; north band: ``cfg``, ``profile``, ``tf_unit``
+
+A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. The sizes of the built layout are given in the README's table of targets.
+
+The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.
+
+The hierarchy is flat. Flat timing of a hierarchy therefore does not apply, and every level item of the requirements applies to this one level.
