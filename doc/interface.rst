@@ -464,7 +464,7 @@ The ``STATUS`` payload has 18 words. Counters saturate at their largest value an
      - cell c: noise floor
    * - 17
      - 15:0
-     - ``rotation``, the last serving-cell rotation between measurements, in 2^-16 turns
+     - ``rotation``, the last serving-cell rotation between measurements, in 2^-16 turns (0 without a valid rotation)
    * - 17
      - 31:16
      - 0

@@ -33,9 +33,9 @@ Chip k is emitted once input sample floor(q_k / 2) + 4 has been taken, for both 
 Sample counter and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sample counter ``chip_count`` gives each emitted chip a number from 0 to ``PERIOD`` - 1. The first chip after a reset is numbered 0, and each later chip is numbered one more than the previous, modulo ``PERIOD``. An ``ALIGN`` offset o is added once. The first chip counted after it is numbered ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``, where c is the number of the chip before it.
+The sample counter ``chip_count`` gives each emitted chip a number from 0 to ``PERIOD`` - 1. The first chip after a reset is numbered 0, and each later chip is numbered one more than the previous, modulo ``PERIOD``. An ``ALIGN`` offset o is added once. The first chip counted after it is numbered ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``, where c is the number of the chip before it, or o mod ``PERIOD`` if it is the first chip after a reset. Two ``ALIGN`` packets before the next chip add up. The status reads 0 before the first chip.
 
-A chip whose region address r = (``chip_count`` - ``REGION_START``) mod ``PERIOD`` is below 256 belongs to the capture region, and is written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost.
+The region address of a chip is r = (``chip_count`` - ``REGION_START``) mod ``PERIOD``. A capture region opens at a chip with r = 0, and its chips up to r = 255 are written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost, and an ``ALIGN`` or a front-end reset closes an open region, so there is never a partial region. Closing a region whose window was not complete abandons its measurement.
 
 The correlation window is region addresses ``WINDOW_OFFSET`` to ``WINDOW_OFFSET`` + 127. The window is complete when the chip at address ``WINDOW_OFFSET`` + 127 is written. A measurement starts then, on that region, and the rest of the region is still written while it runs. The window of antenna a and phase p is x_(a,p)[i], i = 0 to 127, the samples at region addresses ``WINDOW_OFFSET`` + i.
 
@@ -80,7 +80,7 @@ which lies between -8 ``EARLY_MARGIN`` and 1023 - 8 ``EARLY_MARGIN``. So a path 
 Strongest taps and rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-During each measurement of the serving cell (cell 0), the four positions with the largest P are kept, with both antennas' estimates. Positions are compared in readout order: phase 0 taps 0 to 127, then phase 1 taps 0 to 127. A position enters the list only with a P strictly larger than that of the fourth entry, so the earlier of two equal positions stays.
+During each measurement of the serving cell (cell 0), the four positions with the largest P are kept, with both antennas' estimates. The list starts each measurement with four entries of power 0 at phase 0, tap 0, with zero estimates. Positions are compared in readout order: phase 0 taps 0 to 127, then phase 1 taps 0 to 127. A position enters the list only with a P strictly larger than that of the fourth entry, and it is placed after every entry of equal or larger P, so the earlier of two equal positions stays ahead.
 
 When the previous measurement's list is valid, the rotation sum over its four positions k and both antennas is
 
@@ -97,7 +97,7 @@ The angle of z is found by this vectoring CORDIC, in units of 2^-16 of a turn:
 
 T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(2^16 atan(2^-i) / 2 pi)).
 
-The rotation is valid when the previous list was valid and z is not 0. After the serving cell's passes the new list replaces the old one and becomes valid. The list is cleared by a core reset, a front-end reset, a change of cell 0 at a commit, an abandoned or overrun measurement, and a measurement in which cell 0 is disabled.
+The rotation is valid when the previous list was valid, the serving cell has a valid first path in this measurement and z is not 0. After the serving cell's search the new list replaces the old one, and it is valid only if the serving cell has a valid path, so that the crystal loop never follows noise. The list is cleared by a core reset, a front-end reset, a change of cell 0 at a commit, an abandoned or overrun measurement, and a measurement in which cell 0 is disabled.
 
 Timing loop
 ~~~~~~~~~~~

@@ -8,6 +8,7 @@ gds = "build/tds_sync/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_model.sv"]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Known-answer checks of the reference model. With --wrong every check is fed a wrong input and must fail."""
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from tds_model import (  # noqa: E402
+    ALIGN, COMMIT, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, TdsSync, cordic_angle, correlate,
+    crystal_loop, first_path, half_sample, make_header, midamble_conjugate, parity, timing_step)
+
+CODE = int.from_bytes(np.random.RandomState(7).bytes(16), "little")
+
+
+def single_path_window(code, delay, gain):
+    """Window holding one path of the midamble j^i b[i], shifted by delay chips, times a complex gain."""
+    real, imag = midamble_conjugate(code)
+    midamble = real - 1j * imag
+    shifted = np.roll(midamble, delay) * gain
+    return np.round(shifted.real).astype(np.int64), np.round(shifted.imag).astype(np.int64)
+
+
+def check_correlation(wrong):
+    gain = complex(23, -41)
+    delay = 37
+    window_i, window_q = single_path_window(CODE, delay, gain)
+    code = CODE ^ (1 << 5) if wrong else CODE
+    out_i, out_q = correlate(window_i, window_q, code)
+    power = out_i ** 2 + out_q ** 2
+    peak = int(np.argmax(power))
+    value = complex(int(out_i[peak]), int(out_q[peak]))
+    return peak == delay and value == 128 * gain
+
+
+def check_cordic(wrong):
+    # the 14 rounded table entries and the truncating shifts leave up to 3 lsb of error
+    worst = 0
+    for step in range(0, 65536, 97):
+        turn = step / 65536
+        for magnitude in (3.0e4, 1.0e6, 2.0e9, 3.0e10):
+            real = int(round(magnitude * math.cos(2 * math.pi * turn)))
+            imag = int(round(magnitude * math.sin(2 * math.pi * turn)))
+            expected = round(math.atan2(imag, real) * 65536 / (2 * math.pi))
+            if wrong:
+                imag = -imag
+            error = (cordic_angle(real, imag) - expected + 32768) % 65536 - 32768
+            worst = max(worst, abs(error))
+    return worst <= 3
+
+
+def check_first_path(wrong):
+    # ref tap 4 and early margin 8 start the search at g = 248, so a path at g = 4 is found after the wrap
+    profile = [1000] * 256
+    profile[250] = 2000
+    profile[4] = 100000
+    profile[5] = 400000
+    profile[6] = 300000
+    profile[7] = 150000
+    if wrong:
+        profile[252] = 500000
+    valid, offset, power, noise = first_path(profile, 64, 4096, 4, 8)
+    expected_noise = (sum(profile)) >> 8
+    # climb from 4 to 5, then 4 (300000 - 100000) > 400000 gives e = +1: v = 21, f = 53 - 64
+    return valid and offset == -11 and power == 400000 and noise == expected_noise
+
+
+def check_late_path(wrong):
+    profile = [0] * 256
+    profile[40] = 1 << 20
+    valid, offset, power, _ = first_path(profile, 64, 4096 if not wrong else 1 << 21, 16, 8)
+    return valid and offset == 32 and power == 1 << 20
+
+
+def check_silence(wrong):
+    profile = [0] * 256
+    if wrong:
+        profile[100] = 5000
+    valid, offset, power, noise = first_path(profile, 64, 4096, 16, 8)
+    return not valid and offset == 0 and power == 0 and noise == 0
+
+
+def check_interpolation(wrong):
+    cases = [((0, 16, 16, 0), 18), ((-128, 127, 127, -128), 127), ((127, -128, -128, 127), -128),
+             ((3, -5, 7, 1), 1)]
+    if wrong:
+        cases[0] = ((0, 16, 16, 0), 16)
+    return all(half_sample(*inputs) == expected for inputs, expected in cases)
+
+
+def check_header(wrong):
+    word = make_header(PATTERN_IN, STATUS_REQ, 0, 0)
+    if wrong:
+        word ^= 1 << 7
+    block = TdsSync()
+    block.packet_word(word, 1)
+    return parity(word) == 0 and block.packet_error_count == 0 and len(block.streams["pkt_out"]) == 19
+
+
+def check_refusal(wrong):
+    block = TdsSync()
+    period = 255 if not wrong else 256
+    block.packet_word(make_header(PATTERN_IN, WRITE_CFG, 1, 0), 0)
+    block.packet_word(period, 1)
+    block.packet_word(make_header(PATTERN_IN, COMMIT, 0, 0), 1)
+    return block.packet_error_count == 1 and block.active[0] == 6400
+
+
+def check_loops(wrong):
+    steps = [timing_step(offset, 8) for offset in (-16, -9, 3, 200)]
+    integral, word = crystal_loop(0, 1000, 16, 4)
+    high, saturated = crystal_loop(32000, 30000, 255, 255)
+    if wrong:
+        steps[1] = timing_step(-8, 8)
+    return (steps == [-7, -5, 1, 7] and (integral, word) == (15, 265)
+            and (high, saturated) == (32767, 32767))
+
+
+def check_block(wrong):
+    """A noiseless single path through the front end, capture, correlator, profile and first path."""
+    block = TdsSync()
+    settings = [(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)]
+    words = []
+    for index, value in settings:
+        words += [(make_header(PATTERN_IN, WRITE_CFG, 1, index), 0), (value, 1)]
+    for word in range(4):
+        words += [(make_header(PATTERN_IN, WRITE_CODE, 1, word), 0), ((CODE >> (32 * word)) & 0xFFFFFFFF, 1)]
+    words += [(make_header(PATTERN_IN, COMMIT, 0, 0), 1), (make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]
+    for data, last in words:
+        block.packet_word(data, last)
+
+    real, imag = midamble_conjugate(CODE)
+    midamble = real - 1j * imag
+    with_prefix = np.concatenate([midamble[112:], midamble])
+    chips = np.zeros(500, dtype=complex)
+    start = 96 + 1 + 16 - 16 + (1 if wrong else 0)
+    chips[start:start + 144] = with_prefix
+    for n in range(4 * 480):
+        chip = chips[n // 4]
+        sample = (int(20 * chip.real), int(20 * chip.imag), int(-10 * chip.imag), int(10 * chip.real))
+        block.fe_word(n, sum((part & 0xFF) << (8 * index) for index, part in enumerate(sample)))
+
+    status = block.cell_status[0]
+    estimate = block.estimates[0]
+    peak = estimate[16]
+    expected_peak = ((128 * 20) & 0xFFFF)
+    power = (128 * 20) ** 2 + (128 * 10) ** 2
+    # both phases sample the same chip, so the correction is +1 eighth
+    return (block.measurement_count == 1 and status["path_valid"] and status["offset"] == 1
+            and status["power"] == power and peak == expected_peak and estimate[256 + 16] == 128 * 10 << 16)
+
+
+CHECKS = [
+    ("correlation of a single path", check_correlation),
+    ("cordic angles within three lsb", check_cordic),
+    ("first path after the search wraps", check_first_path),
+    ("late first path", check_late_path),
+    ("no path in silence", check_silence),
+    ("half-sample interpolation", check_interpolation),
+    ("header parity", check_header),
+    ("short period refused", check_refusal),
+    ("timing and crystal loop arithmetic", check_loops),
+    ("noiseless path through the block", check_block),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--wrong", action="store_true", help="feed every check a wrong input")
+    arguments = parser.parse_args()
+    failures = 0
+    for name, check in CHECKS:
+        passed = check(arguments.wrong)
+        print(f"{'PASS' if passed else 'FAIL'} {name}")
+        failures += not passed
+    print(f"model check: {len(CHECKS) - failures} of {len(CHECKS)} passed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
