@@ -256,7 +256,7 @@ Packet types
      - ``COMMIT``
      - 0
      - 0
-     - the shadow set becomes active at the next measurement start, or at once while alignment is lost
+     - the shadow set becomes active at the next measurement start, or at once while alignment is lost and no measurement runs
    * - 4
      - ``ALIGN``
      - 1
@@ -315,7 +315,7 @@ One response is sent at a time, header first, without gaps other than those caus
 Configuration
 -------------
 
-Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset.
+Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost and no measurement runs. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset.
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,7 @@ One pass correlates one (cell, antenna, phase) for ``LANES`` consecutive shifts 
 
   for p in 0, 1: for group in 0 to G-1 (s_0 = ``LANES`` group): for a in 0, 1: one pass
 
-A pass reads the 128 window samples from the sample SRAM of its antenna, one a cycle, and takes 128 cycles plus one for each capture write that stalls it. ``corr_ctrl`` sends each sample, the two-bit chip index (i - s_0) mod 4 and the pass controls through ``corr_bcast``. Each copy register there drives eight lanes, so the accumulate loop in a lane sees only a local net.
+A pass reads the 128 window samples from the sample SRAM of its antenna, one a cycle. It takes 129 cycles, one of them for the ring load or jump, plus one for each capture write that stalls it. ``corr_ctrl`` sends each sample, the two-bit chip index (i - s_0) mod 4 and the pass controls through ``corr_bcast``. Each copy register there drives eight lanes, so the accumulate loop in a lane sees only a local net.
 
 Lane l accumulates the product for shift s_0 + l. At window sample i it needs code element (i - s_0 - l) mod 128. The code ring holds the cell's code so that lane l taps ring position l. At the first pass of a phase the ring is loaded with position l = b[(-l) mod 128]. It rotates by one position with each window sample, and is back at its start after the pass. Between shift groups it is rotated by ``LANES`` positions at once, which is fixed wiring.
 

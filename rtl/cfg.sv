@@ -285,8 +285,8 @@ module cfg (
       commit_pending <= 1'b0;
       commit_apply <= 1'b0;
     end else begin
-      commit_pending <= commit | (commit_pending & ~meas_begin & ~align_lost);
-      commit_apply <= commit_pending & (meas_begin | align_lost);
+      commit_pending <= commit | (commit_pending & ~meas_begin & ~(align_lost & ~busy));
+      commit_apply <= commit_pending & (meas_begin | (align_lost & ~busy));
     end
   end
 

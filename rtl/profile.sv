@@ -104,6 +104,7 @@ module profile (
   logic [34:0]  slope_scaled;
   logic [34:0]  centre_wide;
   logic [9:0]   path_eighths;
+  logic [10:0]  found_offset;
   logic [7:0]   start_position;
   logic [7:0]   read_index;
   logic [7:0]   read_position;
@@ -248,7 +249,11 @@ module profile (
       word_count <= word_count + 8'd1;
       if (cell_end) begin
         noise_sum <= '0;
-        cell_noise[32 * word_cell +: 32] <= {1'b0, noise_next[38:8]};
+        for (int c = 0; c < 4; c++) begin
+          if (word_cell == 2'(c)) begin
+            cell_noise[32 * c +: 32] <= {1'b0, noise_next[38:8]};
+          end
+        end
       end else begin
         noise_sum <= noise_next;
       end
@@ -312,11 +317,12 @@ module profile (
       end else if (begin_delay) begin
         last_seen <= 1'b0;
       end
-      if (cell_end) begin
-        search_pending[word_cell] <= 1'b1;
-      end
-      if (state == IDLE && search_pending != 4'd0) begin
-        search_pending[next_cell] <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (state == IDLE && search_pending != 4'd0 && next_cell == 2'(c)) begin
+          search_pending[c] <= 1'b0;
+        end else if (cell_end && word_cell == 2'(c)) begin
+          search_pending[c] <= 1'b1;
+        end
       end
     end
   end
@@ -465,6 +471,8 @@ module profile (
   end
 
   // path result and status
+  assign found_offset = {1'b0, path_eighths} - {1'b0, early_margin, 3'b000};
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       path_done <= 1'b0;
@@ -484,17 +492,19 @@ module profile (
         path_cell <= search_cell;
         path_valid <= found;
         noise <= search_noise;
-        cell_path_valid[search_cell] <= found;
         if (found) begin
-          path_offset <= {1'b0, path_eighths} - {1'b0, early_margin, 3'b000};
+          path_offset <= found_offset;
           path_power <= centre_word;
-          cell_offset[11 * search_cell +: 11] <= {1'b0, path_eighths} - {1'b0, early_margin, 3'b000};
-          cell_power[32 * search_cell +: 32] <= centre_word;
         end else begin
           path_offset <= '0;
           path_power <= '0;
-          cell_offset[11 * search_cell +: 11] <= '0;
-          cell_power[32 * search_cell +: 32] <= '0;
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (search_cell == 2'(c)) begin
+            cell_path_valid[c] <= found;
+            cell_offset[11 * c +: 11] <= found ? found_offset : 11'd0;
+            cell_power[32 * c +: 32] <= found ? centre_word : 32'd0;
+          end
         end
       end
     end

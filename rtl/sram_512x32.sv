@@ -8,15 +8,15 @@ module sram_512x32 (
   output logic [31:0] rdata
 );
 
-  logic        en_q;
-  logic        we_q;
-  logic [8:0]  addr_q;
-  logic [31:0] wdata_q;
+  (* keep *) logic        en_q;
+  (* keep *) logic        we_q;
+  (* keep *) logic [8:0]  addr_q;
+  (* keep *) logic [31:0] wdata_q;
   logic        read_q;
   logic [31:0] dout;
 
-  // launch registers
-  always_ff @(posedge clk) begin
+  // launch registers, kept apart for each macro so that they stand in its channel
+  (* keep *) always_ff @(posedge clk) begin
     en_q <= en;
     we_q <= we;
     addr_q <= addr;
