@@ -72,7 +72,8 @@
       "+case=early",
       "+case=phase",
       "+case=code_rewrite",
-      "+case=align"
+      "+case=align",
+      "+case=unaligned_commit"
     ]
   },
   "spec": "doc/plan.rst",

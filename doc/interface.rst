@@ -507,7 +507,7 @@ Where requests meet
      - the packet is refused and counted
    * - active set
      - ``COMMIT`` during a measurement
-     - the copy waits for the next measurement start, so a measurement always runs on one set
+     - the copy waits for the next measurement start, so a measurement always runs on one set; while alignment is lost it waits only until the running measurement ends
    * - sample counter
      - ``ALIGN`` while a region is being captured
      - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
@@ -516,7 +516,7 @@ Where requests meet
      - the new measurement is skipped, ``overrun_count`` is incremented, and the previous serving-cell taps are cleared
    * - interpolator phase
      - a new timing step while one is pending
-     - the new step replaces the pending one, and ``ft_word`` always equals ``applied_timing`` plus ``pending_step``
+     - the new step replaces the pending one, and ``ft_word`` equals ``applied_timing`` plus ``pending_step`` after every update; a front-end reset drops a pending step and leaves ``ft_word`` as it was until the next update
    * - two responses
      - ``STATUS_REQ`` or ``EST_READ`` while a response is sent
      - the request waits; ``pkt_in_ready`` is low while it waits

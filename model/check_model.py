@@ -9,8 +9,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tds_model import (  # noqa: E402
-    ALIGN, COMMIT, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, TdsSync, cordic_angle, correlate,
-    crystal_loop, first_path, half_sample, make_header, midamble_conjugate, parity, timing_step)
+    ALIGN, COMMIT, MEASUREMENT_BOUND, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, TdsSync, cordic_angle,
+    correlate, crystal_loop, first_path, half_sample, make_header, midamble_conjugate, parity, timing_step)
 
 CODE = int.from_bytes(np.random.RandomState(7).bytes(16), "little")
 
@@ -118,13 +118,16 @@ def check_loops(wrong):
             and (high, saturated) == (32767, 32767))
 
 
-def check_block(wrong):
-    """A noiseless single path through the front end, capture, correlator, profile and first path."""
+def write_cfg_words(index, value):
+    return [(make_header(PATTERN_IN, WRITE_CFG, 1, index), 0), (value, 1)]
+
+
+def noiseless_block(settings, delay):
+    """A block configured with settings and cell 0's code, fed one noiseless path until its first window completes."""
     block = TdsSync()
-    settings = [(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)]
     words = []
     for index, value in settings:
-        words += [(make_header(PATTERN_IN, WRITE_CFG, 1, index), 0), (value, 1)]
+        words += write_cfg_words(index, value)
     for word in range(4):
         words += [(make_header(PATTERN_IN, WRITE_CODE, 1, word), 0), ((CODE >> (32 * word)) & 0xFFFFFFFF, 1)]
     words += [(make_header(PATTERN_IN, COMMIT, 0, 0), 1), (make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]
@@ -135,13 +138,20 @@ def check_block(wrong):
     midamble = real - 1j * imag
     with_prefix = np.concatenate([midamble[112:], midamble])
     chips = np.zeros(500, dtype=complex)
-    start = 96 + 1 + 16 - 16 + (1 if wrong else 0)
+    start = 96 + 1 + delay
     chips[start:start + 144] = with_prefix
     for n in range(4 * 480):
         chip = chips[n // 4]
         sample = (int(20 * chip.real), int(20 * chip.imag), int(-10 * chip.imag), int(10 * chip.real))
         block.fe_word(n, sum((part & 0xFF) << (8 * index) for index, part in enumerate(sample)))
+        if block.window_words:
+            break
+    return block
 
+
+def check_block(wrong):
+    """A noiseless single path through the front end, capture, correlator, profile and first path."""
+    block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)], 1 if wrong else 0)
     status = block.cell_status[0]
     estimate = block.estimates[0]
     peak = estimate[16]
@@ -150,6 +160,21 @@ def check_block(wrong):
     # both phases sample the same chip, so the correction is +1 eighth
     return (block.measurement_count == 1 and status["path_valid"] and status["offset"] == 1
             and status["power"] == power and peak == expected_peak and estimate[256 + 16] == 128 * 10 << 16)
+
+
+def check_unaligned_commit(wrong):
+    # ABS_MIN of 2^31 leaves the serving cell without a path, so the measurement sets no timing step
+    block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5), (9, 1 << 31)], 0)
+    start = block.last_window_time
+    block.now = start + 160
+    block.reset_fe()
+    block.now = start + (MEASUREMENT_BOUND + 16 if wrong else 200)
+    for data, last in write_cfg_words(9, 4096) + [(make_header(PATTERN_IN, COMMIT, 0, 0), 1)]:
+        block.packet_word(data, last)
+    waited = block.commit_pending and block.active[9] == 1 << 31
+    block.now = start + MEASUREMENT_BOUND + 100
+    block.packet_word(make_header(PATTERN_IN, STATUS_REQ, 0, 0), 1)
+    return waited and not block.commit_pending and block.active[9] == 4096 and block.align_lost
 
 
 CHECKS = [
@@ -163,6 +188,7 @@ CHECKS = [
     ("short period refused", check_refusal),
     ("timing and crystal loop arithmetic", check_loops),
     ("noiseless path through the block", check_block),
+    ("commit after a front-end reset waits for the measurement", check_unaligned_commit),
 ]
 
 

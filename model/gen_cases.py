@@ -215,7 +215,7 @@ class Run:
         if kind == "fe":
             self.commands.append((n, OP_RST_FE, length, 0))
             label = f"{self.name} word {n} front-end reset"
-            for hazard in ("chip", "window", "quiet", "apply"):
+            for hazard in ("chip", "window", "apply"):
                 model.sensitive.append((hazard, model.now - 11, model.now + 4, label))
             model.reset_fe()
         else:
@@ -534,7 +534,7 @@ def case_silent():
 def case_early():
     def transmitters(rng, values, numbers):
         serving = Transmitter(numbers[0], anchor(values, -2), random_paths(rng, [16, 16 + 11], [0.7, 0.3]))
-        neighbour = Transmitter(numbers[1], anchor(values, -6), random_paths(rng, [16], [1.0]), 0.5)
+        neighbour = Transmitter(numbers[1], anchor(values, -10), random_paths(rng, [16], [1.0]), 0.5)
         return [serving, neighbour]
 
     def script(run, settings):
@@ -546,7 +546,7 @@ def case_early():
                 offset = run.model.cell_status[0]["offset"]
                 applied = to_signed(run.model.applied_timing, 16)
                 run.require(offset < 0 and applied < 0, f"early path, offset {offset}, step {applied}")
-    return build("early", 18, 2, 6700, script, transmitters=transmitters, REF_TAP=4, EARLY_MARGIN=8)
+    return build("early", 18, 2, 6700, script, transmitters=transmitters, REF_TAP=4, EARLY_MARGIN=12)
 
 
 def case_phase():
@@ -593,7 +593,7 @@ def case_align():
     def script(run, settings):
         yield from prologue(run, settings)
         yield run.after_window(0, 308)
-        run.send(align(-100), "align onto the midamble")
+        run.send(align(1 - PERIOD) + align(PERIOD - 101), "align onto the midamble in two steps")
         for index in (1, 2):
             yield run.after_window(index, AFTER)
             run.send(status_request(), "status")
@@ -604,6 +604,32 @@ def case_align():
         yield run.after_window(3, AFTER)
         run.send(status_request(), "status")
     return build("align", 21, 2, 8700, script, transmitters=transmitters)
+
+
+def case_unaligned_commit():
+    # the reset outlasts the longest measurement, and the realigned count then starts just below REGION_START
+    reset_words = 808
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.at(run.word + 8)
+        run.send(status_request(), "status after a commit while alignment was lost")
+        run.require(not run.model.commit_pending, "commit applied at once")
+        yield run.after_window(0, 6)
+        run.reset("fe", reset_words)
+        yield run.at(run.word + 2, floating=False)
+        run.send(write_cfg(REGISTER["ABS_MIN"], 200000) + commit(), "commit while the measurement runs")
+        run.require(run.model.commit_pending, "commit waits for the end of the measurement")
+        yield run.at(run.first_accepted - 10)
+        run.send(status_request(), "status after the measurement")
+        run.require(run.model.active[REGISTER["ABS_MIN"]] == 200000, "commit applied after the measurement")
+        yield run.at(run.first_accepted)
+        run.send(align(run.realign_offset(PERIOD)), "realign")
+        yield run.after_window(1, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path with the committed threshold")
+    # no path passes an ABS_MIN of 2^31, so the first measurement sets no timing step
+    return build("unaligned_commit", 22, 2, 3500, script, ABS_MIN=1 << 31)
 
 
 CASES = {
@@ -618,6 +644,7 @@ CASES = {
     "phase": case_phase,
     "code_rewrite": case_code_rewrite,
     "align": case_align,
+    "unaligned_commit": case_unaligned_commit,
 }
 
 

@@ -272,6 +272,7 @@ class TdsSync:
         self.active_codes = [0] * 4
         self.code_written = [False] * 4
         self.commit_pending = False
+        self.commit_due = None
         self.parse_state = "header"
         self.parse_header = None
         self.input_free = (self.now, self.now)
@@ -296,6 +297,8 @@ class TdsSync:
         self.profile_valid = [False] * 4
         self.stream = None
         self.last_window_time = None
+        self.last_cells = False
+        self.last_step = False
         self.clear_front_end()
 
     def clear_front_end(self):
@@ -311,15 +314,48 @@ class TdsSync:
         self.region_written = set()
 
     def reset_fe(self):
+        self.settle(self.now, self.now + 4)
+        running = self.measurement_state(self.now, self.now + 4)
+        if running != "idle" and self.last_step:
+            raise ModelError("front-end reset while a measurement that sets a timing step may run")
         if self.region_open and not self.window_done:
             self.abandon()
         self.step_pending = False
         self.pending_step = 0
-        self.ft_word = self.applied_timing
         self.previous_taps = None
         self.clear_front_end()
         if self.commit_pending:
+            self.commit_unaligned(running)
+
+    def measurement_state(self, early, late):
+        """'running' if the last measurement runs from early to late, 'idle' if it has ended, None if either."""
+        start = self.last_window_time
+        if start is None or early >= start + MEASUREMENT_BOUND:
+            return "idle"
+        if self.last_cells and early >= start + WINDOW_MARGIN and late < start + MEASUREMENT_MIN:
+            return "running"
+        return None
+
+    def commit_unaligned(self, running):
+        """A commit while alignment is lost applies at once, or at the end of a running measurement."""
+        if running == "idle":
             self.apply_commit()
+        elif running == "running":
+            self.commit_pending = True
+            self.commit_due = (self.last_window_time + MEASUREMENT_MIN, self.last_window_time + MEASUREMENT_BOUND)
+        else:
+            raise ModelError("commit while alignment is lost may meet the end of a measurement")
+
+    def settle(self, early, late):
+        """Applies a commit that waited for the end of a measurement, once that end is certain."""
+        if self.commit_due is None:
+            return
+        end_early, end_late = self.commit_due
+        if early >= end_late:
+            self.commit_due = None
+            self.apply_commit()
+        elif late >= end_early:
+            raise ModelError("event may meet the end of a measurement that a commit waits for")
 
     def abandon(self):
         self.abandon_count = min(255, self.abandon_count + 1)
@@ -361,6 +397,7 @@ class TdsSync:
     def chip(self, phase0, phase1, take_word):
         early = take_word * CYCLES_PER_WORD
         late = early + EMIT_BOUND
+        self.settle(early, late)
         self.events["chip"].append((early, late))
         self.streams["jd_smp"].append(Item(pack_sample(phase0), early, late))
         self.streams["jd_smp"].append(Item((1 << 32) | pack_sample(phase1), early, late))
@@ -428,6 +465,7 @@ class TdsSync:
 
         if self.commit_pending:
             self.apply_commit()
+        self.last_cells = any(self.active[REGISTER["CELL0"] + c] & 0x80 for c in range(4))
         if self.stream is not None:
             self.finish_stream(self.stream, time)
             self.stream = None
@@ -498,6 +536,7 @@ class TdsSync:
             self.previous_taps = taps_list if status["path_valid"] else None
 
             self.path_valid_flag = status["path_valid"]
+            self.last_step = status["path_valid"]
             if status["path_valid"]:
                 step = timing_step(status["offset"], regs[REGISTER["TIMING_GAIN"]])
                 self.pending_step = step
@@ -511,6 +550,7 @@ class TdsSync:
                 xo_valid = True
         else:
             self.previous_taps = None
+            self.last_step = False
 
         self.measurement_count = (self.measurement_count + 1) & 0xFFFF
         if ft_valid or xo_valid:
@@ -598,6 +638,7 @@ class TdsSync:
         self.word_time = (early, late)
         self.input_free = (early + 1, late + 2)
         self.sensitive.append(("window", early, late, label))
+        self.settle(early, late)
 
         if self.parse_state == "discard":
             if last:
@@ -665,8 +706,10 @@ class TdsSync:
             self.code_written[cell] = True
         elif kind == COMMIT:
             if self.align_lost:
-                self.sensitive.append(("chip", early, late, label))
-                self.apply_commit()
+                running = self.measurement_state(early, late)
+                if running == "idle":
+                    self.sensitive.append(("chip", early, late, label))
+                self.commit_unaligned(running)
             else:
                 self.commit_pending = True
         elif kind == ALIGN:
@@ -676,6 +719,7 @@ class TdsSync:
                 self.packet_error()
                 return
             self.sensitive.append(("chip", early, late, label))
+            self.commit_due = None
             if self.align_offset is None:
                 self.align_offset = offset
             else:
