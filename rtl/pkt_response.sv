@@ -34,7 +34,7 @@ module pkt_response (
   logic [9:0]  payload_index;
   logic        issue_done;
 
-  logic [2:0]  occupancy;
+  logic [3:0]  occupancy;
   logic        room;
   logic        issue_wanted;
   logic [1:0]  issue_kind;
@@ -44,9 +44,10 @@ module pkt_response (
   logic [15:0] first_count;
   logic [15:0] last_count;
 
-  logic [2:0]  stage_valid;
+  logic [3:0]  stage_valid;
   logic [1:0]  stage_kind [3];
-  logic        stage_last [3];
+  logic        stage_last [4];
+  logic [31:0] stage_data;
 
   logic        push_now;
   logic [31:0] stage_word;
@@ -54,10 +55,10 @@ module pkt_response (
   logic        push_last;
   logic        push;
 
-  logic [32:0] fifo_entry [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  fifo_count;
+  logic [32:0] fifo_entry [8];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  fifo_count;
   logic        fifo_empty;
   logic        out_free;
   logic        taken;
@@ -68,14 +69,15 @@ module pkt_response (
   // response sequence
   assign request_take = request_valid & ~responding;
 
-  // reads are issued while fewer than five words are in flight or held, which
-  // keeps a word a cycle across the three-cycle read latency
-  assign occupancy = {2'd0, pkt_out_valid}
+  // reads are issued while fewer than six words are in flight or held, which
+  // keeps a word a cycle across the read latency and the extra data stage
+  assign occupancy = {3'd0, pkt_out_valid}
                    + fifo_count
-                   + {2'd0, stage_valid[0]}
-                   + {2'd0, stage_valid[1]}
-                   + {2'd0, stage_valid[2]};
-  assign room = occupancy != 3'd5;
+                   + {3'd0, stage_valid[0]}
+                   + {3'd0, stage_valid[1]}
+                   + {3'd0, stage_valid[2]}
+                   + {3'd0, stage_valid[3]};
+  assign room = occupancy < 4'd6;
   assign issue_wanted = responding & ~issue_done & room;
 
   always_comb begin
@@ -146,20 +148,30 @@ module pkt_response (
   // responses are formed at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 3'd0;
+      stage_valid <= 4'd0;
       for (int stage = 0; stage < 3; stage++) begin
         stage_kind[stage] <= HEADER;
+      end
+      for (int stage = 0; stage < 4; stage++) begin
         stage_last[stage] <= 1'b0;
       end
     end else begin
-      stage_valid <= {stage_valid[1:0], issue & estimates};
+      stage_valid <= {stage_valid[2:0], issue & estimates};
       stage_kind[0] <= issue_kind;
       stage_last[0] <= issue_last & header_issued;
       for (int stage = 1; stage < 3; stage++) begin
         stage_kind[stage] <= stage_kind[stage - 1];
+      end
+      for (int stage = 1; stage < 4; stage++) begin
         stage_last[stage] <= stage_last[stage - 1];
       end
     end
+  end
+
+  // the estimate SRAMs stand at the die's edges, so their words get a
+  // register stage of their own before the output buffer
+  always_ff @(posedge clk) begin
+    stage_data <= stage_word;
   end
 
   always_comb begin
@@ -171,12 +183,12 @@ module pkt_response (
   end
 
   assign push_now = issue & ~estimates;
-  assign push = push_now | stage_valid[2];
-  assign push_last = push_now ? issue_last & header_issued : stage_last[2];
+  assign push = push_now | stage_valid[3];
+  assign push_last = push_now ? issue_last & header_issued : stage_last[3];
 
   always_comb begin
     if (!push_now) begin
-      push_data = stage_word;
+      push_data = stage_data;
     end else if (header_issued) begin
       push_data = status_words[32 * payload_index[4:0] +: 32];
     end else begin
@@ -188,7 +200,7 @@ module pkt_response (
   // that pkt_out_ready reaches only the pointers and the output register
   assign taken = pkt_out_valid & pkt_out_ready;
   assign out_free = ~pkt_out_valid | pkt_out_ready;
-  assign fifo_empty = fifo_count == 3'd0;
+  assign fifo_empty = fifo_count == 4'd0;
   assign bypass = push & fifo_empty & out_free;
   assign fifo_write = push & ~bypass;
   assign fifo_read = out_free & ~fifo_empty;
@@ -201,17 +213,17 @@ module pkt_response (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      fifo_count <= 3'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fifo_count <= 4'd0;
     end else begin
       if (fifo_write) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (fifo_read) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
-      fifo_count <= fifo_count + {2'd0, fifo_write} - {2'd0, fifo_read};
+      fifo_count <= fifo_count + {3'd0, fifo_write} - {3'd0, fifo_read};
     end
   end
 
