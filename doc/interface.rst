@@ -1,7 +1,7 @@
 Interface of tds_sync
 =====================
 
-This manual gives every port, packet, configuration register and status field of ``tds_sync``, and the outcome wherever two requests meet on one address or resource. The function behind the ports is given in the block specification (doc/plan.rst, section Function). Bit 0 is the least significant bit. Signed fields are two's complement.
+This manual gives every port, packet, configuration register and status field of ``tds_sync``, and the outcome wherever two requests meet on one address or resource. The function behind the ports is given in the block specification, section Function. Bit 0 is the least significant bit. Signed fields are two's complement.
 
 Ports
 -----

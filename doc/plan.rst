@@ -3,7 +3,7 @@ tds_sync block specification
 
 ``tds_sync`` estimates the channels of the serving cell and three neighbour cells from the TD-SCDMA midamble, tracks the first significant path and the frequency error of the serving cell, and closes the handset's timing and crystal loops. Received samples arrive from the front end on their own clock, are interpolated to an eighth of a chip, and are captured around the midamble of the measured slot. A correlator array then computes 128 cyclic taps for each cell, antenna and sample phase. A profile unit averages tap power over measurements, and a timing and frequency unit turns the serving cell's first path and rotation into the frame timer word ``ft_word`` and the crystal word ``xo_word``. The joint detector reads the serving-cell estimates as a stream, and its symbol bus crosses the block through two register stages.
 
-The block is one flat level on sky130hd (``sky130_fd_sc_hd``) with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 81.92 MHz, 64 times the chip rate of 1.28 Mchip/s. Ports, packets, registers and status are specified in the interface manual (doc/interface.rst).
+The block is one flat level on sky130hd (``sky130_fd_sc_hd``) with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock is 81.92 MHz, 64 times the chip rate of 1.28 Mchip/s. Ports, packets, registers and status are specified in the interface manual.
 
 Function
 --------
@@ -181,6 +181,8 @@ Sample path
 Correlator passes
 ~~~~~~~~~~~~~~~~~
 
+``LANES`` is 32. The first full synthesis at the planned 48 lanes counted 71,049 cells, and 32 lanes 62,723, the nearest that the legal range 32 to 64 comes to the estimate of about 37,000 (run r01).
+
 One pass correlates one (cell, antenna, phase) for ``LANES`` consecutive shifts s_0 to s_0 + ``LANES`` - 1. With G = ceil(128 / ``LANES``) shift groups, each enabled cell takes 4G passes in the order phase, shift group, antenna:
 
   for p in 0, 1: for group in 0 to G-1 (s_0 = ``LANES`` group): for a in 0, 1: one pass
@@ -201,7 +203,7 @@ A result of antenna 0 is written to the estimate SRAM. A result of antenna 1 rea
 Loop latency
 ~~~~~~~~~~~~
 
-The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. At 48 lanes it is about 2,300 cycles, against the limit of 12,000:
+The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. At 48 lanes it was about 1,730 cycles in the bench, and at 32 lanes it is 2,251, against the limit of 12,000. The steps at 48 lanes are:
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +305,35 @@ The floorplan is derived from the data flow. The eight macros (683.1 um by 416.5
    * - centre, about 1,450 um wide
      - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array around the broadcast root; north band: ``cfg``, ``profile``, ``tf_unit``
 
-A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. The sizes of the built layout are given in the README's table of targets.
+A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,785,492 um2, which gives these sizes (run r03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Margin
+   * - core
+     - 2,913.18 x 2,080.80 um
+     - 85 um taller than a column
+   * - die
+     - 2,936.18 x 2,097.12 um (1.4001:1)
+     - 
+   * - starting utilization
+     - 45.95%
+     - 
+   * - shared channels
+     - 80.26 um
+     - 
+   * - gap between pairs
+     - 25.06 um
+     - macro top edges 0.8 um above a multiple of 6.9 um
+   * - bus channel
+     - 211 um
+     - 88 um of bus pins at one met3 track
+   * - centre between the columns
+     - 1,517 um
+     - 
 
 The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.
 

@@ -1,5 +1,5 @@
 module corr_array #(
-  parameter int LANES = 48,
+  parameter int LANES = 32,
   localparam int GROUPS = (LANES + 7) / 8
 ) (
   input  logic                 clk,

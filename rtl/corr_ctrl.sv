@@ -1,5 +1,5 @@
 module corr_ctrl #(
-  parameter int LANES = 48
+  parameter int LANES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

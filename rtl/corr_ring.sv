@@ -1,5 +1,5 @@
 module corr_ring #(
-  parameter int LANES = 48
+  parameter int LANES = 32
 ) (
   input  logic             clk,
   input  logic             load,

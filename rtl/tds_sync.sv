@@ -1,5 +1,5 @@
 module tds_sync #(
-  parameter int LANES = 48
+  parameter int LANES = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,0 +1,35 @@
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fe -period $fe_period [get_ports clk_fe]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM has a typical view only, so it gets twice the derate
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# the SRAM view limits address and mask slew to 0.04 ns, the end of its own tables; every net is held to the view's default instead
+set_max_transition 0.5 [current_design]
+
+# neighbouring block
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# crossings are bounded by one functional core period in every mode
+set crossing_bound 12.207
+
+# front-end to core: the Gray write pointer, the FIFO words read two synchronizer stages later, and the synchronized front-end reset
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
+
+# core to front end: the Gray read pointer and the synchronized core reset
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

@@ -1,0 +1,61 @@
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+read_db $build_dir/2_2_pdn.odb
+set_dont_use $dont_use
+source $layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_sdc constraints/tds_sync_func.sdc
+
+# scan_en and test_mode are freed while ports are buffered and nets repaired, because buffer_ports skips an input under
+# case analysis and repair_design leaves a net that a port drives; the report then holds them as the function mode does
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ties are split, one for each load
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+
+# repair_design leaves nets that a port drives alone, so every port gets its own buffer first
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# a density of one half keeps each unit together beside its SRAMs and leaves room for the tree and repair cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -density 0.5
+
+source scripts/scan_stitch.tcl
+write_db $build_dir/3_1_global_place.odb
+
+# the parked interface registers are released, so that repair can size them and legalization keeps them beside their pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_cell} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# flip-flops keep their size until the clock tree is built, because each upsize re-estimates the unbuffered clock
+# net of 10,000 sinks, which stalled repair_design for over 20 minutes where it otherwise takes about one
+estimate_parasitics -placement
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf*_2 */sky130_fd_sc_hd__sdf*_4}]
+repair_design
+
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+check_constrained
+report_design_area
+set timing_report $report_dir/place_timing.txt
+report_tns -digits 3 > $timing_report
+report_wns -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary >> $timing_report
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing_report
+set violations [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+set channel [open $timing_report a]
+puts $channel "violations: $violations"
+close $channel
+
+write_db $build_dir/3_place.odb

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v60`` in ``func`` mode with 5% OCV and 0.37 ns uncertainty, with ideal clocks before the clock tree. Hold, overflow and DRC count have no figure before clock tree and routing. Area is the core, and utilization is the starting figure (scan netlist over core) and the placed figure (with taps and repair cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 8863cd7
+     - 48
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 71,049 cells
+   * - r02a
+     - 873e13c
+     - 48
+     - global placement
+     - -1.085
+     - -4.724
+     - not run
+     - not run
+     - not run
+     - 2943.54 x 2102.56 um, 46.02% / 49.45%
+   * - r02b
+     - 8863cd7
+     - 48
+     - global placement
+     - 0.000 (worst +1.15)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2943.54 x 2102.56 um, 46.02% / 49.45%
+   * - r03
+     - this landing
+     - 32
+     - global placement
+     - 0.000 (worst +0.18)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2913.18 x 2080.80 um, 45.95% / 49.30%

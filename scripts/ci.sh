@@ -1,0 +1,35 @@
+#!/bin/bash
+# the checks of every landing, in order; each failure is counted and the run fails at the end
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+logs=build/ci
+mkdir -p $logs
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > $logs/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s"
+    tail -n 40 $logs/$name.log
+  fi
+}
+
+# the committed cases are what the generator writes
+cases_current() {
+  make cases && git diff --exit-code --stat -- tests/cases && test -z "$(git status --porcelain -- tests/cases)"
+}
+
+step model cases_current
+step function make function
+step place make place
+step floorplan make check-floorplan
+step early make early
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
