@@ -63,8 +63,9 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call run,$(OPENROAD) flow/lib/place.tcl,3_place)
 	@head -n 2 $(REPORTS)/place_timing.txt
 
-$(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl
+$(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_png.py
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
+	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/tds_sync/setup.tcl",
     "sdc": [
-      "constraints/tds_sync_func.sdc",
-      "constraints/tds_sync_shift.sdc"
+      "constraints/tds_sync_func.sdc"
     ]
   },
   "goal": {

@@ -5,7 +5,5 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -width 1600 $report_dir/3_place.png
-save_image -area $area -width 480 $report_dir/3_place_small.png
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1600 $report_dir/3_place.png
 exit
