@@ -77,6 +77,23 @@ Scan, from ``make check-floorplan``::
     scan chain 15: 308 flops on clk_fe
     check_floorplan: floorplan, pins, layers and scan chains meet their targets
 
+The floorplan check was also run on two bad inputs (``make check-floorplan-selftest``), a setting that lets signals onto met5 and profile SRAM 0 turned to R0, and failed on both as it must::
+
+    FAIL signal layers are met1-met5, outside met1 to met4
+    FAIL SRAM prof0 has orientation R0, not MY
+    FAIL SRAM prof0 lies 698.10 um from the west core edge, not 15
+    check_floorplan failed on both bad inputs, as it must
+
+The early sign-off run on the placed database (``make early``) passed every check that it makes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  exceptions   3 of 3 items passed, 75 s
+    PASS  constrained  19 of 19 items passed, 76 s
+    PASS  sdc          23 of 23 items passed, 77 s
+    PASS  placement    2 of 2 items passed, 171 s
+    figures: timed_endpoints=44650 exceptions=10 excepted_endpoints=416 max_delays_ns=12.207
+    SIGNOFF PARTIAL tds_sync (not signed off): 5 passed
+
 Stage times with 8 threads: synthesis about 2 minutes, floorplan 40 s, power grid 35 s, placement with repair and stitching about 5 minutes, 8 minutes 25 s in all with the picture.
 
 Left open by this run:

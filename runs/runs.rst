@@ -47,7 +47,7 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - not run
      - 2943.54 x 2102.56 um, 46.02% / 49.45%
    * - r03
-     - this landing
+     - de30b25
      - 32
      - global placement
      - 0.000 (worst +0.18)
