@@ -244,7 +244,7 @@ Memory map
      - averaged power, unsigned 32 bits
      - {cell[1], phase, tap[6:0]}; SRAM index is cell[0]
 
-Each SRAM is used through port 0 only. Port 1 is tied inactive (``csb1`` high). The wrapper ``sram_512x32`` registers the request (launch registers), and registers ``dout0`` at the edge after the read (capture register), because the read data arrive after the falling edge. A request presented in cycle c is taken by the SRAM at the end of cycle c + 1, and its read data are on the wrapper's output in cycle c + 3. The chip select is held inactive while ``scan_en`` is high.
+Each SRAM is used through port 0 only. Port 1 is tied inactive (``csb1`` high). The wrapper ``sram_512x32`` registers the request (launch registers), and registers ``dout0`` at every edge (capture register), because the read data arrive after the falling edge. The capture register has no load enable, so that ``dout0`` drives one flip-flop input next to the pin. A request presented in cycle c is taken by the SRAM at the end of cycle c + 1, and its read data are on the wrapper's output in cycle c + 3 and in no other cycle. The chip select is held inactive while ``scan_en`` is high.
 
 Clocks, resets and scan
 -----------------------
@@ -305,7 +305,7 @@ The floorplan is derived from the data flow. The eight macros (683.1 um by 416.5
    * - centre, about 1,450 um wide
      - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array around the broadcast root; north band: ``cfg``, ``profile``, ``tf_unit``
 
-A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,785,492 um2, which gives these sizes (run r03):
+A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,782,024 um2, which gives these sizes (run r04):
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +314,13 @@ A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core mu
      - Size
      - Margin
    * - core
-     - 2,913.18 x 2,080.80 um
-     - 85 um taller than a column
+     - 2,909.50 x 2,078.08 um
+     - 82 um taller than a column
    * - die
-     - 2,936.18 x 2,097.12 um (1.4001:1)
+     - 2,932.50 x 2,094.40 um (1.4002:1)
      - 
    * - starting utilization
-     - 45.95%
+     - 46.01%
      - 
    * - shared channels
      - 80.26 um
@@ -329,10 +329,10 @@ A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core mu
      - 25.06 um
      - macro top edges 0.8 um above a multiple of 6.9 um
    * - bus channel
-     - 211 um
+     - 208.6 um
      - 88 um of bus pins at one met3 track
    * - centre between the columns
-     - 1,517 um
+     - 1,513 um
      - 
 
 The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.

@@ -12,7 +12,6 @@ module sram_512x32 (
   (* keep *) logic        we_q;
   (* keep *) logic [8:0]  addr_q;
   (* keep *) logic [31:0] wdata_q;
-  logic        read_q;
   logic [31:0] dout;
 
   // launch registers, kept apart for each macro so that they stand in its channel
@@ -37,12 +36,10 @@ module sram_512x32 (
     .dout1  ()
   );
 
-  // capture register, loaded only after a read so that rdata holds between reads
+  // capture register right at dout0, loaded at every edge; rdata is valid
+  // only in the third cycle after a read request
   always_ff @(posedge clk) begin
-    read_q <= en_q & ~we_q;
-    if (read_q) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule

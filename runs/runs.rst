@@ -56,3 +56,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - not run
      - not run
      - 2913.18 x 2080.80 um, 45.95% / 49.30%
+   * - r04
+     - this landing
+     - 32
+     - global placement
+     - 0.000 (worst +1.17)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2909.50 x 2078.08 um, 46.01% / 49.44%

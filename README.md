@@ -2,7 +2,7 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![placed layout, run r03](runs/r03_place_lanes32_small.png)
+![placed layout, run r04](runs/r04_place_capture_small.png)
 
 ## Status
 
@@ -10,18 +10,18 @@ The RTL, the reference model, the testbench and the flow through global placemen
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| core clock | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns setup uncertainty | placed WNS 0.000 ns, TNS 0.000 ns (worst +0.18 ns), ideal clocks | r03 |
+| core clock | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns setup uncertainty | placed WNS 0.000 ns, TNS 0.000 ns (worst +1.17 ns), ideal clocks | r04 |
 | hold at ss and ff, 50 ps | slack not negative | not measured before the clock tree | open |
 | loop latency | at most 12,000 core cycles | 2,251 cycles | bench, every run |
-| size | about 37,000 cells, LANES 32 to 64 | 62,723 cells at LANES 32 (71,049 at 48) | r01 |
-| outline | 1.4:1, long side east-west | 2,936.18 x 2,097.12 um die (1.4001:1) | r03 |
-| starting utilization | 46% | 45.95% | r03 |
-| pin edges, bus pin band | as in the plan | met by the floorplan check | r03 |
-| signal layers | met1 to met4, met5 power only | flow settings met by the floorplan check; no routing yet | r03 |
-| scan | full scan, chains of at most about 700 flip-flops | 15 chains of 605 or 606 on `clk_core`, one of 308 on `clk_fe` | r03 |
+| size | about 37,000 cells, LANES 32 to 64 | 62,367 cells at LANES 32 (71,049 at 48 in the first synthesis) | r01, r04 |
+| outline | 1.4:1, long side east-west | 2,932.50 x 2,094.40 um die (1.4002:1) | r04 |
+| starting utilization | 46% | 46.01% | r04 |
+| pin edges, bus pin band | as in the plan | met by the floorplan check | r04 |
+| signal layers | met1 to met4, met5 power only | flow settings met by the floorplan check; no routing yet | r04 |
+| scan | full scan, chains of at most about 700 flip-flops | 15 chains of 604 or 605 on `clk_core`, one of 308 on `clk_fe` | r04 |
 | static IR drop | within 2% per rail | not measured | open |
 | kit update ECO | no banned cell, at most 8% changed | not started | open |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; `--early` on the placed database gives PARTIAL | r03 |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; `--early` on the placed database gives PARTIAL with its five checks passed | r04 |
 
 The bench runs pass on the RTL, coverage is above 90% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20. Four survivors remain, and the verification plan, section Mutants, gives the reason for each.
 
