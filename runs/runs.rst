@@ -57,7 +57,7 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - not run
      - 2913.18 x 2080.80 um, 45.95% / 49.30%
    * - r04
-     - this landing
+     - 915c7eb
      - 32
      - global placement
      - 0.000 (worst +1.17)
