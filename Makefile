@@ -17,11 +17,14 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest early cases function ci clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-selftest early cases function ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(REPORTS)/6_final.png
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their hash and is rewritten only when the hash
 # differs, so that make's date comparison sees content.
@@ -33,7 +36,8 @@ endef
 
 define run
 @echo "$(1) > $(LOGS)/$(2).log"
-@$(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt
 endef
 
 $(BUILD)/1_synth.stamp: design.json $(RTL) flow/lib/synth.tcl $(SETUP) FORCE
@@ -66,6 +70,51 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_png.py
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
+
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/tds_sync/clock.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(call run,$(OPENROAD) flow/lib/cts.tcl,4_cts)
+	@grep -E "^(ss|ff)_" $(REPORTS)/cts_timing.txt
+
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	$(call run,$(OPENROAD) flow/lib/route.tcl,5_route)
+	@grep -E "^route:|overflow" $(LOGS)/5_route.log | tail -n 12
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb flow/lib/final.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run,$(OPENROAD) flow/lib/final.tcl,6_final)
+
+# timing of the final database with extracted parasitics, one session for each mode
+$(REPORTS)/final_%.txt: $(BUILD)/6_final.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
+	$(call run,env MODE=$* $(OPENROAD) flow/lib/final_timing.tcl,6_timing_$*)
+	@grep -E "^(ss|ff)_" $@
+
+# the platform's layer map leaves metal fill unmapped, so a run-time copy sends it to the kit's fill layers
+$(BUILD)/kit/klayout.lyt: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	sed -e "s|<lef-files>.*</lef-files>|<lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef</lef-files><lef-files>$(abspath $(BUILD))/kit/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef</lef-files>|" \
+	  -e "s|'via.pin : 68/58')|'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')|" \
+	  $$FLOW_HOME/platforms/sky130hd/sky130hd.lyt > $@
+	@grep -q "met5.FILL : 59/28" $@
+	@grep -q "_antenna.lef" $@
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/kit/klayout.lyt $(REPORTS)/final_func.txt $(REPORTS)/final_shift.txt
+	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$$FLOW_HOME/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+	  -r $$FLOW_HOME/util/def2stream.py,6_gds)
+	@grep -iE "error|warning" $(LOGS)/6_gds.log | head -n 20 || true
+
+$(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/lib/image.tcl scripts/shrink_png.py
+	$(call run,env IMAGE_STAGE=6_final xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,6_final_image)
+	python3 scripts/shrink_png.py $@ $(REPORTS)/6_final_small.png 3
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -66,3 +66,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - not run
      - not run
      - 2909.50 x 2078.08 um, 46.01% / 49.44%
+   * - r05
+     - 3ad8cdd
+     - 32
+     - clock tree; global route overflowed
+     - +0.608 after the tree
+     - 0.000
+     - +0.002 ss, -0.045 ff
+     - 374
+     - not run
+     - 2909.50 x 2078.08 um, 46.01%

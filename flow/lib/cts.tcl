@@ -1,0 +1,57 @@
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+source flow/lib/summary.tcl
+read_db $build_dir/3_place.odb
+set_dont_use $dont_use
+source $layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_sdc constraints/tds_sync_func.sdc
+
+set start [clock seconds]
+source flow/tds_sync/clock.tcl
+puts "clock: trees built in [expr {[clock seconds] - $start}] s"
+
+# port delays now count from the mean clock arrival of the registers
+set ::clock_tree_built 1
+read_sdc constraints/tds_sync_func.sdc
+estimate_parasitics -placement
+
+set report $report_dir/cts_timing.txt
+report_clock_skew -digits 3 > $report
+report_clock_latency -digits 3 >> $report
+
+# SRAM clock pins against the mean arrival of the clk_core registers
+set means [lindex [::clock_arrival::measure clk_core] 2]
+set channel [open $report a]
+foreach name [dict keys $sram_clock] {
+  set pin [get_pins $name/clk0]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner time} $corners {
+      puts $channel [format "%s/clk0 %s %s arrival %.3f ns, register mean %.3f ns" $name $clock $corner \
+        [sta::time_sta_ui $time] [sta::time_sta_ui [dict get $means $corner]]]
+    }
+  }
+}
+close $channel
+
+# Flip-flops may be sized again now that their clock is buffered. Setup is repaired in the function mode, and hold
+# with scan_en and test_mode free, so that the shift paths are held too.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+check_constrained
+report_design_area
+report_summary $report
+
+write_db $build_dir/4_cts.odb

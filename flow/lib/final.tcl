@@ -1,0 +1,25 @@
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+read_db $build_dir/5_route.odb
+set_dont_use $dont_use
+
+# filler cells, then metal fill to the kit's density rules
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+density_fill -rules $platform_dir/fill.json
+global_connect
+check_supplies
+
+# the router's patches are lost at extraction, so the database and the DEF are written first
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+define_process_corner -ext_model_index 0 X
+foreach corner [list $slow_corner $fast_corner] {
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  file delete $build_dir/6_final_$corner.spef
+  write_spef $build_dir/6_final_$corner.spef
+  if {![file exists $build_dir/6_final_$corner.spef]} {
+    error "no parasitics were extracted at $corner"
+  }
+}
