@@ -17,12 +17,13 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-selftest early cases function ci clean FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_global_route.odb $(REPORTS)/5_1_congestion.png
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(REPORTS)/6_final.png
 
@@ -78,12 +79,22 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call run,$(OPENROAD) flow/lib/cts.tcl,4_cts)
 	@grep -E "^(ss|ff)_" $(REPORTS)/cts_timing.txt
 
-$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_cts.odb flow/lib/grt.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp)
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	$(call run,$(OPENROAD) flow/lib/grt.tcl,5_1_global_route)
+	@grep -E "^route:" $(LOGS)/5_1_global_route.log
+
+$(REPORTS)/5_1_congestion.png: $(BUILD)/5_1_global_route.odb flow/lib/congestion_image.tcl
+	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/congestion_image.tcl,5_1_congestion_image)
+
+$(BUILD)/5_route.stamp: $(BUILD)/5_1_global_route.odb flow/lib/drt.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
-	$(call run,$(OPENROAD) flow/lib/route.tcl,5_route)
-	@grep -E "^route:|overflow" $(LOGS)/5_route.log | tail -n 12
+	$(call run,$(OPENROAD) flow/lib/drt.tcl,5_route)
+	@grep -E "^route:" $(LOGS)/5_route.log
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.odb flow/lib/final.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
@@ -119,7 +130,8 @@ $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/lib/image.tcl scripts/shrink_p
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must fail on a routing-layer setting that lets signals onto met5, and on a macro turned the wrong way
+# the check must fail on a routing-layer setting that lets signals onto met5, on a macro turned the wrong way, and on
+# an SRAM moved 1 um off its routing tile
 check-floorplan-selftest: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/selftest
 	@echo 'set signal_layers met1-met5' > $(BUILD)/selftest/met5_signals.tcl
@@ -131,7 +143,27 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	@if PLACED_DB=$(BUILD)/selftest/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/macro.log 2>&1; \
 	  then echo "check_floorplan passed a macro turned the wrong way"; exit 1; fi
 	@grep -q "orientation" $(BUILD)/selftest/macro.log
-	@echo "check_floorplan failed on both bad inputs, as it must"
+	@echo 'read_db $(BUILD)/3_place.odb; foreach inst [[ord::get_db_block] getInsts] { if {[string match *u_sram_est1* [$$inst getName]]} { $$inst setPlacementStatus PLACED; lassign [$$inst getLocation] x y; $$inst setLocation $$x [expr {$$y + 1000}]; $$inst setPlacementStatus FIRM } }; write_db $(BUILD)/selftest/shifted.odb' > $(BUILD)/selftest/shift_macro.tcl
+	@$(OPENROAD) $(BUILD)/selftest/shift_macro.tcl > $(BUILD)/selftest/shift_macro.log 2>&1
+	@if PLACED_DB=$(BUILD)/selftest/shifted.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/tile.log 2>&1; \
+	  then echo "check_floorplan passed an SRAM pin edge off its routing tile"; exit 1; fi
+	@grep -q "routing tile" $(BUILD)/selftest/tile.log
+	@echo "check_floorplan failed on all three bad inputs, as it must"
+
+# gate-level scan shift through every chain, on the final netlist unless NETLIST and CHAINS name others
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(REPORTS)/scan_chains.txt
+
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(LOGS)
+	$(call run,NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl,6_final_netlist)
+
+scan-shift: $(NETLIST)
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift
+
+# the check must fail on a garbled chain report, a missing or broken netlist, a chain that skips a flop and an open scan input
+scan-shift-selftest: $(NETLIST)
+	python3 scripts/scan_shift.py --selftest --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift_selftest
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/tds_sync.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(BUILD)/early
@@ -144,6 +176,25 @@ cases:
 # bench, coverage and mutants through the sign-off command
 function:
 	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# one reset with unknown start values, in Icarus Verilog
+four-state:
+	scripts/four_state.sh
+
+# the run must fail on unknown outputs when the reset is left out, and on an unknown SRAM port 1 select
+four-state-selftest:
+	@mkdir -p build/four_state
+	@if scripts/four_state.sh +skip_reset > build/four_state/selftest_reset.log 2>&1; \
+	  then echo "four-state run passed without a reset"; exit 1; fi
+	@grep "^FOUR-STATE FAIL.*unknown control output" build/four_state/selftest_reset.log
+	@if scripts/four_state.sh +port1_unknown > build/four_state/selftest_port1.log 2>&1; \
+	  then echo "four-state run passed an unknown csb1"; exit 1; fi
+	@grep "^FOUR-STATE FAIL.*SRAM port 1" build/four_state/selftest_port1.log
+	@echo "four-state run failed on both bad inputs, as it must"
+
+# the whole sign-off run and the project's own checks, from the final database
+signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # every landing
 ci:

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from the first review and DR-15 to DR-20 from a second reading of the plan. Bench runs are named by their case (``+case=NAME``).
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from the first review, DR-15 to DR-20 from a second reading of the plan, and DR-21 onwards from layout runs that departed from it. Bench runs are named by their case (``+case=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -112,5 +112,10 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The plan addressed the profile SRAMs by {cell[0], phase, tap}, but each SRAM holds cells that differ in cell[1] (0 and 2, 1 and 3), so two cells shared one address range.
      - The address is {cell[1], phase, tap} and cell[0] selects the SRAM.
      - run ``workload``: every cell's profile and path in the status
+   * - DR-21
+     - high
+     - The plan's 80 um channels put each SRAM's top pin edge 0.8 um above a 6.9 um routing tile boundary, with the launch and capture registers in the rows beside it. The global router closes every track of a tile that a macro touches, so those registers sat in tiles with no vertical track, and global routing overflowed by 374, 297 of it in the two tile rows over those edges (run r05).
+     - Each pin edge and inner column edge lies 0.3 um inside a tile boundary, no row is left in a tile that a macro touches, and the channels hold 16 whole tiles of rows. The floorplan check holds the alignment.
+     - run r06: global route without overflow
 
 Noted without a fault: the loop latency (about 2,300 cycles at 48 lanes) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.

@@ -273,6 +273,8 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each gro
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 
+The constraints have two modes. In ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` both clocks run at 50 ns and ``test_mode`` is held at 1, while ``scan_en`` is timed as an input with 20% of the period on each clock, so that its buffer tree is checked at every scan flip-flop and clock gate.
+
 Timing budget
 -------------
 
@@ -280,7 +282,9 @@ At the slow corner (ss, 1.60 V, 100 C) a core cycle of 12.207 ns leaves about 10
 
 The symbol bus has three hops: west pin to stage 1 (about 700 um, 6.3 ns left after the 5.5 ns input delay), stage 1 to stage 2 (about 1,500 um, one cycle) and stage 2 to the east pin (about 700 um, 6.3 ns). The broadcast and symbol-bus nets keep at least 0.6 ns of setup slack in the closed database, because the kit update adds 12% wire capacitance on met1 to met3 and 8% on met4 and met5.
 
-SRAM read data arrive after the falling edge, leaving half a period on a typical-only model. Those paths, and every figure that rests on them, are estimates.
+SRAM read data arrive after the falling edge, leaving half a period on a typical-only model. Those paths, and every figure that rests on them, are estimates. The SRAM's delays are derated by 10% each way, and so are its setup and hold checks, towards the pessimistic side. Its hold times are negative, so the early (hold) check factor is 0.90 and the late (setup) one 1.10.
+
+The SRAM view limits the slew at its address and mask pins to 0.04 ns, the end of its tables, which no cell meets. Sign-off holds those pins to the design limit of 1.5 ns, the kit's default, and the flow repairs them to 0.5 ns, the view's default for its other inputs.
 
 Floorplan and power
 -------------------
@@ -292,20 +296,22 @@ The floorplan is derived from the data flow. The eight macros (683.1 um by 416.5
 
    * - Region
      - Content
-   * - west column, 15 um from the west core edge, north to south
+   * - west column, 15 to 22 um from the west core edge, north to south
      - pair 1: profile 0 (MY) over estimate 1 (R180); pair 2: estimate 0 (MY) over sample 0 (R180)
-   * - east column, 15 um from the east core edge
+   * - east column, 15 to 22 um from the east core edge
      - pair 1: profile 1 (R0) over estimate 3 (MX); pair 2: estimate 2 (R0) over sample 1 (MX)
-   * - shared channel inside each pair, 80 um, with rows
-     - the SRAM launch and capture registers only
-   * - 20 um gap between the pairs, 15 um strips at the outer edge and under the bottom macro, no rows
+   * - shared channel inside each pair, 16 routing tiles (110.4 um) of rows between the tiles that the macros touch
+     - the SRAM launch and capture registers, in the first rows beyond each pin edge, and repair buffers; a soft blockage keeps other logic out
+   * - gap of at least 20 um between the pairs, strips at the outer edge and under the bottom macro, no rows
      - routing to the port 1 tie connections
-   * - bus channel across the top of both columns, about 130 um
+   * - bus channel across the top of both columns, at least 130 um
      - ``sym_in_*`` pins on the west edge and ``sym_out_*`` on the east edge, one met3 track apart within the channel's height; stage 1 at the inner end of the west channel and stage 2 at the inner end of the east channel
-   * - centre, about 1,450 um wide
-     - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array around the broadcast root; north band: ``cfg``, ``profile``, ``tf_unit``
+   * - centre, about 1,510 um wide
+     - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array; north band: ``cfg``, ``profile``, ``tf_unit``
 
-A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,782,024 um2, which gives these sizes (run r04):
+Every macro pin (``addr0``, ``din0``, ``dout0``, ``wmask0`` and the controls, on met4) lies on the macro edge that faces its channel. The global router works on tiles of 6.9 um and takes every track of a tile that a macro touches, giving back one track for each macro pin in it. A tile that holds a macro edge and rows is therefore closed to every net but the pins' own (DR-21). Each pin edge, and each column's inner edge, stands 0.3 um inside a tile boundary, so that the tile beyond it is whole, and no row is left in a tile that a macro touches.
+
+A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least 20 um and at least 130 um of bus channel, with up to a tile of alignment at each macro: about 2,066 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,782,024 um2, which gives these sizes (run r06):
 
 .. list-table::
    :header-rows: 1
@@ -315,26 +321,34 @@ A column is 130 + 4 x 416.54 + 80 + 20 + 80 + 20, about 1,996 um, so the core mu
      - Margin
    * - core
      - 2,909.50 x 2,078.08 um
-     - 82 um taller than a column
+     - 
    * - die
      - 2,932.50 x 2,094.40 um (1.4002:1)
      - 
    * - starting utilization
      - 46.01%
      - 
+   * - macro bottoms (both columns)
+     - y = 24.76, 552.30, 990.76 and 1,518.30 um
+     - pin edges at 441.30, 552.30, 1,407.30 and 1,518.30 um
+   * - column x
+     - 27.30 um (west), 2,222.10 um (east)
+     - inner edges at 710.40 and 2,222.10 um
    * - shared channels
-     - 80.26 um
+     - 110.4 um of rows
      - 
    * - gap between pairs
-     - 25.06 um
-     - macro top edges 0.8 um above a multiple of 6.9 um
+     - 21.92 um
+     - 
    * - bus channel
-     - 208.6 um
-     - 88 um of bus pins at one met3 track
+     - 147.3 um of rows
+     - 59 um beyond the 88 um of bus pins
    * - centre between the columns
-     - 1,513 um
+     - 1,511 um
      - 
 
-The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.
+The standard cells cover about 14% of the rows. Global placement aims at twice that density (0.28 in run r06), with one site of padding on each side of every cell and routability-driven inflation, so that each unit spreads over about half of its region in the data-flow order above instead of packing into clumps.
+
+The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it, and the drop analysis takes those points as its sources. Power is measured on the bench case ``workload``. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.
 
 The hierarchy is flat. Flat timing of a hierarchy therefore does not apply, and every level item of the requirements applies to this one level.

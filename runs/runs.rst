@@ -76,3 +76,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 374
      - not run
      - 2909.50 x 2078.08 um, 46.01%
+   * - r06
+     - this commit
+     - 32
+     - global route (detailed route trial below)
+     - +0.057 at global route
+     - 0.000
+     - +0.293 ss, +0.049 ff
+     - 0
+     - 
+     - 2909.50 x 2078.08 um, 46.01% / 50%

@@ -12,6 +12,14 @@ proc near {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]
 }
 
+proc tile_floor {value} {
+  return [expr {floor($value / $::tile + 1e-6) * $::tile}]
+}
+
+proc tile_ceil {value} {
+  return [expr {ceil($value / $::tile - 1e-6) * $::tile}]
+}
+
 proc load {path} {
   if {![file exists $path]} {
     error "no database at $path"
@@ -25,11 +33,11 @@ proc load {path} {
 set utilization_target 46.0
 set aspect_target 1.4
 set edge_space 15.0
-set channel_space 80.0
+set channel_min 100.0
 set pair_gap 20.0
-set bus_channel_min 125.0
-set route_pitch 6.9
-set route_offset 0.8
+set bus_channel_min 130.0
+set tile 6.9
+set inset_max 0.5
 set met3_pitch 0.68
 set chain_count 16
 set chain_limit 700
@@ -124,36 +132,43 @@ foreach side {west east} {
       fail "SRAM $role is not fixed"
     }
     set outer [expr {$side eq "west" ? $x0 - $core_x0 : $core_x1 - $x1}]
-    if {![near $outer $edge_space 0.01]} {
-      fail [format "SRAM %s lies %.2f um from the %s core edge, not %.0f" $role $outer $side $edge_space]
+    if {$outer < $edge_space - 0.01 || $outer > $edge_space + $tile} {
+      fail [format "SRAM %s lies %.2f um from the %s core edge, not %.0f to %.1f" $role $outer $side $edge_space [expr {$edge_space + $tile}]]
     }
-    set phase [expr {fmod($y1 - $route_offset, $route_pitch)}]
-    if {$phase > 0.01 && $phase < $route_pitch - 0.01} {
-      fail [format "SRAM %s top edge %.3f um is not 0.8 um above a multiple of 6.9 um" $role $y1]
+
+    # the pin edge and the edge that faces the centre lie just inside a routing tile
+    set pins_on_top [expr {$orient in {R180 MX}}]
+    set pin_inset [expr {$pins_on_top ? [tile_ceil $y1] - $y1 : $y0 - [tile_floor $y0]}]
+    set inner_inset [expr {$side eq "west" ? [tile_ceil $x1] - $x1 : $x0 - [tile_floor $x0]}]
+    foreach {edge inset} [list "pin edge" $pin_inset "inner edge" $inner_inset] {
+      if {$inset < 0.01 || $inset > $inset_max} {
+        fail [format "SRAM %s %s lies %.3f um inside its 6.9 um routing tile, not 0.01 to %.1f um" $role $edge $inset $inset_max]
+      }
     }
+
     if {$previous_top eq ""} {
       set space [expr {$y0 - $core_y0}]
       set needed $edge_space
-      set zone [list [expr {$side eq "west" ? $core_x0 : $x0}] $core_y0 [expr {$side eq "west" ? $x1 : $core_x1}] $y0]
+      set zone [list [expr {$side eq "west" ? $core_x0 : [tile_floor $x0]}] $core_y0 [expr {$side eq "west" ? [tile_ceil $x1] : $core_x1}] [tile_floor $y0]]
       lappend keepouts "strip under $role" $zone
-    } else {
+    } elseif {$level == 2} {
       set space [expr {$y0 - $previous_top}]
-      set needed [expr {$level == 2 ? $pair_gap : $channel_space}]
-      if {$level == 2} {
-        set zone [list [expr {$side eq "west" ? $core_x0 : $x0}] $previous_top [expr {$side eq "west" ? $x1 : $core_x1}] $y0]
-        lappend keepouts "gap under $role" $zone
-      } else {
-        lappend channels $role [list $x0 $previous_top $x1 $y0]
-      }
+      set needed $pair_gap
+      set zone [list [expr {$side eq "west" ? $core_x0 : [tile_floor $x0]}] $previous_top [expr {$side eq "west" ? [tile_ceil $x1] : $core_x1}] $y0]
+      lappend keepouts "gap under $role" $zone
+    } else {
+      set space [expr {[tile_floor $y0] - [tile_ceil $previous_top]}]
+      set needed $channel_min
+      lappend channels $role [list $x0 [tile_ceil $previous_top] $x1 [tile_floor $y0]]
     }
-    if {$space < $needed - 0.01 || $space > $needed + $route_pitch} {
-      fail [format "SRAM %s has %.2f um below it, not %.0f um" $role $space $needed]
+    if {$space < $needed - 0.01} {
+      fail [format "SRAM %s has %.2f um below it, under %.0f um" $role $space $needed]
     }
     set outer_zone [list [expr {$side eq "west" ? $core_x0 : $x1}] $y0 [expr {$side eq "west" ? $x0 : $core_x1}] $y1]
     lappend keepouts "outer strip beside $role" $outer_zone
-    lappend keepouts "SRAM $role" [list $x0 $y0 $x1 $y1]
+    lappend keepouts "tiles of SRAM $role" [list [tile_floor $x0] [tile_floor $y0] [tile_ceil $x1] [tile_ceil $y1]]
     set previous_top $y1
-    set bus_y0 [expr {max($bus_y0, $y1)}]
+    set bus_y0 [expr {max($bus_y0, [tile_ceil $y1])}]
     incr level
   }
 }

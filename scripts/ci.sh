@@ -27,6 +27,7 @@ cases_current() {
 
 step model cases_current
 step function make function
+step four_state make four-state
 step place make place
 step floorplan make check-floorplan
 step early make early

@@ -36,6 +36,7 @@ close $channel
 
 # Flip-flops may be sized again now that their clock is buffered. Setup is repaired in the function mode, and hold
 # with scan_en and test_mode free, so that the shift paths are held too.
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100

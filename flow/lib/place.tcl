@@ -17,9 +17,25 @@ repair_tie_fanout -separation 5 $tie_cell/HI
 # repair_design leaves nets that a port drives alone, so every port gets its own buffer first
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
-# a density of one half keeps each unit together beside its SRAMs and leaves room for the tree and repair cells
+# The standard cells cover about a sixth of the free rows. The target density is twice that mean, so that each unit
+# spreads over about half of its region instead of packing into clumps, and one site of padding on each side of every
+# cell leaves room for pin access.
+set cell_area 0.0
+set row_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set density [expr {min(0.6, max(0.2, 2.0 * $cell_area / $row_area))}]
+puts [format "place: cells cover %.1f%% of the rows, target density %.3f" [expr {100.0 * $cell_area / $row_area}] $density]
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -density 0.5
+global_placement -density $density -routability_driven
 
 source scripts/scan_stitch.tcl
 write_db $build_dir/3_1_global_place.odb

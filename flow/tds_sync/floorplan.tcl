@@ -52,11 +52,9 @@ set column {
   east {sample1 MX est2 R0 est3 MX prof1 R0}
 }
 set edge_space 15.0
-set channel_space 80.0
+set channel_tiles 16
 set pair_gap 20.0
-set bus_channel_min 125.0
-set route_pitch 6.9
-set route_offset 0.8
+set bus_channel_min 130.0
 set master [[dict get $sram_role sample0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
@@ -65,19 +63,30 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set column_x(west) [expr {$core_x0 + $edge_space}]
-set column_x(east) [expr {$core_x1 - $edge_space - $macro_width}]
 
-# each top edge sits 0.8 um above a multiple of 6.9 um, the global-routing tile, which leaves the edge tiles routable
-set macro_y {}
-set floor [expr {$core_y0 + $edge_space}]
-foreach space [list $channel_space $pair_gap $channel_space 0] {
-  set top [expr {ceil(($floor + $macro_height - $route_offset) / $route_pitch) * $route_pitch + $route_offset}]
-  lappend macro_y [expr {$top - $macro_height}]
-  set floor [expr {$top + $space}]
+# The global router takes every track of a routing tile that a macro touches, and gives one back for each macro pin
+# in it. Each SRAM edge that carries pins or faces the centre therefore lies 0.3 um inside a tile boundary, so that
+# the tile beyond it is whole, and no row is left in a tile that a macro touches.
+set tile 6.9
+set inset 0.3
+proc tile_floor {value} {
+  return [expr {floor($value / $::tile + 1e-6) * $::tile}]
 }
-set column_top [expr {[lindex $macro_y 3] + $macro_height}]
-set bus_y0 $column_top
+proc tile_ceil {value} {
+  return [expr {ceil($value / $::tile - 1e-6) * $::tile}]
+}
+set column_x(west) [expr {[tile_ceil [expr {$core_x0 + $edge_space + $macro_width + $inset}]] - $inset - $macro_width}]
+set column_x(east) [expr {[tile_floor [expr {$core_x1 - $edge_space - $macro_width - $inset}]] + $inset}]
+
+# sample and est1/est3 carry their pins on the top edge, est0/est2 and the profile SRAMs on the bottom edge
+set channel_height [expr {$channel_tiles * $tile}]
+set top0 [expr {[tile_ceil [expr {$core_y0 + $edge_space + $macro_height + $inset}]] - $inset}]
+set bottom1 [expr {[tile_ceil $top0] + $channel_height + $inset}]
+set top2 [expr {[tile_ceil [expr {$bottom1 + $macro_height + $pair_gap + $macro_height + $inset}]] - $inset}]
+set bottom3 [expr {[tile_ceil $top2] + $channel_height + $inset}]
+set macro_y [list [expr {$top0 - $macro_height}] $bottom1 [expr {$top2 - $macro_height}] $bottom3]
+set column_top [expr {$bottom3 + $macro_height}]
+set bus_y0 [tile_ceil $column_top]
 set bus_y1 $core_y1
 if {$bus_y1 - $bus_y0 < $bus_channel_min} {
   error [format "the macro columns leave a bus channel of %.1f um, under %.1f um" [expr {$bus_y1 - $bus_y0}] $bus_channel_min]
@@ -93,8 +102,10 @@ foreach side {west east} {
     incr level
   }
 }
+puts [format "floorplan: SRAM columns at x %.2f and %.2f um, bottoms at y %s um, bus channel %.1f um" \
+  $column_x(west) $column_x(east) [lmap y $macro_y {format %.2f $y}] [expr {$bus_y1 - $bus_y0}]]
 
-# rows: none under the macros, in the outer strips, under the columns or in the gap between pairs
+# rows: none in the outer strips, under or beside the columns, in the gap between pairs or in a tile that an SRAM touches
 proc cut_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -105,9 +116,9 @@ proc cut_rows_in {x0 y0 x1 y1} {
     set name [$row getName]
     set y [$box yMin]
     set orient [$row getOrient]
-    set left [expr {([um $x0] - [$box xMin]) / $pitch}]
+    set left [expr {max(0, ([um $x0] - [$box xMin]) / $pitch)}]
     set right_start [expr {[$box xMin] + int(ceil(double([um $x1] - [$box xMin]) / $pitch)) * $pitch}]
-    set right [expr {([$box xMax] - $right_start) / $pitch}]
+    set right [expr {max(0, ([$box xMax] - $right_start) / $pitch)}]
     set x_start [$box xMin]
     odb::dbRow_destroy $row
     if {$left > 0} {
@@ -119,27 +130,15 @@ proc cut_rows_in {x0 y0 x1 y1} {
   }
 }
 
+set channel_y(0) [list [tile_ceil $top0] [tile_floor $bottom1]]
+set channel_y(1) [list [tile_ceil $top2] [tile_floor $bottom3]]
 foreach side {west east} {
-  set x0 [expr {$side eq "west" ? $core_x0 : $column_x(east)}]
-  set x1 [expr {$side eq "west" ? $column_x(west) + $macro_width : $core_x1}]
-  set outer0 [expr {$side eq "west" ? $core_x0 : $column_x(east) + $macro_width}]
-  set outer1 [expr {$side eq "west" ? $column_x(west) : $core_x1}]
-  cut_rows_in $outer0 $core_y0 $outer1 $column_top
-  cut_rows_in $x0 $core_y0 $x1 [lindex $macro_y 0]
-  cut_rows_in $x0 [expr {[lindex $macro_y 1] + $macro_height}] $x1 [lindex $macro_y 2]
-  foreach y $macro_y {
-    cut_rows_in $column_x($side) $y [expr {$column_x($side) + $macro_width}] [expr {$y + $macro_height}]
-  }
-}
-
-# an SRAM channel keeps rows only in a band along each macro edge, for the interface registers
-set interface_band 12.0
-foreach side {west east} {
-  foreach pair {0 1} {
-    set channel_y0 [expr {[lindex $macro_y [expr {$pair * 2}]] + $macro_height}]
-    set channel_y1 [lindex $macro_y [expr {$pair * 2 + 1}]]
-    cut_rows_in $column_x($side) [expr {$channel_y0 + $interface_band}] [expr {$column_x($side) + $macro_width}] [expr {$channel_y1 - $interface_band}]
-  }
+  set x0 [expr {$side eq "west" ? $core_x0 : [tile_floor $column_x(east)]}]
+  set x1 [expr {$side eq "west" ? [tile_ceil [expr {$column_x(west) + $macro_width}]] : $core_x1}]
+  cut_rows_in $x0 $core_y0 $x1 [lindex $channel_y(0) 0]
+  cut_rows_in $x0 [lindex $channel_y(0) 1] $x1 [lindex $channel_y(1) 0]
+  cut_rows_in $x0 [lindex $channel_y(1) 1] $x1 $bus_y0
+  set column_span($side) [list $x0 $x1]
 }
 
 tapcell -distance 14 -tapcell_master $tap_cell
@@ -255,9 +254,9 @@ dict for {role inst} $sram_role {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     if {abs($pin_y - [$sram_box yMin] / double($dbu)) < 2.0} {
-      set row_y [expr {$pin_y - 4.0}]
+      set row_y [expr {[tile_floor [expr {[$sram_box yMin] / double($dbu)}]] - 4.0}]
     } elseif {abs($pin_y - [$sram_box yMax] / double($dbu)) < 2.0} {
-      set row_y [expr {$pin_y + 4.0}]
+      set row_y [expr {[tile_ceil [expr {[$sram_box yMax] / double($dbu)}]] + 4.0}]
     } else {
       continue
     }
@@ -371,12 +370,12 @@ foreach {stage x} [list $stage_one [expr {$west_inner - $stage_inset}] $stage_tw
 }
 puts "floorplan: symbol bus stages parked at the inner ends of the bus channel"
 
-# soft blockages keep other logic out of the rows left in the SRAM channels
+# soft blockages keep other logic out of the SRAM channels
 foreach side {west east} {
+  lassign $column_span($side) x0 x1
   foreach pair {0 1} {
-    set channel_y0 [expr {[lindex $macro_y [expr {$pair * 2}]] + $macro_height}]
-    set channel_y1 [lindex $macro_y [expr {$pair * 2 + 1}]]
-    set blockage [odb::dbBlockage_create $block [um $column_x($side)] [um $channel_y0] [um [expr {$column_x($side) + $macro_width}]] [um $channel_y1]]
+    lassign $channel_y($pair) y0 y1
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
     $blockage setSoft
   }
 }

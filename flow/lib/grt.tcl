@@ -30,12 +30,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "route: $count SRAM input pins carry an antenna gate area"
 
-# Part of met1 and met2 is kept for pin access. The adjustments are set here and not before placement, since the
-# placer would read them as congestion and spread the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Part of met1 and met2 is kept for pin access, and a fifth of met3 and met4 for the grid's via stacks and straps. The
+# adjustments are set here and not before placement, since the placer would read them as congestion.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.2
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set start [clock seconds]
@@ -70,27 +71,3 @@ close $channel
 report_summary $report
 write_db $build_dir/5_1_global_route.odb
 
-# detailed routing starts only from a global route whose timing is nearly met
-foreach corner [list $slow_corner $fast_corner] {
-  set scene [sta::find_scene $corner]
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  if {$setup < -0.1 || $hold < 0.0} {
-    error [format "global route at %s leaves setup %.3f ns and hold %.3f ns" $corner $setup $hold]
-  }
-}
-
-set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-puts "route: detailed route in [expr {[clock seconds] - $start}] s"
-
-# diodes added after routing need the router again
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/route_antennas.txt
-global_connect
-check_supplies
-
-write_db $build_dir/5_route.odb

@@ -1,0 +1,34 @@
+#!/bin/bash
+# the whole sign-off run on the final database, then the project's own checks; every failure is counted
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+logs=build/signoff_logs
+mkdir -p $logs
+failed=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > $logs/$name.log 2>&1; then
+    echo "signoff: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed+=($name)
+    echo "signoff: $name FAILED in $(( $(date +%s) - start )) s"
+    tail -n 30 $logs/$name.log
+  fi
+}
+
+# the command exits with 0 on PASS and on OPEN, where every miss stands in signoff/pending
+step command signoff run signoff/tds_sync.toml -j $threads --out build/signoff/tds_sync
+tail -n 1 $logs/command.log
+step scan_shift make scan-shift
+step four_state make four-state
+step clock_skew env STAGE=6_final openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+step floorplan env PLACED_DB=build/tds_sync/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff: ${#failed[@]} failed: ${failed[*]}"
+  exit 1
+fi
+echo "signoff: every step passed"

@@ -31,7 +31,7 @@ The bench runs pass on the RTL, coverage is above 90% of lines and branches, and
 make ci
 ```
 
-runs the model check and compares the regenerated cases with the committed ones, the sign-off command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it. `.ci/run` installs what these use and calls it.
+runs the model check and compares the regenerated cases with the committed ones, the sign-off command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it. `.ci/run` installs what these use and calls it.
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
@@ -40,12 +40,12 @@ The project needs the `signoff` command installed on the machine: it is the proj
 | Path | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top `tds_sync` |
-| `tb/` | self-checking testbench and a quiet model of the SRAM |
+| `tb/` | self-checking testbench, scan shift testbench and a quiet model of the SRAM |
 | `model/` | bit-exact reference model and the case generator (`make cases`) |
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib/`) and this block's setup and floorplan (`flow/tds_sync/`) |
-| `scripts/` | scan stitching, the floorplan and scan check, CI |
+| `scripts/` | scan stitching, the floorplan and scan check, the gate-level scan shift check, CI |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface manual, design review, verification plan |
 | `runs/` | runs table and the record of each run that decided something |
