@@ -310,7 +310,7 @@ While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused 
 Responses
 ~~~~~~~~~
 
-One response is sent at a time, header first, without gaps other than those caused by ``pkt_out_ready`` or by estimate SRAM arbitration. One further request may wait while a response is sent. ``pkt_in_ready`` is low while a request waits, so a third request is held on the port until the first response has ended.
+One response is sent at a time, header first, without gaps other than those caused by ``pkt_out_ready`` or by estimate SRAM arbitration. One further request may wait while a response is sent. ``pkt_in_ready`` is low while a request waits, so a third request is held on the port until the first response has ended. A response ends in the cycle after its last word is taken.
 
 Configuration
 -------------

@@ -280,6 +280,8 @@ Timing budget
 
 At the slow corner (ss, 1.60 V, 100 C) a core cycle of 12.207 ns leaves about 10.0 ns of logic after 0.37 ns of uncertainty, 5% derate, clock-to-output and setup. The accumulate loop of a lane is one 16-bit addition behind a local copy register. The squarers, the rotation products and the loop-filter products are pipelined with one multiplier stage per cycle, and the CORDIC performs one iteration per cycle.
 
+``pkt_out_ready`` and ``jd_est_ready`` arrive 6.7 ns and 4.9 ns after the edge. Each of them passes one gate and then reaches only the load enable of its port's output register and the valid flag of a skid register, which keeps the next word while the port waits. The FIFO behind the port hands a word to the skid register whenever that is empty, so its pointers and count, the read issue and occupancy and the stream state see registered signals only. A port gives a word a cycle while ready stays high.
+
 The symbol bus has three hops: west pin to stage 1 (about 700 um, 6.3 ns left after the 5.5 ns input delay), stage 1 to stage 2 (about 1,500 um, one cycle) and stage 2 to the east pin (about 700 um, 6.3 ns). The broadcast and symbol-bus nets keep at least 0.6 ns of setup slack in the closed database, because the kit update adds 12% wire capacitance on met1 to met3 and 8% on met4 and met5.
 
 SRAM read data arrive after the falling edge, leaving half a period on a typical-only model. Those paths, and every figure that rests on them, are estimates. The SRAM's delays are derated by 10% each way, and so are its setup and hold checks, towards the pessimistic side. Its hold times are negative, so the early (hold) check factor is 0.90 and the late (setup) one 1.10.

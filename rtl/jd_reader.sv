@@ -25,7 +25,6 @@ module jd_reader (
   logic [2:0]  occupancy;
   logic        issue;
   logic        cut;
-  logic        abort_pending;
 
   logic [2:0]  stage_valid;
   logic [2:0]  stage_last;
@@ -35,19 +34,29 @@ module jd_reader (
   logic [1:0]  read_pointer;
   logic [2:0]  fifo_count;
   logic        fifo_empty;
-  logic        out_free;
   logic        push;
   logic        bypass;
   logic        fifo_write;
   logic        fifo_read;
-  logic        load_last;
+  logic        offer;
+  logic        offer_last;
+  logic [31:0] offer_data;
+  logic        hand_last;
 
-  // a stream runs from the serving cell's done until its last word is on the port
-  assign cut = meas_begin & streaming;
+  logic        skid_valid;
+  logic        skid_last;
+  logic        skid_abort;
+  logic [31:0] skid_data;
+  logic        out_free;
+
+  // a stream runs from the serving cell's done until its last word is on the
+  // port, so a last word still in the skid register is cut too
+  assign cut = meas_begin & (streaming | skid_valid & skid_last);
 
   // reads are issued while fewer than five words are in flight or held, which
   // keeps a word a cycle across the three-cycle read latency
   assign occupancy = {2'd0, jd_est_valid}
+                   + {2'd0, skid_valid}
                    + fifo_count
                    + {2'd0, stage_valid[0]}
                    + {2'd0, stage_valid[1]}
@@ -67,7 +76,7 @@ module jd_reader (
         streaming <= 1'b1;
         issue_done <= 1'b0;
         jd_addr <= 9'd0;
-      end else if (cut || load_last) begin
+      end else if (cut || hand_last) begin
         streaming <= 1'b0;
       end else if (issue) begin
         jd_addr <= jd_addr + 9'd1;
@@ -89,13 +98,15 @@ module jd_reader (
 
   assign push = stage_valid[2];
 
-  // output buffer
-  assign out_free = ~jd_est_valid | jd_est_ready;
+  // output buffer, read into the skid register whenever that is empty, so
+  // that jd_est_ready reaches only the output register enable and skid_valid
   assign fifo_empty = fifo_count == 3'd0;
-  assign bypass = push & fifo_empty & out_free & ~abort_pending;
+  assign bypass = push & fifo_empty & ~skid_valid;
   assign fifo_write = push & ~bypass;
-  assign fifo_read = out_free & ~fifo_empty & ~abort_pending;
-  assign load_last = out_free & ~abort_pending & (fifo_empty ? push & stage_last[2] : fifo_entry[read_pointer][32]);
+  assign fifo_read = ~fifo_empty & ~skid_valid;
+  assign offer = push | ~fifo_empty;
+  assign {offer_last, offer_data} = fifo_empty ? {stage_last[2], est_rdata} : fifo_entry[read_pointer];
+  assign hand_last = offer & offer_last & ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -122,27 +133,42 @@ module jd_reader (
     end
   end
 
+  // skid register, also holding the abort word while the port word waits
+  assign out_free = ~jd_est_valid | jd_est_ready;
+
+  always_ff @(posedge clk) begin
+    if ((!skid_valid && offer) || cut) begin
+      skid_last <= offer_last & ~cut;
+      skid_abort <= cut;
+      skid_data <= offer_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= ~out_free & (skid_valid | offer | cut);
+    end
+  end
+
   // the word on the port stays until taken, and the abort word follows it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abort_pending <= 1'b0;
       jd_est_valid <= 1'b0;
       jd_est_last <= 1'b0;
       jd_est_data <= 32'd0;
-    end else if ((cut || abort_pending) && out_free) begin
-      abort_pending <= 1'b0;
-      jd_est_valid <= 1'b1;
-      jd_est_last <= 1'b1;
-      jd_est_data <= ABORT_WORD;
-    end else if (cut) begin
-      abort_pending <= 1'b1;
     end else if (out_free) begin
-      jd_est_valid <= push | ~fifo_empty;
-      if (!fifo_empty) begin
-        {jd_est_last, jd_est_data} <= fifo_entry[read_pointer];
-      end else if (push) begin
-        jd_est_last <= stage_last[2];
-        jd_est_data <= est_rdata;
+      jd_est_valid <= cut | skid_valid | offer;
+      if (cut || (skid_valid && skid_abort)) begin
+        jd_est_last <= 1'b1;
+        jd_est_data <= ABORT_WORD;
+      end else if (skid_valid) begin
+        jd_est_last <= skid_last;
+        jd_est_data <= skid_data;
+      end else if (offer) begin
+        jd_est_last <= offer_last;
+        jd_est_data <= offer_data;
       end
     end
   end

@@ -33,6 +33,7 @@ module pkt_response (
   logic        header_issued;
   logic [9:0]  payload_index;
   logic        issue_done;
+  logic        drained;
 
   logic [3:0]  occupancy;
   logic        room;
@@ -60,18 +61,32 @@ module pkt_response (
   logic [2:0]  read_pointer;
   logic [3:0]  fifo_count;
   logic        fifo_empty;
-  logic        out_free;
-  logic        taken;
   logic        bypass;
   logic        fifo_write;
   logic        fifo_read;
+  logic        offer;
+  logic        offer_last;
+  logic [31:0] offer_data;
+
+  logic        skid_valid;
+  logic        skid_last;
+  logic [31:0] skid_data;
+  logic        out_free;
 
   // response sequence
   assign request_take = request_valid & ~responding;
 
+  // response end
+  assign drained = issue_done
+                 & stage_valid == 4'd0
+                 & fifo_empty
+                 & ~skid_valid
+                 & ~pkt_out_valid;
+
   // reads are issued while fewer than six words are in flight or held, which
   // keeps a word a cycle across the read latency and the extra data stage
   assign occupancy = {3'd0, pkt_out_valid}
+                   + {3'd0, skid_valid}
                    + fifo_count
                    + {3'd0, stage_valid[0]}
                    + {3'd0, stage_valid[1]}
@@ -115,7 +130,7 @@ module pkt_response (
         payload_index <= 10'd0;
         issue_done <= 1'b0;
       end else begin
-        if (taken && pkt_out_last) begin
+        if (drained) begin
           responding <= 1'b0;
         end
         if (issue) begin
@@ -196,14 +211,14 @@ module pkt_response (
     end
   end
 
-  // output buffer: the entry at the write pointer is loaded with every push so
-  // that pkt_out_ready reaches only the pointers and the output register
-  assign taken = pkt_out_valid & pkt_out_ready;
-  assign out_free = ~pkt_out_valid | pkt_out_ready;
+  // output buffer, read into the skid register whenever that is empty, so
+  // that pkt_out_ready reaches only the output register enable and skid_valid
   assign fifo_empty = fifo_count == 4'd0;
-  assign bypass = push & fifo_empty & out_free;
+  assign bypass = push & fifo_empty & ~skid_valid;
   assign fifo_write = push & ~bypass;
-  assign fifo_read = out_free & ~fifo_empty;
+  assign fifo_read = ~fifo_empty & ~skid_valid;
+  assign offer = push | ~fifo_empty;
+  assign {offer_last, offer_data} = fifo_empty ? {push_last, push_data} : fifo_entry[read_pointer];
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -227,18 +242,37 @@ module pkt_response (
     end
   end
 
+  // skid register
+  assign out_free = ~pkt_out_valid | pkt_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid && offer) begin
+      skid_last <= offer_last;
+      skid_data <= offer_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= ~out_free & (skid_valid | offer);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_out_valid <= 1'b0;
       pkt_out_last <= 1'b0;
       pkt_out_data <= 32'd0;
     end else if (out_free) begin
-      pkt_out_valid <= push | ~fifo_empty;
-      if (!fifo_empty) begin
-        {pkt_out_last, pkt_out_data} <= fifo_entry[read_pointer];
-      end else if (push) begin
-        pkt_out_last <= push_last;
-        pkt_out_data <= push_data;
+      pkt_out_valid <= skid_valid | offer;
+      if (skid_valid) begin
+        pkt_out_last <= skid_last;
+        pkt_out_data <= skid_data;
+      end else if (offer) begin
+        pkt_out_last <= offer_last;
+        pkt_out_data <= offer_data;
       end
     end
   end
