@@ -61,7 +61,7 @@ $(BUILD)/2_2_pdn.stamp: $(BUILD)/2_1_floorplan.odb flow/lib/pdn.tcl $(VIEWS) FOR
 $(BUILD)/2_2_pdn.odb: $(BUILD)/2_2_pdn.stamp
 	$(call run,$(OPENROAD) flow/lib/pdn.tcl,2_2_pdn)
 
-$(BUILD)/3_place.stamp: $(BUILD)/2_2_pdn.odb $(BUILD)/1_synth.v flow/lib/place.tcl scripts/scan_stitch.tcl scripts/clock_root.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/3_place.stamp: $(BUILD)/2_2_pdn.odb $(BUILD)/1_synth.v flow/lib/place.tcl scripts/scan_stitch.tcl scripts/clock_root.tcl scripts/fanout_tree.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp

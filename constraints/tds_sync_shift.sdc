@@ -5,6 +5,8 @@ source constraints/tds_sync_clocks.sdc
 
 # test mode, so every reset comes straight from its port
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets released while it shifts, or the chains would be cleared
+set_case_analysis 1 [get_ports {rst_core_n rst_fe_n}]
 
 set core [at_mean_arrival clk_core]
 set fe [at_mean_arrival clk_fe]

@@ -14,6 +14,7 @@ puts "clock: trees built in [expr {[clock seconds] - $start}] s"
 # port delays now count from the mean clock arrival of the registers
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
+set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
 
 set report $report_dir/cts_timing.txt

@@ -3,6 +3,14 @@ source flow/lib/checks.tcl
 read_db $build_dir/5_route.odb
 set_dont_use $dont_use
 
+# a cell named like a net stops the netlist readers of sign-off
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "cell [$inst getName] has the name of a net"
+  }
+}
+
 # filler cells, then metal fill to the kit's density rules
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose

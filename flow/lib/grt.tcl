@@ -7,6 +7,7 @@ source $layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
+set_max_transition 0.5 [current_design]
 
 # The SRAM LEF states no antenna gate area, so the checker would pass any wire into its pins. A run-time copy gives
 # every input pin 0.06 um2, and the SRAMs are moved onto that copy's master, whose size and pins are the same.

@@ -6,6 +6,10 @@ source $layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/tds_sync_func.sdc
 
+# The flow repairs every net to 0.5 ns of slew, a third of the constraints' design limit. At 1.5 ns, placement left
+# the broadcast nets to the lanes slow and the worst path at -5.26 ns.
+set_max_transition 0.5 [current_design]
+
 # scan_en and test_mode are freed while ports are buffered and nets repaired, because buffer_ports skips an input under
 # case analysis and repair_design leaves a net that a port drives; the report then holds them as the function mode does
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -46,6 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# balanced tree for the scan enable
+source scripts/fanout_tree.tcl
+fanout_tree scan_en sky130_fd_sc_hd__buf_8
 
 # flip-flops keep their size until the clock tree is built, because each upsize re-estimates the unbuffered clock
 # net of 10,000 sinks, which stalled repair_design for over 20 minutes where it otherwise takes about one

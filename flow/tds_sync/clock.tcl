@@ -25,7 +25,7 @@ proc root_buffer {port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   set sinks [$net getITerms]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${port}_root]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${port}_root_buffer]
   set tree [odb::dbNet_create $block ${port}_root]
   $tree setSigType CLOCK
   foreach iterm $sinks {
