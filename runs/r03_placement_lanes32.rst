@@ -98,7 +98,7 @@ Stage times with 8 threads: synthesis about 2 minutes, floorplan 40 s, power gri
 
 Left open by this run:
 
-* 634 slew and 12 capacitance violations remain after placement repair. The worst is the wire from an SRAM ``dout0`` pin to its capture register (``est_rdata[4]`` at 1.31 ns against 0.5 ns, and ``u_sram_prof1`` ``dout0[3]`` at 0.04 pF against 0.03 pF), so some capture registers are not yet under their pins as DR-11 requires.
+* 634 slew and 12 capacitance violations remain after placement repair. The worst is the wire from an SRAM ``dout0`` pin to its capture register (``est_rdata[4]`` at 1.31 ns against 0.5 ns, and ``u_sram_prof1`` ``dout0[3]`` at 0.04 pF against 0.03 pF), so some capture registers are not yet under their pins as DR-11 requires. Figures at SRAM pins rest on the typical-only SRAM view and are estimates.
 * ``scan_en`` and ``test_mode`` are buffered as chains about 20 deep by repair; they need a balanced tree.
 * Flip-flop sizes are held during placement repair (see r02) and must be freed after the clock tree.
 * Timing-driven global placement is off.

@@ -6,7 +6,7 @@ Run r03 left 634 slew and 12 capacitance violations after placement repair, the 
     est_rdata[4]$_DFFE_PP_/D                0.50    1.31   -0.81 (VIOLATED)
     u_profile.u_sram_prof1.u_macro/dout0[3]    0.03    0.04   -0.01 (VIOLATED)
 
-The capture register of each SRAM wrapper held its value between reads, so synthesis put a load-enable multiplexer in front of each of its 256 flip-flops. The ``dout0`` pin then drove that multiplexer, which placement put up to 130 um from the parked flip-flop, instead of the flip-flop under the pin that DR-11 asks for. The capture register now loads at every edge. Its output is valid only in the third cycle after a read request, which is the only cycle in which any unit samples it, and all twelve bench runs, coverage and the mutant check still pass.
+Figures at SRAM pins rest on the typical-only SRAM view and are estimates. The capture register of each SRAM wrapper held its value between reads, so synthesis put a load-enable multiplexer in front of each of its 256 flip-flops. The ``dout0`` pin then drove that multiplexer, which placement put up to 130 um from the parked flip-flop, instead of the flip-flop under the pin that DR-11 asks for. The capture register now loads at every edge. Its output is valid only in the third cycle after a read request, which is the only cycle in which any unit samples it, and all twelve bench runs, coverage and the mutant check still pass.
 
 .. image:: r04_place_capture.png
    :width: 800

@@ -13,7 +13,7 @@ The SRAM clock pins are taken off before the tree builder runs and joined afterw
     u_capture.u_sram_sample0.u_macro/clk0 clk_core ss_100C_1v60 arrival 4.642 ns, register mean 4.149 ns
     u_profile.u_sram_prof1.u_macro/clk0 clk_core ss_100C_1v60 arrival 3.942 ns, register mean 4.149 ns
 
-The mean register insertion delay on ``clk_core`` is 4.15 ns at ss, and the SRAM clock pins arrive between 0.21 ns before and 0.49 ns after that mean. One hold miss of 45 ps was left at ff after the tree. The tree's insertion delay and spread are too large for the input ports, whose budgets count from the mean arrival.
+Figures at SRAM pins rest on the typical-only SRAM view and are estimates. The mean register insertion delay on ``clk_core`` is 4.15 ns at ss, and the SRAM clock pins arrive between 0.21 ns before and 0.49 ns after that mean. One hold miss of 45 ps was left at ff after the tree. The tree's insertion delay and spread are too large for the input ports, whose budgets count from the mean arrival.
 
 Global route
 ------------

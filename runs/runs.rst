@@ -77,7 +77,7 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - not run
      - 2909.50 x 2078.08 um, 46.01%
    * - r06
-     - this commit
+     - c2a32b3
      - 32
      - global route (detailed route trial below)
      - +0.057 at global route
@@ -86,3 +86,23 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 
      - 2909.50 x 2078.08 um, 46.01% / 50%
+   * - r06 trial
+     - c2a32b3
+     - 32
+     - detailed route of r06's global route
+     - 
+     - 
+     - 
+     - 0
+     - 0 after 5 passes, 0 antenna
+     - 
+   * - r07
+     - beb5132
+     - 32
+     - global route (stopped in detailed route)
+     - +0.493 at global route
+     - 0.000
+     - +0.332 ss, +0.058 ff
+     - 0
+     - 
+     - 2909.50 x 2078.08 um, 46.0%

@@ -164,7 +164,7 @@ foreach side {west east} {
     if {$space < $needed - 0.01} {
       fail [format "SRAM %s has %.2f um below it, under %.0f um" $role $space $needed]
     }
-    set outer_zone [list [expr {$side eq "west" ? $core_x0 : $x1}] $y0 [expr {$side eq "west" ? $x0 : $core_x1}] $y1]
+    set outer_zone [list [expr {$side eq "west" ? $core_x0 : $x1}] [expr {$level == 0 ? $core_y0 : $previous_top}] [expr {$side eq "west" ? $x0 : $core_x1}] $y1]
     lappend keepouts "outer strip beside $role" $outer_zone
     lappend keepouts "tiles of SRAM $role" [list [tile_floor $x0] [tile_floor $y0] [tile_ceil $x1] [tile_ceil $y1]]
     set previous_top $y1

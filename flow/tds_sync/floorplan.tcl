@@ -139,6 +139,12 @@ foreach side {west east} {
   cut_rows_in $x0 [lindex $channel_y(0) 1] $x1 [lindex $channel_y(1) 0]
   cut_rows_in $x0 [lindex $channel_y(1) 1] $x1 $bus_y0
   set column_span($side) [list $x0 $x1]
+
+  # tapcell cuts the first channel row over each macro within its 2 um halo, and the piece left in the outer strip
+  # is too short for a tap, so the outer strips keep no row at all
+  set outer0 [expr {$side eq "west" ? $core_x0 : $column_x(east) + $macro_width}]
+  set outer1 [expr {$side eq "west" ? $column_x(west) : $core_x1}]
+  cut_rows_in $outer0 $core_y0 $outer1 $bus_y0
 }
 
 tapcell -distance 14 -tapcell_master $tap_cell
