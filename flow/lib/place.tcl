@@ -42,6 +42,35 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -density $density -routability_driven
 
 source scripts/scan_stitch.tcl
+
+# the scan ports are joined to their chains only now, after the ports were buffered, so each gets its buffer here
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set others [lmap iterm [$net getITerms] {if {[string match *__buf_* [[[$iterm getInst] getMaster] getName]]} continue; set iterm}]
+  if {[llength $others] == 0} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 write_db $build_dir/3_1_global_place.odb
 
 # the parked interface registers are released, so that repair can size them and legalization keeps them beside their pins
