@@ -72,7 +72,7 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_p
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/tds_sync/clock.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp

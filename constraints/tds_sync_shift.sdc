@@ -20,16 +20,11 @@ set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# scan_en is not held but timed from its port, so its tree is checked at every scan flip-flop and clock gate. The
-# scan flip-flops' checks have no condition on SCE, so the shift paths into SCD are timed beside the capture paths
-# into D. The tester drives scan_en against each clock with its own budget, so each copy of the arrival reaches only
-# the flip-flops of its own clock and is no crossing.
+# scan_en is not held but timed from its port, so its tree is checked at every scan flip-flop and clock gate, and
+# bounded as a crossing at those on clk_fe. The scan flip-flops' checks have no condition on SCE, so the shift paths
+# into SCD are timed beside the capture paths into D.
 set_input_delay {*}$core -max $budget [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fe -max [expr {0.2 * $fe_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fe -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
-set_false_path -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # ports on the front-end clock, chain 15 with them
 set fe_inputs [get_ports {rst_fe_n fe_valid fe_data[*] scan_in[15]}]

@@ -5,7 +5,7 @@ set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$report_dir/cl
 set skew_target 0.3
 set insertion_target 2.5
 
-read_db $build_dir/$stage.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/$stage.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 if {[file exists $build_dir/${stage}_$slow_corner.spef]} {

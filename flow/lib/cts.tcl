@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
+source flow/tds_sync/clock_balance.tcl
 
 set report $report_dir/cts_timing.txt
 report_clock_skew -digits 3 > $report
