@@ -4,6 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 LANES ?=
 KIT_OVERRIDE ?=
+RECORD ?= 0
 export THREADS LANES KIT_OVERRIDE
 
 DESIGN := tds_sync
@@ -194,7 +195,7 @@ four-state-selftest:
 
 # the whole sign-off run and the project's own checks, from the final database
 signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
 
 # every landing
 ci:

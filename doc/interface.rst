@@ -476,7 +476,7 @@ Joint-detector estimate stream
 
 After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511.
 
-When the next measurement starts before the last word was taken, the stream is cut so that the measurement is never delayed. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one.
+When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one.
 
 Where requests meet
 -------------------

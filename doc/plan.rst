@@ -271,7 +271,7 @@ Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
 
-Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 40 sinks within 120 um. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. The SRAM clock pins are taken off before the tree is built and joined afterwards to the nearest leaf of the register tree of their own clock, so that each SRAM is clocked with the registers that launch and capture its data. The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r06 measured 4.66 ns of mean insertion and 1.42 ns of spread (0.61 ns between the 5th and 95th percentiles) on the best of five structures tried, so both aims are open.
+Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 40 sinks within 120 um. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. The SRAM clock pins are taken off before the tree is built and joined afterwards to the nearest leaf of the register tree of their own clock, so that each SRAM is clocked with the registers that launch and capture its data. After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r06 measured 4.66 ns of mean insertion and 1.42 ns of spread (0.61 ns between the 5th and 95th percentiles) on the best of five structures tried, so both aims are open.
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 
@@ -315,7 +315,7 @@ The floorplan is derived from the data flow. The eight macros (683.1 um by 416.5
 
 Every macro pin (``addr0``, ``din0``, ``dout0``, ``wmask0`` and the controls, on met4) lies on the macro edge that faces its channel. The global router works on tiles of 6.9 um and takes every track of a tile that a macro touches, giving back one track for each macro pin in it. A tile that holds a macro edge and rows is therefore closed to every net but the pins' own (DR-21). Each pin edge, and each column's inner edge, stands 0.3 um inside a tile boundary, so that the tile beyond it is whole, and no row is left in a tile that a macro touches.
 
-A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least 20 um and at least 130 um of bus channel, with up to a tile of alignment at each macro: about 2,066 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,782,024 um2, which gives these sizes (run r06):
+A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least 20 um and at least 130 um of bus channel, with up to a tile of alignment at each macro: about 2,066 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist of the frozen RTL is 2,784,854 um2, which gives these sizes (run r09):
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +324,13 @@ A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least
      - Size
      - Margin
    * - core
-     - 2,909.50 x 2,078.08 um
+     - 2,913.18 x 2,080.80 um
      - 
    * - die
-     - 2,932.50 x 2,094.40 um (1.4002:1)
+     - 2,936.18 x 2,097.12 um (1.4001:1), 6,157,520 um2
      - 
    * - starting utilization
-     - 46.01%
+     - 45.94%
      - 
    * - macro bottoms (both columns)
      - y = 24.76, 552.30, 990.76 and 1,518.30 um
@@ -345,8 +345,8 @@ A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least
      - 21.92 um
      - 
    * - bus channel
-     - 147.3 um of rows
-     - 59 um beyond the 88 um of bus pins
+     - 150.1 um of rows
+     - 62 um beyond the 88 um of bus pins
    * - centre between the columns
      - 1,511 um
      - 

@@ -105,4 +105,24 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - +0.332 ss, +0.058 ff
      - 0
      - 
-     - 2909.50 x 2078.08 um, 46.0%
+     - 2913.18 x 2080.80 um, 45.94%
+   * - r08
+     - c8fc4db
+     - 32
+     - clock tree (stopped; its placement is run r09's)
+     - +0.597 after the tree
+     - 0.000
+     - +0.255 ss, +0.041 ff
+     - 
+     - 
+     - 2913.18 x 2080.80 um, 45.94% / 50%
+   * - r09
+     - b93a850
+     - 32
+     - GDS and the whole sign-off run (SIGNOFF FAIL)
+     - +0.540 ``func``; -6.87 ``shift`` (sign-off)
+     - 0.000 ``func``
+     - -0.0007 ff ``func`` (sign-off)
+     - 0
+     - 0 (router, sign-off)
+     - 2913.18 x 2080.80 um, 45.94% / 50.56%

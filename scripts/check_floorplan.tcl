@@ -48,7 +48,7 @@ set columns {
 set north_pins {pkt_* xo_* ft_* clk_core rst_core_n test_mode scan_en scan_in* scan_out*}
 set south_pins {fe_* clk_fe rst_fe_n jd_*}
 
-# flow settings: signals and clocks on met1 to met4, met5 for power alone
+# flow settings: signals and clocks on met1 to met4, met5 for power alone (the routed layers are sign-off's)
 foreach {name value} [list signal $signal_layers clock $clock_layers] {
   if {![regexp {^met([1-4])-met([1-4])$} $value]} {
     fail "$name layers are $value, outside met1 to met4"
@@ -94,6 +94,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {__(fill|decap)} [$master getName]]} continue
   set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
 }
 puts [format "placed utilization %.2f%% with taps, tree and repair cells" [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]]
@@ -234,7 +235,7 @@ foreach inst [$block getInsts] {
     }
   }
   foreach {role zone} $channels {
-    if {[overlaps $box $zone] && ![dict exists $interface [$inst getName]] && ![regexp {__(tap|buf|clkbuf|inv|clkinv|dlygate|conb)} [$master getName]]} {
+    if {[overlaps $box $zone] && ![dict exists $interface [$inst getName]] && ![regexp {__(tap|buf|clkbuf|inv|clkinv|dlygate|conb|fill|decap|diode)} [$master getName]]} {
       fail "cell [$inst getName] lies in the channel under SRAM $role"
       incr stray
     }
@@ -301,15 +302,6 @@ dict for {side positions} $bus_positions {
       fail [format "bus pins on the %s edge stand %.3f um apart, not one met3 track" $side $step]
       break
     }
-  }
-}
-
-# signal wires and vias stay off met5
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [regexp {met5|via4} [odb::dbWireDecoder_decode $wire]]} {
-    fail "net [$net getName] is routed on met5"
   }
 }
 

@@ -20,7 +20,12 @@ step() {
 }
 
 # the command exits with 0 on PASS and on OPEN, where every miss stands in signoff/pending
-step command signoff run signoff/tds_sync.toml -j $threads --out build/signoff/tds_sync
+# RECORD=1 renews runs/signoff.csv from this run, to be committed with the change that moved the figures
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step command signoff run signoff/tds_sync.toml -j $threads --out build/signoff/tds_sync "${record[@]}"
 tail -n 1 $logs/command.log
 step scan_shift make scan-shift
 step four_state make four-state

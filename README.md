@@ -2,28 +2,34 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![placed layout, run r04](runs/r04_place_capture_small.png)
+![routed layout, run r09](runs/r09_route_small.png)
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through global placement are in place. The block is **not signed off**: clock tree, routing, the GDS and a whole sign-off run have not been done yet, and neither has the kit-update ECO. The figures below are from the commit that carries this README.
+The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-| Target | Required | Measured | Run |
+The block is **not signed off**. Run r09 took the full-size design (LANES = 32, eight SRAMs) through placement, the clock tree, global and detailed routing, fill and the GDS, and `make signoff` ran the whole sign-off command on it, then the project's own checks. The verdict is SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure and cause, and the run record (runs/r09_first_full_pass.rst) lists each check. The kit-update ECO has not been started. Figures come from run r09 (layout of commit b93a850); those that rest on the typical-only SRAM view are estimates.
+
+| Target | Required | Measured (run r09) | State |
 | --- | --- | --- | --- |
-| core clock | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns setup uncertainty | placed WNS 0.000 ns, TNS 0.000 ns (worst +1.17 ns), ideal clocks | r04 |
-| hold at ss and ff, 50 ps | slack not negative | not measured before the clock tree | open |
-| loop latency | at most 12,000 core cycles | 2,251 cycles | bench, every run |
-| size | about 37,000 cells, LANES 32 to 64 | 62,367 cells at LANES 32 (71,049 at 48 in the first synthesis) | r01, r04 |
-| outline | 1.4:1, long side east-west | 2,932.50 x 2,094.40 um die (1.4002:1) | r04 |
-| starting utilization | 46% | 46.01% | r04 |
-| pin edges, bus pin band | as in the plan | met by the floorplan check | r04 |
-| signal layers | met1 to met4, met5 power only | flow settings met by the floorplan check; no routing yet | r04 |
-| scan | full scan, chains of at most about 700 flip-flops | 15 chains of 604 or 605 on `clk_core`, one of 308 on `clk_fe` | r04 |
-| static IR drop | within 2% per rail | not measured | open |
+| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func`: WNS +0.536 ns at ss, +2.848 ns at tt, +3.691 ns at ff | met |
+| hold, 50 ps uncertainty | slack not negative at ss and ff | ff: -0.0007 ns on 2 scan paths in both modes; ss +0.246 ns, tt +0.076 ns | open |
+| scan shift timing | every mode met | `shift`: `scan_en` misses the 12.207 ns crossing bound at the 308 `clk_fe` scan flip-flops by 6.87 ns at ss (2.96 tt, 1.15 ff) | open |
+| power | sustained workload | 122.3 mW (79.1 mW of it the SRAMs at 8 mW each, an estimate) | measured |
+| loop latency | at most 12,000 core cycles | 2,251 cycles | met |
+| size | about 37,000 cells, LANES 32 to 64 | 62,652 cells in the synthesized netlist at LANES 32; 131,415 placed cells with taps, buffers and tree | estimate exceeded, check passes |
+| outline | 1.4:1, long side east-west, die area goal at most 6,200,000 um2 | 2,936.18 x 2,097.12 um (1.4001:1), 6,157,520 um2 | met |
+| starting utilization | 46% | 45.94% (50.56% after routing, fill aside) | met |
+| pin edges, bus pin band | as in the plan | met by the floorplan check | met |
+| routing | met1 to met4, met5 power only | routed with no DRC violation and no antenna violation | met |
+| scan | full scan, chains of at most about 700 flip-flops | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift simulation of all 16 chains on the final netlist | met |
+| clock tree | about 0.3 ns of spread and under about 2.5 ns of insertion on `clk_core` at ss | 4.67 ns mean insertion, 1.01 ns spread (0.49 ns between the 5th and 95th percentiles) at ss with extracted parasitics; 376.7 ps clock-pin slew at tt against 150 ps | open |
+| static IR drop | within 2% per rail | 0.21% (3.74 mV), fed at the met5 strap ends on the west and east edges, each SRAM at 8 mW (estimate) | met |
+| DRC, LVS | clean | DRC 0 (KLayout deck, density not checked by the command), LVS clean with the SRAMs as black boxes | met |
 | kit update ECO | no banned cell, at most 8% changed | not started | open |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; `--early` on the placed database gives PARTIAL with its five checks passed | r04 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | open |
 
-The bench runs pass on the RTL, coverage is above 90% of lines and branches, and the mutant check catches 28 of 30 and 18 of 20. Four survivors remain, and the verification plan, section Mutants, gives the reason for each.
+The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 28 of 30 and 18 of 20. Four survivors remain, and the verification plan, section Mutants, gives the reason for each.
 
 ## Test
 
@@ -32,6 +38,12 @@ make ci
 ```
 
 runs the model check and compares the regenerated cases with the committed ones, the sign-off command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it. `.ci/run` installs what these use and calls it.
+
+```
+make signoff
+```
+
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), runs `signoff run signoff/tds_sync.toml` whole, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), and the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about two hours on eight threads. `RECORD=1` renews `runs/signoff.csv`. The power source points in `signoff/tds_sync.toml` are written by `scripts/power_sources.tcl` from the grid database and must be written again when the grid moves.
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
@@ -50,4 +62,4 @@ The project needs the `signoff` command installed on the machine: it is the proj
 | `doc/` | specification, interface manual, design review, verification plan |
 | `runs/` | runs table and the record of each run that decided something |
 
-`make place` builds the placed database in `build/tds_sync/` and saves a database after each stage. `THREADS` (default 8) sets the thread count of every OpenROAD step.
+`THREADS` (default 8) sets the thread count of every OpenROAD step and of the sign-off command.
