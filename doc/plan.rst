@@ -271,7 +271,7 @@ Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
 
-Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 40 sinks within 120 um. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. The SRAM clock pins are taken off before the tree is built and joined afterwards to the nearest leaf of the register tree of their own clock, so that each SRAM is clocked with the registers that launch and capture its data. After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r06 measured 4.66 ns of mean insertion and 1.42 ns of spread (0.61 ns between the 5th and 95th percentiles) on the best of five structures tried, so both aims are open.
+Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 20 sinks within 50 um, which keeps most clock pins under the 150 ps slew limit at the typical corner. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. The SRAM clock pins are taken off before the tree is built and joined afterwards to the nearest leaf of the register tree of their own clock, so that each SRAM is clocked with the registers that launch and capture its data. After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r10 measured 4.32 ns of mean insertion and 1.08 ns of spread (0.53 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06, so both aims are open.
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 

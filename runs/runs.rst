@@ -126,3 +126,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router, sign-off)
      - 2913.18 x 2080.80 um, 45.94% / 50.56%
+   * - r10
+     - this commit
+     - 32
+     - GDS stage; sign-off timing checks only
+     - +0.517 ``func``; -6.56 ``shift`` (sign-off)
+     - 0.000 ``func``
+     - +0.0016 ff (sign-off)
+     - 0
+     - 0 (router)
+     - 2913.18 x 2080.80 um, 45.94%

@@ -45,15 +45,15 @@ proc root_buffer {port} {
 root_buffer clk_core
 root_buffer clk_fe
 
-# One tree below each root buffer. Leaf clusters of up to 40 sinks within 120 um take a level off the tree, which cut
-# the mean insertion at ss from 4.99 to 4.66 ns against 24 sinks within 60 um on the same placement.
+# One tree below each root buffer, with leaf clusters of up to 20 sinks within 50 um. Clusters of 40 sinks within
+# 120 um left 2,244 clock pins over the 150 ps slew limit at tt (run r09), and 20 within 50 um left 70 (run r10).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 120 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
   -apply_ndr none \
   -repair_clock_nets
 
