@@ -127,7 +127,7 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0 (router, sign-off)
      - 2913.18 x 2080.80 um, 45.94% / 50.56%
    * - r10
-     - this commit
+     - b576c2a
      - 32
      - GDS stage; sign-off timing checks only
      - +0.517 ``func``; -6.56 ``shift`` (sign-off)
