@@ -37,8 +37,23 @@ proc branch_mean {pins corner} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# one clkbuf_1 between a cell's CLK pin and its clock net, beside the cell
+proc delay_clock_pin {inst name} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] ${name}_cell]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $clock_pin connect $delayed
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set gates [lmap inst [$block getInsts] {if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {set inst} else continue}]
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -53,18 +68,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {$early < 0.15} continue
     set count [expr {max(1, int($early / 0.25))}]
     for {set index 0} {$index < $count} {incr index} {
-      set clock_pin [$gate findITerm CLK]
-      set net [$clock_pin getNet]
-      set name [$gate getName]_delay_$added
-      set buffer [odb::dbInst_create $block $delay_master ${name}_cell]
-      set delayed [odb::dbNet_create $block $name]
-      $delayed setSigType CLOCK
-      $clock_pin disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $delayed
-      $clock_pin connect $delayed
-      $buffer setLocation {*}[$gate getLocation]
-      $buffer setPlacementStatus PLACED
+      delay_clock_pin $gate [$gate getName]_delay_$added
       incr added
     }
     incr moved
@@ -131,18 +135,7 @@ dict for {name inst} $port_registers {
   if {$early < 0.3} continue
   set count [expr {max(1, int(($early - 0.1) / 0.25))}]
   for {set index 0} {$index < $count} {incr index} {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set delay_name [$inst getName]_delay_$index
-    set buffer [odb::dbInst_create $block $delay_master ${delay_name}_cell]
-    set delayed [odb::dbNet_create $block $delay_name]
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    $clock_pin connect $delayed
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    delay_clock_pin $inst [$inst getName]_delay_$index
     incr added
   }
   incr delayed_registers
