@@ -8,7 +8,7 @@
 
 The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-The block is **not signed off**. Run r09 took the full-size design (LANES = 32, eight SRAMs) through placement, the clock tree, global and detailed routing, fill and the GDS, and `make signoff` ran the whole sign-off command on it, then the project's own checks. The verdict is SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure and cause, and the run record (runs/r09_first_full_pass.rst) lists each check. The kit-update ECO has not been started. Figures come from run r09 (layout of commit b93a850); those that rest on the typical-only SRAM view are estimates. The current flow (run r10) differs from it only in the clock tree's leaf clusters, and only the command's timing checks were run on its layout: hold is then met at every corner (+0.0016 ns at ff), 70 clock pins instead of 2,244 stay over the 150 ps slew limit, and the `shift` miss is 6.56 ns. `signoff/pending` follows run r10.
+The block is **not signed off**. Run r09 took the full-size design (LANES = 32, eight SRAMs) through placement, the clock tree, global and detailed routing, fill and the GDS, and `make signoff` ran the whole sign-off command on it, then the project's own checks. The verdict is SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure and cause, and the record of run r09 lists each check. The kit-update ECO has not been started. Figures come from run r09 (layout of commit b93a850); those that rest on the typical-only SRAM view are estimates. The current flow (run r10) differs from it only in the clock tree's leaf clusters, and only the command's timing checks were run on its layout: hold is then met at every corner (+0.0016 ns at ff), 70 clock pins instead of 2,244 stay over the 150 ps slew limit, and the `shift` miss is 6.56 ns. `signoff/pending` follows run r10.
 
 | Target | Required | Measured (run r09) | State |
 | --- | --- | --- | --- |
