@@ -16,7 +16,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
-SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
+SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
 .PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
 
@@ -73,12 +73,14 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_p
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call run,$(OPENROAD) flow/lib/cts.tcl,4_cts)
 	@grep -E "^(ss|ff)_" $(REPORTS)/cts_timing.txt
+	$(call run,$(OPENROAD) flow/lib/hold_shift.tcl,4_cts_shift)
+	@grep -E "^(ss|ff)_" $(REPORTS)/cts_shift_timing.txt
 
 $(BUILD)/5_1_global_route.stamp: $(BUILD)/4_cts.odb flow/lib/grt.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)

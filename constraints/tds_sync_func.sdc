@@ -1,7 +1,22 @@
 source /opt/signoff/sdc.tcl
 set core_period 12.207
 set fe_period 97.656
-source constraints/tds_sync_clocks.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fe -period $fe_period [get_ports clk_fe]
+source constraints/tds_sync_common.sdc
+
+# crossings are bounded by one core period
+set crossing_bound 12.207
+
+# front-end to core: the Gray write pointer, the FIFO words read two synchronizer stages later, and the synchronized front-end reset
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
+
+# core to front end: the Gray read pointer and the synchronized core reset
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
 # scan shift disabled, so the scan multiplexers pass functional data
 set_case_analysis 0 [get_ports scan_en]

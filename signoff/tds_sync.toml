@@ -27,17 +27,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis, and scan_out is tied low in the RTL until then"
 
-# FIFO pointers and words between clk_fe and clk_core, in every mode
+# FIFO pointers and words between clk_fe and clk_core; in scan shift both clock ports carry one test clock
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sample_fifo.u_sync_wr_gray.d", "u_sample_fifo.rd_gray"]
 to = ["u_sample_fifo.u_sync_wr_gray.stage1", "u_sample_fifo.u_sync_rd_gray.stage1"]
+modes = ["func"]
 reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_fifo.storage"]
 to = ["sample_word"]
+modes = ["func"]
 reason = "a FIFO word is read only once the write pointer, through two clk_core stages, shows it written"
 
 # resets

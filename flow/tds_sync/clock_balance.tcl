@@ -142,3 +142,46 @@ dict for {name inst} $port_registers {
 }
 estimate_parasitics -placement
 puts "clock balance: [dict size $port_registers] registers on port paths, $delayed_registers delayed, $added delay cells in all"
+
+# In scan shift one test clock drives both clock ports, so the front-end tree must arrive with the core tree, or the
+# paths between the two domains miss hold in that mode. The clk_fe tree is short, and delay cells between its port
+# and its root buffer make up the difference at ss. In the function mode the crossings ignore clock latency.
+proc delay_clock_port {port name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] ${name}_cell]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $buffer setLocation {*}[[$block findInst ${port}_root_buffer] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc clock_gap {corner} {
+  set core [dict get [lindex [::clock_arrival::measure clk_core] 2] $corner]
+  set fe [dict get [lindex [::clock_arrival::measure clk_fe] 2] $corner]
+  return [sta::time_sta_ui [expr {$core - $fe}]]
+}
+
+set gap [clock_gap $slow_corner]
+set port_delays 0
+delay_clock_port clk_fe clk_fe_delay_$port_delays
+incr port_delays
+estimate_parasitics -placement
+set step [expr {$gap - [clock_gap $slow_corner]}]
+if {$step <= 0.0} {
+  error "a delay cell at the clk_fe port gained nothing"
+}
+set count [expr {int(round($gap / $step)) - 1}]
+for {set index 0} {$index < $count} {incr index} {
+  delay_clock_port clk_fe clk_fe_delay_$port_delays
+  incr port_delays
+}
+estimate_parasitics -placement
+puts [format "clock balance: clk_fe %.3f ns behind clk_core at %s, %d delay cells of %.3f ns at its port, gap now %.3f ns at %s and %.3f ns at %s" \
+  $gap $slow_corner $port_delays $step [clock_gap $slow_corner] $slow_corner [clock_gap $fast_corner] $fast_corner]

@@ -1,5 +1,3 @@
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-create_clock -name clk_fe -period $fe_period [get_ports clk_fe]
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -26,16 +24,3 @@ set_max_transition 1.5 [current_design]
 # neighbouring block
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-
-# crossings are bounded by one functional core period in every mode
-set crossing_bound 12.207
-
-# front-end to core: the Gray write pointer, the FIFO words read two synchronizer stages later, and the synchronized front-end reset
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
-# no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
-
-# core to front end: the Gray read pointer and the synchronized core reset
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
-# no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
