@@ -57,8 +57,76 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# leaves of a tree: nets below its root net, through the tree's buffers, that reach a register
-proc tree_leaves {root_name} {
+# Sinks that the clustering left alone hang on the tree's branch nets, up to several hundred um from their driver,
+# and their clock slew broke the 150 ps limit (70 pins in run r10). The sinks of every branch net are grouped within
+# 50 um, and each group gets a leaf buffer of its own at its centre.
+proc is_clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc group_sinks {sinks reach} {
+  set groups {}
+  while {[llength $sinks]} {
+    lassign [[lindex $sinks 0] getAvgXY] ok x0 y0
+    set group {}
+    set rest {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set sinks $rest
+  }
+  return $groups
+}
+
+set branch_nets 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set branches 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_buffer [$iterm getInst]]} {
+      incr branches
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$branches == 0 || [llength $sinks] == 0} continue
+  incr branch_nets
+  foreach group [group_sinks $sinks [expr {50 * $dbu}]] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set name [$net getName]_sink_$leaf_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${name}_buffer]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+}
+puts "clock: $leaf_buffers leaf buffers for the sinks of $branch_nets branch nets"
+
+# leaf buffers of a tree: buffers below its root net that drive registers
+proc leaf_drivers {root_name} {
   set block [ord::get_db_block]
   set front [list [$block findNet $root_name]]
   set leaves {}
@@ -69,24 +137,29 @@ proc tree_leaves {root_name} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+      if {[is_clock_buffer $cell]} {
         # dummy loads drive nothing
         set output [[$cell findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend front $output
         }
-      } elseif {[string match sky130_fd_sc_hd__sdf* $master]} {
+      } elseif {[string match sky130_fd_sc_hd__sdf* [[$cell getMaster] getName]]} {
         incr registers
       }
     }
     if {$registers} {
-      lappend leaves $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
     }
   }
   return $leaves
 }
 
+# Each SRAM clock pin gets a copy of the nearest leaf buffer, beside it and on the same input, so that the SRAM is
+# clocked with the registers around it without loading their leaf with a long wire.
 foreach {name root_name} $sram_clock {
   set inst [$block findInst $name]
   set pin_box [[$inst findITerm clk0] getBBox]
@@ -94,20 +167,24 @@ foreach {name root_name} $sram_clock {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance ""
-  foreach net [tree_leaves $root_name] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach driver [leaf_drivers $root_name] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf of $root_name for SRAM $name"
+    error "no leaf buffer of $root_name for SRAM $name"
   }
-  [$inst findITerm clk0] connect $best
-  puts [format "clock: %s clk0 on leaf %s of %s, driver %.0f um away" $name [$best getName] $root_name [expr {$best_distance / double($dbu)}]]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  [$inst findITerm clk0] connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s clk0 beside leaf buffer %s of %s, %.0f um away" $name [$best getName] $root_name [expr {$best_distance / double($dbu)}]]
 }
