@@ -43,12 +43,14 @@ global_placement -density $density -routability_driven
 
 source scripts/scan_stitch.tcl
 
-# the scan ports are joined to their chains only now, after the ports were buffered, so each gets its buffer here
+# The scan ports are joined to their chains only now, after the ports were buffered, so each gets its buffer here.
+# Every cell pin of the port's net moves to the buffer's inner net, so the functional loads of a chain's last flop
+# stay off the wire to the pin.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
-  set others [lmap iterm [$net getITerms] {if {[string match *__buf_* [[[$iterm getInst] getMaster] getName]]} continue; set iterm}]
+  set others [$net getITerms]
   if {[llength $others] == 0} continue
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${name}_buffer]
