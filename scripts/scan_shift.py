@@ -16,6 +16,7 @@ BENCH_LINE = re.compile(r"chain (\d+) (clk_core|clk_fe) length (\d+) measured (\
 VERDICT_LINE = re.compile(r"SCAN SHIFT (PASS|FAIL)\b")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 SCAN_FLOP = re.compile(r"^\s*sky130_fd_sc_hd__se?df(\w+?)_\d+\s", re.M)
 REPOSITORY = Path(__file__).resolve().parent.parent
 BENCH = REPOSITORY / "tb" / "scan_shift_tb.sv"
@@ -151,6 +152,9 @@ def read_netlist(text):
     for match in INSTANCE.finditer(text):
         pins = {pin: net.strip() for pin, net in CONNECTION.findall(match[3])}
         instances[match[2]] = {"cell": match[1], "pins": pins, "span": match.span()}
+    # an assign joins two nets like a buffer
+    for target, source in ASSIGN.findall(text):
+        instances[f"assign {target}"] = {"cell": "assign", "pins": {"A": source, "X": target}, "span": None}
     loads = {}
     for name, instance in instances.items():
         pins = instance["pins"]
