@@ -18,7 +18,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -165,6 +165,42 @@ scan-shift: $(NETLIST)
 # the check must fail on a garbled chain report, a missing or broken netlist, a chain that skips a flop and an open scan input
 scan-shift-selftest: $(NETLIST)
 	python3 scripts/scan_shift.py --selftest --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift_selftest
+
+# banned cells and scaled RC from the installed kit, for KIT_OVERRIDE=$(KIT_UPDATE)/kit.tcl
+KIT_UPDATE := build/kit_update
+KIT_SOURCES = $(shell python3 scripts/kit_update.py --inputs)
+
+# the kit files are named in setup.tcl, so they are listed only when the stamp is made
+.SECONDEXPANSION:
+$(KIT_UPDATE)/kit.stamp: scripts/kit_update.py flow/tds_sync/setup.tcl $$(KIT_SOURCES) FORCE
+	$(call stamp)
+
+$(KIT_UPDATE)/kit.tcl: $(KIT_UPDATE)/kit.stamp
+	python3 scripts/kit_update.py --out $(KIT_UPDATE)
+
+kit-update: $(KIT_UPDATE)/kit.tcl
+
+# the update must fail on a Liberty without delay gates, on a capacitance left unscaled and on unscaled rules
+kit-update-selftest:
+	python3 scripts/kit_update.py --selftest --out $(KIT_UPDATE)
+
+# setup slack of a closed database (DB, else the final one) with the present and the updated wire capacitance
+DB ?=
+KIT_MARGIN := env KIT_OVERRIDE= DB=$(DB) $(OPENROAD) scripts/kit_margin.tcl
+
+kit-margin: $(KIT_UPDATE)/kit.tcl
+	$(call run,env KIT_MARGIN_RULES=present $(KIT_MARGIN),kit_margin_present)
+	$(call run,env KIT_MARGIN_RULES=update $(KIT_MARGIN),kit_margin)
+	@grep "^kit margin:" $(LOGS)/kit_margin.log
+
+# the check must fail when the limit lies above the slack of every group
+kit-margin-selftest: $(KIT_UPDATE)/kit.tcl
+	$(call run,env KIT_MARGIN_RULES=present $(KIT_MARGIN),kit_margin_present)
+	@if env KIT_MARGIN_RULES=update KIT_MARGIN_LIMIT=100 REPORT=$(BUILD)/selftest/kit_margin.txt $(KIT_MARGIN) > $(LOGS)/kit_margin_selftest.log 2>&1; \
+	  then echo "kit margin passed a limit of 100 ns"; exit 1; fi
+	@grep "^kit margin: KIT MARGIN FAIL" $(LOGS)/kit_margin_selftest.log
+	@test $$(grep -cE "^kit margin: (sample|chip_phase|code_ring|symbol_bus) .* FAIL$$" $(LOGS)/kit_margin_selftest.log) -eq 4
+	@echo "kit margin failed on a limit above every slack, as it must"
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/tds_sync.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(BUILD)/early

@@ -284,7 +284,7 @@ At the slow corner (ss, 1.60 V, 100 C) a core cycle of 12.207 ns leaves about 10
 
 ``pkt_out_ready`` and ``jd_est_ready`` arrive 6.7 ns and 4.9 ns after the edge. Each of them passes one gate and then reaches only the load enable of its port's output register and the valid flag of a skid register, which keeps the next word while the port waits. The FIFO behind the port hands a word to the skid register whenever that is empty, so its pointers and count, the read issue and occupancy and the stream state see registered signals only. A port gives a word a cycle while ready stays high.
 
-The symbol bus has three hops: west pin to stage 1 (about 700 um, 6.3 ns left after the 5.5 ns input delay), stage 1 to stage 2 (about 1,500 um, one cycle) and stage 2 to the east pin (about 700 um, 6.3 ns). The broadcast and symbol-bus nets keep at least 0.6 ns of setup slack in the closed database, because the kit update adds 12% wire capacitance on met1 to met3 and 8% on met4 and met5.
+The symbol bus has three hops: west pin to stage 1 (about 700 um, 6.3 ns left after the 5.5 ns input delay), stage 1 to stage 2 (about 1,500 um, one cycle) and stage 2 to the east pin (about 700 um, 6.3 ns). The broadcast and symbol-bus nets keep at least 0.6 ns of setup slack in the closed database, so that they absorb the wire capacitance that the kit update adds.
 
 SRAM read data arrive after the falling edge, leaving half a period on a typical-only model. Those paths, and every figure that rests on them, are estimates. The SRAM's delays are derated by 10% each way, and so are its setup and hold checks, towards the pessimistic side. Its hold times are negative, so the early (hold) check factor is 0.90 and the late (setup) one 1.10.
 
@@ -356,3 +356,136 @@ The standard cells cover about 14% of the rows. Global placement aims at twice t
 The power grid has met1 rails, met4 straps over the standard-cell area and met5 straps across the whole die, which also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The block is fed at the west and east ends of the met5 straps, where a chip ring would feed it, and the drop analysis takes those points as its sources. Power is measured on the bench case ``workload``. Each SRAM is counted at 8 mW, and the static drop limit is 2% of 1.8 V on each rail. Signals use met1 to met4, and met5 carries power only.
 
 The hierarchy is flat. Flat timing of a hierarchy therefore does not apply, and every level item of the requirements applies to this one level.
+
+Kit update
+----------
+
+The kit update bans the delay gates, the clock buffers and inverters of drive 1, and the three- and four-input AOI and OAI cells of drive 1. It raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5, and leaves resistance and vias as they are. ``make kit-update`` applies it to the installed kit at build time and writes ``build/kit_update/kit.tcl`` for ``KIT_OVERRIDE``, which appends the banned cells to ``dont_use`` and points ``layer_rc`` and ``rc_rules`` at scaled copies of the platform's layer RC and the kit's OpenRCX rules.
+
+Cells are chosen from the typical Liberty by their ``function`` attribute and by the drive in the suffix of their name:
+
+* A delay gate is a cell of the ``dlygate`` family whose function is a buffer. Every drive is banned.
+* The Liberty marks no clock cells, so a clock buffer or inverter is a cell whose function is a buffer or an inverter and whose family name contains ``clk`` (``clkbuf``, ``clkinv``, ``clkinvlp``, ``clkdlybuf4s`` and the ``lpflow`` keep-alive clock cells).
+* An AOI or OAI cell has an output that is the complement of an AND-OR or OR-AND in which each input appears once, with at least two terms and at least one term of two inputs. Pins whose names end in ``_N`` enter inverted, so ``a21boi``, ``a2bb2oi``, ``o21bai`` and ``o2bb2ai`` count, while a non-inverting ``a21o`` does not. The inputs are the pins of the function, so ``a221oi``, ``a311oi``, ``a2111oi`` and the other cells of five and six inputs stay allowed.
+* Drive 0 cells (``a21boi_0``, ``o21ai_0``) are not drive 1 and stay allowed, although they are weaker.
+
+The update must find at least one cell of each class. The table below is written by ``scripts/kit_update.py --table``, with names given without the prefix ``sky130_fd_sc_hd__``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Class
+     - Function and drive
+   * - ``a211oi_1``
+     - AOI or OAI
+     - 4-input AOI of (A1&A2) (B1) (C1), drive 1
+   * - ``a21boi_1``
+     - AOI or OAI
+     - 3-input AOI of (A1&A2) (B1_N), drive 1
+   * - ``a21oi_1``
+     - AOI or OAI
+     - 3-input AOI of (A1&A2) (B1), drive 1
+   * - ``a22oi_1``
+     - AOI or OAI
+     - 4-input AOI of (A1&A2) (B1&B2), drive 1
+   * - ``a2bb2oi_1``
+     - AOI or OAI
+     - 4-input AOI of (A1_N&A2_N) (B1&B2), drive 1
+   * - ``a31oi_1``
+     - AOI or OAI
+     - 4-input AOI of (A1&A2&A3) (B1), drive 1
+   * - ``clkbuf_1``
+     - clock buffer or inverter
+     - clock buffer (clkbuf, X = A), drive 1
+   * - ``clkdlybuf4s15_1``
+     - clock buffer or inverter
+     - clock buffer (clkdlybuf4s15, X = A), drive 1
+   * - ``clkdlybuf4s18_1``
+     - clock buffer or inverter
+     - clock buffer (clkdlybuf4s18, X = A), drive 1
+   * - ``clkdlybuf4s25_1``
+     - clock buffer or inverter
+     - clock buffer (clkdlybuf4s25, X = A), drive 1
+   * - ``clkdlybuf4s50_1``
+     - clock buffer or inverter
+     - clock buffer (clkdlybuf4s50, X = A), drive 1
+   * - ``clkinv_1``
+     - clock buffer or inverter
+     - clock inverter (clkinv, Y = !A), drive 1
+   * - ``dlygate4sd1_1``
+     - delay gate
+     - delay gate (X = A), drive 1
+   * - ``dlygate4sd2_1``
+     - delay gate
+     - delay gate (X = A), drive 1
+   * - ``dlygate4sd3_1``
+     - delay gate
+     - delay gate (X = A), drive 1
+   * - ``lpflow_clkbufkapwr_1``
+     - clock buffer or inverter
+     - clock buffer (lpflow_clkbufkapwr, X = A), drive 1
+   * - ``lpflow_clkinvkapwr_1``
+     - clock buffer or inverter
+     - clock inverter (lpflow_clkinvkapwr, Y = !A), drive 1
+   * - ``o211ai_1``
+     - AOI or OAI
+     - 4-input OAI of (A1|A2) (B1) (C1), drive 1
+   * - ``o21ai_1``
+     - AOI or OAI
+     - 3-input OAI of (A1|A2) (B1), drive 1
+   * - ``o21bai_1``
+     - AOI or OAI
+     - 3-input OAI of (A1|A2) (B1_N), drive 1
+   * - ``o22ai_1``
+     - AOI or OAI
+     - 4-input OAI of (A1|A2) (B1|B2), drive 1
+   * - ``o2bb2ai_1``
+     - AOI or OAI
+     - 4-input OAI of (A1_N|A2_N) (B1|B2), drive 1
+   * - ``o31ai_1``
+     - AOI or OAI
+     - 4-input OAI of (A1|A2|A3) (B1), drive 1
+
+In the OpenRCX rules, Metal N is routing level N of the technology LEF (li1 is level 1). The coupling and fringe columns of every table of a wire on met1 to met5 are scaled by that layer's factor. The RESOVER tables hold distances and resistance only and are copied unchanged. One net between two neighbours on each layer, extracted with both rule sets at all three corners, must gain its layer's factor within 0.2%.
+
+The margin check (``make kit-margin``) extracts a closed database with the present and the scaled rules, reads the ``func`` constraints after each, and holds the groups below to the setup slack that the timing budget requires at the slow corner. The fast corner is extracted as well, because the port budgets take their reference register from the mean clock arrival at both corners. A group fails the check when it matches no net, a number of nets other than the RTL gives, or no constrained path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets in the netlist
+   * - window sample
+     - ``u_corr_ctrl.root_sample[*]`` and ``u_corr_ctrl.u_bcast.group[*].copy_sample[*]``
+   * - chip phase
+     - ``u_corr_ctrl.root_index[*]`` and ``u_corr_ctrl.u_bcast.group[*].copy_index[*]``
+   * - code ring
+     - ``u_corr_ctrl.u_array.lane[*].u_lane.code_bit``, the ring taps
+   * - symbol bus
+     - the ``sym_in_*`` and ``sym_out_*`` port nets and ``u_sym_pipe.stage1_*``
+
+Flat synthesis names each ring tap register after the lane input that it feeds, and merges some ``copy_index`` bits into the lanes' ``swap`` registers, so the groups are found by net name rather than by register. The stage 2 registers take the names of the ``sym_out_*`` ports, and their paths are found through the port nets.
+
+On the database of run r09 the scaled rules raise the net capacitance at ss by 11.9%. The worst setup slack falls from 0.540 ns to 0.157 ns, and every group stays above its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Present rules (ns)
+     - Updated rules (ns)
+   * - window sample
+     - 3.025
+     - 2.724
+   * - chip phase
+     - 2.076
+     - 1.731
+   * - code ring
+     - 2.090
+     - 1.712
+   * - symbol bus
+     - 3.060
+     - 2.980
+
+That database still holds 6,356 instances of banned cells among the 82,263 of its netlist, 707 of them ``dlygate4sd3_1`` hold buffers and 256 ``clkbuf_1`` cells, and the clock balance step places ``clkbuf_1`` delay cells by name.
