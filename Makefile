@@ -18,7 +18,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest sram-derate sram-derate-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -150,6 +150,29 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	  then echo "check_floorplan passed an SRAM pin edge off its routing tile"; exit 1; fi
 	@grep -q "routing tile" $(BUILD)/selftest/tile.log
 	@echo "check_floorplan failed on all three bad inputs, as it must"
+
+# SRAM derates on the final database against the same timing with unit SRAM factors. The targets leave the database
+# to the script, which fails without it, so a copied database is checked as it is and not rebuilt.
+sram-derate:
+	$(OPENROAD) scripts/check_sram_derate.tcl
+
+# the check must fail when the SDC's early check factor on the SRAM is 1.10, which moves its negative hold times earlier
+sram-derate-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@{ echo 'source constraints/tds_sync_func.sdc'; \
+	  echo 'set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]'; } > $(BUILD)/selftest/sram_hold_optimistic.sdc
+	@if SDC=$(BUILD)/selftest/sram_hold_optimistic.sdc REPORT=$(BUILD)/selftest/sram_derate_optimistic.txt \
+	  $(OPENROAD) scripts/check_sram_derate.tcl > $(BUILD)/selftest/sram_derate_optimistic.log 2>&1; \
+	  then echo "check_sram_derate passed an early check factor of 1.10"; exit 1; fi
+	@grep -q "^FAIL ss_100C_1v60 .* hold: " $(BUILD)/selftest/sram_derate_optimistic.log
+	@grep -q "^FAIL ff_n40C_1v95 .* hold: " $(BUILD)/selftest/sram_derate_optimistic.log
+	@if grep "^FAIL" $(BUILD)/selftest/sram_derate_optimistic.log | grep -v " hold: "; \
+	  then echo "check_sram_derate failed on more than the hold checks"; exit 1; fi
+	@grep "^check_sram_derate:" $(BUILD)/selftest/sram_derate_optimistic.log
+	@REPORT=$(BUILD)/selftest/sram_derate_project.txt $(OPENROAD) scripts/check_sram_derate.tcl > $(BUILD)/selftest/sram_derate_project.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/selftest/sram_derate_project.log; echo "check_sram_derate failed on the project's SDC"; exit 1; }
+	@grep "^check_sram_derate:" $(BUILD)/selftest/sram_derate_project.log
+	@echo "check_sram_derate failed on the optimistic hold factor and passed the project's SDC, as it must"
 
 # gate-level scan shift through every chain, on the final netlist unless NETLIST and CHAINS name others
 NETLIST ?= $(BUILD)/6_final.v

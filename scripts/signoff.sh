@@ -30,6 +30,7 @@ tail -n 1 $logs/command.log
 step scan_shift make scan-shift
 step four_state make four-state
 step clock_skew env STAGE=6_final openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+step sram_derate make sram-derate
 step floorplan env PLACED_DB=build/tds_sync/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 if [ ${#failed[@]} -gt 0 ]; then

@@ -43,7 +43,7 @@ runs the model check and compares the regenerated cases with the committed ones,
 make signoff
 ```
 
-rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), runs `signoff run signoff/tds_sync.toml` whole, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), and the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about two hours on eight threads. `RECORD=1` renews `runs/signoff.csv`. The power source points in `signoff/tds_sync.toml` are written by `scripts/power_sources.tcl` from the grid database and must be written again when the grid moves.
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), runs `signoff run signoff/tds_sync.toml` whole, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), and the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks. The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about two hours on eight threads. `RECORD=1` renews `runs/signoff.csv`. The power source points in `signoff/tds_sync.toml` are written by `scripts/power_sources.tcl` from the grid database and must be written again when the grid moves.
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
