@@ -9,6 +9,8 @@ export THREADS LANES KIT_OVERRIDE
 
 DESIGN := tds_sync
 BUILD := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
+BANNED_CELLS := build/kit_update/banned_cells.txt
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -no_splash -exit
@@ -18,7 +20,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early early-eco eco-check eco-check-selftest cases function four-state four-state-selftest signoff ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -168,6 +170,21 @@ scan-shift-selftest: $(NETLIST)
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/tds_sync.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(BUILD)/early
+
+# The ECO level's constraints are judged on the closed flow's placed database, since CI builds no ECO database. Its
+# corners name the kit update's extraction rules, so the update is written first.
+early-eco: $(BUILD)/3_place.odb kit-update
+	signoff run signoff/tds_sync_eco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(ECO_BUILD)/early
+
+# banned cells and changed instances of the kit-update ECO against the closed database
+eco-check: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(BANNED_CELLS)
+	python3 scripts/eco_check.py --closed $(BUILD) --eco $(ECO_BUILD) --banned $(BANNED_CELLS) \
+	  --report $(ECO_BUILD)/reports/eco_change.txt --work $(ECO_BUILD)/eco_check
+
+# the check must count an edited copy of the closed database exactly, and fail on a banned cell left in, on 9% of the
+# cells resized and on a missing database, a garbled, empty or unknown banned list and a DEF of another database
+eco-check-selftest: $(BUILD)/6_final.odb
+	python3 scripts/eco_check.py --selftest --closed $(BUILD) --work build/eco_check_selftest
 
 # reference model check and the generated cases
 cases:

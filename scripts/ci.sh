@@ -31,6 +31,7 @@ step four_state make four-state
 step place make place
 step floorplan make check-floorplan
 step early make early
+step early_eco make early-eco
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

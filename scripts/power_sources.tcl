@@ -1,6 +1,5 @@
 source flow/tds_sync/setup.tcl
 set grid_db [expr {[info exists ::env(GRID_DB)] ? $::env(GRID_DB) : "$build_dir/2_2_pdn.odb"}]
-set config signoff/tds_sync.toml
 
 if {![file exists $grid_db]} {
   error "no database at $grid_db"
@@ -38,33 +37,36 @@ foreach net {VDD VSS} {
   lappend block_lines "\]"
 }
 
-# the arrays replace the old ones in place, the first keeping its line
-set channel [open $config]
-set lines [split [string trimright [read $channel] \n] \n]
-close $channel
-set kept {}
-set start -1
-set skipping 0
-foreach line $lines {
-  if {[regexp {^sources\.(VDD|VSS) = \[$} $line]} {
-    if {$start < 0} {
-      set start [llength $kept]
+# The arrays replace the old ones in place, the first keeping its line. The ECO keeps the grid, so its level takes the
+# same points.
+foreach config {signoff/tds_sync.toml signoff/tds_sync_eco.toml} {
+  set channel [open $config]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set kept {}
+  set start -1
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^sources\.(VDD|VSS) = \[$} $line]} {
+      if {$start < 0} {
+        set start [llength $kept]
+      }
+      set skipping 1
+      continue
     }
-    set skipping 1
-    continue
-  }
-  if {$skipping} {
-    if {$line eq "\]"} {
-      set skipping 0
+    if {$skipping} {
+      if {$line eq "\]"} {
+        set skipping 0
+      }
+      continue
     }
-    continue
+    lappend kept $line
   }
-  lappend kept $line
+  if {$start < 0 || $skipping} {
+    error "$config has no complete sources.VDD or sources.VSS array under \[power\]"
+  }
+  set channel [open $config w]
+  puts $channel [join [concat [lrange $kept 0 [expr {$start - 1}]] $block_lines [lrange $kept $start end]] \n]
+  close $channel
+  puts "power sources: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS met5 straps, fed at both die edges, written to $config"
 }
-if {$start < 0 || $skipping} {
-  error "$config has no complete sources.VDD or sources.VSS array under \[power\]"
-}
-set channel [open $config w]
-puts $channel [join [concat [lrange $kept 0 [expr {$start - 1}]] $block_lines [lrange $kept $start end]] \n]
-close $channel
-puts "power sources: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS met5 straps, fed at both die edges, written to $config"

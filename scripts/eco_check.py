@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+DUMP_SCRIPT = REPOSITORY / "scripts" / "eco_dump.tcl"
+SETUP_SCRIPT = REPOSITORY / "flow" / "tds_sync" / "setup.tcl"
+EDIT_SCRIPT = REPOSITORY / "scripts" / "eco_check_selftest.tcl"
+LIMIT_PCT = 8.0
+CELL_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
+DUMP_FIELDS = {"design": 1, "liberty": 1, "units": 1, "master": 4, "inst": 5, "end": 1}
+ROUTING = re.compile(r"\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s")
+SEGMENT = re.compile(r"\s(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s")
+UNROUTED = hashlib.sha1(b"").digest()
+
+# added cells get a reason from the prefix that the repair commands give their names
+REASONS = [
+    ("hold buffer", re.compile(r"(eco_)?hold", re.I)),
+    ("timing repair", re.compile(r"(eco_)?(rebuffer|split|clone|gate_clone|sizeup)", re.I)),
+    ("design repair", re.compile(r"(eco_)?(wire|load_slew|max_cap|max_length|fanout|repair|slew)", re.I)),
+    ("clock tree", re.compile(r"(clkbuf|clkload|cts)", re.I)),
+    ("port buffer", re.compile(r"(input|output)\d", re.I)),
+]
+ROLES = {"CORE_ANTENNACELL": "antenna diode", "CORE_WELLTAP": "tap", "CORE_SPACER": "filler"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def sha256(*paths):
+    digest = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as channel:
+            while block := channel.read(1 << 24):
+                digest.update(block)
+    return digest.hexdigest()
+
+
+def dump(database, work, timeout):
+    """Instances and masters of one database, through openroad; the text is kept for a database of the same content."""
+    if not database.is_file():
+        raise CheckError(f"no database at {database}")
+    work.mkdir(parents=True, exist_ok=True)
+    key = sha256(database, DUMP_SCRIPT, SETUP_SCRIPT)[:20]
+    text_path = work / f"dump_{key}.txt"
+    if not text_path.is_file():
+        log = work / f"dump_{key}.log"
+        partial = work / f"dump_{key}.partial"
+        command = ["openroad", "-no_init", "-no_splash", "-exit", str(DUMP_SCRIPT)]
+        environment = {"DUMP_DB": str(database.resolve()), "DUMP_OUT": str(partial.resolve())}
+        try:
+            with open(log, "w") as channel:
+                result = subprocess.run(command, stdout=channel, stderr=subprocess.STDOUT, timeout=timeout,
+                                        cwd=REPOSITORY, env={**os.environ, **environment})
+        except FileNotFoundError:
+            raise CheckError("openroad is not installed")
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"openroad ran out of its {timeout} s on {database}, see {log}")
+        if result.returncode != 0 or not partial.is_file():
+            raise CheckError(f"openroad could not dump {database} (exit {result.returncode}), see {log}")
+        partial.rename(text_path)
+    return read_dump(text_path, database)
+
+
+def read_dump(path, database):
+    found = {"masters": {}, "insts": {}, "design": None, "liberty": None, "units": None, "end": None}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        kind, *fields = line.split("\t")
+        if DUMP_FIELDS.get(kind) != len(fields) or found["end"] is not None:
+            raise CheckError(f"{path} line {number} cannot be parsed: {line[:120]}")
+        if kind == "master":
+            name, master_type, outputs, inputs = fields
+            found["masters"][name] = (master_type, int(outputs), int(inputs))
+        elif kind == "inst":
+            name, master, x, y, orient = fields
+            if name in found["insts"]:
+                raise CheckError(f"{path} line {number} repeats instance {name}")
+            found["insts"][name] = (master, int(x), int(y), orient)
+        elif kind in ("end", "units"):
+            found[kind] = int(fields[0])
+        else:
+            found[kind] = fields[0]
+    if found["end"] is None or found["end"] != len(found["insts"]):
+        raise CheckError(f"the dump of {database} is incomplete ({path})")
+    if not found["insts"] or not found["masters"] or not found["units"] or not found["liberty"]:
+        raise CheckError(f"the dump of {database} lacks its instances, masters, units or Liberty file")
+    unknown = {master for master, *_ in found["insts"].values()} - found["masters"].keys()
+    if unknown:
+        raise CheckError(f"{database} uses masters that its libraries lack: {sorted(unknown)[:5]}")
+    return found
+
+
+def kind_of(masters, name):
+    """cell, macro or physical (no output pin: fill, decap, tap, antenna diode)."""
+    master_type, outputs, _ = masters[name]
+    if outputs == 0:
+        return "physical"
+    return "macro" if master_type.startswith("BLOCK") else "cell"
+
+
+def read_banned(path, masters):
+    if not path.is_file():
+        raise CheckError(f"no banned cell list at {path}")
+    banned = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        name = line.strip()
+        if not name:
+            continue
+        if not CELL_NAME.fullmatch(name):
+            raise CheckError(f"{path} line {number} cannot be parsed: {line[:120]}")
+        if name not in masters:
+            raise CheckError(f"{path} line {number} names {name}, which is no cell of the library")
+        banned.add(name)
+    if not banned:
+        raise CheckError(f"{path} lists no cell")
+    return banned
+
+
+def read_liberty(path):
+    """{cell: (input pins, {output pin: function})} of the cells at the top of a Liberty library."""
+    if not path.is_file():
+        raise CheckError(f"no Liberty file at {path}")
+    cells, cell, pin, depth = {}, None, None, 0
+    for line in path.read_text().splitlines():
+        text = line.strip()
+        if depth == 1 and (match := re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', text)):
+            cell = cells.setdefault(match[1], (set(), {}))
+        elif depth == 2 and cell and (match := re.match(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)', text)):
+            pin = match[1]
+        elif depth == 3 and pin and (match := re.match(r'(direction|function)\s*:\s*"?([^";]*)"?\s*;', text)):
+            if match[1] == "direction" and match[2] == "input":
+                cell[0].add(pin)
+            elif match[1] == "direction":
+                cell[1].setdefault(pin, None)
+            else:
+                cell[1][pin] = match[2]
+        depth += text.count("{") - text.count("}")
+        if depth < 3:
+            pin = None
+        if depth < 2:
+            cell = None
+    if not cells:
+        raise CheckError(f"no cell read from {path}")
+    return cells
+
+
+def truth_table(expression, inputs):
+    """The function as a bit mask over all input values. Of Liberty's operators ! binds tightest, then &, ^, |."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*^|+()]", expression)
+    if "".join(tokens) != re.sub(r"\s+", "", expression):
+        raise CheckError(f"cannot read the function {expression}")
+    rows = 1 << len(inputs)
+    full = (1 << rows) - 1
+    columns = {pin: sum(1 << row for row in range(rows) if row >> index & 1) for index, pin in enumerate(inputs)}
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            value = either()
+            if take() != ")":
+                raise CheckError(f"unbalanced function {expression}")
+        elif token == "!":
+            value = full & ~primary()
+        elif token in ("0", "1"):
+            value = full * int(token)
+        elif token in columns:
+            value = columns[token]
+        else:
+            raise CheckError(f"the function {expression} reads {token}, which is no input")
+        while peek() == "'":
+            take()
+            value = full & ~value
+        return value
+
+    def both():
+        value = primary()
+        while peek() in ("&", "*") or (peek() is not None and peek() not in ("^", "|", "+", ")", "'")):
+            if peek() in ("&", "*"):
+                take()
+            value &= primary()
+        return value
+
+    def differ():
+        value = both()
+        while peek() == "^":
+            take()
+            value ^= both()
+        return value
+
+    def either():
+        value = differ()
+        while peek() in ("|", "+"):
+            take()
+            value |= differ()
+        return value
+
+    value = either()
+    if position != len(tokens):
+        raise CheckError(f"cannot read the function {expression}")
+    return value
+
+
+def signature(liberty, name):
+    """Input pins and truth tables of a combinational cell, or None for a cell without a plain function."""
+    if name not in liberty:
+        return None
+    inputs, outputs = liberty[name]
+    if not outputs or None in outputs.values():
+        return None
+    order = sorted(inputs)
+    try:
+        return tuple(order), tuple(sorted((pin, truth_table(function, order)) for pin, function in outputs.items()))
+    except CheckError:
+        return None
+
+
+def read_def(path):
+    """Design name, component masters and a digest of each net's wiring, from a DEF as openroad writes it."""
+    if not path.is_file():
+        raise CheckError(f"no DEF at {path}")
+    design, section, declared = None, None, {}
+    masters, nets, statement = Counter(), {}, []
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            text = line.strip()
+            if section is None:
+                if match := re.fullmatch(r"DESIGN (\S+) ;", text):
+                    design = match[1]
+                elif match := re.fullmatch(r"(COMPONENTS|NETS) (\d+) ;", text):
+                    section = match[1]
+                    declared[section] = int(match[2])
+                continue
+            if text == f"END {section}":
+                if statement:
+                    raise CheckError(f"{path} line {number}: the {section} section ends inside a statement")
+                section = None
+                continue
+            if not statement and not text.startswith("- "):
+                raise CheckError(f"{path} line {number} cannot be parsed: {text[:120]}")
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            words = statement[0].split()
+            if section == "COMPONENTS":
+                if len(words) < 3:
+                    raise CheckError(f"{path} line {number} cannot be parsed: {text[:120]}")
+                masters[words[2]] += 1
+            else:
+                whole = " " + " ".join(statement)[:-1] + " "
+                start = ROUTING.search(whole)
+                segments = [" ".join(part.split()) for part in SEGMENT.split(whole[start.start():])] if start else []
+                segments = sorted(part for part in segments if part)
+                nets[words[1]] = hashlib.sha1("\n".join(segments).encode()).digest()
+            statement = []
+    if design is None or section is not None or set(declared) != {"COMPONENTS", "NETS"}:
+        raise CheckError(f"{path} lacks its DESIGN, COMPONENTS or NETS section, or is cut short")
+    if sum(masters.values()) != declared["COMPONENTS"] or len(nets) != declared["NETS"]:
+        raise CheckError(f"{path} declares {declared['COMPONENTS']} components and {declared['NETS']} nets, "
+                         f"and holds {sum(masters.values())} and {len(nets)}")
+    return design, masters, nets
+
+
+def reason_of(name):
+    for reason, pattern in REASONS:
+        if pattern.match(name):
+            return reason
+    return "other"
+
+
+def short(name):
+    return name.removeprefix("sky130_fd_sc_hd__")
+
+
+def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
+    closed = dump(closed_dir / "6_final.odb", work, timeout)
+    eco = dump(eco_dir / "6_final.odb", work, timeout)
+    masters = {**closed["masters"], **eco["masters"]}
+    banned = read_banned(banned_path, masters)
+    liberty = read_liberty(Path(eco["liberty"]))
+    signatures = {}
+
+    def one_for_one(old, new):
+        """A banned master replaced by an allowed one of the same function."""
+        for name in (old, new):
+            if name not in signatures:
+                signatures[name] = signature(liberty, name)
+        return old in banned and new not in banned and signatures[old] is not None \
+            and signatures[old] == signatures[new]
+
+    # each DEF must be its database's
+    wiring = {}
+    for label, folder, database in [("closed", closed_dir, closed), ("ECO", eco_dir, eco)]:
+        design, components, nets = read_def(folder / "6_final.def")
+        counted = Counter(master for master, *_ in database["insts"].values())
+        if design != database["design"] or components != counted:
+            raise CheckError(f"the {label} DEF {folder / '6_final.def'} does not hold the cells of "
+                             f"{folder / '6_final.odb'}")
+        wiring[label] = nets
+    if closed["design"] != eco["design"]:
+        raise CheckError(f"the closed database holds {closed['design']} and the ECO database {eco['design']}")
+
+    def split(database):
+        parts = defaultdict(dict)
+        for name, record in database["insts"].items():
+            parts[kind_of(masters, record[0])][name] = record
+        return parts
+
+    before, after = split(closed), split(eco)
+    cells_before, cells_after = before["cell"], after["cell"]
+    if not cells_before:
+        raise CheckError("the closed database holds no standard cell")
+
+    # banned masters left in the ECO database
+    left = sorted((name, record[0]) for name, record in eco["insts"].items() if record[0] in banned)
+
+    # same name, other master
+    replaced, resized, moved = [], [], []
+    for name in sorted(cells_before.keys() & cells_after.keys()):
+        old, new = cells_before[name], cells_after[name]
+        if old[0] != new[0]:
+            (replaced if one_for_one(old[0], new[0]) else resized).append((name, old[0], new[0], name))
+        if old[1:] != new[1:]:
+            moved.append((name, new[0], old[1:], new[1:]))
+
+    # banned cells replaced under a new name at the same place
+    removed = {name: record for name, record in cells_before.items() if name not in cells_after}
+    added = {name: record for name, record in cells_after.items() if name not in cells_before}
+    by_place = defaultdict(list)
+    for name, record in added.items():
+        by_place[record[1:3]].append(name)
+    for name, old in sorted(removed.items()):
+        if old[0] not in banned:
+            continue
+        for candidate in by_place[old[1:3]]:
+            new = added.get(candidate)
+            if new and one_for_one(old[0], new[0]):
+                replaced.append((name, old[0], new[0], candidate))
+                del added[candidate]
+                del removed[name]
+                break
+
+    # macros stay where they are
+    macros_changed = sorted(name for name in before["macro"].keys() | after["macro"].keys()
+                            if before["macro"].get(name) != after["macro"].get(name))
+
+    # physical-only cells, apart from the count
+    physical = Counter()
+    for change, here, there in (("removed", before, after), ("added", after, before)):
+        for name in here["physical"].keys() - there["physical"].keys():
+            master = here["physical"][name][0]
+            physical[(change, master, ROLES.get(masters[master][0], "decap or filler"))] += 1
+
+    # routing, where a net without wires counts as unrouted on either side
+    old_nets, new_nets = wiring["closed"], wiring["ECO"]
+    rerouted = [net for net in old_nets.keys() | new_nets.keys()
+                if old_nets.get(net, UNROUTED) != new_nets.get(net, UNROUTED)]
+    rewired = sorted(net for net in rerouted if net in old_nets and net in new_nets)
+    new_only = sorted(net for net in rerouted if net not in old_nets)
+    gone = sorted(net for net in rerouted if net not in new_nets)
+
+    still = [item for item in moved if cells_before[item[0]][0] == cells_after[item[0]][0]]
+    changed = len(added) + len(removed) + len(resized)
+    total = len(cells_before)
+    percent = 100.0 * changed / total
+    failures = []
+    if left:
+        failures.append("banned instances left")
+    if percent > LIMIT_PCT:
+        failures.append(f"more than {LIMIT_PCT:g}% of the standard cells changed")
+    if macros_changed:
+        failures.append("macros moved, added or removed")
+
+    lines = [
+        "ECO change report",
+        "",
+        f"closed database    {closed_dir / '6_final.odb'}",
+        f"ECO database       {eco_dir / '6_final.odb'}",
+        f"banned cells       {banned_path} ({len(banned)} cells)",
+        "",
+        "The percentage counts added, removed and resized standard-cell instances against those of the closed",
+        "database. A standard cell is an instance whose master has an output pin and is no macro. Fill, decap and tap",
+        "cells and antenna diodes have none, so they are listed apart. A banned cell that an allowed cell of the same",
+        "function replaces, under the same name or at the same place, is a one-for-one replacement and is not counted.",
+        "",
+        "Summary",
+        f"standard cells in the closed database  {total}",
+        f"banned instances left                  {len(left)}",
+        f"replaced one for one                   {len(replaced)}",
+        f"added                                  {len(added)}",
+        f"removed                                {len(removed)}",
+        f"resized                                {len(resized)}",
+        f"changed (added, removed, resized)      {changed}",
+        f"changed percentage                     {percent:.2f}% (limit {LIMIT_PCT:g}%)",
+        f"moved without a change of master       {len(still)}",
+        f"macros changed                         {len(macros_changed)}",
+        f"nets rerouted                          {len(rewired) + len(new_only) + len(gone)} "
+        f"({len(rewired)} with other wiring, {len(new_only)} new, {len(gone)} gone)",
+        "",
+    ]
+
+    def table(title, header, rows):
+        lines.append(title)
+        lines.append(header)
+        lines.extend(rows or ["(none)"])
+        lines.append("")
+
+    table("Banned instances left", "instance master", [f"{name} {short(master)}" for name, master in left])
+    table("Replaced one for one, by master", "count closed_master eco_master",
+          [f"{count} {short(old)} {short(new)}" for (old, new), count in
+           sorted(Counter((old, new) for _, old, new, _ in replaced).items(), key=lambda item: (-item[1], item[0]))])
+    renamed = [(name, new_name) for name, _, _, new_name in replaced if name != new_name]
+    table("Replaced under a new name at the same place", "closed_instance eco_instance",
+          [f"{name} {new_name}" for name, new_name in renamed])
+    table("Added, by master and reason", "count master reason",
+          [f"{count} {short(master)} {reason}" for (master, reason), count in
+           sorted(Counter((record[0], reason_of(name)) for name, record in added.items()).items(),
+                  key=lambda item: (-item[1], item[0]))])
+    table("Removed, by master", "count master",
+          [f"{count} {short(master)}" for master, count in
+           sorted(Counter(record[0] for record in removed.values()).items(), key=lambda item: (-item[1], item[0]))])
+    table("Resized, by master", "count closed_master eco_master",
+          [f"{count} {short(old)} {short(new)}" for (old, new), count in
+           sorted(Counter((old, new) for _, old, new, _ in resized).items(), key=lambda item: (-item[1], item[0]))])
+    table("Physical-only cells, not counted", "count change master role",
+          [f"{count} {change} {short(master)} {role}" for (change, master, role), count in sorted(physical.items())])
+    table("Macros changed", "instance", macros_changed)
+    units = closed["units"]
+
+    def place(x, y, orient):
+        return f"{x / units:g} {y / units:g} {orient}"
+
+    table("Standard cells moved (um)", "instance master closed_place eco_place",
+          [f"{name} {short(master)} {place(*old)} {place(*new)}" for name, master, old, new in moved])
+    table("Added instances", "instance master reason",
+          [f"{name} {short(record[0])} {reason_of(name)}" for name, record in sorted(added.items())])
+    table("Removed instances", "instance master",
+          [f"{name} {short(record[0])}" for name, record in sorted(removed.items())])
+    table("Resized instances", "instance closed_master eco_master",
+          [f"{name} {short(old)} {short(new)}" for name, old, new, _ in resized])
+    table("Nets rerouted", "net change", [f"{net} wiring" for net in rewired] + [f"{net} new" for net in new_only]
+          + [f"{net} gone" for net in gone])
+    verdict = f"ECO CHECK {'FAIL' if failures else 'PASS'}: {len(left)} banned instances, {changed} of {total} " \
+              f"standard cells changed ({percent:.2f}%, limit {LIMIT_PCT:g}%), {len(replaced)} replaced one for one, " \
+              f"{len(rewired) + len(new_only) + len(gone)} nets rerouted" + "".join(f", {words}" for words in failures)
+    lines.append(verdict)
+    report_path.parent.mkdir(parents=True, exist_ok=True)
+    report_path.write_text("\n".join(lines) + "\n")
+
+    for name, master in left[:50]:
+        print(f"banned: {name} {master}")
+    if len(left) > 50:
+        print(f"banned: {len(left) - 50} more in the report")
+    print(f"eco check: replaced {len(replaced)} added {len(added)} removed {len(removed)} resized {len(resized)} "
+          f"moved {len(still)} total {total} nets {len(rewired)} {len(new_only)} {len(gone)}")
+    print(f"eco check: report in {report_path}")
+    print(verdict)
+    return not failures
+
+
+def run_check(arguments, expected_exit):
+    """Runs the check as make does, and returns its output."""
+    command = [sys.executable, str(Path(__file__).resolve())] + arguments
+    result = subprocess.run(command, capture_output=True, text=True)
+    if (result.returncode == 0) != (expected_exit == 0):
+        raise CheckError(f"the check exited with {result.returncode} on {' '.join(arguments)}:\n"
+                         f"{result.stdout}{result.stderr}")
+    if "Traceback" in result.stderr:
+        raise CheckError(f"the check crashed:\n{result.stderr}")
+    return result.stdout
+
+
+def selftest(closed_dir, work, timeout):
+    work.mkdir(parents=True, exist_ok=True)
+    for name in ("6_final.odb", "6_final.def"):
+        if not (closed_dir / name).is_file():
+            raise CheckError(f"no {name} in {closed_dir}")
+
+    # the edited copies, written once for each content of the closed database and the edit script
+    key = sha256(closed_dir / "6_final.odb", EDIT_SCRIPT)[:20]
+    copies = work / f"copies_{key}"
+    variants = ["good", "banned", "many"]
+    if not (copies / "edits.txt").is_file() or not all((copies / name / "6_final.def").is_file() for name in variants):
+        copies.mkdir(parents=True, exist_ok=True)
+        log = copies / "edit.log"
+        with open(log, "w") as channel:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(EDIT_SCRIPT)], cwd=REPOSITORY,
+                                    stdout=channel, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env={**os.environ, "SELFTEST_DB": str((closed_dir / "6_final.odb").resolve()),
+                                         "SELFTEST_DIR": str(copies.resolve())})
+        if result.returncode != 0:
+            raise CheckError(f"the edit script failed, see {log}")
+    edits = dict(line.split() for line in (copies / "edits.txt").read_text().splitlines())
+    banned = copies / "banned_cells.txt"
+    common = ["--closed", str(closed_dir), "--banned", str(banned), "--work", str(work / "dumps"),
+              "--timeout", str(timeout)]
+
+    # a copy edited as an ECO would be: every figure must equal the edit's own count
+    output = run_check(common + ["--eco", str(copies / "good"), "--report", str(work / "good.txt")], 0)
+    match = re.search(r"eco check: replaced (\d+) added (\d+) removed (\d+) resized (\d+) moved (\d+) total (\d+) "
+                      r"nets (\d+) (\d+) (\d+)", output)
+    if not match:
+        raise CheckError(f"no summary line from the check:\n{output}")
+    names = ["replaced", "added", "removed", "resized", "moved", "total", "rewired", "new_nets", "gone_nets"]
+    measured = dict(zip(names, map(int, match.groups())))
+    wrong = [f"{name} {value} (edited {edits[name]})" for name, value in measured.items() if str(value) != edits[name]]
+    if wrong:
+        raise CheckError(f"the check miscounts the edited copy: {', '.join(wrong)}")
+    report = (work / "good.txt").read_text()
+    for section in ("Replaced under a new name at the same place", "Added, by master and reason", "Nets rerouted"):
+        if section not in report:
+            raise CheckError(f"the report lacks its section '{section}'")
+    for line in (f"{edits['hold_added']} buf_2 hold buffer", f"{edits['split_added']} buf_2 timing repair",
+                 f"{edits['diodes_added']} added diode_2 antenna diode",
+                 f"{edits['fillers_removed']} removed fill_8 filler"):
+        if line not in report.splitlines():
+            raise CheckError(f"the report lacks the line '{line}'")
+    print(f"selftest: the check passes the edited copy and counts it exactly ({output.strip().splitlines()[-1]})")
+
+    # bad inputs
+    garbled = work / "garbled_banned.txt"
+    garbled.write_text(banned.read_text() + "sky130_fd_sc_hd__a21oi_1, sky130_fd_sc_hd__o21ai_1\n")
+    empty = work / "empty_banned.txt"
+    empty.write_text("\n")
+    unknown = work / "unknown_banned.txt"
+    unknown.write_text(banned.read_text() + "dlygate4sd3_1\n")
+    stale = work / "stale"
+    stale.mkdir(exist_ok=True)
+    for name, source in (("6_final.odb", copies / "good" / "6_final.odb"), ("6_final.def", closed_dir / "6_final.def")):
+        target = stale / name
+        if target.is_symlink() or target.exists():
+            target.unlink()
+        target.symlink_to(source.resolve())
+    cases = [
+        ("a banned cell left in", ["--eco", str(copies / "banned")], f"banned: {edits['left_instance']} "),
+        ("9% of the cells resized", ["--eco", str(copies / "many")], "more than 8% of the standard cells changed"),
+        ("a missing ECO database", ["--eco", str(work / "missing")], "no database at"),
+        ("a banned list with an unparsed line", ["--eco", str(copies / "good"), "--banned", str(garbled)],
+         "cannot be parsed"),
+        ("an empty banned list", ["--eco", str(copies / "good"), "--banned", str(empty)], "lists no cell"),
+        ("a banned list with a name outside the library", ["--eco", str(copies / "good"), "--banned", str(unknown)],
+         "no cell of the library"),
+        ("a DEF of another database", ["--eco", str(stale)], "does not hold the cells"),
+    ]
+    for name, arguments, expected in cases:
+        output = run_check(common + arguments + ["--report", str(work / "bad.txt")], 1)
+        if expected not in output:
+            raise CheckError(f"the check failed on {name}, but without '{expected}':\n{output}")
+        print(f"selftest: the check fails on {name} ({output.strip().splitlines()[-1]})")
+    print(f"selftest PASS: the check counted the edited copy exactly and failed on all {len(cases)} bad inputs")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="banned cells and changed instances of the kit-update ECO")
+    parser.add_argument("--closed", type=Path, default=Path("build/tds_sync"))
+    parser.add_argument("--eco", type=Path, default=Path("build/tds_sync_eco"))
+    parser.add_argument("--banned", type=Path, default=Path("build/kit_update/banned_cells.txt"))
+    parser.add_argument("--report", type=Path, default=Path("build/tds_sync_eco/reports/eco_change.txt"))
+    parser.add_argument("--work", type=Path, default=Path("build/tds_sync_eco/eco_check"))
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--selftest", action="store_true")
+    arguments = parser.parse_args()
+    try:
+        if arguments.selftest:
+            selftest(arguments.closed, arguments.work, arguments.timeout)
+            return 0
+        return 0 if check(arguments.closed, arguments.eco, arguments.banned, arguments.report, arguments.work,
+                          arguments.timeout) else 1
+    except CheckError as error:
+        print(f"{'selftest' if arguments.selftest else 'ECO CHECK'} FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
