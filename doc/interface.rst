@@ -1,7 +1,7 @@
 Interface of tds_sync
 =====================
 
-This manual gives every port, packet, configuration register and status field of ``tds_sync``, and the outcome wherever two requests meet on one address or resource. The function behind the ports is given in the block specification, section Function. Bit 0 is the least significant bit. Signed fields are two's complement.
+``tds_sync`` takes front-end samples on their own clock, is configured and read through packets on the core clock, and drives the joint detector's sample and estimate ports, the crystal and frame-timer words and the delayed symbol bus. The function behind the ports is given in the block specification, section Function. Bit 0 is the least significant bit. Signed fields are two's complement.
 
 Ports
 -----
@@ -148,30 +148,32 @@ Every port is synchronous to the clock in the clock column, sampled or launched 
      - 1
      - static
      - north
-     - test mode, 0 in function
+     - 1 in scan shift and capture, 0 in function; each synchronized reset then follows its reset port
    * - ``scan_en``
      - in
      - 1
-     - 
+     - clk_core
      - north
-     - scan shift enable, 0 in function
+     - scan shift enable, 0 in function; while high, every clock gate is open and every SRAM chip select is inactive
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - 
+     - clk_core, bit 15 clk_fe
      - north
-     - scan chains 0 to 15
+     - bit k is the input and output of scan chain k; chain 15 holds the ``clk_fe`` flip-flops
 
 Handshakes
 ~~~~~~~~~~
 
-The estimate stream and both packet ports transfer a word in every cycle in which valid and ready are both high at the clock edge. A word that is offered is held, with its last flag, until it is taken. Valid never waits for ready.
+The estimate stream and both packet ports transfer a word in every cycle in which valid and ready are both high at the clock edge. A word that is offered is held, with its last flag, until it is taken. Valid never waits for ready, and both output ports can give a word a cycle while ready stays high.
+
+``pkt_in_ready`` is a register output. It is low during a core reset and rises at the third rising ``clk_core`` edge after ``rst_core_n`` rises. After it takes a word with ``pkt_in_last`` high, pattern ``0xA5`` and type 5 or 6, whether or not the rest of the header is valid, it is low for one cycle, and it stays low while a request waits (section Responses). Otherwise it is high.
 
 The front end has no back-pressure. A word is taken at each rising ``clk_fe`` edge at which ``fe_valid`` is high, at most one word every second ``clk_fe`` cycle (four samples per chip at the nominal rate). The core side reads each word within a few core cycles, so the eight-word FIFO never fills at that rate.
 
 The symbol bus has no handshake. ``sym_out_valid`` and ``sym_out_data`` equal ``sym_in_valid`` and ``sym_in_data`` two ``clk_core`` edges earlier, in every cycle, through a core reset too.
 
-The joint-detector sample port has no back-pressure. For each chip it presents two words in consecutive or later cycles, phase 0 first, each marked by ``jd_smp_valid``.
+The joint-detector sample port has no back-pressure. For each chip it presents two words in consecutive cycles, phase 0 first, each marked by ``jd_smp_valid``, and ``jd_smp_phase`` gives the phase of each.
 
 Resets
 ~~~~~~
@@ -194,7 +196,9 @@ Both resets are asserted asynchronously and released through a two-stage synchro
      - ``pkt_in_ready`` rises at the third rising ``clk_core`` edge after ``rst_core_n`` rises
      - ``fe_valid`` is first sampled at the third rising ``clk_fe`` edge after the later of ``rst_fe_n`` and ``rst_core_n`` rises
 
-After either reset, alignment is lost. No capture region opens and no measurement runs until an ``ALIGN`` packet arrives. The symbol bus is not reset.
+After either reset, alignment is lost. No capture region opens and no measurement runs until an ``ALIGN`` packet arrives. The symbol bus is not reset, and neither reset clears the content of the SRAMs.
+
+A front-end reset does not stop a measurement whose window was complete. That measurement finishes on its captured window and updates the loops and the status, but the serving-cell taps are cleared, so the next measurement gives no rotation. Its timing step is dropped if it arrives while the synchronized front-end reset is asserted, and stays pending if it arrives after the release.
 
 In ``test_mode`` every synchronized reset follows its reset port directly.
 
@@ -246,26 +250,26 @@ Packet types
      - ``WRITE_CFG``
      - 1
      - register index, 0 to 15
-     - the new value of that shadow register
+     - the new value of that shadow register in the low bits; bits above the register's width are ignored
    * - 2
      - ``WRITE_CODE``
      - 1
-     - {cell[1:0], word[1:0]} in bits 3:0
+     - {cell[1:0], word[1:0]} in bits 3:0; bits 7:4 are ignored
      - bits 31:0 of the payload are code bits b[32 word + 31 : 32 word] of that cell's shadow code
    * - 3
      - ``COMMIT``
      - 0
-     - 0
+     - 0 (ignored)
      - the shadow set becomes active at the next measurement start, or at once while alignment is lost and no measurement runs
    * - 4
      - ``ALIGN``
      - 1
-     - 0
+     - 0 (ignored)
      - signed offset in chips in bits 15:0, applied to the sample counter; bits 31:16 are ignored
    * - 5
      - ``STATUS_REQ``
      - 0
-     - 0
+     - 0 (ignored)
      - request for one ``STATUS`` response
    * - 6
      - ``EST_READ``
@@ -287,12 +291,12 @@ Responses use the same header layout with pattern ``0x5A``:
      - ``STATUS``
      - 18
      - 0
-     - the status words below
+     - the status words below; the header is ``0x5A50_4800``
    * - 6
      - ``ESTIMATES``
      - 513
      - cell
-     - estimate SRAM words at addresses 0 to 511 in order, then {``measurement_count`` when address 0 was read, ``measurement_count`` when address 511 was read} in bits 31:16 and 15:0
+     - estimate SRAM words at addresses 0 to 511 in order, then {``measurement_count`` when address 0 was read, ``measurement_count`` when address 511 was read} in bits 31:16 and 15:0; the header is ``0x5A68_0400``, ``0x5A68_0405``, ``0x5A68_0409`` or ``0x5A68_040C`` for cells 0 to 3
 
 Errors
 ~~~~~~
@@ -303,19 +307,27 @@ A packet takes effect only when its final payload word arrives with ``pkt_in_las
 * ``ALIGN`` whose offset does not lie strictly between minus and plus the active ``PERIOD``
 * ``EST_READ`` of a cell above 3
 
-An invalid or refused packet, a packet whose ``pkt_in_last`` comes before its stated length, and one with no ``pkt_in_last`` at its stated length are dropped. Every word up to and including the next word with ``pkt_in_last`` is discarded, and ``packet_error_count`` is incremented once. After a core reset the parser expects a header.
+The ranges are checked on the bits that the register keeps, so a ``PERIOD`` payload of ``0x0001_00FF`` reads as 255 and is refused. The index and the cell are checked at the header, the values at the payload.
 
-While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused so that the active set is never a mix of two configurations. Each such packet is dropped whole and counts in ``rejected_write_count``, not in ``packet_error_count``. The host reads ``commit_pending`` in the status to know when writes are accepted again.
+An invalid or refused packet, a packet whose ``pkt_in_last`` comes before its stated length, and one with no ``pkt_in_last`` at its stated length are dropped. Every word up to and including the next word with ``pkt_in_last`` is discarded, and ``packet_error_count`` is incremented once. An invalid header that carries ``pkt_in_last`` is therefore dropped alone, and the word after it is read as a header. After a core reset the parser expects a header.
+
+While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused so that the active set is never a mix of two configurations. Each such packet is dropped whole and counts in ``rejected_write_count``, not in ``packet_error_count``. An out-of-range ``WRITE_CFG`` counts as an error also while a commit is pending. A write sent directly behind a ``COMMIT`` is always refused, because ``commit_pending`` is set before the write is decoded. While alignment is lost and no measurement runs, the commit is pending for two cycles only, so only a write whose header directly follows the ``COMMIT`` header, with its payload in the next cycle, is refused. The host reads ``commit_pending`` in the status to know when writes are accepted again.
+
+Packets take effect in the order in which they arrive.
 
 Responses
 ~~~~~~~~~
 
 One response is sent at a time, header first, without gaps other than those caused by ``pkt_out_ready`` or by estimate SRAM arbitration. One further request may wait while a response is sent. ``pkt_in_ready`` is low while a request waits, so a third request is held on the port until the first response has ended. A response ends in the cycle after its last word is taken.
 
+Each payload word is read when it enters the block's output buffer, which holds up to six words. With ``pkt_out_ready`` high the 18 status words are read in 18 consecutive cycles. While ready is low, reading stops once six words wait, so the later words of a response can be read many cycles after the first. Each word is consistent in itself, but two words of one response can straddle an update.
+
 Configuration
 -------------
 
-Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost and no measurement runs. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset.
+Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost and no measurement runs. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset. Neither set can be read back, and the status shows only whether a commit is pending.
+
+The measurement at whose start a commit is applied runs on the new set. Its window is the one that the old ``PERIOD``, ``REGION_START`` and ``WINDOW_OFFSET`` completed, and the capture uses the new values from the next chip counted.
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +405,14 @@ Packets write a shadow set of registers and code tables. ``COMMIT`` copies the w
 
 The code table holds 128 bits for each cell, b[0] to b[127]. A bit of 0 stands for +1 and a bit of 1 for -1. Its reset value is all zeros.
 
-At a commit, a cell whose entry differs from the active one, or whose code was written since the last commit, restarts its profile (the next measurement writes instead of averaging). A change of cell 0 also clears the previous serving-cell taps.
+At a commit, a cell whose entry differs from the active one (the enable bit included), or whose code was written since the last commit, restarts its profile (the next measurement writes instead of averaging). A code write restarts the cell even when it writes the bits that the cell already has. A restart of cell 0 also clears the previous serving-cell taps.
 
 ``ALIGN`` is not part of the shadow set. It applies at once, to the next chip counted, whether or not a commit is pending, and clears the alignment-lost flag.
 
 Status
 ------
 
-The ``STATUS`` payload has 18 words. Counters saturate at their largest value and clear only at a core reset.
+The ``STATUS`` payload has 18 words. The event counters of words 1 and 2 saturate at 255 and ``measurement_count`` wraps. All of them clear only at a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +422,10 @@ The ``STATUS`` payload has 18 words. Counters saturate at their largest value an
      - Field
    * - 0
      - 31:16
-     - ``chip_count``, the sample counter when the response was formed
+     - ``chip_count``, the sample counter when word 0 was read (0 from a front-end reset until the first chip)
    * - 0
      - 15:0
-     - ``measurement_count``, measurements completed, wrapping
+     - ``measurement_count``, measurements completed, those with no enabled cell included
    * - 1
      - 31:24
      - ``overrun_count``, windows completed while a measurement was still running
@@ -443,7 +455,7 @@ The ``STATUS`` payload has 18 words. Counters saturate at their largest value an
      - ``ft_word``
    * - 4
      - 31:16
-     - ``pending_step``, sign-extended
+     - ``pending_step``, sign-extended from 4 bits (0 when no step is pending)
    * - 4
      - 15:0
      - ``applied_timing``, the sum of applied steps in eighths of a chip
@@ -453,6 +465,9 @@ The ``STATUS`` payload has 18 words. Counters saturate at their largest value an
    * - 5 + 3c
      - 30
      - cell c: ``profile_valid``
+   * - 5 + 3c
+     - 29:16
+     - 0
    * - 5 + 3c
      - 15:0
      - cell c: first-path offset from ``REF_TAP`` in eighths of a chip, sign-extended from 11 bits (0 without a valid path)
@@ -469,14 +484,14 @@ The ``STATUS`` payload has 18 words. Counters saturate at their largest value an
      - 31:16
      - 0
 
-Per-cell fields, flags 3 to 5 and word 17 describe the last completed measurement. A disabled cell keeps its last values.
+Per-cell fields, flags 3 to 5 and word 17 describe the last completed measurement. A disabled cell keeps its last values. A measurement in which cell 0 is disabled clears flags 3 to 5 and word 17, while the per-cell words of cell 0 keep their values, so flag 3 and the ``path_valid`` bit of cell 0 can differ.
 
 Joint-detector estimate stream
 ------------------------------
 
-After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511.
+After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511. No stream is sent for a measurement in which cell 0 is disabled.
 
-When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one.
+When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one. A window that completes while a measurement runs starts no measurement and cuts no stream. A core reset cuts a stream without an abort word.
 
 Where requests meet
 -------------------
@@ -501,22 +516,46 @@ Where requests meet
      - the stream is cut with the abort word, as above
    * - estimates read by ``EST_READ``
      - a measurement writing the same cell
-     - the response returns each word as it is when read; the two counters in its last word differ when a measurement completed during the read
+     - the response returns each word as it is when read; the two counters in its last word differ when a measurement completed during the read, and a read that overlaps the writes of a measurement that completes after it mixes two measurements under equal counters
+   * - estimates of a cell never measured
+     - ``EST_READ``
+     - the response carries whatever the SRAM holds, which is undefined after power-on
+   * - shadow register or code word
+     - two writes to the same index before a ``COMMIT``
+     - the later write replaces the earlier, and the commit copies the last value
    * - shadow set
      - ``WRITE_CFG`` or ``WRITE_CODE`` while a commit is pending
      - the packet is refused and counted
+   * - shadow set
+     - ``WRITE_CFG`` or ``WRITE_CODE`` sent directly behind a ``COMMIT`` while alignment is lost and no measurement runs
+     - the packet is refused and counted, although the commit is applied at once (section Errors)
+   * - commit
+     - ``COMMIT`` while a commit is pending
+     - the two are one commit, applied once
    * - active set
      - ``COMMIT`` during a measurement
-     - the copy waits for the next measurement start, so a measurement always runs on one set; while alignment is lost it waits only until the running measurement ends
+     - the copy waits for the next measurement start, so a measurement always runs on one set; while alignment is lost it waits only until the running measurement ends, and an ``ALIGN`` before that end makes it wait for the next measurement start
+   * - active set
+     - pending commit, window completed while a measurement runs
+     - the skipped measurement applies no commit, which waits for the next measurement start
    * - sample counter
      - ``ALIGN`` while a region is being captured
      - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
+   * - sample counter
+     - ``ALIGN`` in the cycle in which a chip is counted
+     - the chip is counted without this offset, which applies to the chip after it
+   * - sample counter
+     - ``COMMIT`` that lowers ``PERIOD`` to half or less of the counter plus one
+     - the counter is brought into range by one subtraction of ``PERIOD`` a chip, so for (counter - ``PERIOD``) / (``PERIOD`` - 1) chips, rounded down, it stays at or above ``PERIOD`` and reads so in the status; a region start or a step that the block specification places in those chips is missed, and the count then equals the specification's
    * - window complete
      - a measurement still running
      - the new measurement is skipped, ``overrun_count`` is incremented, and the previous serving-cell taps are cleared
    * - interpolator phase
      - a new timing step while one is pending
      - the new step replaces the pending one, and ``ft_word`` equals ``applied_timing`` plus ``pending_step`` after every update; a front-end reset drops a pending step and leaves ``ft_word`` as it was until the next update
+   * - interpolator phase
+     - a new timing step in the cycle in which the chip at ``APPLY_CHIP`` is applied
+     - the new step is applied at once, in place of any pending one, and nothing is left pending
    * - two responses
      - ``STATUS_REQ`` or ``EST_READ`` while a response is sent
      - the request waits; ``pkt_in_ready`` is low while it waits

@@ -1,0 +1,290 @@
+Integration notes for tds_sync
+==============================
+
+``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r09 (``build/tds_sync/6_final.odb``), and clock figures from run r10 where that run measured them. Figures that rest on the SRAM's typical-only view are marked as estimates.
+
+The block is not signed off. The open items are listed in the verification plan, section Results, and those that concern the top are repeated here.
+
+Pins
+----
+
+Pin centres are given in um from the die's lower left corner. North and south pins are 0.28 x 1.0 um met2 rectangles on the die edge, 4.6 um (ten met2 tracks) apart. West and east pins are 1.0 x 0.3 um met3 rectangles, 0.68 um (one met3 track) apart. Within each row the pins run in the order given from west to east, or from south to north, and ``[0:31]`` stands for bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Position (um)
+   * - north
+     - met2
+     - ``pkt_in_valid``, ``pkt_in_ready``, ``pkt_in_last``, ``pkt_in_data[0:31]``, ``pkt_out_valid``, ``pkt_out_ready``, ``pkt_out_last``, ``pkt_out_data[0:31]``
+     - x = 1,104.23 to 1,421.63, y = 2,096.62
+   * - north
+     - met2
+     - ``clk_core``
+     - x = 1,466.25
+   * - north
+     - met2
+     - ``rst_core_n``, ``xo_valid``, ``xo_word[0:15]``, ``ft_valid``, ``ft_word[0:15]``, ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - x = 1,505.81 to 1,818.61
+   * - south
+     - met2
+     - ``rst_fe_n``, ``fe_data[16:31]``, ``clk_fe``, ``fe_data[0:15]``, ``fe_valid``
+     - x = 1,204.97 to 1,361.37, y = 0.50 (``clk_fe`` at 1,283.17)
+   * - south
+     - met2
+     - ``jd_smp_valid``, ``jd_smp_phase``, ``jd_smp_data[0:31]``, ``jd_est_valid``, ``jd_est_ready``, ``jd_est_last``, ``jd_est_data[0:31]``
+     - x = 1,566.07 to 1,878.87
+   * - west
+     - met3
+     - ``sym_in_data[0:127]``, ``sym_in_valid``
+     - x = 0.50, y = 1,969.62 to 2,056.66
+   * - east
+     - met3
+     - ``sym_out_data[0:127]``, ``sym_out_valid``
+     - x = 2,935.68, y = 1,969.62 to 2,056.66
+   * - west and east
+     - met5
+     - ``VDD``, ``VSS``
+     - the ends of the met5 straps, see Power
+
+The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The positions above are read from ``build/tds_sync/6_final.def`` of run r09. The ECO keeps every pin where it is.
+
+Clocks
+------
+
+Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root_buffer`` two rows inside the north core edge, ``clk_fe_root_buffer`` one row inside the south core edge), and one tree is built below each root. The clocks are asynchronous to each other. Only the sample FIFO's Gray pointers, its storage and the resets cross between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Sinks
+     - Mean insertion, ss / tt / ff (ns)
+     - Spread at ss (ns)
+   * - ``clk_core``
+     - north
+     - 81.92 MHz (12.207 ns)
+     - 9,139 flip-flops and the eight SRAM ``clk0`` pins, part of them behind 43 clock gates
+     - 4.317 (r10) / 2.611 (r09) / 1.737 (r09)
+     - 1.084, 0.53 between the 5th and 95th percentiles (r10)
+   * - ``clk_fe``
+     - south
+     - 10.24 MHz (97.656 ns)
+     - 308 flip-flops
+     - 1.748 / 1.001 / 0.678 (r09)
+     - 0.673 (r09)
+
+Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival (0.363 ns at ss in run r09, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. At the typical corner 70 of the 9,447 flip-flop clock pins are over the 150 ps slew limit in run r10 (353.1 ps at the worst), which is open.
+
+The timing models count every arc from the clock pin, so each clock-to-output arc and each setup and hold arc at an input contains the block's insertion delay. The top therefore treats the clock pin as a sink whose latency is already in the model, and balances its own registers against the model's arcs, not against the clock pin. A top that clocks its registers at the block's clock pin time gains the insertion delay on paths into the block and loses it on paths out.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fe_n`` are active low and asserted asynchronously. Each is released through a two-stage reset synchronizer in every domain that it clears, so a reset leaves the block at the second rising edge of the destination clock after the port rises. The block needs no relation between the two resets, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Port
+     - Clock
+     - Clears
+   * - ``u_reset_core``
+     - ``rst_core_n``
+     - ``clk_core``
+     - all core logic and the configuration
+   * - ``u_reset_core_in_fe``
+     - ``rst_core_n``
+     - ``clk_fe``
+     - ``fe_rx`` and the FIFO write side
+   * - ``u_reset_fe``
+     - ``rst_fe_n``
+     - ``clk_fe``
+     - ``fe_rx`` and the FIFO write side
+   * - ``u_reset_fe_in_core``
+     - ``rst_fe_n``
+     - ``clk_core``
+     - the FIFO read side, the interpolator and the sample counter
+
+After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset follows its port, and in ``shift`` both resets must be held high. The effect of each reset at the ports is specified in the interface manual, section Resets.
+
+Port budgets
+------------
+
+The budgets are the input and output delays of the ``func`` constraints. They count from the mean clock arrival at the block's own registers, not from the clock pin. Inputs are driven by a ``sky130_fd_sc_hd__buf_2`` and every output is loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``sym_in_*``, ``sym_out_*``
+     - ``clk_core``
+     - 5.5
+     - 5.5
+   * - ``pkt_in_*``, ``pkt_out_*``
+     - ``clk_core``
+     - 6.7
+     - 6.7
+   * - ``jd_est_ready``, ``jd_smp_*``, ``jd_est_*``
+     - ``clk_core``
+     - 4.9
+     - 4.9
+   * - ``xo_*``, ``ft_*``
+     - ``clk_core``
+     - 
+     - 6.1
+   * - ``fe_valid``, ``fe_data``
+     - ``clk_fe``
+     - 39.0
+     - 
+   * - ``test_mode``, ``scan_en``, ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``clk_core``
+     - 2.44 (20%)
+     - 2.44 (20%)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_fe``
+     - 19.53 (20%)
+     - 19.53 (20%)
+
+Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` both clocks run at 50 ns and every port gets 20% of that period.
+
+With these budgets the block met setup at every corner in ``func`` (WNS +0.517 ns at ss) and hold at every corner (+0.0016 ns at ff) in run r10, with sign-off's extraction. The worst ``func`` path of run r09 starts at ``pkt_out_ready`` (+0.54 ns at ss in the flow's own timing). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
+
+Symbol bus
+----------
+
+The 128-bit symbol bus and its valid cross the block from the west edge to the east edge through two ``clk_core`` register stages without reset. ``sym_out_valid`` and ``sym_out_data`` equal ``sym_in_valid`` and ``sym_in_data`` of exactly two ``clk_core`` edges earlier, in every cycle and through a core reset. The bus has no handshake, and the top must account for the two cycles in its own schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Length
+     - Time inside the block
+   * - west pin to stage 1 (inner end of the west bus channel)
+     - about 700 um
+     - about 6.3 ns
+   * - stage 1 to stage 2
+     - about 1,500 um
+     - one core period
+   * - stage 2 (inner end of the east bus channel) to east pin
+     - about 700 um
+     - about 6.3 ns
+
+The top has the 5.5 ns input and output budgets for its own part of each end, and the two pin hops take the rest of the period less uncertainty and setup. Stage 1 (129 flip-flops) is on scan chain 0 and stage 2 on chain 14, so the bus carries scan data while ``scan_en`` is high.
+
+Timing views and corners
+------------------------
+
+The block is timed at three corners. Every corner uses the SRAM's only view, which is typical (``TT_1p8V_25C``), with its delays and checks derated by 10% each way, so SRAM timing at every corner is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Role
+     - Extraction rules
+   * - ``ss_100C_1v60``
+     - slow
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - ``tt_025C_1v80``
+     - typical, also for power and clock slew
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - ``ff_n40C_1v95``
+     - fast
+     - ``rules.openrcx.sky130A.min.calibre``
+
+Setup and hold are signed off at all three corners in both modes, with 5% OCV and an uncertainty of 0.37 ns for setup and 50 ps for hold.
+
+``make views`` writes the hand-off views of the closed database into ``build/tds_sync/views/``, and ``make views VIEW_BUILD=build/tds_sync_eco`` those of the ECO database into ``build/tds_sync_eco/views/``. Each folder holds the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``views/``
+     - Content
+   * - layout
+     - ``tds_sync.gds``
+     - the final GDS with fill
+   * - abstract
+     - ``tds_sync.lef``
+     - outline, pins, obstructions on met1 to met4 and the met5 supply straps
+   * - timing model
+     - ``tds_sync_ss_100C_1v60.lib``, ``tds_sync_tt_025C_1v80.lib``, ``tds_sync_ff_n40C_1v95.lib``
+     - one Liberty model a corner, written in a session that loads only that corner
+   * - netlist
+     - ``tds_sync.v``
+     - gate netlist without tap, fill and decap cells
+   * - parasitics
+     - ``tds_sync_ss_100C_1v60.spef``, ``tds_sync_tt_025C_1v80.spef``, ``tds_sync_ff_n40C_1v95.spef``
+     - extracted with the rules of the table above (scaled rules for the ECO database)
+   * - constraints
+     - ``tds_sync_func.sdc``, ``tds_sync_shift.sdc``
+     - the mode's constraints written from the database, with the budgets as numbers
+
+The timing models are written from the ``func`` constraints without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The output load of 10 fF is kept. Each model is written in its own session, because a session that holds several corners gives the fast model the slow clock-to-output. No run has recorded a set of views yet.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 rails, met4 straps over the standard cells (1.6 um wide, 27.14 um pitch) and met5 straps across the whole die (1.6 um wide, 27.2 um pitch for each net). The met5 straps also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The top feeds the block at both ends of every met5 strap on the west and east die edges, which are the pins ``VDD`` and ``VSS``. There are 76 ``VDD`` straps (y = 35.36 to 2,075.36 um) and 77 ``VSS`` straps (y = 21.76 to 2,088.96 um), so 152 and 154 feed points. The grid has no connection on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r09)
+     - Value
+   * - power on the ``workload`` case, ``func`` at tt
+     - 122.3 mW, estimate (79.1 mW of it the SRAMs, each counted at 8 mW)
+   * - clock network power
+     - 12.8 mW
+   * - average supply current
+     - 68 mA, estimate (122.3 mW at 1.8 V)
+   * - static drop, ``VDD``
+     - 0.21% (3.74 mV), estimate, worst at ``clk_core_root_buffer``
+   * - static drop, ``VSS``
+     - 0.20% (3.63 mV), estimate
+
+The drop is the block's own, with ideal sources at the 306 feed points. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.79% of 1.8 V (32 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets.
+
+Scan
+----
+
+Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``clk_core`` flip-flops and chain 15 the ``clk_fe`` flip-flops. The lengths below were counted in the final netlist of run r09 (``build/tds_sync/6_final.v``) by following each scan input from its port through buffers to the last flip-flop, and they equal the chain report of scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+     - ``clk_core``
+     - 609
+   * - 3, 7, 11, 14
+     - ``clk_core``
+     - 610
+   * - 15
+     - ``clk_fe``
+     - 308
+
+The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high, and both clocks run at 50 ns (20 MHz). ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0. Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop.
+
+The ``shift`` timing is not met: ``scan_en`` reaches the 308 ``clk_fe`` scan flip-flops 6.56 ns (ss), 2.79 ns (tt) and 1.03 ns (ff) after the 12.207 ns bound that the constraints put on paths from ``clk_core`` to ``clk_fe`` (run r10). The clocking of the two domains in shift is still to be settled, and the tester's relation between ``scan_en`` and the two shift clocks is therefore not yet given.
+
+ECO database
+------------
+
+The kit update is absorbed by an ECO on the closed database, which writes ``build/tds_sync_eco/`` with the file names of ``build/tds_sync/`` (``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and ``6_final_<corner>.spef``). ``make kit-update`` writes the updated kit settings into ``build/kit_update/``, and ``make eco`` starts from ``build/tds_sync/6_final.odb`` under them. The update bans the delay-gate family, the drive-1 clock buffers and inverters and the drive-1 three- and four-input AOI and OAI cells, and raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5.
+
+The ECO keeps the outline, the macros, the pins, the power grid and the clock structure. It replaces each banned instance in place by an allowed cell of the same function, repairs setup and hold with the scaled capacitance, and reroutes only the nets that changed. The pin map, the abstract's outline and the power hookup above therefore hold for both databases. What differs is the cells, the routing of the repaired nets, and every timing and parasitic view, which for the ECO database are extracted with the scaled rules. It must leave no banned instance and change at most 8% of the standard-cell instances beyond the one-for-one replacements. The ECO has not been run at this revision, so no figure of the ECO database is given here.
