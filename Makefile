@@ -18,7 +18,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_clocks.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest signoff ci clean FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest early cases function four-state four-state-selftest views views-selftest signoff ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -165,6 +165,90 @@ scan-shift: $(NETLIST)
 # the check must fail on a garbled chain report, a missing or broken netlist, a chain that skips a flop and an open scan input
 scan-shift-selftest: $(NETLIST)
 	python3 scripts/scan_shift.py --selftest --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift_selftest
+
+# hand-off views of a routed database, build/tds_sync unless VIEW_BUILD names another
+VIEW_BUILD ?= $(BUILD)
+VIEW_DIR := $(VIEW_BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FLOW_SPEF := $(VIEW_BUILD)/6_final_ss_100C_1v60.spef $(VIEW_BUILD)/6_final_ff_n40C_1v95.spef
+VIEW_RUN := env VIEW_BUILD=$(VIEW_BUILD)
+
+# the typical corner of the kit update's database must be extracted with the update's rules too
+ifeq ($(VIEW_BUILD)$(KIT_OVERRIDE),build/tds_sync_eco)
+$(error the views of build/tds_sync_eco need KIT_OVERRIDE=build/kit_update/kit.tcl)
+endif
+
+$(VIEW_DIR)/%: private LOGS = $(VIEW_BUILD)/logs
+$(VIEW_DIR)/%: private REPORTS = $(VIEW_BUILD)/reports
+.NOTINTERMEDIATE: $(VIEW_DIR)/sdc_%.stamp $(VIEW_DIR)/model_%.stamp
+
+views: $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/check.txt
+	@cat $(VIEW_DIR)/check.txt
+
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the flow writes its parasitics with the database
+$(VIEW_BUILD)/6_final_%.spef: $(VIEW_BUILD)/6_final.odb ;
+
+$(VIEW_DIR)/handoff.stamp: $(VIEW_BUILD)/6_final.odb $(VIEW_FLOW_SPEF) flow/lib/handoff.tcl scripts/check_abstract.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.spef) &: $(VIEW_DIR)/handoff.stamp
+	$(call run,$(VIEW_RUN) $(OPENROAD) flow/lib/handoff.tcl,views_handoff)
+	$(call run,$(VIEW_RUN) $(OPENROAD) scripts/check_abstract.tcl,views_abstract)
+	@grep "^abstract:" $(LOGS)/views_abstract.log
+
+# each mode's constraints as the timer holds them after its SDC, read back alone in a second session
+$(VIEW_DIR)/sdc_%.stamp: $(VIEW_BUILD)/6_final.odb $(VIEW_FLOW_SPEF) flow/lib/handoff_sdc.tcl constraints/tds_sync_%.sdc constraints/tds_sync_clocks.sdc $(VIEWS) FORCE
+	$(call stamp)
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/sdc_%.stamp | $(VIEW_DIR)/$(DESIGN).lef
+	$(call run,$(VIEW_RUN) MODE=$* $(OPENROAD) flow/lib/handoff_sdc.tcl,views_sdc_$*)
+	$(call run,$(VIEW_RUN) MODE=$* READBACK=1 $(OPENROAD) flow/lib/handoff_sdc.tcl,views_sdc_$*_readback)
+	@grep "^readback:" $(LOGS)/views_sdc_$*_readback.log
+
+# one session for each corner's timing model
+$(VIEW_DIR)/model_%.stamp: $(VIEW_BUILD)/6_final.odb $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN)_func.sdc flow/lib/timing_model.tcl flow/lib/checks.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model_%.stamp | $(VIEW_DIR)/$(DESIGN)_shift.sdc
+	$(call run,$(VIEW_RUN) CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl,views_model_$*)
+
+# one openroad session at a time
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: | $(VIEW_DIR)/$(DESIGN)_func.sdc
+$(VIEW_DIR)/$(DESIGN)_tt_025C_1v80.lib: | $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib
+$(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.lib: | $(VIEW_DIR)/$(DESIGN)_tt_025C_1v80.lib
+
+VIEW_CHECK = python3 scripts/check_views.py --design $(DESIGN) --build $(VIEW_BUILD) --corners $(VIEW_CORNERS) \
+  --cell-lef $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  --cell-lef $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(VIEW_DIR)/check.txt: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) scripts/check_views.py
+	$(VIEW_CHECK) --report $@
+
+# The file check must fail on a fast model with the slow clock-to-output, a model without a port, a filler cell in the
+# netlist, an abstract without a pin, a typical SPEF with the slow capacitance and an SDC that sources another file.
+# The abstract's readback must fail without a pin and with met4 open, and the SDC readback on port delays that lost
+# their reference register.
+VIEW_SELFTEST := $(VIEW_DIR)/selftest
+
+views-selftest: $(VIEW_DIR)/check.txt
+	$(VIEW_CHECK) --selftest $(VIEW_SELFTEST)
+	@sed '/^  PIN sym_out_valid$$/,/^  END sym_out_valid$$/d' $(VIEW_DIR)/$(DESIGN).lef > $(VIEW_SELFTEST)/no_pin.lef
+	@if $(VIEW_RUN) ABSTRACT=$(VIEW_SELFTEST)/no_pin.lef $(OPENROAD) scripts/check_abstract.tcl > $(VIEW_SELFTEST)/no_pin.log 2>&1; \
+	  then echo "the abstract check passed an abstract without a pin"; exit 1; fi
+	@grep "pins for .* ports" $(VIEW_SELFTEST)/no_pin.log
+	@sed '/^    LAYER met4 ;$$/,+1d' $(VIEW_DIR)/$(DESIGN).lef > $(VIEW_SELFTEST)/open_met4.lef
+	@if $(VIEW_RUN) ABSTRACT=$(VIEW_SELFTEST)/open_met4.lef $(OPENROAD) scripts/check_abstract.tcl > $(VIEW_SELFTEST)/open_met4.log 2>&1; \
+	  then echo "the abstract check passed an abstract with met4 open"; exit 1; fi
+	@grep "leaves met4 open" $(VIEW_SELFTEST)/open_met4.log
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/$(DESIGN)_func.sdc > $(VIEW_SELFTEST)/no_reference.sdc
+	@if $(VIEW_RUN) MODE=func READBACK=1 VIEW_SDC=$(VIEW_SELFTEST)/no_reference.sdc $(OPENROAD) flow/lib/handoff_sdc.tcl > $(VIEW_SELFTEST)/no_reference.log 2>&1; \
+	  then echo "the SDC readback passed port delays without their reference register"; exit 1; fi
+	@grep "the mode's own constraints" $(VIEW_SELFTEST)/no_reference.log
+	@echo "the view checks failed on all nine bad inputs, as they must"
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/tds_sync.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(BUILD)/early

@@ -47,6 +47,35 @@ rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `plac
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
+## Hand-off views
+
+```
+make views
+```
+
+writes the views that a top level needs into `build/tds_sync/views/` and checks them. `VIEW_BUILD` names another routed database, such as the kit-update ECO's (`VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`, so that its typical corner is extracted with the update's rules). The GDS view is a copy of the flow's `6_final.gds`, so `make views` first builds that when it is out of date.
+
+| File | Content |
+| --- | --- |
+| `tds_sync.gds` | copy of the final GDS |
+| `tds_sync.lef` | abstract from `write_abstract_lef`: 504 pins, every routing layer up to met5 obstructed over the whole block (met5 carries fill between its straps), supply pins `VDD` and `VSS` on the met5 straps |
+| `tds_sync.v` | gate netlist without filler, tap and decap cells, with the supply ports and every cell's supply pins, so that it has the abstract's pins and the top can check its supply connections by LVS |
+| `tds_sync_<corner>.spef` | parasitics at `ss_100C_1v60` and `ff_n40C_1v95` (the flow's) and at `tt_025C_1v80`, extracted with the typical rules of the kit in force |
+| `tds_sync_func.sdc`, `tds_sync_shift.sdc` | each mode's constraints as the timer holds them after the mode's SDC, written by `write_sdc`. Port delays name their reference register, so the file needs no sign-off procedure. |
+| `tds_sync_<corner>.lib` | timing model of each corner, written by `write_timing_model` in an OpenROAD session that loads only that corner's Liberty (with the SRAM's typical view) and SPEF |
+
+The models come from the `func` view with its `set_driving_cell` commands left out at run time, because the model would count the clock port's driving cell into every arc. The loads stay in the constraints. `write_timing_model` sets the derates aside, so the models hold delays without them, and the top applies its own. It also lists the supply ports as signal inputs, and they are rewritten as `pg_pin` groups.
+
+The views pass when every one of these holds:
+
+* The abstract reads back into OpenROAD with one pin for each port, on the layers of the port's shapes, and closes every routing layer over the die.
+* The netlist's ports are the abstract's pins, each layout cell that has a signal pin is in it, no other cell is, and every instance is joined to both supply ports.
+* The three SPEF files have the same nets, and their total capacitance falls from ss to tt to ff.
+* Each written SDC, read again without the sign-off procedures, gives the same WNS and TNS at ss and ff as the mode's own SDC, within 0.5 ps.
+* Each model has the ports and clocks of the design, and every clock-to-output arc, taken at its port's `set_load`, is slower at ss than at tt and at tt than at ff.
+
+`make views-selftest` shows the checks failing on nine bad inputs.
+
 ## Layout of the repository
 
 | Path | Content |
@@ -57,7 +86,7 @@ The project needs the `signoff` command installed on the machine: it is the proj
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib/`) and this block's setup and floorplan (`flow/tds_sync/`) |
-| `scripts/` | scan stitching, the floorplan and scan check, the gate-level scan shift check, CI |
+| `scripts/` | scan stitching, the floorplan and scan check, the gate-level scan shift check, the hand-off view checks, CI |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface manual, design review, verification plan |
 | `runs/` | runs table and the record of each run that decided something |
