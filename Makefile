@@ -101,7 +101,18 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(call run,$(OPENROAD) flow/lib/drt.tcl,5_route)
 	@grep -E "^route:" $(LOGS)/5_route.log
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb flow/lib/final.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+# the last hold misses of the routed database, repaired with extracted parasitics and routed again
+$(BUILD)/5_3_eco_route.stamp: $(BUILD)/5_route.odb flow/lib/eco_fix.tcl flow/lib/eco.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp)
+
+$(BUILD)/5_3_eco_route.odb: $(BUILD)/5_3_eco_route.stamp
+	$(call run,env ECO_STAGE=extract $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_extract)
+	$(call run,env ECO_STAGE=repair $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_repair)
+	@grep "^eco fix:" $(LOGS)/5_2_eco_repair.log
+	$(call run,env ECO_STAGE=route $(OPENROAD) flow/lib/eco_fix.tcl,5_3_eco_route)
+	@grep "^eco fix:" $(LOGS)/5_3_eco_route.log
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco_route.odb flow/lib/final.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

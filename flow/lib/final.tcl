@@ -1,6 +1,10 @@
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
-read_db $build_dir/5_route.odb
+# the closed flow's last routed stage, unless a kit override names another
+if {![info exists final_input]} {
+  set final_input $build_dir/5_3_eco_route.odb
+}
+read_db $final_input
 set_dont_use $dont_use
 
 # a cell named like a net stops the netlist readers of sign-off

@@ -1,0 +1,302 @@
+# cells named in a kit update's list, one a line
+proc read_cell_list {path} {
+  set channel [open $path]
+  set names [lsearch -all -inline -not [split [read $channel] \n] ""]
+  close $channel
+  if {[llength $names] == 0} {
+    error "no cell is listed in $path"
+  }
+  return $names
+}
+
+proc allowed {cell} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $cell]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# signal pins with their direction and output function, the same for every cell of one function
+proc cell_signature {lib_cell} {
+  set pins {}
+  foreach pin [get_lib_pins -of_objects $lib_cell] {
+    lappend pins [list [get_name $pin] [get_property $pin direction] [$pin function]]
+  }
+  return [lsort $pins]
+}
+
+# family and drive from the kit's names, such as a21oi and 2 for sky130_fd_sc_hd__a21oi_2
+proc cell_family {cell} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
+    error "no drive strength in the name of $cell"
+  }
+  return [list $family $drive]
+}
+
+proc liberty_text {path} {
+  if {![info exists ::liberty_text($path)]} {
+    set channel [open $path]
+    set ::liberty_text($path) [read $channel]
+    close $channel
+  }
+  return $::liberty_text($path)
+}
+
+proc liberty_numbers {text key} {
+  if {![regexp "$key\\s*\\((\[^)\]*)\\)" $text -> numbers]} {
+    error "no $key in a Liberty table"
+  }
+  return [lmap number [split [string map {\" "" \\ ""} $numbers] ", \n"] {
+    if {$number eq ""} continue
+    set number
+  }]
+}
+
+# lower index of the table interval that holds value, the outer interval beyond the ends
+proc table_interval {index value} {
+  for {set i 0} {$i < [llength $index] - 2} {incr i} {
+    if {$value <= [lindex $index [expr {$i + 1}]]} {
+      break
+    }
+  }
+  return $i
+}
+
+# Table delay of a single-arc cell at an input slew (index 1) and load (index 2), mean of rise and fall, interpolated
+# between the four nearest entries.
+proc liberty_delay {path cell slew load} {
+  set text [liberty_text $path]
+  set start [string first "cell (\"$cell\")" $text]
+  if {$start < 0} {
+    error "no cell $cell in $path"
+  }
+  set end [string first "cell (\"" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set sum 0.0
+  foreach kind {cell_rise cell_fall} {
+    set at [string first "$kind (" $body]
+    if {$at < 0} {
+      error "no $kind table for $cell in $path"
+    }
+    set table [string range $body $at [string first "\}" $body $at]]
+    set slews [liberty_numbers $table index_1]
+    set loads [liberty_numbers $table index_2]
+    set values [liberty_numbers $table values]
+    set i [table_interval $slews $slew]
+    set j [table_interval $loads $load]
+    set x [expr {($slew - [lindex $slews $i]) / ([lindex $slews $i+1] - [lindex $slews $i])}]
+    set y [expr {($load - [lindex $loads $j]) / ([lindex $loads $j+1] - [lindex $loads $j])}]
+    set columns [llength $loads]
+    set v00 [lindex $values [expr {$i * $columns + $j}]]
+    set v01 [lindex $values [expr {$i * $columns + $j + 1}]]
+    set v10 [lindex $values [expr {($i + 1) * $columns + $j}]]
+    set v11 [lindex $values [expr {($i + 1) * $columns + $j + 1}]]
+    set sum [expr {$sum + (1 - $x) * (1 - $y) * $v00 + (1 - $x) * $y * $v01 + $x * (1 - $y) * $v10 + $x * $y * $v11}]
+  }
+  return [expr {$sum / 2}]
+}
+
+# allowed cells of the same function and pins as a banned one
+proc same_function_cells {library cell} {
+  set signature [cell_signature [get_lib_cells $library/$cell]]
+  set found {}
+  foreach lib_cell [get_lib_cells $library/*] {
+    set name [get_name $lib_cell]
+    if {$name ne $cell && [allowed $name] && ![get_property $lib_cell dont_use]
+        && [cell_signature $lib_cell] eq $signature} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# The replacement of a delay cell is the allowed cell of the same function, at its drive or the next, whose delay is
+# nearest at the given slew and load. Without the bound on drive, a large two-stage buffer can come nearest. Any other
+# cell goes to the lowest allowed drive above its own in its family.
+proc replacement_cell {library liberty cell slew load} {
+  set candidates [same_function_cells $library $cell]
+  lassign [cell_family $cell] family drive
+  if {[string match *dly* $family]} {
+    set target [liberty_delay $liberty $cell $slew $load]
+    set best ""
+    foreach candidate $candidates {
+      if {[lindex [cell_family $candidate] 1] > $drive + 1} continue
+      set delay [liberty_delay $liberty $candidate $slew $load]
+      if {$best eq "" || abs($delay - $target) < abs($best_delay - $target)} {
+        set best $candidate
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      error "no allowed cell has the function of $cell"
+    }
+    return [list $best [format "%.3f ns for %.3f ns" $best_delay $target]]
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign [cell_family $candidate] other other_drive
+    if {$other eq $family && $other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
+      set best $candidate
+      set best_drive $other_drive
+    }
+  }
+  if {$best eq ""} {
+    error "no allowed cell of the family of $cell has a higher drive"
+  }
+  return [list $best "drive $best_drive for $drive"]
+}
+
+# master, place and orientation of each cell, and the pins of each signal net
+proc design_state {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [dict create cells $cells nets $nets]
+}
+
+# cells that are new, resized, moved or turned since the state was taken
+proc changed_cells {state} {
+  set before [dict get $state cells]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# signal nets that are new, have other pins, or reach a changed cell
+proc changed_nets {state} {
+  set before [dict get $state nets]
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [changed_cells $state] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set after [dict get [design_state] nets]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  return [dict values $changed]
+}
+
+# Cells that were placed and are unchanged are locked while the legalizer runs, so that only new and resized cells
+# move. The locked cells are returned to be placed again.
+proc lock_unchanged {state} {
+  set moving [dict create]
+  foreach inst [changed_cells $state] {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL CORE_WELLTAP}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# median input slew and output load of a cell's instances at one corner, in ns and pF
+proc typical_slew_load {insts corner} {
+  set scene [sta::find_scene $corner]
+  set slews {}
+  set loads {}
+  foreach inst $insts {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend slews [get_property $pin slew_max]
+      } elseif {[get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
+          lappend loads [sta::capacitance_sta_ui [$net capacitance $scene max]]
+        }
+      }
+    }
+  }
+  return [list [lindex [lsort -real $slews] [expr {[llength $slews] / 2}]] [lindex [lsort -real $loads] [expr {[llength $loads] / 2}]]]
+}
+
+# Manhattan distance in um from a cell's place in the state
+proc moved_distance {state inst} {
+  lassign [lindex [dict get $state cells [$inst getName]] 1] x y
+  lassign [$inst getLocation] new_x new_y
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+}
+
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells added, removed and resized since the state was taken. A banned cell that holds its replacement from the table
+# is not counted.
+proc cell_changes {state table} {
+  set choice [dict create]
+  foreach row $table {
+    dict set choice [lindex $row 0] [lindex $row 1]
+  }
+  set before [dict get $state cells]
+  set added 0
+  set resized 0
+  set kept [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    dict set kept $name 1
+    set old [lindex [dict get $before $name] 0]
+    if {$master ne $old && !([dict exists $choice $old] && [dict get $choice $old] eq $master)} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $before] - [dict size $kept]}]
+  return [list $added $removed $resized]
+}

@@ -1,0 +1,98 @@
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+source flow/lib/summary.tcl
+source flow/lib/eco.tcl
+set stage $::env(ECO_STAGE)
+
+# The routed database is extracted in a session of its own, because extraction drops the router's patches.
+if {$stage eq "extract"} {
+  read_db $build_dir/5_route.odb
+  define_process_corner -ext_model_index 0 X
+  foreach corner [list $slow_corner $fast_corner] {
+    extract_parasitics -ext_model_file $rc_rules($corner)
+    file delete $build_dir/5_route_$corner.spef
+    write_spef $build_dir/5_route_$corner.spef
+    if {![file exists $build_dir/5_route_$corner.spef]} {
+      error "no parasitics were extracted at $corner"
+    }
+  }
+}
+
+# The last hold misses are repaired with extracted parasitics, and only the new cells and their nets are placed and
+# routed again.
+if {$stage eq "repair"} {
+  read_db $build_dir/5_route.odb
+  set_dont_use $dont_use
+  source $layer_rc
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set ::clock_tree_built 1
+  read_sdc constraints/tds_sync_func.sdc
+  set_max_transition 0.5 [current_design]
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/5_route_$corner.spef
+  }
+  set report $report_dir/eco_fix_timing.txt
+  file delete $report
+  report_summary $report
+
+  set state [design_state]
+  global_route -start_incremental
+
+  # The guides are stale where antenna diodes were added after global routing, and the resizer stops on them
+  # (RSZ-0074). Nets that the repair touches are estimated from placement, and the others keep their extraction.
+  estimate_parasitics -placement
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/5_route_$corner.spef
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  set locked [lock_unchanged $state]
+  detailed_placement
+  unlock $locked
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters $tie_cell -left 0 -right 0
+  check_placement -verbose
+
+  set nets [changed_nets $state]
+  set rerouted 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_fix_congestion.rpt
+
+  set channel [open $report a]
+  puts $channel "after the repair"
+  close $channel
+  report_summary $report
+  lassign [cell_changes $state {}] added removed resized
+  puts "eco fix: $added cells added, $removed removed, $resized resized; [llength $nets] nets changed, $rerouted of them routed again"
+  write_db $build_dir/5_2_eco_fix.odb
+}
+
+if {$stage eq "route"} {
+  read_db $build_dir/5_2_eco_fix.odb
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  set start [clock seconds]
+  detailed_route -output_drc $report_dir/eco_fix_drc.rpt -verbose 1
+  puts "eco fix: detailed route in [expr {[clock seconds] - $start}] s"
+
+  # diodes added after routing need the router again
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $report_dir/eco_fix_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $report_dir/eco_fix_antennas.txt
+  global_connect
+  check_supplies
+  write_db $build_dir/5_3_eco_route.odb
+}
