@@ -59,7 +59,8 @@ clock_tree_synthesis \
 
 # Sinks that the clustering left alone hang on the tree's branch nets, up to several hundred um from their driver,
 # and their clock slew broke the 150 ps limit (70 pins in run r10). The sinks of every branch net are grouped within
-# 50 um, and each group gets a leaf buffer of its own at its centre.
+# 50 um, at most 20 to a group, and each group gets a leaf buffer of its own at its centre, sized by its sinks. A
+# clkbuf_4 for 19 bus registers left 169 ps at tt (run r11).
 proc is_clock_buffer {inst} {
   return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
 }
@@ -72,7 +73,7 @@ proc group_sinks {sinks reach} {
     set rest {}
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] ok x y
-      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+      if {[llength $group] < 20 && abs($x - $x0) + abs($y - $y0) <= $reach} {
         lappend group $iterm
       } else {
         lappend rest $iterm
@@ -109,7 +110,8 @@ foreach net [$block getNets] {
       incr y $sink_y
     }
     set name [$net getName]_sink_$leaf_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${name}_buffer]
+    set size [expr {[llength $group] <= 4 ? 4 : [llength $group] <= 10 ? 8 : 16}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] ${name}_buffer]
     set leaf [odb::dbNet_create $block $name]
     $leaf setSigType CLOCK
     foreach iterm $group {
