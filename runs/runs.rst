@@ -136,3 +136,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router)
      - 2913.18 x 2080.80 um, 45.94%
+   * - r11
+     - 4645394
+     - 32
+     - GDS and the whole sign-off run (SIGNOFF FAIL: one hold miss, 31 clock pins over the slew limit)
+     - +0.406 ``func``; +23.62 ``shift`` (sign-off)
+     - 0.000
+     - -0.0057 ff ``func``, one endpoint (sign-off)
+     - 0
+     - 0 (router, sign-off)
+     - 2913.18 x 2080.80 um, 45.94%
