@@ -20,7 +20,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -123,21 +123,31 @@ $(REPORTS)/final_%.txt: $(BUILD)/6_final.odb flow/lib/final_timing.tcl flow/lib/
 	$(call run,env MODE=$* $(OPENROAD) flow/lib/final_timing.tcl,6_timing_$*)
 	@grep -E "^(ss|ff)_" $@
 
-# the platform's layer map leaves metal fill unmapped, so a run-time copy sends it to the kit's fill layers
+# The platform's layer map leaves metal fill unmapped, so a run-time copy sends it to the kit's fill layers. The closed
+# database and its ECO both take the SRAM master from the closed build's antenna LEF.
+define layer_map
+@mkdir -p $(@D)
+sed -e "s|<lef-files>.*</lef-files>|<lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef</lef-files><lef-files>$(abspath $(BUILD))/kit/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef</lef-files>|" \
+  -e "s|'via.pin : 68/58')|'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')|" \
+  $$FLOW_HOME/platforms/sky130hd/sky130hd.lyt > $@
+@grep -q "met5.FILL : 59/28" $@
+@grep -q "_antenna.lef" $@
+endef
+
+# the DEF and the layer map of the GDS's own folder
+define def2stream
+$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def \
+  -rd in_files="$$FLOW_HOME/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds" \
+  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/kit/klayout.lyt -rd layer_map="" \
+  -r $$FLOW_HOME/util/def2stream.py,6_gds)
+@grep -iE "error|warning" $(LOGS)/6_gds.log | head -n 20 || true
+endef
+
 $(BUILD)/kit/klayout.lyt: $(BUILD)/6_final.odb
-	@mkdir -p $(@D)
-	sed -e "s|<lef-files>.*</lef-files>|<lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef</lef-files><lef-files>$(abspath $(BUILD))/kit/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef</lef-files>|" \
-	  -e "s|'via.pin : 68/58')|'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')|" \
-	  $$FLOW_HOME/platforms/sky130hd/sky130hd.lyt > $@
-	@grep -q "met5.FILL : 59/28" $@
-	@grep -q "_antenna.lef" $@
+	$(layer_map)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/kit/klayout.lyt $(REPORTS)/final_func.txt $(REPORTS)/final_shift.txt
-	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$$FLOW_HOME/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds" \
-	  -rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
-	  -r $$FLOW_HOME/util/def2stream.py,6_gds)
-	@grep -iE "error|warning" $(LOGS)/6_gds.log | head -n 20 || true
+	$(def2stream)
 
 $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/lib/image.tcl scripts/shrink_png.py
 	$(call run,env IMAGE_STAGE=6_final xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,6_final_image)
@@ -332,6 +342,59 @@ early-eco: $(BUILD)/3_place.odb kit-update
 	signoff run signoff/tds_sync_eco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(ECO_BUILD)/early
 
 # banned cells and changed instances of the kit-update ECO against the closed database
+# Kit-update ECO in a folder of its own. The closed database is an input and not a target, so that no later change to
+# the flow's scripts rebuilds it. Its content and the kit update's files join the first stamp.
+ECO_SETUP := flow/tds_sync/eco_setup.tcl
+ECO_VIEWS := flow/lib/views.tcl flow/lib/checks.tcl flow/tds_sync/setup.tcl $(ECO_SETUP)
+ECO_OPENROAD := env KIT_OVERRIDE=$(ECO_SETUP) ECO_DIR=$(ECO_BUILD) $(OPENROAD)
+CLOSED := $(ECO_BUILD)/closed
+
+$(ECO_BUILD)/%: LOGS = $(ECO_BUILD)/logs
+$(ECO_BUILD)/%: REPORTS = $(ECO_BUILD)/reports
+
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(CLOSED)/reports/final_func.txt $(CLOSED)/reports/final_shift.txt
+
+$(ECO_BUILD)/5_1_global_route.stamp: flow/tds_sync/eco.tcl flow/lib/eco.tcl flow/lib/summary.tcl $(KIT_UPDATE)/kit.tcl $(SDC) $(ECO_VIEWS) FORCE
+	@test -f $(BUILD)/6_final.odb || { echo "no closed database at $(BUILD)/6_final.odb"; exit 1; }
+	$(call stamp,$$(sha256sum $(BUILD)/6_final.odb $(KIT_UPDATE)/*.txt $(KIT_UPDATE)/*.tcl $(KIT_UPDATE)/*.calibre))
+
+$(ECO_BUILD)/5_1_global_route.odb: $(ECO_BUILD)/5_1_global_route.stamp
+	$(call run,env ECO_STAGE=extract $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_0_eco_extract)
+	$(call run,env ECO_STAGE=repair $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_1_eco_repair)
+	@grep "^eco:" $(LOGS)/5_1_eco_repair.log
+
+$(ECO_BUILD)/5_route.stamp: $(ECO_BUILD)/5_1_global_route.odb flow/tds_sync/eco.tcl flow/lib/eco.tcl $(ECO_VIEWS) FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.stamp
+	$(call run,env ECO_STAGE=route $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_2_eco_route)
+	@grep "^eco:" $(LOGS)/5_2_eco_route.log
+
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_route.odb flow/lib/final.tcl $(ECO_VIEWS) FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	$(call run,$(ECO_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(ECO_BUILD)/reports/final_%.txt: $(ECO_BUILD)/6_final.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
+	$(call run,env MODE=$* $(ECO_OPENROAD) flow/lib/final_timing.tcl,6_timing_$*)
+	@grep -E "^(ss|ff)_" $@
+
+# the closed database under the updated kit, with the parasitics that the repair stage extracted
+$(CLOSED)/reports/final_%.txt: $(ECO_BUILD)/5_1_global_route.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
+	@ln -sf $(abspath $(BUILD))/6_final.odb $(CLOSED)/6_final.odb
+	$(call run,env MODE=$* KIT_OVERRIDE=$(ECO_SETUP) ECO_DIR=$(CLOSED) $(OPENROAD) flow/lib/final_timing.tcl,closed_timing_$*)
+	@grep -E "^(ss|ff)_" $@
+
+$(ECO_BUILD)/kit/klayout.lyt: $(ECO_BUILD)/6_final.odb
+	$(layer_map)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/kit/klayout.lyt $(ECO_BUILD)/reports/final_func.txt $(ECO_BUILD)/reports/final_shift.txt
+	$(def2stream)
+
+$(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb scripts/write_netlist.tcl
+	$(call run,NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl,6_final_netlist)
+
 eco-check: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(BANNED_CELLS)
 	python3 scripts/eco_check.py --closed $(BUILD) --eco $(ECO_BUILD) --banned $(BANNED_CELLS) \
 	  --report $(ECO_BUILD)/reports/eco_change.txt --work $(ECO_BUILD)/eco_check

@@ -226,10 +226,11 @@ proc unlock {locked} {
   }
 }
 
+# standard cells, fill aside
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL CORE_WELLTAP}} {
+    if {[[$inst getMaster] getType] ni {BLOCK CORE_SPACER}} {
       incr count
     }
   }
