@@ -261,21 +261,25 @@ Clocks, resets and scan
    * - ``clk_fe``
      - 97.656 ns
      - ``fe_rx``, the FIFO storage and write pointer
-   * - both, in scan shift
+   * - ``clk_test`` on both ports, in scan shift
      - 50 ns
      - every flip-flop
 
-The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period.
+The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period. In scan shift the tester drives both clock ports from one 20 MHz test clock, in phase at the pins, so the two domains are one clock in that mode and the paths between them have ordinary setup and hold checks.
 
 Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is reset by the front-end reset and by a synchronized copy of the core reset, and the read side by the core reset and a synchronized copy of the front-end reset, so that neither pointer is ever compared against a stale one. A core-side register that sees the synchronized front-end reset sets the alignment-lost flag and abandons a measurement whose window is not complete. In ``test_mode`` each ``reset_sync`` output follows its reset port.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
 
-Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 20 sinks within 50 um, which keeps most clock pins under the 150 ps slew limit at the typical corner. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. The SRAM clock pins are taken off before the tree is built and joined afterwards to the nearest leaf of the register tree of their own clock, so that each SRAM is clocked with the registers that launch and capture its data. After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r10 measured 4.32 ns of mean insertion and 1.08 ns of spread (0.53 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06, so both aims are open.
+Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 20 sinks within 50 um. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. It also leaves some sinks on the upper branch nets of its tree, some hundreds of um from their driver, so the sinks of every branch net are then grouped within 50 um, at most 20 to a group, and each group gets a leaf buffer at its centre (``clkbuf_4`` up to 4 sinks, ``clkbuf_8`` up to 10, ``clkbuf_16`` above). The SRAM clock pins are taken off before the tree is built, and each gets a copy of the nearest leaf buffer of its own clock's register tree, beside it and on the same input, so that each SRAM is clocked with the registers that launch and capture its data.
+
+After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The ``clk_fe`` tree is short, and ``clkdlybuf4s50_2`` cells between its port and its root buffer make its mean arrival meet that of ``clk_core`` at ss (three cells of 0.87 ns), because both are one clock in scan shift. In the function mode the crossings ignore clock latency, so the delay costs nothing there.
+
+The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r10 measured 4.32 ns of mean insertion and 1.08 ns of spread (0.53 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06, so both aims are open. About 1.1 ns of the insertion is three ``clkbuf_16`` delay buffers that the tree builder puts at the root of the free registers' tree to match the gated branches.
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 
-The constraints have two modes. In ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` both clocks run at 50 ns and ``test_mode`` is held at 1, while ``scan_en`` is timed as an input with 20% of the period on each clock, so that its buffer tree is checked at every scan flip-flop and clock gate.
+The constraints have two modes. In ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` one 50 ns clock drives both ports, ``test_mode`` is held at 1 and both resets at their released value, while ``scan_en`` is timed as an input with 20% of the period, so that its buffer tree is checked at every scan flip-flop and clock gate. OpenROAD holds one set of constraints at a time, so the flow repairs hold in ``shift`` in a session of its own after the tree.
 
 Timing budget
 -------------
