@@ -13,6 +13,10 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tds_sync/kit/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 model = ["tb/sram_model.sv"]
 
+# the kit's density rules too, after fill
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tds_sync_func.sdc"]
