@@ -226,11 +226,10 @@ proc unlock {locked} {
   }
 }
 
-# standard cells, fill aside
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ni {BLOCK CORE_SPACER}} {
+    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL CORE_WELLTAP}} {
       incr count
     }
   }
