@@ -429,7 +429,7 @@ four-state-selftest:
 	@echo "four-state run failed on both bad inputs, as it must"
 
 # the whole sign-off run and the project's own checks, from the final database
-signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png
+signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png eco
 	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
 
 # every landing
