@@ -284,7 +284,7 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEW_DIR)/$
 	@grep "^abstract:" $(LOGS)/views_abstract.log
 
 # each mode's constraints as the timer holds them after its SDC, read back alone in a second session
-$(VIEW_DIR)/sdc_%.stamp: $(VIEW_BUILD)/6_final.odb $(VIEW_FLOW_SPEF) flow/lib/handoff_sdc.tcl constraints/tds_sync_%.sdc constraints/tds_sync_clocks.sdc $(VIEWS) FORCE
+$(VIEW_DIR)/sdc_%.stamp: $(VIEW_BUILD)/6_final.odb $(VIEW_FLOW_SPEF) flow/lib/handoff_sdc.tcl constraints/tds_sync_%.sdc constraints/tds_sync_common.sdc $(VIEWS) FORCE
 	$(call stamp)
 
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/sdc_%.stamp | $(VIEW_DIR)/$(DESIGN).lef
