@@ -16,7 +16,8 @@ SUPPLY_USES = {"POWER", "GROUND"}
 LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 NOT_STANDALONE = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival::", re.M)
 SET_LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", re.M)
-CREATE_CLOCK = re.compile(r"^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$", re.M)
+CREATE_CLOCK = re.compile(r"^create_clock -name (\S+) (.*)$", re.M)
+CLOCK_PORT = re.compile(r"\[get_ports \{(\S+)\}\]")
 MODULE = re.compile(r"^module (\S+) \((.*?)\);", re.M | re.S)
 DECLARATION = re.compile(r"^ (input|output|inout) (?:\[(\d+):(\d+)\] )?(\S+);$", re.M)
 INSTANCE = re.compile(r"^ ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$]*) \((.*?)\);$", re.M | re.S)
@@ -25,6 +26,12 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 class CheckError(Exception):
     pass
+
+
+# {port: clock} of every create_clock, whose port list write_sdc may continue over several lines
+def clock_sources(text):
+    text = text.replace("\\\n", " ")
+    return {port: clock for clock, rest in CREATE_CLOCK.findall(text) for port in CLOCK_PORT.findall(rest)}
 
 
 def read(path):
@@ -267,11 +274,11 @@ def check(views, build, design, corners, cell_lefs):
         text = read(path)
         if NOT_STANDALONE.search(text):
             raise CheckError(f"{path} needs another file: {NOT_STANDALONE.search(text).group(0)}")
-        if not CREATE_CLOCK.search(text):
-            raise CheckError(f"{path} creates no clock")
+        if not clock_sources(text):
+            raise CheckError(f"{path} creates no clock on a port")
     func = read(views / f"{design}_func.sdc")
     loads = {port: float(load) for load, port in SET_LOAD.findall(func)}
-    clock_ports = {port: clock for clock, port in CREATE_CLOCK.findall(func)}
+    clock_ports = clock_sources(func)
 
     # timing models, slowest corner first
     models = []
