@@ -382,6 +382,7 @@ $(ECO_BUILD)/reports/final_%.txt: $(ECO_BUILD)/6_final.odb flow/lib/final_timing
 
 # the closed database under the updated kit, with the parasitics that the repair stage extracted
 $(CLOSED)/reports/final_%.txt: $(ECO_BUILD)/5_1_global_route.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
+	@mkdir -p $(CLOSED)/reports
 	@ln -sf $(abspath $(BUILD))/6_final.odb $(CLOSED)/6_final.odb
 	$(call run,env MODE=$* KIT_OVERRIDE=$(ECO_SETUP) ECO_DIR=$(CLOSED) $(OPENROAD) flow/lib/final_timing.tcl,closed_timing_$*)
 	@grep -E "^(ss|ff)_" $@
