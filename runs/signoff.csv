@@ -1,15 +1,15 @@
 name,figure,value
 tds_sync,bench_loop_latency_cycles,2251
-tds_sync,cell_area_um2,727071
+tds_sync,cell_area_um2,765997
 tds_sync,core_area_um2,6.06174e+06
 tds_sync,die_area_um2,6.15752e+06
-tds_sync,excepted_endpoints,796
+tds_sync,excepted_endpoints,100
 tds_sync,exceptions,10
-tds_sync,hold_slack_ns,-0.000671
+tds_sync,hold_slack_ns,0.004766
 tds_sync,max_delays_ns,12.207
 tds_sync,period_ns,12.207
-tds_sync,power_mw,122.311
-tds_sync,setup_slack_ns,-6.87143
+tds_sync,power_mw,132.279
+tds_sync,setup_slack_ns,0.437764
 tds_sync,synth_cells,62652
 tds_sync,timed_endpoints,51491
-tds_sync,wire_length_um,4.20337e+06
+tds_sync,wire_length_um,4.24127e+06
