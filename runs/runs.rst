@@ -146,3 +146,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router, sign-off)
      - 2913.18 x 2080.80 um, 45.94%
+   * - r12
+     - f53f4c5
+     - 32
+     - GDS and the whole sign-off run (SIGNOFF FAIL: one clock pin 1.15 ps over the slew limit)
+     - +0.438 ``func``; +23.63 ``shift`` (sign-off)
+     - 0.000
+     - +0.005 ff ``shift``, +0.006 ff ``func`` (sign-off)
+     - 0
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 45.94% / 51.20%
