@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, and DR-21 from a layout run that departed from the plan. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r09. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, and DR-21 to DR-23 from layout runs that departed from the plan. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r12. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - The first average read unwritten profile words, an abandoned measurement doubled the rotation interval, and a silent cell made tap 0 its first path.
      - Valid bits for each cell's profile and for the previous taps, a relative and an absolute threshold for a path, and loops that hold with a status flag.
-     - bench cases ``silent`` and ``rst_fe``; the four-state run (run r09) and the gate-level runs from random and all-ones starts (run r09)
+     - bench cases ``silent`` and ``rst_fe``; the four-state run and the gate-level runs from random and all-ones starts (run r12)
      - met
    * - DR-09
      - high
@@ -77,7 +77,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - ``dout0`` pins lie up to 530 um from the column's inner edge, and a wire to registers there loads them far beyond the pin's 27.6 fF.
      - Capture registers stand in the shared channel under each ``dout0`` pin.
-     - sign-off electrical check (runs r09 and r10); the floorplan check in CI and on the final database (run r09)
+     - sign-off electrical check and the floorplan check on the final database (run r12); the floorplan check in CI
      - met
    * - DR-12
      - high
@@ -89,13 +89,13 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - The port 1 pins face the outer core edge, where no cell or route could reach them.
      - Each column stands 15 um in from the outer edge, with routing-only strips for the tie connections.
-     - sign-off routing and LVS (run r09); the four-state run checks that port 1 stays idle
+     - sign-off routing and LVS (run r12); the four-state run checks that port 1 stays idle
      - met
    * - DR-14
      - medium
      - 129 bus pins at two-track spacing need 175 um, more than the 130 um bus channel.
      - Bus pins are confined to the channel's height one met3 track apart.
-     - the floorplan check in CI (pin band) and on the final database (run r09)
+     - the floorplan check in CI (pin band) and on the final database (run r12)
      - met
    * - DR-15
      - high
@@ -139,6 +139,18 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Each pin edge and inner column edge lies 0.3 um inside a tile boundary, no row is left in a tile that a macro touches, and the channels hold 16 whole tiles of rows. The floorplan check holds the alignment.
      - run r06: global route without overflow, and runs r07, r09 and r10 after it; the floorplan check holds the tile alignment
      - met
+   * - DR-22
+     - medium
+     - The buffer given to each ``scan_out`` port after stitching skipped every ``buf_*`` load, so a functional ``buf_2`` load of the chain's last flip-flop stayed on the port's side. The worst ``func`` path of run r11 ran from ``u_cfg.u_parser.word_data[1]`` out to ``scan_out_4_buffer`` at the north edge and back into the parser.
+     - Every cell pin of the port's net moves behind the port buffer, so the port's wire carries no functional path.
+     - sign-off ``slack`` in ``func``, +0.438 ns at ss, with the worst path of the flow's own timing starting at ``pkt_out_ready``; scan shift of all 16 chains (run r12)
+     - met
+   * - DR-23
+     - medium
+     - The tree builder left some registers and the joined SRAM clock pins on branch nets driven by the upper levels of the tree, up to 656 um across, so 70 clock pins were over the 150 ps slew limit at tt (run r10). Leaf buffers for those sinks still left 31 pins over, behind one ``clkbuf_4`` of 19 sinks (run r11).
+     - The sinks of every branch net are grouped within 50 um, at most 20 a group, under a leaf buffer sized by its sinks (``clkbuf_4`` up to 4, ``clkbuf_8`` up to 10, ``clkbuf_16`` above), and each SRAM clock pin gets a copy of its nearest leaf buffer.
+     - sign-off ``clocks``: 1 of 9,447 pins over, at 151.15 ps (run r12), 153.08 ps after the ECO
+     - open
    * - TR-01
      - high
      - Each lower macro of a pair had about 64 scan flip-flops and their gates parked in a 12 um band beside its pin edge, with no rows behind it, and global route overflowed there (529 of 597 units).
@@ -149,13 +161,13 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - Global placement at a density of 0.5 packed a centre that averages 16% into clumps, where detailed routing stalled.
      - The target density is twice the measured cell density over the rows (0.281), with one site of padding on each side of every cell and routability-driven placement. The placer follows the data-flow order without region guides.
-     - run r06: placed picture by unit and a detailed-route trial that converged to 0 violations; run r09: routed with 0 violations
+     - run r06: placed picture by unit and a detailed-route trial that converged to 0 violations; runs r09 and r12: routed with 0 violations
      - met
    * - TR-03
      - high
      - ``jd_est_ready`` and ``pkt_out_ready`` reached address and count registers through issue logic, and their slack moved by 1.2 ns between placements, while the ECO cannot move pins.
      - Each ready input reaches only its port's output register enable and the valid flag of a skid register.
-     - bench cases ``backpressure``, ``packets`` and ``rst_core`` with random ready; run r07 (ready paths no longer among the worst); run r09: the worst ``func`` path, ``pkt_out_ready`` to ``pkt_out_data[31]``, at +0.54 ns at ss
+     - bench cases ``backpressure``, ``packets`` and ``rst_core`` with random ready; run r07 (ready paths no longer among the worst); run r12: the worst ``func`` path, ``pkt_out_ready`` to ``pkt_out_data[31]``, at +0.44 ns at ss in the flow's own timing
      - met
    * - TR-04
      - medium
@@ -166,20 +178,20 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - TR-05
      - medium
      - ``scan_en`` was held by case analysis in both modes, so its buffer chain of up to 20 stages was never timed.
-     - ``scan_en`` is timed as an input in ``shift``, with a balanced tree (5 to 9 buffers deep).
-     - sign-off ``slack`` in ``shift``: the paths into the 308 ``clk_fe`` scan flip-flops miss the 12.207 ns crossing bound by 6.56 ns at ss (run r10)
-     - open
+     - ``scan_en`` is timed as an input in ``shift``, with a balanced tree (5 to 9 buffers deep). Its paths into the 308 ``clk_fe`` scan flip-flops then missed the 12.207 ns crossing bound by 6.56 ns at ss (run r10), which no tree can meet. In ``shift`` both clock ports now carry one test clock, ``clk_test``, as the tester drives them, and the crossing bounds apply in ``func`` only. Three ``clkdlybuf4s50_2`` cells before the ``clk_fe`` root buffer bring its mean arrival to that of ``clk_core`` at ss, and the flow repairs ``shift`` hold in a session of its own (run r11).
+     - sign-off ``slack`` in ``shift``: setup +23.633 ns at ss, hold +0.005 ns at ff; port skew of ``clk_test`` 0.553 ns of 1.5 at ss (run r12)
+     - met
    * - TR-06
      - medium
      - The typical-only SRAM view was derated on delays but not on checks, and a 0.5 ns design slew limit was presented as loosening the view's 0.04 ns pin limit, which it cannot.
      - Checks are derated too, the SRAM pins are listed under ``[[timing.macro_pin]]`` with a reason, and SRAM figures are marked as estimates.
-     - sign-off ``electrical`` (pass, runs r09 and r10) and ``sdc``, which reads the 0.90 early check factor as optimistic (run r09)
+     - sign-off ``electrical`` (pass, run r12) and ``sdc``, which reads the 0.90 early check factor as optimistic (run r12); ``make sram-derate`` stands in and passes, with all 64 SRAM arcs and checks at ss and ff moved by at least 10% (run r12)
      - open
    * - TR-07
      - medium
      - The first clock tree had about 1 ns of register arrival spread at 4 ns of insertion from a north-edge root.
-     - Five tree structures (run r06), a balance step with delay cells at early gated branches and port registers (run r09) and smaller leaf clusters (run r10), measured by ``scripts/clock_skew.tcl``.
-     - ``scripts/clock_skew.tcl``: 4.317 ns of mean insertion and 1.084 ns of spread at ss (run r10), against about 2.5 ns and 0.3 ns; port registers within 0.5 ns of the mean (run r09)
+     - Five tree structures (run r06), a balance step with delay cells at early gated branches and port registers (run r09), smaller leaf clusters (run r10) and leaf buffers for the sinks left on branch nets (runs r11 and r12), measured by ``scripts/clock_skew.tcl``.
+     - ``scripts/clock_skew.tcl``: 4.466 ns of mean insertion and 0.887 ns of spread at ss (run r12), against about 2.5 ns and 0.3 ns; ``func`` port registers within 0.402 ns of the mean at ss (run r12)
      - open
 
-Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.21% against 2% (run r09, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.
+Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.

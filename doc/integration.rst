@@ -1,9 +1,9 @@
 Integration notes for tds_sync
 ==============================
 
-``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r09 (``build/tds_sync/6_final.odb``), and clock figures from run r10 where that run measured them. Figures that rest on the SRAM's typical-only view are marked as estimates.
+``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r12 (``build/tds_sync/6_final.odb``, layout of commits 9866fa8 and f53f4c5) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. The open items are listed in the verification plan, section Results, and those that concern the top are repeated here.
+The block is not signed off. Run r12 ended with ``SIGNOFF FAIL`` on one clock pin 1.15 ps over the slew limit, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
 Pins
 ----
@@ -50,12 +50,12 @@ Pin centres are given in um from the die's lower left corner. North and south pi
      - ``VDD``, ``VSS``
      - the ends of the met5 straps, see Power
 
-The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The positions above are read from ``build/tds_sync/6_final.def`` of run r09. The ECO keeps every pin where it is.
+The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The positions above are read from ``build/tds_sync/6_final.def`` of run r12, and they have not moved since run r09. The ECO keeps every pin where it is.
 
 Clocks
 ------
 
-Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root_buffer`` two rows inside the north core edge, ``clk_fe_root_buffer`` one row inside the south core edge), and one tree is built below each root. The clocks are asynchronous to each other. Only the sample FIFO's Gray pointers, its storage and the resets cross between them.
+Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root_buffer`` two rows inside the north core edge, ``clk_fe_root_buffer`` one row inside the south core edge), and one tree is built below each root. Three ``clkdlybuf4s50_2`` delay cells stand between the ``clk_fe`` pin and its root buffer, because the ``clk_fe`` tree is short and its mean arrival must meet that of ``clk_core`` at ss. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, in phase, and the constraints hold it as one clock, ``clk_test``, on both pins.
 
 .. list-table::
    :header-rows: 1
@@ -70,16 +70,18 @@ Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed ne
      - north
      - 81.92 MHz (12.207 ns)
      - 9,139 flip-flops and the eight SRAM ``clk0`` pins, part of them behind 43 clock gates
-     - 4.317 (r10) / 2.611 (r09) / 1.737 (r09)
-     - 1.084, 0.53 between the 5th and 95th percentiles (r10)
+     - 4.466 / 2.495 / 1.659
+     - 0.887, 0.49 between the 5th and 95th percentiles
    * - ``clk_fe``
      - south
      - 10.24 MHz (97.656 ns)
      - 308 flip-flops
-     - 1.748 / 1.001 / 0.678 (r09)
-     - 0.673 (r09)
+     - 4.301 / 2.416 / 1.618
+     - 0.402
 
-Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival (0.363 ns at ss in run r09, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. At the typical corner 70 of the 9,447 flip-flop clock pins are over the 150 ps slew limit in run r10 (353.1 ps at the worst), which is open.
+Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt (run r12). The spread at ff is 0.341 ns on ``clk_core``. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival in ``func`` (0.402 ns at ss, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. In ``shift`` every register is a port register of ``clk_test``, and the worst lies 0.553 ns from the mean at ss against a limit of 1.5 ns.
+
+Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. At the typical corner one of the 9,447 flip-flop clock pins is over the 150 ps slew limit (151.15 ps in run r12, 153.08 ps on the same pin after the ECO), behind a ``clkbuf_4`` leaf buffer of two sinks in the lane array. It stays open.
 
 The timing models count every arc from the clock pin, so each clock-to-output arc and each setup and hold arc at an input contains the block's insertion delay. The top therefore treats the clock pin as a sink whose latency is already in the model, and balances its own registers against the model's arcs, not against the clock pin. A top that clocks its registers at the block's clock pin time gains the insertion delay on paths into the block and loses it on paths out.
 
@@ -112,7 +114,7 @@ Resets
      - ``clk_core``
      - the FIFO read side, the interpolator and the sample counter
 
-After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset follows its port, and in ``shift`` both resets must be held high. The effect of each reset at the ports is specified in the interface manual, section Resets.
+After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset follows its port, and in scan shift both resets must be held high. The effect of each reset at the ports is specified in the interface manual, section Resets.
 
 Port budgets
 ------------
@@ -155,9 +157,22 @@ The budgets are the input and output delays of the ``func`` constraints. They co
      - 19.53 (20%)
      - 19.53 (20%)
 
-Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` both clocks run at 50 ns and every port gets 20% of that period.
+Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test``.
 
-With these budgets the block met setup at every corner in ``func`` (WNS +0.517 ns at ss) and hold at every corner (+0.0016 ns at ff) in run r10, with sign-off's extraction. The worst ``func`` path of run r09 starts at ``pkt_out_ready`` (+0.54 ns at ss in the flow's own timing). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
+With these budgets run r12 met setup and hold at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow repairs the last hold misses on the routed database with extracted parasitics, and in run r12 that took three buffers and six rerouted nets. The worst ``func`` path runs from ``pkt_out_ready`` to ``pkt_out_data[31]`` (+0.44 ns at ss in the flow's own timing). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, ss / tt / ff (ns)
+     - Hold WNS, ss / tt / ff (ns)
+   * - ``func``
+     - +0.438 / +2.790 / +3.659
+     - +0.246 / +0.090 / +0.006
+   * - ``shift``
+     - +23.633 / +23.919 / +24.005
+     - +0.270 / +0.087 / +0.005
 
 Symbol bus
 ----------
@@ -205,7 +220,7 @@ The block is timed at three corners. Every corner uses the SRAM's only view, whi
 
 Setup and hold are signed off at all three corners in both modes, with 5% OCV and an uncertainty of 0.37 ns for setup and 50 ps for hold.
 
-``make views`` writes the hand-off views of the closed database into ``build/tds_sync/views/``, and ``make views VIEW_BUILD=build/tds_sync_eco`` those of the ECO database into ``build/tds_sync_eco/views/``. Each folder holds the same file names.
+``make views`` writes the hand-off views of the closed database into ``build/tds_sync/views/``, and ``make views VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`` those of the ECO database into ``build/tds_sync_eco/views/``. The ECO's views need the override, so that its typical corner is extracted with the update's rules too. Each folder holds the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +233,7 @@ Setup and hold are signed off at all three corners in both modes, with 5% OCV an
      - the final GDS with fill
    * - abstract
      - ``tds_sync.lef``
-     - outline, pins, obstructions on met1 to met4 and the met5 supply straps
+     - outline, 504 pins, every routing layer up to met5 obstructed over the whole block, and the supply pins on the met5 straps
    * - timing model
      - ``tds_sync_ss_100C_1v60.lib``, ``tds_sync_tt_025C_1v80.lib``, ``tds_sync_ff_n40C_1v95.lib``
      - one Liberty model a corner, written in a session that loads only that corner
@@ -232,7 +247,22 @@ Setup and hold are signed off at all three corners in both modes, with 5% OCV an
      - ``tds_sync_func.sdc``, ``tds_sync_shift.sdc``
      - the mode's constraints written from the database, with the budgets as numbers
 
-The timing models are written from the ``func`` constraints without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The output load of 10 fF is kept. Each model is written in its own session, because a session that holds several corners gives the fast model the slow clock-to-output. No run has recorded a set of views yet.
+The timing models are written from the ``func`` constraints without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The output load of 10 fF is kept. Each model is written in its own session, because a session that holds several corners gives the fast model the slow clock-to-output. The models hold delays without derates, and the top applies its own.
+
+The views of both databases of run r12 pass their checks. The ECO's scaled extraction shows in the parasitics and the clock-to-output arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r12)
+     - Closed database
+     - ECO database
+   * - total net capacitance at ss / tt / ff (pF)
+     - 769.2 / 710.8 / 636.4
+     - 867.3 / 801.3 / 717.4
+   * - ``sym_out_valid`` clock-to-output at ss / tt / ff (ns)
+     - 6.962 / 3.845 / 2.541
+     - 7.240 / 4.000 / 2.636
 
 Power
 -----
@@ -242,25 +272,25 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 r
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r09)
+   * - Figure (run r12)
      - Value
    * - power on the ``workload`` case, ``func`` at tt
-     - 122.3 mW, estimate (79.1 mW of it the SRAMs, each counted at 8 mW)
+     - 132.3 mW, estimate (79.1 mW of it the SRAMs, each counted at 8 mW)
    * - clock network power
-     - 12.8 mW
+     - 22.9 mW
    * - average supply current
-     - 68 mA, estimate (122.3 mW at 1.8 V)
+     - 73.5 mA, estimate (132.3 mW at 1.8 V)
    * - static drop, ``VDD``
-     - 0.21% (3.74 mV), estimate, worst at ``clk_core_root_buffer``
+     - 0.237% (4.26 mV), estimate, worst at ``clk_core_root_buffer`` in the north centre
    * - static drop, ``VSS``
-     - 0.20% (3.63 mV), estimate
+     - 0.230% (4.14 mV), estimate
 
-The drop is the block's own, with ideal sources at the 306 feed points. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.79% of 1.8 V (32 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets.
+The drop is the block's own, with ideal sources at the 306 feed points. The maps of run r12 (``runs/r12_ir_vdd.png``, ``runs/r12_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets.
 
 Scan
 ----
 
-Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``clk_core`` flip-flops and chain 15 the ``clk_fe`` flip-flops. The lengths below were counted in the final netlist of run r09 (``build/tds_sync/6_final.v``) by following each scan input from its port through buffers to the last flip-flop, and they equal the chain report of scan insertion.
+Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``clk_core`` flip-flops and chain 15 the ``clk_fe`` flip-flops. The lengths below were counted in the final netlist of run r09 (``build/tds_sync/6_final.v``) by following each scan input from its port through buffers to the last flip-flop, and they equal the chain report of scan insertion, which gives the same lengths in run r12.
 
 .. list-table::
    :header-rows: 1
@@ -278,13 +308,41 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 
      - ``clk_fe``
      - 308
 
-The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high, and both clocks run at 50 ns (20 MHz). ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0. Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop.
+The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high, and the tester drives ``clk_core`` and ``clk_fe`` from one 50 ns (20 MHz) clock, in phase at the pins. The tester may change any input, ``scan_en`` included, from a rising clock edge to 10 ns after it, and reads each output from 10 ns before the next rising edge, both times counted from the mean clock arrival at the block's registers. ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0.
 
-The ``shift`` timing is not met: ``scan_en`` reaches the 308 ``clk_fe`` scan flip-flops 6.56 ns (ss), 2.79 ns (tt) and 1.03 ns (ff) after the 12.207 ns bound that the constraints put on paths from ``clk_core`` to ``clk_fe`` (run r10). The clocking of the two domains in shift is still to be settled, and the tester's relation between ``scan_en`` and the two shift clocks is therefore not yet given.
+Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop. Each ``scan_out`` port has a buffer of its own, and the functional loads of the chain's last flip-flop are connected ahead of it (since run r11), so no functional path runs over the port's wire.
+
+Shift timing is met in run r12 at every corner, as the table in section Port budgets gives. Hold in ``shift`` is repaired by the flow in a session of its own after the clock tree, because OpenROAD holds one set of constraints at a time.
 
 ECO database
 ------------
 
-The kit update is absorbed by an ECO on the closed database, which writes ``build/tds_sync_eco/`` with the file names of ``build/tds_sync/`` (``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and ``6_final_<corner>.spef``). ``make kit-update`` writes the updated kit settings into ``build/kit_update/``, and ``make eco`` starts from ``build/tds_sync/6_final.odb`` under them. The update bans the delay-gate family, the drive-1 clock buffers and inverters and the drive-1 three- and four-input AOI and OAI cells, and raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5.
+The kit update is absorbed by an ECO on the closed database, which writes ``build/tds_sync_eco/`` with the file names of ``build/tds_sync/`` (``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and ``6_final_<corner>.spef``). ``make kit-update`` writes the updated kit settings into ``build/kit_update/``, and ``make eco`` starts from ``build/tds_sync/6_final.odb`` under them. The update bans 23 cells (the delay-gate family, the drive-1 clock buffers and inverters and the drive-1 three- and four-input AOI and OAI cells) and raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5.
 
-The ECO keeps the outline, the macros, the pins, the power grid and the clock structure. It replaces each banned instance in place by an allowed cell of the same function, repairs setup and hold with the scaled capacitance, and reroutes only the nets that changed. The pin map, the abstract's outline and the power hookup above therefore hold for both databases. What differs is the cells, the routing of the repaired nets, and every timing and parasitic view, which for the ECO database are extracted with the scaled rules. It must leave no banned instance and change at most 8% of the standard-cell instances beyond the one-for-one replacements. The ECO has not been run at this revision, so no figure of the ECO database is given here.
+The ECO keeps the outline, the macros, the pins, the power grid and the clock structure. It replaces each banned instance in place by an allowed cell of the same function, repairs setup and hold with the scaled capacitance, and reroutes only the nets that changed. Replaced or resized cells that no longer fit in their place are moved by the legalizer, and no other cell moves. The pin map, the abstract's outline and the power hookup above therefore hold for both databases. What differs is the cells, the routing of the changed nets, and every timing and parasitic view, which for the ECO database are extracted with the scaled rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO of run r12)
+     - Value
+   * - banned instances left
+     - 0
+   * - replaced one for one
+     - 6,509
+   * - added, removed, resized
+     - 115, 0, 804
+   * - changed beyond the replacements
+     - 919 of 82,897 standard cells (1.11%, limit 8%)
+   * - replaced or resized cells moved by the legalizer
+     - 4,020
+   * - nets rerouted
+     - 21,717
+   * - ``func`` setup WNS at ss, hold WNS at ff (ns)
+     - +0.422, +0.048
+   * - ``shift`` setup WNS at ss, hold WNS at ff (ns)
+     - +23.664, +0.048
+   * - clock-pin slew at tt
+     - 153.08 ps on one pin, open
+
+The timing above is the ECO flow's own, with the scaled extraction. The closed database, timed under the updated kit without the ECO, has +0.306 ns of ``func`` setup slack at ss and +0.012 ns of hold slack at ff. The ECO level's sign-off run on the updated kit had not finished when this was written, so its verdict is not yet known.

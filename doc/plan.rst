@@ -275,7 +275,7 @@ Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` o
 
 After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The ``clk_fe`` tree is short, and ``clkdlybuf4s50_2`` cells between its port and its root buffer make its mean arrival meet that of ``clk_core`` at ss (three cells of 0.87 ns), because both are one clock in scan shift. In the function mode the crossings ignore clock latency, so the delay costs nothing there.
 
-The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r10 measured 4.32 ns of mean insertion and 1.08 ns of spread (0.53 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06, so both aims are open. About 1.1 ns of the insertion is three ``clkbuf_16`` delay buffers that the tree builder puts at the root of the free registers' tree to match the gated branches.
+The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r12 measured 4.47 ns of mean insertion and 0.89 ns of spread (0.49 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06 and the leaf changes of runs r10 to r12, so both aims are open. About 1.1 ns of the insertion is three ``clkbuf_16`` delay buffers that the tree builder puts at the root of the free registers' tree to match the gated branches.
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 
