@@ -345,4 +345,4 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
    * - clock-pin slew at tt
      - 153.08 ps on one pin, open
 
-The timing above is the ECO flow's own, with the scaled extraction. The closed database, timed under the updated kit without the ECO, has +0.306 ns of ``func`` setup slack at ss and +0.012 ns of hold slack at ff. The ECO level's sign-off run on the updated kit had not finished when this was written, so its verdict is not yet known.
+The timing above is the ECO flow's own, with the scaled extraction. The closed database, timed under the updated kit without the ECO, has +0.306 ns of ``func`` setup slack at ss and +0.012 ns of hold slack at ff. The ECO level's whole sign-off run on the updated kit (run r12e) gave SIGNOFF FAIL with 28 checks passed: the clocks check failed on the same single clock pin as the closed database, at 153.08 ps against 150 ps, and the sdc item on the SRAM hold-check derate is open as a matter of the command. Setup WNS is +0.422, +2.736 and +3.642 ns and hold WNS +0.283, +0.126 and +0.050 ns at ss, tt and ff in ``func`` (``shift`` holds the same hold figures and +23.66 ns of setup at ss), static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,020 moved cells listed.

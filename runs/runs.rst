@@ -156,3 +156,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router, sign-off, density included)
      - 2913.18 x 2080.80 um, 45.94% / 51.20%
+   * - r12e
+     - f53f4c5 (ECO scripts of 0bbbea0)
+     - 32
+     - kit-update ECO to a GDS and its level's whole sign-off run (SIGNOFF FAIL: one clock pin 3.08 ps over the slew limit)
+     - +0.422 ``func``; +23.66 ``shift`` (sign-off, updated kit)
+     - 0.000
+     - +0.050 ff (sign-off, updated kit)
+     - 
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 51.66% (1.11% of cells changed)

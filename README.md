@@ -2,32 +2,34 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![routed layout, run r09](runs/r09_route_small.png)
+![routed layout, run r12](runs/r12_route_small.png)
 
 ## Status
 
 The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-The block is **not signed off**. Run r09 took the full-size design (LANES = 32, eight SRAMs) through placement, the clock tree, global and detailed routing, fill and the GDS, and `make signoff` ran the whole sign-off command on it, then the project's own checks. The verdict is SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure and cause, and the record of run r09 lists each check. The kit-update ECO has not been started. Figures come from run r09 (layout of commit b93a850); those that rest on the typical-only SRAM view are estimates. The current flow (run r10) differs from it only in the clock tree's leaf clusters, and only the command's timing checks were run on its layout: hold is then met at every corner (+0.0016 ns at ff), 70 clock pins instead of 2,244 stay over the 150 ps slew limit, and the `shift` miss is 6.56 ns. `signoff/pending` follows run r10.
+The block is **not signed off**. Run r12 (layout of commit f53f4c5, the flow of this commit) took the full-size design through the flow to a GDS and ran the whole sign-off command on it, and the kit-update ECO (run r12e) was built from that database and its level was signed off on the updated kit. Both verdicts are SIGNOFF FAIL on one item that now stands in `signoff/pending`: one clock pin of 9,447 is 1.15 ps (ECO: 3.08 ps) over the 150 ps slew limit at the typical corner. The other open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), and the project's own clock aims, which five tree structures and four later steps did not meet. The records of runs r11 and r12 give the figures and causes. Figures that rest on the typical-only SRAM view are estimates.
 
-| Target | Required | Measured (run r09) | State |
-| --- | --- | --- | --- |
-| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func`: WNS +0.536 ns at ss, +2.848 ns at tt, +3.691 ns at ff | met |
-| hold, 50 ps uncertainty | slack not negative at ss and ff | ff: -0.0007 ns on 2 scan paths in both modes; ss +0.246 ns, tt +0.076 ns | open |
-| scan shift timing | every mode met | `shift`: `scan_en` misses the 12.207 ns crossing bound at the 308 `clk_fe` scan flip-flops by 6.87 ns at ss (2.96 tt, 1.15 ff) | open |
-| power | sustained workload | 122.3 mW (79.1 mW of it the SRAMs at 8 mW each, an estimate) | measured |
-| loop latency | at most 12,000 core cycles | 2,251 cycles | met |
-| size | about 37,000 cells, LANES 32 to 64 | 62,652 cells in the synthesized netlist at LANES 32; 131,415 placed cells with taps, buffers and tree | estimate exceeded, check passes |
-| outline | 1.4:1, long side east-west, die area goal at most 6,200,000 um2 | 2,936.18 x 2,097.12 um (1.4001:1), 6,157,520 um2 | met |
-| starting utilization | 46% | 45.94% (50.56% after routing, fill aside) | met |
-| pin edges, bus pin band | as in the plan | met by the floorplan check | met |
-| routing | met1 to met4, met5 power only | routed with no DRC violation and no antenna violation | met |
-| scan | full scan, chains of at most about 700 flip-flops | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift simulation of all 16 chains on the final netlist | met |
-| clock tree | about 0.3 ns of spread and under about 2.5 ns of insertion on `clk_core` at ss | 4.67 ns mean insertion, 1.01 ns spread (0.49 ns between the 5th and 95th percentiles) at ss with extracted parasitics; 376.7 ps clock-pin slew at tt against 150 ps | open |
-| static IR drop | within 2% per rail | 0.21% (3.74 mV), fed at the met5 strap ends on the west and east edges, each SRAM at 8 mW (estimate) | met |
-| DRC, LVS | clean | DRC 0 (KLayout deck, density not checked by the command), LVS clean with the SRAMs as black boxes | met |
-| kit update ECO | no banned cell, at most 8% changed | not started | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL | open |
+| Target | Required | Closed database (run r12) | Kit-update ECO (run r12e) | State |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.438 ns at ss, +2.790 tt, +3.659 ff; TNS 0 | `func` WNS +0.422 ns at ss, +2.736 tt, +3.642 ff; TNS 0 | met |
+| hold, 50 ps uncertainty | not negative at ss and ff | `func` +0.246 ss, +0.006 ff; `shift` +0.270 ss, +0.005 ff | `func` and `shift` +0.283 ss, +0.050 ff | met |
+| scan shift timing | `shift` met at 20 MHz | setup +23.63 ns at ss, port skew 0.55 of 1.5 ns | setup +23.66 ns at ss, port skew 0.53 of 1.5 ns | met |
+| port budgets and skew | registers within 0.5 ns of the mean | 0.40 ns at ss in `func` | 0.41 ns at ss in `func` | met |
+| clock-pin slew | 150 ps at tt | 1 pin at 151.15 ps | 1 pin at 153.08 ps | open (pending) |
+| power | sustained workload | 132.3 mW (79.1 mW of it the SRAMs at 8 mW each, an estimate) | 134.1 mW (SRAMs as in the closed database, an estimate) | measured |
+| static IR drop | within 2% per rail, SRAMs at 8 mW, fed at the met5 strap ends west and east | VDD 0.237% (4.26 mV), VSS 0.230% (4.14 mV) | VDD 0.244% (4.39 mV), VSS 0.237% (4.26 mV) | met |
+| loop latency | at most 12,000 core cycles | 2,251 cycles (bench) | same RTL | met |
+| size | about 37,000 cells, LANES 32 to 64 | 62,652 cells synthesized at LANES 32; 84,640 placed cells with taps, buffers and tree, fill aside | | estimate exceeded, check passes |
+| outline | 1.4:1, long side east-west, die at most 6,200,000 um2 | 2,936.18 x 2,097.12 um (1.4001:1), 6,157,522 um2 | same | met |
+| starting utilization | 46% | 45.94% (51.2% after routing, fill aside) | | met |
+| routing | met1 to met4, met5 power only | 0 router violations, 0 antenna | 0 router violations, 0 antenna; 21,717 nets routed again | met |
+| DRC, LVS | clean | DRC 0 with the kit's density rules, LVS clean (SRAMs as black boxes) | DRC 0 with the density rules, LVS clean; `[frozen]` ports, logic, pins, outline and placement pass, with the 4,020 moved cells listed | met |
+| scan | full scan, chains of at most about 700 | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift simulation of all 16 chains passes | | met |
+| kit update margin | at least 0.6 ns on the broadcast and bus nets | sample 2.78, chip phase 1.85, code ring 1.43, symbol bus 3.30 ns at ss with the raised capacitance | | met |
+| kit update ECO | no banned instance, at most 8% changed beyond one-for-one | | 0 banned left; 6,509 replaced one for one; 919 of 82,897 (1.11%) added or resized | met |
+| clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 4.466 ns mean insertion, 0.887 ns spread (0.49 ns between the 5th and 95th percentiles) | | open (pending) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; clocks failed, sdc open) | SIGNOFF FAIL (28 passed; clocks failed, sdc open) | open |
 
 The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 28 of 30 and 18 of 20. Four survivors remain, and the verification plan, section Mutants, gives the reason for each.
 
@@ -43,7 +45,9 @@ runs the model check and compares the regenerated cases with the committed ones,
 make signoff
 ```
 
-rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), runs `signoff run signoff/tds_sync.toml` whole, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), and the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks. The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about two hours on eight threads. `RECORD=1` renews `runs/signoff.csv`. The power source points in `signoff/tds_sync.toml` are written by `scripts/power_sources.tcl` from the grid database and must be written again when the grid moves.
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the ECO stage on the routed database that repairs the last hold misses with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, which writes the banned cells and the scaled layer RC and extraction rules into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`). It runs `signoff run` whole on both levels, `signoff/tds_sync.toml` and `signoff/tds_sync_eco.toml`, side by side, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), and the ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about four hours on eight threads. `RECORD=1` renews `runs/signoff.csv`.
+
+Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the replaced or resized cells that the legalizer moved (`scripts/eco_frozen.py`, from the ECO change report, when the ECO changes).
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
