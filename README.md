@@ -8,7 +8,7 @@
 
 The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-The block is **not signed off**. Run r12 (layout of commit f53f4c5, the flow of this commit) took the full-size design through the flow to a GDS and ran the whole sign-off command on it, and the kit-update ECO (run r12e) was built from that database and its level was signed off on the updated kit. Both verdicts are SIGNOFF FAIL on one item that now stands in `signoff/pending`: one clock pin of 9,447 is 1.15 ps (ECO: 3.08 ps) over the 150 ps slew limit at the typical corner. The other open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), and the project's own clock aims, which five tree structures and four later steps did not meet. The records of runs r11, r12 and r12e give the figures and causes, and the table below comes from runs r12 and r12e. Release v1.0 is tagged on the commit that adds this table; it was not preceded by a `make signoff` from a clean checkout, and `signoff run --release` was not run, since its bars allow no open item. CI passed on a fresh clone (7 steps, about 22 minutes). Figures that rest on the typical-only SRAM view are estimates.
+The block is **not signed off**. Run r12 (layout of commit f53f4c5, the flow of this commit) took the full-size design through the flow to a GDS and ran the whole sign-off command on it, and the kit-update ECO (run r12e) was built from that database and its level was signed off on the updated kit. Both verdicts are SIGNOFF FAIL on one item that now stands in `signoff/pending`: one clock pin of 9,447 is 1.15 ps (ECO: 3.08 ps) over the 150 ps slew limit at the typical corner. The other open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), and the project's own clock aims, which five tree structures and four later steps did not meet. The records of runs r11, r12 and r12e give the figures and causes, and the table below comes from runs r12 and r12e. Release v1.0 is tagged on the commit of this README; it was not preceded by a `make signoff` from a clean checkout, and `signoff run --release` was not run, since its bars allow no open item. CI passed on a fresh clone (7 steps, about 22 minutes). Figures that rest on the typical-only SRAM view are estimates.
 
 | Target | Required | Closed database (run r12) | Kit-update ECO (run r12e) | State |
 | --- | --- | --- | --- | --- |
