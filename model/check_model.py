@@ -9,8 +9,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tds_model import (  # noqa: E402
-    ALIGN, COMMIT, MEASUREMENT_BOUND, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, TdsSync, cordic_angle,
-    correlate, crystal_loop, first_path, half_sample, make_header, midamble_conjugate, parity, timing_step)
+    ABORT_WORD, ALIGN, COMMIT, MEASUREMENT_BOUND, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, JdStream, TdsSync,
+    cordic_angle, correlate, crystal_loop, first_path, half_sample, loop_latency, make_header, midamble_conjugate,
+    parity, timing_step)
 
 CODE = int.from_bytes(np.random.RandomState(7).bytes(16), "little")
 
@@ -177,6 +178,57 @@ def check_unaligned_commit(wrong):
     return waited and not block.commit_pending and block.active[9] == 4096 and block.align_lost
 
 
+def check_lowered_period(wrong):
+    # the counter reaches 1299 under the reset PERIOD, and the commit applies at once while alignment is lost
+    block = TdsSync()
+    word = 0
+    while block.first_chip or block.chip_count < 1299:
+        block.fe_word(word, 0)
+        word += 1
+    packets = write_cfg_words(0, 399 if wrong else 400) + [(make_header(PATTERN_IN, COMMIT, 0, 0), 1)]
+    for data, last in packets:
+        block.packet_word(data, last)
+    counts = []
+    while len(counts) < 2:
+        before = len(block.chip_numbers)
+        block.fe_word(word, 0)
+        word += 1
+        counts += [count for _, count in block.chip_numbers[before:]]
+    return counts == [100, 101]
+
+
+def check_write_behind_commit(wrong):
+    # alignment is lost and no measurement runs, so the commit applies at once but refuses the write right behind it
+    block = TdsSync()
+    block.packet_word(make_header(PATTERN_IN, COMMIT, 0, 0), 1)
+    if wrong:
+        block.now += 16
+    for data, last in write_cfg_words(8, 99):
+        block.packet_word(data, last)
+    refused = block.rejected_write_count == 1 and block.shadow[8] == 64 and not block.commit_pending
+    block.now += 16
+    for data, last in write_cfg_words(8, 99):
+        block.packet_word(data, last)
+    return refused and block.shadow[8] == 99
+
+
+def check_counted_ready(wrong):
+    # ready drops after 509 words, so words 510 and 511 wait behind the port and the stream is cut
+    block = TdsSync()
+    block.jd_ready_change(("count", 511 if wrong else 509), 0, 17)
+    words = list(range(1, 513))
+    block.finish_stream(JdStream(words, 100), 100 + MEASUREMENT_BOUND)
+    taken = [item.value for item in block.streams["jd_est"]]
+    return taken == words[:510] + [(1 << 32) | ABORT_WORD] and block.jd_abort_count == 1
+
+
+def check_loop_latency(wrong):
+    # figures of the RTL's loop update, in core cycles after the window word
+    scan_index = 17 if wrong else 16
+    return (loop_latency(scan_index, 1, None) == 2251 and loop_latency(16, 0, 8) == 2246
+            and loop_latency(0, 0, None) == 2235 and loop_latency(10, 0, 9) == 2242)
+
+
 CHECKS = [
     ("correlation of a single path", check_correlation),
     ("cordic angles within three lsb", check_cordic),
@@ -189,6 +241,10 @@ CHECKS = [
     ("timing and crystal loop arithmetic", check_loops),
     ("noiseless path through the block", check_block),
     ("commit after a front-end reset waits for the measurement", check_unaligned_commit),
+    ("counter after a commit that lowers the period", check_lowered_period),
+    ("write directly behind a commit applied at once refused", check_write_behind_commit),
+    ("stream cut behind a full skid register", check_counted_ready),
+    ("loop update cycles", check_loop_latency),
 ]
 
 

@@ -225,14 +225,15 @@ class Run:
         self.first_accepted = n + length + 1
 
     def ready(self, port, mode):
-        arguments = {"high": (1, 0), "low": (0, 0)}.get(mode[0], (2, mode[1] if len(mode) > 1 else 0))
+        arguments = {"high": (1, 0), "low": (0, 0), "count": (4, mode[-1])}.get(mode[0], (2, mode[-1]))
         opcode = OP_JD_READY if port == "jd" else OP_OUT_READY
         self.commands.append((self.word, opcode) + arguments)
         early = CYCLES_PER_WORD * self.word - 15
-        timeline = self.model.jd_ready if port == "jd" else self.model.out_ready
-        timeline.set(mode, early, early + 17)
         if port == "jd":
+            self.model.jd_ready_change(mode, early, early + 17)
             self.model.sensitive.append(("window", early, early + 17, f"{self.name} word {self.word} ready"))
+        else:
+            self.model.out_ready.set(mode, early, early + 17)
 
     def realign_offset(self, period, shift=0):
         """ALIGN offset that puts the region back on the stimulus frame after a reset."""
@@ -429,7 +430,7 @@ def case_rst_core():
         run.ready("out", ("high",))
         yield run.at(run.word + 2)
         run.send(configuration(settings), "configuration")
-        yield run.at(run.word + 16)
+        yield run.at(run.word + 32)
         run.send(commit() + align(run.realign_offset(PERIOD)), "commit and align")
         yield run.after_window(3, AFTER)
         run.send(status_request() + estimate_read(2), "status and estimates")
@@ -494,13 +495,22 @@ def case_backpressure():
         run.send(status_request(), "status")
         yield run.after_window(0, AFTER + 120)
         run.ready("jd", ("low",))
-        yield run.after_window(2, 8)
-        run.ready("jd", ("random", 3))
-        for index in (2, 3):
+
+        # ready drops after 509 and then 510 words, so the last word waits behind a full skid register and then in it
+        for index, taken in ((2, 509), (3, 510)):
+            yield run.after_window(index, 8)
+            run.ready("jd", ("high",))
+            yield run.after_window(index, 20)
+            run.ready("jd", ("count", taken))
             yield run.after_window(index, AFTER)
             run.send(status_request(), "status")
-        run.require(run.model.jd_abort_count == 1, "one stream cut")
-    return build("backpressure", 16, 2, 6700, script)
+
+        yield run.after_window(4, 8)
+        run.ready("jd", ("random", 3))
+        yield run.after_window(4, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.jd_abort_count == 3, "three streams cut")
+    return build("backpressure", 16, 2, 8300, script)
 
 
 def case_silent():
@@ -559,6 +569,7 @@ def case_phase():
             yield run.after_window(index, AFTER)
             run.send(status_request(), "status")
             if index == 2:
+                yield run.after_window(index, AFTER + 4)
                 run.send(write_cfg(REGISTER["REF_TAP"], 18) + commit(), "move the reference tap")
     return build("phase", 19, 1, 8300, script, transmitters=transmitters, TIMING_GAIN=16)
 
@@ -623,13 +634,39 @@ def case_unaligned_commit():
         yield run.at(run.first_accepted - 10)
         run.send(status_request(), "status after the measurement")
         run.require(run.model.active[REGISTER["ABS_MIN"]] == 200000, "commit applied after the measurement")
+
+        # each write directly behind a commit that applies at once is refused
+        yield run.at(run.first_accepted - 6)
+        rejected = run.model.rejected_write_count
+        run.send(commit() + write_cfg(REGISTER["ABS_MIN"], 1 << 31) + commit() + write_code(0, 0, 0xFFFFFFFF)
+                 + status_request(), "writes directly behind commits while alignment is lost")
+        run.require(run.model.rejected_write_count == rejected + 2 and not run.model.commit_pending, "writes refused")
         yield run.at(run.first_accepted)
-        run.send(align(run.realign_offset(PERIOD)), "realign")
+        run.send(commit() + align(run.realign_offset(PERIOD)), "commit and realign")
         yield run.after_window(1, AFTER)
         run.send(status_request(), "status")
         run.require(run.model.cell_status[0]["path_valid"], "serving path with the committed threshold")
     # no path passes an ABS_MIN of 2^31, so the first measurement sets no timing step
     return build("unaligned_commit", 22, 2, 3500, script, ABS_MIN=1 << 31)
+
+
+def case_period_lower():
+    # the counter runs to 1299 under the reset PERIOD while alignment is lost, so the commit that lowers PERIOD to
+    # 400 numbers the next chips 100 and 101, and the region opens at 101. APPLY_CHIP lies in the guard before it.
+    def script(run, settings):
+        run.ready("jd", ("high",))
+        run.ready("out", ("high",))
+        run.send(configuration(settings), "configuration")
+        yield run.at(5204)
+        run.require(run.model.chip_count == 1299, f"counter at {run.model.chip_count}")
+        run.send(commit() + align(0), "commit that lowers the period")
+        yield run.at(run.word + 4)
+        run.require(run.model.chip_count == 100, f"counter at {run.model.chip_count}")
+        run.send(status_request(), "status at the first chip after the commit")
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path in the first region")
+    return build("period_lower", 23, 2, 7000, script, REGION_START=101, APPLY_CHIP=95)
 
 
 CASES = {
@@ -645,6 +682,7 @@ CASES = {
     "code_rewrite": case_code_rewrite,
     "align": case_align,
     "unaligned_commit": case_unaligned_commit,
+    "period_lower": case_period_lower,
 }
 
 

@@ -35,6 +35,13 @@ MEASUREMENT_MIN = 2000
 STREAM_START_MIN = 600
 STREAM_START_BOUND = 4000
 
+# loop update timing of the RTL at 32 lanes, in core cycles after the window word. It holds only while each of
+# the STALL_CHIPS chips after the window is captured, because each capture write stalls a serving pass by a cycle.
+LOOP_SEARCH_CYCLES = 2230
+SINGLE_READ_CYCLES = 5
+LOOP_ROTATION_CYCLES = 2233
+STALL_CHIPS = 36
+
 
 class ModelError(Exception):
     pass
@@ -133,10 +140,15 @@ def correlate(window_i, window_q, code):
     return out_i, out_q
 
 
-def cordic_angle(real, imag):
+def cordic_shift(real, imag):
     shift = 0
     while not (-(1 << 17) <= (real >> shift) < (1 << 17) and -(1 << 17) <= (imag >> shift) < (1 << 17)):
         shift += 1
+    return shift
+
+
+def cordic_angle(real, imag):
+    shift = cordic_shift(real, imag)
     x = real >> shift
     y = imag >> shift
     angle = 0
@@ -155,25 +167,30 @@ def cordic_angle(real, imag):
     return to_signed(angle, 16)
 
 
+def path_search(values, rel_thresh, abs_min, ref_tap, early_margin):
+    """Scan index n of the first passing position (None without one), the climbs and the position g reached."""
+    noise = sum(values) >> 8
+    start = (2 * (ref_tap - early_margin)) % 256
+    for n in range(256):
+        g = (start + n) % 256
+        if 16 * values[g] >= noise * rel_thresh and values[g] >= abs_min:
+            break
+    else:
+        return None, 0, None
+    climbs = 0
+    while climbs < 3 and values[(g + 1) % 256] > values[g]:
+        g = (g + 1) % 256
+        climbs += 1
+    return n, climbs, g
+
+
 def first_path(profile_by_position, rel_thresh, abs_min, ref_tap, early_margin):
     """First-path search of one cell over positions g = 2 s + p; returns (valid, offset, power, noise)."""
     values = [int(v) for v in profile_by_position]
     noise = sum(values) >> 8
-    start = (2 * (ref_tap - early_margin)) % 256
-    found = None
-    for n in range(256):
-        g = (start + n) % 256
-        if 16 * values[g] >= noise * rel_thresh and values[g] >= abs_min:
-            found = g
-            break
-    if found is None:
+    _, _, g = path_search(values, rel_thresh, abs_min, ref_tap, early_margin)
+    if g is None:
         return False, 0, 0, noise
-    g = found
-    for _ in range(3):
-        if values[(g + 1) % 256] > values[g]:
-            g = (g + 1) % 256
-        else:
-            break
     left = values[(g - 1) % 256]
     centre = values[g]
     right = values[(g + 1) % 256]
@@ -186,6 +203,16 @@ def first_path(profile_by_position, rel_thresh, abs_min, ref_tap, early_margin):
     position = (4 * g + correction) % 1024
     offset = ((position - 8 * (ref_tap - early_margin)) % 1024) - 8 * early_margin
     return True, offset, centre, noise
+
+
+def loop_latency(scan_index, climbs, shift):
+    """Cycles from the window word to the loop update; shift is None when the rotation is not computed."""
+    # the left neighbour is read again only when neither the scan nor a climb has read it
+    single_reads = climbs + int(scan_index == 0 and climbs == 0)
+    search = LOOP_SEARCH_CYCLES + scan_index + SINGLE_READ_CYCLES * single_reads
+    if shift is None:
+        return search
+    return max(search, LOOP_ROTATION_CYCLES + shift)
 
 
 def timing_step(offset, gain):
@@ -208,7 +235,10 @@ class Item:
 
 
 class ReadyTimeline:
-    """Modes of a ready input over time: ('high',), ('low',) or ('random', period)."""
+    """Modes of a ready input over time: ('high',), ('low',), ('random', period) or ('count', words).
+
+    ('count', n) is high until n words have been taken after the change, and low from then on.
+    """
 
     def __init__(self):
         self.changes = [(-1, -1, ("high",))]
@@ -228,7 +258,7 @@ class ReadyTimeline:
     def word_bound(self, start, end):
         bound = 2
         for mode in self.modes(start, end):
-            if mode[0] == "low":
+            if mode[0] in ("low", "count"):
                 return None
             if mode[0] == "random":
                 bound = max(bound, 3 * mode[1])
@@ -254,6 +284,8 @@ class TdsSync:
         self.notes = []
         self.jd_ready = ReadyTimeline()
         self.out_ready = ReadyTimeline()
+        self.jd_held = False
+        self.jd_released = -CYCLES_PER_WORD
         self.estimates = [None] * 4
         self.profiles = [np.zeros((2, 128), dtype=np.int64) for _ in range(4)]
         self.sample_memory = [[None] * 256, [None] * 256]
@@ -275,6 +307,10 @@ class TdsSync:
         self.commit_due = None
         self.parse_state = "header"
         self.parse_header = None
+        self.commit_tail = 0
+        self.behind_commit = False
+        self.previous_word = None
+        self.status_reads = []
         self.input_free = (self.now, self.now)
         self.output_free = (self.now, self.now)
         self.measurement_count = 0
@@ -299,9 +335,12 @@ class TdsSync:
         self.last_window_time = None
         self.last_cells = False
         self.last_step = False
+        self.stall_chips = 0
         self.clear_front_end()
 
     def clear_front_end(self):
+        if self.stall_chips:
+            raise ModelError("front-end reset while the capture still sets the loop update's timing")
         self.interpolator = Interpolator()
         self.origin = None
         self.chip_count = 0
@@ -421,7 +460,12 @@ class TdsSync:
                 self.step_pending = False
         self.interpolator.advance(step)
 
-        self.capture(count, (phase0, phase1), take_word, early)
+        stalling = self.stall_chips > 0
+        written = self.capture(count, (phase0, phase1), take_word, early)
+        if stalling:
+            if step != 0 or not written:
+                raise ModelError("a chip that sets the loop update's timing is stepped or not captured")
+            self.stall_chips -= 1
 
     def capture(self, count, chip, take_word, early):
         period = self.active[REGISTER["PERIOD"]]
@@ -430,7 +474,7 @@ class TdsSync:
         address = (count - region_start) % period
         if region_start >= period:
             self.region_open = False
-            return
+            return False
         if address == 0 and not self.align_lost:
             self.region_open = True
             self.region_bit ^= 1
@@ -439,12 +483,13 @@ class TdsSync:
         elif self.region_open and address >= 256:
             self.region_open = False
         if not self.region_open:
-            return
+            return False
         self.sample_memory[self.region_bit][address] = chip
         self.region_written.add(address)
         if address == window_offset + 127 and not self.window_done:
             self.window_done = True
             self.window_complete(window_offset, take_word, early)
+        return True
 
     # measurement
 
@@ -509,9 +554,13 @@ class TdsSync:
             self.cell_status[cell] = dict(path_valid=valid, offset=offset, power=path_power, noise=noise)
             if cell == 0:
                 taps_list = self.strongest_taps(power, est_i, est_q)
+                scan_index, climbs, _ = path_search(
+                    [int(v) for v in by_position], regs[REGISTER["REL_THRESH"]], regs[REGISTER["ABS_MIN"]],
+                    regs[REGISTER["REF_TAP"]], regs[REGISTER["EARLY_MARGIN"]])
 
         ft_valid = False
         xo_valid = False
+        shift = None
         self.rotation_valid = False
         self.rotation = 0
         self.path_valid_flag = False
@@ -533,6 +582,7 @@ class TdsSync:
                 if real != 0 or imag != 0:
                     self.rotation = cordic_angle(real, imag)
                     self.rotation_valid = True
+                    shift = cordic_shift(real, imag)
             self.previous_taps = taps_list if status["path_valid"] else None
 
             self.path_valid_flag = status["path_valid"]
@@ -554,8 +604,14 @@ class TdsSync:
 
         self.measurement_count = (self.measurement_count + 1) & 0xFFFF
         if ft_valid or xo_valid:
-            value = (take_word << 48) | (int(xo_valid) << 33) | (int(ft_valid) << 32) | (self.ft_word << 16) | self.xo_word
+            # the search of cell 0 would wait for cell 2's readout on the same profile SRAM
+            if not enabled[1] and enabled[2]:
+                raise ModelError("loop update timing with cell 2 measured right after cell 0")
+            latency = loop_latency(scan_index, climbs, shift)
+            value = ((take_word << 48) | (latency << 34) | (int(xo_valid) << 33) | (int(ft_valid) << 32)
+                     | (self.ft_word << 16) | self.xo_word)
             self.streams["loops"].append(Item(value, time, time + MEASUREMENT_BOUND))
+            self.stall_chips = STALL_CHIPS
         if enabled[0]:
             self.stream = JdStream(list(self.estimates[0]), time)
 
@@ -574,7 +630,7 @@ class TdsSync:
                     entries = entries[:place] + [entry] + entries[place:3]
         return [(position, old_i, old_q) for _, position, old_i, old_q in entries]
 
-    def finish_stream(self, stream, end, cut_by_reset=False):
+    def finish_stream(self, stream, end, cut_by_reset=False, final=False):
         """Decides what a stream delivered before the next measurement start (or a core reset) at time end."""
         start_early = stream.start + STREAM_START_MIN
         start_late = stream.start + STREAM_START_BOUND
@@ -598,16 +654,44 @@ class TdsSync:
         if cut_by_reset:
             return
         modes = self.jd_ready.modes(start_early, end + EMIT_BOUND + 1)
-        if modes != {("low",)}:
+        if len(modes) == 1 and next(iter(modes))[0] == "count":
+            taken = min(next(iter(modes))[1], 512)
+            # the words in flight settle in the skid register and the buffer behind it within a few cycles
+            settled = start_late + 2 * taken + 16
+            if settled >= end:
+                raise ModelError("estimate stream may still move at the next measurement start")
+            for index in range(taken):
+                last = int(index == 511)
+                self.streams["jd_est"].append(Item((last << 32) | stream.words[index], start_early, settled))
+            if taken >= 511:
+                if taken == 511:
+                    self.streams["jd_est"].append(Item((1 << 32) | stream.words[511], start_early, float("inf")))
+                return
+            kept = stream.words[taken]
+        elif modes == {("low",)}:
+            kept = stream.words[0]
+        else:
             raise ModelError("estimate stream cut depends on latency")
-        self.streams["jd_est"].append(Item(stream.words[0], start_early, float("inf")))
+        if final:
+            raise ModelError("estimate stream still held at the end of the run")
+        self.streams["jd_est"].append(Item(kept, start_early, float("inf")))
         self.streams["jd_est"].append(Item((1 << 32) | ABORT_WORD, start_early, float("inf")))
         self.jd_abort_count = min(255, self.jd_abort_count + 1)
+        self.jd_held = True
+
+    def jd_ready_change(self, mode, early, late):
+        """A new jd_est_ready mode; a counted one must not count the words of a cut stream that still wait."""
+        if mode[0] == "count" and (self.jd_held or early < self.jd_released + CYCLES_PER_WORD):
+            raise ModelError("counted ready while the words of a cut stream still wait on the port")
+        if mode[0] != "low" and self.jd_held:
+            self.jd_held = False
+            self.jd_released = late
+        self.jd_ready.set(mode, early, late)
 
     def finish(self, end):
         self.resolve_masks()
         if self.stream is not None:
-            self.finish_stream(self.stream, end)
+            self.finish_stream(self.stream, end, final=True)
             self.stream = None
         for name, items in self.streams.items():
             for item in items:
@@ -629,7 +713,14 @@ class TdsSync:
         self.commit_pending = False
 
     def packet_error(self):
+        self.status_changes()
         self.packet_error_count = min(255, self.packet_error_count + 1)
+
+    def status_changes(self):
+        """A packet that changes the status must not meet the reading of a status response."""
+        early, _ = self.word_time
+        if any(early <= end for _, end in self.status_reads):
+            raise ModelError("packet changes the status while a status response is read")
 
     def packet_word(self, data, last, label=""):
         early, late = self.input_free
@@ -639,6 +730,18 @@ class TdsSync:
         self.input_free = (early + 1, late + 2)
         self.sensitive.append(("window", early, late, label))
         self.settle(early, late)
+
+        # a commit applied at once is still pending while the two words after its header are decoded
+        self.behind_commit = False
+        if self.commit_tail:
+            if self.now == self.previous_word[0]:
+                self.commit_tail -= 1
+                self.behind_commit = self.commit_tail == 0
+            elif self.now > self.previous_word[1] + 1:
+                self.commit_tail = 0
+            else:
+                raise ModelError("word may directly follow a commit applied at once")
+        self.previous_word = (self.now, late)
 
         if self.parse_state == "discard":
             if last:
@@ -679,6 +782,8 @@ class TdsSync:
 
     def execute(self, kind, argument, payload, label):
         early, late = self.word_time
+        if kind in (COMMIT, ALIGN):
+            self.status_changes()
         if kind == WRITE_CFG:
             index = argument
             if index > 15:
@@ -691,14 +796,16 @@ class TdsSync:
             if index == REGISTER["WINDOW_OFFSET"] and value > 128:
                 self.packet_error()
                 return
-            if self.commit_pending:
+            if self.commit_pending or self.behind_commit:
+                self.status_changes()
                 self.rejected_write_count = min(255, self.rejected_write_count + 1)
                 return
             self.shadow[index] = value
         elif kind == WRITE_CODE:
             cell = (argument >> 2) & 3
             word = argument & 3
-            if self.commit_pending:
+            if self.commit_pending or self.behind_commit:
+                self.status_changes()
                 self.rejected_write_count = min(255, self.rejected_write_count + 1)
                 return
             mask = 0xFFFFFFFF << (32 * word)
@@ -709,6 +816,7 @@ class TdsSync:
                 running = self.measurement_state(early, late)
                 if running == "idle":
                     self.sensitive.append(("chip", early, late, label))
+                    self.commit_tail = 2
                 self.commit_unaligned(running)
             else:
                 self.commit_pending = True
@@ -780,6 +888,8 @@ class TdsSync:
             self.sensitive.append(("quiet", early, end_late, label))
             if kind == STATUS_REQ:
                 self.sensitive.append(("apply", early, end_late, label))
+        if kind == STATUS_REQ:
+            self.status_reads.append((early, end_late))
         full = 0xFFFFFFFF
         words = [make_header(PATTERN_OUT, kind, len(payload), argument)] + payload
         for index, word in enumerate(words):
