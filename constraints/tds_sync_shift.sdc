@@ -8,8 +8,10 @@ source constraints/tds_sync_common.sdc
 
 # test mode, so every reset comes straight from its port
 set_case_analysis 1 [get_ports test_mode]
-# the tester holds both resets released while it shifts, or the chains would be cleared
-set_case_analysis 1 [get_ports {rst_core_n rst_fe_n}]
+
+# The tester holds both resets high while it shifts and may pulse them between capture edges, changing them inside
+# the same budget as every other test input. They are timed like data, so recovery and removal are checked at every
+# asynchronous clear and set pin in this mode.
 
 set test [at_mean_arrival clk_test]
 set budget [expr {0.2 * $shift_period}]

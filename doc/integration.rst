@@ -114,7 +114,9 @@ Resets
      - ``clk_core``
      - the FIFO read side, the interpolator and the sample counter
 
-After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset follows its port, and in scan shift both resets must be held high. The effect of each reset at the ports is specified in the interface manual, section Resets.
+After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset port reaches every asynchronous clear and set pin of its domains directly. The effect of each reset at the ports is specified in the interface manual, section Resets.
+
+In test the tester holds both resets high throughout shift and may pulse them low between capture edges. It changes them like any other test input, from a rising clock edge to 10 ns after it, counted from the mean clock arrival at the registers. The ``shift`` constraints time the reset ports with that budget and without case analysis, so recovery and removal are checked at every asynchronous pin in that mode. A removal miss at ff would be common to the whole tree, so the flow puts ``dlymetal6s6s_1`` delay cells between each reset port and its input buffer until the worst path from the port has 0.15 ns of slack after the clock tree (``flow/lib/hold_shift.tcl``). The scan testbench drives the resets by the same rule and pulses them once with ``scan_en`` low, then checks every flip-flop's reset value through the chains.
 
 Port budgets
 ------------
@@ -308,7 +310,7 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 
      - ``clk_fe``
      - 308
 
-The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high, and the tester drives ``clk_core`` and ``clk_fe`` from one 50 ns (20 MHz) clock, in phase at the pins. The tester may change any input, ``scan_en`` included, from a rising clock edge to 10 ns after it, and reads each output from 10 ns before the next rising edge, both times counted from the mean clock arrival at the block's registers. ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0.
+The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high (section Resets gives what the tester may do with them in capture), and the tester drives ``clk_core`` and ``clk_fe`` from one 50 ns (20 MHz) clock, in phase at the pins. The tester may change any input, ``scan_en`` included, from a rising clock edge to 10 ns after it, and reads each output from 10 ns before the next rising edge, both times counted from the mean clock arrival at the block's registers. ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0.
 
 Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop. Each ``scan_out`` port has a buffer of its own, and the functional loads of the chain's last flip-flop are connected ahead of it (since run r11), so no functional path runs over the port's wire.
 

@@ -373,6 +373,8 @@ Cells are chosen from the typical Liberty by their ``function`` attribute and by
 * An AOI or OAI cell has an output that is the complement of an AND-OR or OR-AND in which each input appears once, with at least two terms and at least one term of two inputs. Pins whose names end in ``_N`` enter inverted, so ``a21boi``, ``a2bb2oi``, ``o21bai`` and ``o2bb2ai`` count, while a non-inverting ``a21o`` does not. The inputs are the pins of the function, so ``a221oi``, ``a311oi``, ``a2111oi`` and the other cells of five and six inputs stay allowed.
 * Drive 0 cells (``a21boi_0``, ``o21ai_0``) are not drive 1 and stay allowed, although they are weaker.
 
+The update names families, not cells, so its wording was read by the kit's family names. The delay-gate family is the ``dlygate`` cells alone. The ``dlymetal6s`` cells are buffers of another family, whose delay comes from their metal, and stay allowed. The clock delay buffers ``clkdlybuf4s`` count as clock buffers because their name holds ``clk``, so only their drive-1 cells are banned and the drive-2 cells stay allowed. Nothing in the wording or in the Liberty ties a cell to clock nets, so the ECO may replace a ``dlygate4sd3_1`` hold buffer on a data path with the allowed cell of the same function whose delay is nearest, which is ``clkdlybuf4s50_2``. A stricter reading, in which every delay cell or every clock cell of any drive is banned, was not taken, because the update names neither, and it would leave hold repair with plain buffers only.
+
 The update must find at least one cell of each class. The table below is written by ``scripts/kit_update.py --table``, with names given without the prefix ``sky130_fd_sc_hd__``.
 
 .. list-table::

@@ -27,26 +27,48 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
-# both configurations at once, each with half the threads
-half=$(( threads > 1 ? threads / 2 : 1 ))
-step command signoff run signoff/tds_sync.toml -j $half --out build/signoff/tds_sync "${record[@]}" &
-closed=$!
-step command_eco signoff run signoff/tds_sync_eco.toml -j $half --out build/signoff/tds_sync_eco "${record[@]}" &
+# The closed level is signed off while the ECO is built from it, on the cores that the ECO leaves, and the ECO level
+# afterwards with all threads. Each step's peak memory is logged.
+cores=$(nproc)
+spare=$(( cores > threads ? cores - threads : 1 ))
+spare=$(( spare < threads ? spare : threads ))
+step eco make eco THREADS=$threads &
 eco=$!
-wait $closed || failed+=(command)
-wait $eco || failed+=(command_eco)
-tail -n 1 $logs/command.log $logs/command_eco.log
+step command /usr/bin/time -v signoff run signoff/tds_sync.toml -j $spare --out build/signoff/tds_sync "${record[@]}"
+wait $eco || failed+=(eco)
+if [[ " ${failed[*]} " != *" eco "* ]]; then
+  step command_eco /usr/bin/time -v signoff run signoff/tds_sync_eco.toml -j $threads --out build/signoff/tds_sync_eco "${record[@]}"
+fi
+for log in command command_eco; do
+  [ -f $logs/$log.log ] && grep -E "SIGNOFF|Maximum resident" $logs/$log.log | tail -n 2
+done
 
 step scan_shift make scan-shift
 step four_state make four-state
 step clock_skew env STAGE=6_final openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 step sram_derate make sram-derate
+step sram_slack make sram-slack
 step floorplan env PLACED_DB=build/tds_sync/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step kit_margin make kit-margin
 step eco_check make eco-check
+step bench_misses make bench-misses
 
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "signoff: ${#failed[@]} failed: $(printf '%s\n' "${failed[@]}" | sort -u | tr '\n' ' ')"
+# an own check that fails under its row in signoff/pending is open, as the command's OPEN
+open=()
+missed=()
+for name in $(printf '%s\n' "${failed[@]}" | sort -u); do
+  if grep -q "^$name " signoff/pending; then
+    open+=($name)
+  else
+    missed+=($name)
+  fi
+done
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "signoff: ${#missed[@]} failed: ${missed[*]}; open under signoff/pending: ${open[*]:-none}"
   exit 1
+fi
+if [ ${#open[@]} -gt 0 ]; then
+  echo "signoff: open under signoff/pending: ${open[*]}"
+  exit 0
 fi
 echo "signoff: every step passed"

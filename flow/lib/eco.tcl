@@ -300,3 +300,24 @@ proc cell_changes {state table} {
   set removed [expr {[dict size $before] - [dict size $kept]}]
   return [list $added $removed $resized]
 }
+
+# clock cells resized by flow/lib/clock_slew.tcl, one name and master a line
+proc apply_resizes {path} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name to resize"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr count
+  }
+  puts "clock slew: $count clock cells resized"
+  return $count
+}

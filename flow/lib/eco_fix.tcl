@@ -8,7 +8,7 @@ set stage $::env(ECO_STAGE)
 if {$stage eq "extract"} {
   read_db $build_dir/5_route.odb
   define_process_corner -ext_model_index 0 X
-  foreach corner [list $slow_corner $fast_corner] {
+  foreach corner [list $slow_corner $fast_corner $typical_corner] {
     extract_parasitics -ext_model_file $rc_rules($corner)
     file delete $build_dir/5_route_$corner.spef
     write_spef $build_dir/5_route_$corner.spef
@@ -18,8 +18,8 @@ if {$stage eq "extract"} {
   }
 }
 
-# The last hold misses are repaired with extracted parasitics, and only the new cells and their nets are placed and
-# routed again.
+# The clock cells that the typical corner's session resized, and the last hold misses, are repaired with extracted
+# parasitics, and only the new and resized cells and their nets are placed and routed again.
 if {$stage eq "repair"} {
   read_db $build_dir/5_route.odb
   set_dont_use $dont_use
@@ -37,6 +37,7 @@ if {$stage eq "repair"} {
 
   set state [design_state]
   global_route -start_incremental
+  apply_resizes $build_dir/5_2_clock_resize.txt
 
   # The guides are stale where antenna diodes were added after global routing, and the resizer stops on them
   # (RSZ-0074). Nets that the repair touches are estimated from placement, and the others keep their extraction.

@@ -16,6 +16,39 @@ estimate_parasitics -placement
 set report $report_dir/cts_shift_timing.txt
 file delete $report
 report_summary $report
+
+# In test mode each reset port reaches every asynchronous clear and set pin of its domain, and a removal miss at ff is
+# common to the whole tree. Delay cells go between the port and its input buffer until the worst path from the port
+# has the margin, so that hold repair is left no miss at the sinks.
+set reset_margin 0.15
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach port {rst_core_n rst_fe_n} {
+  set delays 0
+  set previous -1e9
+  while {1} {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -sort_by_slack -group_path_count 1] 0]
+    if {[llength $path] == 0} {
+      error "no timed path from $port in the shift mode"
+    }
+    set slack [get_property $path slack]
+    if {$slack >= $reset_margin || $delays == 16 || $slack < $previous + 0.01} break
+    set previous $slack
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "$port drives [llength $loads] pins, not one input buffer"
+    }
+    set inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlymetal6s6s_1 -net [$net getName] \
+      -load_pins [get_pins [$inst getName]/[[[lindex $loads 0] getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${port}_removal_delay_$delays -net_name ${port}_removal_$delays
+    estimate_parasitics -placement
+    incr delays
+  }
+  puts [format "reset root: %s, %d delay cells, worst slack from the port %.3f ns" $port $delays $slack]
+}
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations

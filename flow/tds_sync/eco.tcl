@@ -11,7 +11,7 @@ if {$stage eq "extract"} {
   read_db $closed_db
   file mkdir $build_dir/closed
   define_process_corner -ext_model_index 0 X
-  foreach corner [list $slow_corner $fast_corner] {
+  foreach corner [list $slow_corner $fast_corner $typical_corner] {
     extract_parasitics -ext_model_file $rc_rules($corner)
     file delete $build_dir/closed/6_final_$corner.spef
     write_spef $build_dir/closed/6_final_$corner.spef
@@ -73,6 +73,9 @@ if {$stage eq "repair"} {
     }
     lappend table [list $master $chosen [llength $insts] $reason]
   }
+  # clock cells over the slew target at tt under the updated kit, after the replacement
+  apply_resizes $build_dir/clock_resize.txt
+
   set channel [open $report_dir/eco_replacements.txt w]
   foreach line [concat {{"banned cell" replacement count basis}} $table] {
     puts $channel [format "%-34s %-34s %6s  %s" {*}$line]

@@ -1,0 +1,149 @@
+source flow/tds_sync/setup.tcl
+set_thread_count $threads
+
+# Sign-off judges clock slew at tt, so the routed database is timed at that corner alone, with its own extraction.
+# Every clock driver whose sinks see more than the target gets the next drive of its family, and so does the driver
+# ahead of it while its input is over the target too. The target leaves room for the kit update's wire capacitance
+# and for the new wires of the resized cells. The resizes are written out and applied in the repair session.
+set target 0.130
+set rounds 4
+set resize_file $::env(CLOCK_RESIZE)
+define_corners $typical_corner
+read_liberty -corner $typical_corner $cell_lib($typical_corner)
+read_liberty -corner $typical_corner $sram_lib
+read_db $::env(CLOCK_DB)
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/tds_sync_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set banned {}
+if {[info exists banned_file] && [file exists $banned_file]} {
+  set channel [open $banned_file]
+  set banned [split [string trim [read $channel]] \n]
+  close $channel
+}
+
+proc usable {master} {
+  foreach pattern [concat $::dont_use $::banned] {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the next drive of a cell's family, or nothing at the largest
+proc next_drive {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells */${family}*] {
+    set name [get_name $lib_cell]
+    if {![regexp {^.*_(\d+)$} $name -> size] || "$family$size" ne $name} continue
+    if {$size > $drive && ($best eq "" || $size < $best_drive) && [usable $name]} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+# cells of the clock tree and their clock input
+proc clock_input {cell} {
+  if {![regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlclkp|sdlclkp)_\d+$} [get_property $cell ref_name] -> family]} {
+    return ""
+  }
+  set name [expr {$family in {dlclkp sdlclkp} ? "CLK" : "A"}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+
+proc driver_cell {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $drivers]
+}
+
+# clock pins of registers, clock gates and SRAMs
+set sinks [all_registers -clock_pins]
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+      lappend sinks $pin
+    }
+  }
+}
+puts "clock slew: [llength $sinks] clock pins"
+
+set resized [dict create]
+for {set round 0} {$round <= $rounds} {incr round} {
+  set worst 0
+  set worst_pin ""
+  set over {}
+  foreach pin $sinks {
+    set slew [pin_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $target} {
+      lappend over $pin
+    }
+  }
+  puts [format "clock slew: round %d, worst %.1f ps at %s, %d pins over %.0f ps" $round [expr {$worst * 1000}] \
+    $worst_pin [llength $over] [expr {$target * 1000}]]
+  if {[llength $over] == 0 || $round == $rounds} break
+
+  set drivers [dict create]
+  foreach pin $over {
+    set cell [driver_cell $pin]
+    while {$cell ne ""} {
+      set input [clock_input $cell]
+      if {$input eq ""} {
+        puts "clock slew: [get_full_name $pin] is driven by [get_full_name $cell] ([get_property $cell ref_name]), not a clock cell"
+        break
+      }
+      dict set drivers [get_full_name $cell] $cell
+      if {[pin_slew $input] <= $target} break
+      set cell [driver_cell $input]
+    }
+  }
+  set changed 0
+  dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    set bigger [next_drive $master]
+    if {$bigger eq ""} {
+      puts "clock slew: $name ($master) has no larger drive"
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    dict set resized [$inst getName] $bigger
+    incr changed
+  }
+  if {$changed == 0} break
+}
+
+set channel [open $resize_file w]
+dict for {name master} $resized {
+  puts $channel [list $name $master]
+}
+close $channel
+puts "clock slew: [dict size $resized] clock cells resized"
