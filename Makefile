@@ -461,10 +461,11 @@ SIGNOFF_TOOLS := signoff yosys openroad sta klayout magic netgen verilator iveri
 tools:
 	@missing=""; for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	  python3 -c "import numpy" 2> /dev/null || missing="$$missing numpy"; \
+	  test -x /usr/bin/time || missing="$$missing /usr/bin/time"; \
 	  test -n "$$PDK_ROOT" -a -d "$$PDK_ROOT/sky130A" || missing="$$missing PDK_ROOT"; \
 	  test -n "$$FLOW_HOME" -a -d "$$FLOW_HOME/platforms/sky130hd" || missing="$$missing FLOW_HOME"; \
 	  if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
-	@echo "tools: $(SIGNOFF_TOOLS) numpy, PDK_ROOT and FLOW_HOME found"
+	@echo "tools: $(SIGNOFF_TOOLS) numpy /usr/bin/time, PDK_ROOT and FLOW_HOME found"
 
 # The whole sign-off run and the project's own checks. The ECO is built while the closed level is signed off, and the
 # ECO level is signed off alone afterwards, since both sign-off runs at once did not fit in 47 GB.
