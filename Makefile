@@ -216,7 +216,8 @@ sram-slack-selftest:
 	@grep -q "^FAIL SRAM input slew" $(BUILD)/selftest/sram_slack_slew.log
 	@echo "sram slack failed on a derate past break-even and on a slew limit below the layout's, as it must"
 
-# gate-level scan shift through every chain, on the final netlist unless NETLIST and CHAINS name others
+# gate-level scan shift through every chain and a reset pulse in test mode, on the final netlist unless NETLIST and CHAINS name
+# others
 NETLIST ?= $(BUILD)/6_final.v
 CHAINS ?= $(REPORTS)/scan_chains.txt
 
@@ -227,7 +228,8 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb scripts/write_netlist.tcl
 scan-shift: $(NETLIST)
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift
 
-# the check must fail on a garbled chain report, a missing or broken netlist, a chain that skips a flop and an open scan input
+# the check must fail on a garbled chain report, a missing or broken netlist, a chain that skips a flop, an open scan input,
+# an open clear pin, and a clear and a set pin tied inactive
 scan-shift-selftest: $(NETLIST)
 	python3 scripts/scan_shift.py --selftest --netlist $(NETLIST) --chains $(CHAINS) --work $(BUILD)/scan_shift_selftest
 
