@@ -20,7 +20,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -419,12 +419,19 @@ $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb scripts/write_netlist.tcl
 
 eco-check: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(BANNED_CELLS)
 	python3 scripts/eco_check.py --closed $(BUILD) --eco $(ECO_BUILD) --banned $(BANNED_CELLS) \
-	  --report $(ECO_BUILD)/reports/eco_change.txt --work $(ECO_BUILD)/eco_check
+	  --table $(ECO_BUILD)/reports/eco_replacements.txt --report $(ECO_BUILD)/reports/eco_change.txt \
+	  --work $(ECO_BUILD)/eco_check
 
-# the check must count an edited copy of the closed database exactly, and fail on a banned cell left in, on 9% of the
-# cells resized and on a missing database, a garbled, empty or unknown banned list and a DEF of another database
+# the check must count an edited copy of the closed database exactly and count replaced cells at a larger drive than
+# the replacement table's as resized, and fail on a banned cell left in, on 9% of the cells resized, on a replaced cell
+# moved past the bound, on a missing database, a garbled, empty or unknown banned list, a DEF of another database and
+# a missing, unparsed or wrong replacement table
 eco-check-selftest: $(BUILD)/6_final.odb
 	python3 scripts/eco_check.py --selftest --closed $(BUILD) --work build/eco_check_selftest
+
+# the ECO level's [frozen] exceptions, from both databases
+eco-frozen: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	python3 scripts/eco_frozen.py
 
 # reference model check and the generated cases
 cases:

@@ -13,11 +13,21 @@ DUMP_SCRIPT = REPOSITORY / "scripts" / "eco_dump.tcl"
 SETUP_SCRIPT = REPOSITORY / "flow" / "tds_sync" / "setup.tcl"
 EDIT_SCRIPT = REPOSITORY / "scripts" / "eco_check_selftest.tcl"
 LIMIT_PCT = 8.0
+
+# A cell of a new master that no longer fits is legalized into the nearest gap of its new width. The kit update widens a
+# banned cell by at most 5 sites (a31oi_1 to a31oi_2), and the widest replacement needs 14 sites with the ECO's padding
+# of one site a side (o2bb2ai_2, 6.44 um). Such a gap is mostly in the same or the next row, but it can be several rows
+# away where replaced clock buffers crowd a leaf cluster or repair widens a cell further. The bound is fifteen rows of
+# 2.72 um, taken as the Manhattan distance of the cell's origin. That much met1 adds about 8 fF to a net with the
+# updated capacitance, the load of two drive-2 inputs.
+MOVE_LIMIT_UM = 40.8
 CELL_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
 DUMP_FIELDS = {"design": 1, "liberty": 1, "units": 1, "master": 4, "inst": 5, "end": 1}
 ROUTING = re.compile(r"\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s")
 SEGMENT = re.compile(r"\s(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s")
 UNROUTED = hashlib.sha1(b"").digest()
+TABLE_HEADER = re.compile(r"banned cell\s+replacement\s+count\s+basis")
+TABLE_ROW = re.compile(r"(\S+)\s+(\S+)\s+(\d+)(?:\s+(.*))?")
 
 # added cells get a reason from the prefix that the repair commands give their names
 REASONS = [
@@ -230,6 +240,48 @@ def signature(liberty, name):
         return None
 
 
+def read_table(path, banned, liberty, used):
+    """{banned master: replacement} from the ECO's replacement table, held to the banned list and to the closed
+    database's count of each banned master."""
+    if not path.is_file():
+        raise CheckError(f"no replacement table at {path}")
+    table, header = {}, False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text:
+            continue
+        if not header:
+            if not TABLE_HEADER.fullmatch(text):
+                raise CheckError(f"{path} line {number} cannot be parsed as the table's header: {line[:120]}")
+            header = True
+            continue
+        match = TABLE_ROW.fullmatch(text)
+        if not match or not CELL_NAME.fullmatch(match[1]) or not CELL_NAME.fullmatch(match[2]):
+            raise CheckError(f"{path} line {number} cannot be parsed: {line[:120]}")
+        old, new, count = match[1], match[2], int(match[3])
+        if old in table:
+            raise CheckError(f"{path} line {number} repeats {old}")
+        if old not in banned:
+            raise CheckError(f"{path} line {number} replaces {old}, which is not banned")
+        if new in banned:
+            raise CheckError(f"{path} line {number} replaces {old} by {new}, which is banned too")
+        if new not in liberty:
+            raise CheckError(f"{path} line {number} names {new}, which is no cell of the library")
+        if signature(liberty, old) is None or signature(liberty, old) != signature(liberty, new):
+            raise CheckError(f"{path} line {number} replaces {old} by {new}, which has another function")
+        if count != used.get(old, 0):
+            raise CheckError(f"{path} line {number} counts {count} {old}, and the closed database holds "
+                             f"{used.get(old, 0)}")
+        table[old] = new
+    if not header:
+        raise CheckError(f"{path} is empty")
+    missing = sorted(master for master in banned if used.get(master) and master not in table)
+    if missing:
+        raise CheckError(f"{path} has no row for {missing[0]}, which the closed database holds {used[missing[0]]} "
+                         f"times" + (f", nor for {len(missing) - 1} more banned cells" if len(missing) > 1 else ""))
+    return table
+
+
 def read_def(path):
     """Design name, component masters and a digest of each net's wiring, from a DEF as openroad writes it."""
     if not path.is_file():
@@ -287,21 +339,21 @@ def short(name):
     return name.removeprefix("sky130_fd_sc_hd__")
 
 
-def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
+def check(closed_dir, eco_dir, banned_path, table_path, report_path, work, timeout):
     closed = dump(closed_dir / "6_final.odb", work, timeout)
     eco = dump(eco_dir / "6_final.odb", work, timeout)
     masters = {**closed["masters"], **eco["masters"]}
     banned = read_banned(banned_path, masters)
     liberty = read_liberty(Path(eco["liberty"]))
-    signatures = {}
+    used = Counter(master for master, *_ in closed["insts"].values())
+    replacement_of = read_table(table_path, banned, liberty, used)
+    if closed["units"] != eco["units"]:
+        raise CheckError(f"the closed database has {closed['units']} units a micron and the ECO database "
+                         f"{eco['units']}")
 
+    # Only the table's own cell is a one-for-one replacement. Another drive of the same function is a resize.
     def one_for_one(old, new):
-        """A banned master replaced by an allowed one of the same function."""
-        for name in (old, new):
-            if name not in signatures:
-                signatures[name] = signature(liberty, name)
-        return old in banned and new not in banned and signatures[old] is not None \
-            and signatures[old] == signatures[new]
+        return replacement_of.get(old) == new
 
     # each DEF must be its database's
     wiring = {}
@@ -336,7 +388,15 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
         if old[0] != new[0]:
             (replaced if one_for_one(old[0], new[0]) else resized).append((name, old[0], new[0], name))
         if old[1:] != new[1:]:
-            moved.append((name, new[0], old[1:], new[1:]))
+            distance = (abs(new[1] - old[1]) + abs(new[2] - old[2])) / closed["units"]
+            moved.append((name, old[0], new[0], old[1:], new[1:], distance))
+
+    # a cell of a new master may move up to the bound, and any other cell is left to the frozen check
+    moved.sort(key=lambda item: (-item[5], item[0]))
+    moved_new = [item for item in moved if item[1] != item[2]]
+    still = [item for item in moved if item[1] == item[2]]
+    far = [item for item in moved_new if item[5] > MOVE_LIMIT_UM + 1e-6]
+    farthest = moved_new[0][5] if moved_new else 0.0
 
     # banned cells replaced under a new name at the same place
     removed = {name: record for name, record in cells_before.items() if name not in cells_after}
@@ -374,15 +434,17 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
     new_only = sorted(net for net in rerouted if net not in old_nets)
     gone = sorted(net for net in rerouted if net not in new_nets)
 
-    still = [item for item in moved if cells_before[item[0]][0] == cells_after[item[0]][0]]
     changed = len(added) + len(removed) + len(resized)
     total = len(cells_before)
     percent = 100.0 * changed / total
+    nets_rerouted = len(rewired) + len(new_only) + len(gone)
     failures = []
     if left:
         failures.append("banned instances left")
     if percent > LIMIT_PCT:
         failures.append(f"more than {LIMIT_PCT:g}% of the standard cells changed")
+    if far:
+        failures.append(f"{len(far)} cells of a new master moved more than {MOVE_LIMIT_UM:g} um")
     if macros_changed:
         failures.append("macros moved, added or removed")
 
@@ -392,11 +454,17 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
         f"closed database    {closed_dir / '6_final.odb'}",
         f"ECO database       {eco_dir / '6_final.odb'}",
         f"banned cells       {banned_path} ({len(banned)} cells)",
+        f"replacements       {table_path} ({len(replacement_of)} rows)",
         "",
         "The percentage counts added, removed and resized standard-cell instances against those of the closed",
         "database. A standard cell is an instance whose master has an output pin and is no macro. Fill, decap and tap",
-        "cells and antenna diodes have none, so they are listed apart. A banned cell that an allowed cell of the same",
-        "function replaces, under the same name or at the same place, is a one-for-one replacement and is not counted.",
+        "cells and antenna diodes have none, so they are listed apart. A banned cell that becomes the replacement",
+        "table's cell for its master, under the same name or at the same place, is replaced one for one and is not",
+        "counted. Any other new master, including another drive of the same function, counts as resized.",
+        "",
+        f"A cell of a new master may move its origin by at most {MOVE_LIMIT_UM:g} um (Manhattan distance). A cell that",
+        "keeps its master must stay in place, which the frozen check holds. A net counts as rerouted when any segment",
+        "of its wiring differs, so nets that the router moved beside the changed ones count too.",
         "",
         "Summary",
         f"standard cells in the closed database  {total}",
@@ -407,10 +475,12 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
         f"resized                                {len(resized)}",
         f"changed (added, removed, resized)      {changed}",
         f"changed percentage                     {percent:.2f}% (limit {LIMIT_PCT:g}%)",
+        f"moved with a new master                {len(moved_new)} (farthest {farthest:.2f} um, bound "
+        f"{MOVE_LIMIT_UM:g} um, {len(far)} beyond)",
         f"moved without a change of master       {len(still)}",
-        f"macros changed                         {len(macros_changed)}",
-        f"nets rerouted                          {len(rewired) + len(new_only) + len(gone)} "
+        f"nets rerouted                          {nets_rerouted} "
         f"({len(rewired)} with other wiring, {len(new_only)} new, {len(gone)} gone)",
+        f"macros changed                         {len(macros_changed)}",
         "",
     ]
 
@@ -421,6 +491,8 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
         lines.append("")
 
     table("Banned instances left", "instance master", [f"{name} {short(master)}" for name, master in left])
+    table(f"Moved beyond {MOVE_LIMIT_UM:g} um with a new master", "instance closed_master eco_master distance",
+          [f"{name} {short(old)} {short(new)} {distance:.2f}" for name, old, new, _, _, distance in far])
     table("Replaced one for one, by master", "count closed_master eco_master",
           [f"{count} {short(old)} {short(new)}" for (old, new), count in
            sorted(Counter((old, new) for _, old, new, _ in replaced).items(), key=lambda item: (-item[1], item[0]))])
@@ -445,8 +517,10 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
     def place(x, y, orient):
         return f"{x / units:g} {y / units:g} {orient}"
 
-    table("Standard cells moved (um)", "instance master closed_place eco_place",
-          [f"{name} {short(master)} {place(*old)} {place(*new)}" for name, master, old, new in moved])
+    table("Standard cells moved, farthest first (um)",
+          "instance closed_master eco_master closed_place eco_place distance",
+          [f"{name} {short(old)} {short(new)} {place(*was)} {place(*now)} {distance:.2f}"
+           for name, old, new, was, now, distance in moved])
     table("Added instances", "instance master reason",
           [f"{name} {short(record[0])} {reason_of(name)}" for name, record in sorted(added.items())])
     table("Removed instances", "instance master",
@@ -457,7 +531,8 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
           + [f"{net} gone" for net in gone])
     verdict = f"ECO CHECK {'FAIL' if failures else 'PASS'}: {len(left)} banned instances, {changed} of {total} " \
               f"standard cells changed ({percent:.2f}%, limit {LIMIT_PCT:g}%), {len(replaced)} replaced one for one, " \
-              f"{len(rewired) + len(new_only) + len(gone)} nets rerouted" + "".join(f", {words}" for words in failures)
+              f"{len(moved)} moved (farthest {farthest:.2f} um with a new master, bound {MOVE_LIMIT_UM:g} um), " \
+              f"{nets_rerouted} nets rerouted" + "".join(f", {words}" for words in failures)
     lines.append(verdict)
     report_path.parent.mkdir(parents=True, exist_ok=True)
     report_path.write_text("\n".join(lines) + "\n")
@@ -466,8 +541,13 @@ def check(closed_dir, eco_dir, banned_path, report_path, work, timeout):
         print(f"banned: {name} {master}")
     if len(left) > 50:
         print(f"banned: {len(left) - 50} more in the report")
+    for name, old, new, _, _, distance in far[:50]:
+        print(f"far: {name} {short(old)} {short(new)} {distance:.2f} um")
+    if len(far) > 50:
+        print(f"far: {len(far) - 50} more in the report")
     print(f"eco check: replaced {len(replaced)} added {len(added)} removed {len(removed)} resized {len(resized)} "
-          f"moved {len(still)} total {total} nets {len(rewired)} {len(new_only)} {len(gone)}")
+          f"moved {len(still)} moved_new_master {len(moved_new)} beyond_bound {len(far)} total {total} "
+          f"nets {len(rewired)} {len(new_only)} {len(gone)}")
     print(f"eco check: report in {report_path}")
     print(verdict)
     return not failures
@@ -485,16 +565,29 @@ def run_check(arguments, expected_exit):
     return result.stdout
 
 
+SUMMARY = re.compile(r"eco check: replaced (\d+) added (\d+) removed (\d+) resized (\d+) moved (\d+) "
+                     r"moved_new_master (\d+) beyond_bound (\d+) total (\d+) nets (\d+) (\d+) (\d+)")
+SUMMARY_NAMES = ["replaced", "added", "removed", "resized", "moved", "moved_new_master", "beyond_bound", "total",
+                 "rewired", "new_nets", "gone_nets"]
+
+
+def counted(output):
+    match = SUMMARY.search(output)
+    if not match:
+        raise CheckError(f"no summary line from the check:\n{output}")
+    return dict(zip(SUMMARY_NAMES, map(int, match.groups())))
+
+
 def selftest(closed_dir, work, timeout):
     work.mkdir(parents=True, exist_ok=True)
     for name in ("6_final.odb", "6_final.def"):
         if not (closed_dir / name).is_file():
             raise CheckError(f"no {name} in {closed_dir}")
 
-    # the edited copies, written once for each content of the closed database and the edit script
-    key = sha256(closed_dir / "6_final.odb", EDIT_SCRIPT)[:20]
-    copies = work / f"copies_{key}"
-    variants = ["good", "banned", "many"]
+    # the edited copies, written once for each content of the closed database, the edit script and the bound
+    key = sha256(closed_dir / "6_final.odb", EDIT_SCRIPT)[:16]
+    copies = work / f"copies_{key}_{MOVE_LIMIT_UM:g}"
+    variants = ["good", "banned", "far", "upsized", "many"]
     if not (copies / "edits.txt").is_file() or not all((copies / name / "6_final.def").is_file() for name in variants):
         copies.mkdir(parents=True, exist_ok=True)
         log = copies / "edit.log"
@@ -502,27 +595,25 @@ def selftest(closed_dir, work, timeout):
             result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(EDIT_SCRIPT)], cwd=REPOSITORY,
                                     stdout=channel, stderr=subprocess.STDOUT, timeout=timeout,
                                     env={**os.environ, "SELFTEST_DB": str((closed_dir / "6_final.odb").resolve()),
-                                         "SELFTEST_DIR": str(copies.resolve())})
+                                         "SELFTEST_DIR": str(copies.resolve()),
+                                         "SELFTEST_MOVE_LIMIT": str(MOVE_LIMIT_UM)})
         if result.returncode != 0:
             raise CheckError(f"the edit script failed, see {log}")
     edits = dict(line.split() for line in (copies / "edits.txt").read_text().splitlines())
     banned = copies / "banned_cells.txt"
-    common = ["--closed", str(closed_dir), "--banned", str(banned), "--work", str(work / "dumps"),
-              "--timeout", str(timeout)]
+    table = copies / "eco_replacements.txt"
+    common = ["--closed", str(closed_dir), "--banned", str(banned), "--table", str(table), "--work",
+              str(work / "dumps"), "--timeout", str(timeout)]
 
     # a copy edited as an ECO would be: every figure must equal the edit's own count
     output = run_check(common + ["--eco", str(copies / "good"), "--report", str(work / "good.txt")], 0)
-    match = re.search(r"eco check: replaced (\d+) added (\d+) removed (\d+) resized (\d+) moved (\d+) total (\d+) "
-                      r"nets (\d+) (\d+) (\d+)", output)
-    if not match:
-        raise CheckError(f"no summary line from the check:\n{output}")
-    names = ["replaced", "added", "removed", "resized", "moved", "total", "rewired", "new_nets", "gone_nets"]
-    measured = dict(zip(names, map(int, match.groups())))
+    measured = counted(output)
     wrong = [f"{name} {value} (edited {edits[name]})" for name, value in measured.items() if str(value) != edits[name]]
     if wrong:
         raise CheckError(f"the check miscounts the edited copy: {', '.join(wrong)}")
     report = (work / "good.txt").read_text()
-    for section in ("Replaced under a new name at the same place", "Added, by master and reason", "Nets rerouted"):
+    for section in ("Replaced under a new name at the same place", "Added, by master and reason", "Nets rerouted",
+                    f"Moved beyond {MOVE_LIMIT_UM:g} um with a new master"):
         if section not in report:
             raise CheckError(f"the report lacks its section '{section}'")
     for line in (f"{edits['hold_added']} buf_2 hold buffer", f"{edits['split_added']} buf_2 timing repair",
@@ -531,6 +622,20 @@ def selftest(closed_dir, work, timeout):
         if line not in report.splitlines():
             raise CheckError(f"the report lacks the line '{line}'")
     print(f"selftest: the check passes the edited copy and counts it exactly ({output.strip().splitlines()[-1]})")
+
+    # replaced cells at a larger drive than the table's are resized, not replaced
+    output = run_check(common + ["--eco", str(copies / "upsized"), "--report", str(work / "upsized.txt")], 0)
+    upsized = int(edits["upsized"])
+    expected = {**measured, "replaced": measured["replaced"] - upsized, "resized": measured["resized"] + upsized}
+    wrong = [f"{name} {value} (expected {expected[name]})" for name, value in counted(output).items()
+             if value != expected[name]]
+    line = f"{upsized} {edits['upsized_from']} {edits['upsized_to']}"
+    if wrong:
+        raise CheckError(f"the check miscounts the upsized copy: {', '.join(wrong)}")
+    if line not in (work / "upsized.txt").read_text().split("Resized, by master")[-1].splitlines():
+        raise CheckError(f"the report of the upsized copy lacks the resized line '{line}'")
+    print(f"selftest: the check counts {upsized} replaced cells at a larger drive than the table's as resized "
+          f"({output.strip().splitlines()[-1]})")
 
     # bad inputs
     garbled = work / "garbled_banned.txt"
@@ -546,23 +651,56 @@ def selftest(closed_dir, work, timeout):
         if target.is_symlink() or target.exists():
             target.unlink()
         target.symlink_to(source.resolve())
+
+    # bad tables, each made from the copies' own table
+    rows = table.read_text().splitlines()
+    prefix = "sky130_fd_sc_hd__"
+
+    def edited_table(name, change):
+        path = work / f"{name}_table.txt"
+        path.write_text("\n".join(line for row in rows if (line := change(row)) is not None) + "\n")
+        return str(path)
+
+    def row_of(cell):
+        return lambda row: row.startswith(prefix + cell + " ")
+
+    missing_table = work / "missing_table.txt"
+    missing_table.unlink(missing_ok=True)
+    unparsed = edited_table("unparsed", lambda row: re.sub(r"\s\d+\s", " all ", row, count=1)
+                            if row_of("clkbuf_1")(row) else row)
+    other_function = edited_table("other_function", lambda row: row.replace(prefix + "a31oi_2", prefix + "a21oi_2")
+                                  if row_of("a31oi_1")(row) else row)
+    short_table = edited_table("short", lambda row: None if row_of("clkinv_1")(row) else row)
+    o211ai_count = next(int(row.split()[2]) for row in rows if row_of("o211ai_1")(row))
+    recounted = edited_table("recounted", lambda row: re.sub(r"\s\d+\s", f" {o211ai_count + 1} ", row, count=1)
+                             if row_of("o211ai_1")(row) else row)
+
+    good = ["--eco", str(copies / "good")]
     cases = [
         ("a banned cell left in", ["--eco", str(copies / "banned")], f"banned: {edits['left_instance']} "),
         ("9% of the cells resized", ["--eco", str(copies / "many")], "more than 8% of the standard cells changed"),
+        (f"a replaced cell moved past {MOVE_LIMIT_UM:g} um", ["--eco", str(copies / "far")],
+         f"far: {edits['far_instance']} o211ai_1 o211ai_2 "),
         ("a missing ECO database", ["--eco", str(work / "missing")], "no database at"),
-        ("a banned list with an unparsed line", ["--eco", str(copies / "good"), "--banned", str(garbled)],
-         "cannot be parsed"),
-        ("an empty banned list", ["--eco", str(copies / "good"), "--banned", str(empty)], "lists no cell"),
-        ("a banned list with a name outside the library", ["--eco", str(copies / "good"), "--banned", str(unknown)],
-         "no cell of the library"),
+        ("a banned list with an unparsed line", good + ["--banned", str(garbled)], "cannot be parsed"),
+        ("an empty banned list", good + ["--banned", str(empty)], "lists no cell"),
+        ("a banned list with a name outside the library", good + ["--banned", str(unknown)], "no cell of the library"),
         ("a DEF of another database", ["--eco", str(stale)], "does not hold the cells"),
+        ("a missing replacement table", good + ["--table", str(missing_table)], "no replacement table at"),
+        ("a table with an unparsed line", good + ["--table", unparsed], f"cannot be parsed: {prefix}clkbuf_1 "),
+        ("a table whose replacement has another function", good + ["--table", other_function],
+         "which has another function"),
+        ("a table without the row of a banned cell in use", good + ["--table", short_table],
+         f"has no row for {prefix}clkinv_1"),
+        ("a table of another closed database", good + ["--table", recounted],
+         f"counts {o211ai_count + 1} {prefix}o211ai_1"),
     ]
     for name, arguments, expected in cases:
         output = run_check(common + arguments + ["--report", str(work / "bad.txt")], 1)
         if expected not in output:
             raise CheckError(f"the check failed on {name}, but without '{expected}':\n{output}")
         print(f"selftest: the check fails on {name} ({output.strip().splitlines()[-1]})")
-    print(f"selftest PASS: the check counted the edited copy exactly and failed on all {len(cases)} bad inputs")
+    print(f"selftest PASS: the check counted the edited copies exactly and failed on all {len(cases)} bad inputs")
 
 
 def main():
@@ -570,6 +708,8 @@ def main():
     parser.add_argument("--closed", type=Path, default=Path("build/tds_sync"))
     parser.add_argument("--eco", type=Path, default=Path("build/tds_sync_eco"))
     parser.add_argument("--banned", type=Path, default=Path("build/kit_update/banned_cells.txt"))
+    parser.add_argument("--table", type=Path, help="replacement table (default: reports/eco_replacements.txt "
+                        "beside the ECO database)")
     parser.add_argument("--report", type=Path, default=Path("build/tds_sync_eco/reports/eco_change.txt"))
     parser.add_argument("--work", type=Path, default=Path("build/tds_sync_eco/eco_check"))
     parser.add_argument("--timeout", type=int, default=1800)
@@ -579,7 +719,8 @@ def main():
         if arguments.selftest:
             selftest(arguments.closed, arguments.work, arguments.timeout)
             return 0
-        return 0 if check(arguments.closed, arguments.eco, arguments.banned, arguments.report, arguments.work,
+        table = arguments.table or arguments.eco / "reports" / "eco_replacements.txt"
+        return 0 if check(arguments.closed, arguments.eco, arguments.banned, table, arguments.report, arguments.work,
                           arguments.timeout) else 1
     except CheckError as error:
         print(f"{'selftest' if arguments.selftest else 'ECO CHECK'} FAIL: {error}")

@@ -22,6 +22,16 @@ proc write_copy {name} {
   write_def $::out_dir/$name/6_final.def
 }
 
+# sideways, toward the middle of the die
+proc shift {inst distance} {
+  set die [$::block getDieArea]
+  lassign [$inst getLocation] x y
+  if {2 * $x > [$die xMin] + [$die xMax]} {
+    set distance [expr {-$distance}]
+  }
+  $inst setLocation [expr {$x + $distance}] $y
+}
+
 # a test list of banned cells, each with the replacement that this edit uses
 set replacements {
   dlygate4sd3_1 dlymetal6s2s_1
@@ -55,14 +65,26 @@ foreach inst [$block getInsts] {
 }
 count_line total $total
 
+# the replacement table, in the form that the ECO writes
+set channel [open $out_dir/eco_replacements.txt w]
+puts $channel [format "%-34s %-34s %6s  %s" "banned cell" replacement count basis]
+foreach {banned replacement} $replacements {
+  if {![dict exists $by_master $banned]} {
+    error "the closed database has no $banned"
+  }
+  set count [llength [dict get $by_master $banned]]
+  puts $channel [format "%-34s %-34s %6s  %s" $prefix$banned $prefix$replacement $count "same function"]
+}
+close $channel
+if {[llength [dict get $by_master o211ai_1]] < 8} {
+  error "the closed database has fewer than 8 o211ai_1"
+}
+
 # banned cells: three renamed at the same place, the rest swapped in place
 set touched [dict create]
 set replaced 0
 set renamed 0
 foreach {banned replacement} $replacements {
-  if {![dict exists $by_master $banned]} {
-    error "the closed database has no $banned"
-  }
   foreach inst [dict get $by_master $banned] {
     incr replaced
     if {$banned eq "a31oi_1" && $renamed < 3} {
@@ -156,14 +178,21 @@ foreach inst [dict get $by_master nand2_1] {
   incr resized
 }
 count_line resized $resized
+set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [dict get $by_master inv_1] {
   if {$moved == 2} break
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + 460}] $y
+  shift $inst $site
   incr moved
 }
 count_line moved $moved
+
+# three replaced cells moved by ten sites, within the bound
+foreach inst [lrange [dict get $by_master o211ai_1] 0 2] {
+  shift $inst [expr {10 * $site}]
+}
+count_line moved_new_master 3
+count_line beyond_bound 0
 
 # wires of six untouched gate outputs removed
 set rewired 0
@@ -210,6 +239,27 @@ $inst swapMaster [master dlygate4sd3_1]
 count_line left_instance $left_instance
 write_copy banned
 $inst swapMaster [master dlymetal6s2s_1]
+
+# one more replaced cell moved just past the bound
+set far [lindex [dict get $by_master o211ai_1] 3]
+set far_place [$far getLocation]
+shift $far [expr {(int(ceil($::env(SELFTEST_MOVE_LIMIT) / 0.46)) + 1) * $site}]
+count_line far_instance [$far getName]
+write_copy far
+$far setLocation {*}$far_place
+
+# four replaced cells at a larger drive than the table's
+set upsized [lrange [dict get $by_master o211ai_1] 4 7]
+foreach inst $upsized {
+  $inst swapMaster [master o211ai_4]
+}
+count_line upsized [llength $upsized]
+count_line upsized_from o211ai_1
+count_line upsized_to o211ai_4
+write_copy upsized
+foreach inst $upsized {
+  $inst swapMaster [master o211ai_2]
+}
 
 # 7,000 more gates resized, about 9% of the standard cells
 set more 0

@@ -36,7 +36,10 @@ step eco make eco THREADS=$threads &
 eco=$!
 step command /usr/bin/time -v signoff run signoff/tds_sync.toml -j $spare --out build/signoff/tds_sync "${record[@]}"
 wait $eco || failed+=(eco)
+# the ECO level's [frozen] exceptions follow its database, so a change shows in the work tree after the run
 if [[ " ${failed[*]} " != *" eco "* ]]; then
+  step eco_frozen make eco-frozen
+  git diff --quiet signoff/tds_sync_eco.toml || echo "signoff: the [frozen] exceptions changed in signoff/tds_sync_eco.toml"
   step command_eco /usr/bin/time -v signoff run signoff/tds_sync_eco.toml -j $threads --out build/signoff/tds_sync_eco "${record[@]}"
 fi
 for log in command command_eco; do

@@ -47,7 +47,7 @@ make signoff
 
 rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the ECO stage on the routed database that repairs the last hold misses with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, which writes the banned cells and the scaled layer RC and extraction rules into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`). It runs `signoff run` whole on both levels, `signoff/tds_sync.toml` and `signoff/tds_sync_eco.toml`, side by side, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), and the ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. It takes about four hours on eight threads. `RECORD=1` renews `runs/signoff.csv`.
 
-Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the replaced or resized cells that the legalizer moved (`scripts/eco_frozen.py`, from the ECO change report, when the ECO changes).
+Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the cells whose master changed and that moved (`make eco-frozen`, from both databases, which `make signoff` runs before the ECO level's run).
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
 
