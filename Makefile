@@ -20,7 +20,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: reset-timing reset-timing-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -215,6 +215,20 @@ sram-slack-selftest:
 	  then echo "sram slack passed a slew limit of 0.01 ns"; exit 1; fi
 	@grep -q "^FAIL SRAM input slew" $(BUILD)/selftest/sram_slack_slew.log
 	@echo "sram slack failed on a derate past break-even and on a slew limit below the layout's, as it must"
+
+# recovery and removal in shift at the pins that the reset ports clear and set, on the final database unless DB names
+# another
+reset-timing:
+	$(OPENROAD) scripts/reset_timing.tcl
+
+# the check must fail when the reset paths are made twice as fast on the early side
+reset-timing-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@{ echo 'source constraints/tds_sync_shift.sdc'; echo 'set_timing_derate -early -cell_delay 0.5'; } > $(BUILD)/selftest/reset_fast.sdc
+	@if SDC=$(BUILD)/selftest/reset_fast.sdc REPORT=$(BUILD)/selftest/reset_timing.txt $(OPENROAD) scripts/reset_timing.tcl > $(BUILD)/selftest/reset_timing.log 2>&1; \
+	  then echo "reset timing passed reset paths at half their early delay"; exit 1; fi
+	@grep -q "removal: worst slack -" $(BUILD)/selftest/reset_timing.log
+	@echo "reset timing failed on reset paths at half their early delay, as it must"
 
 # gate-level scan shift through every chain and a reset pulse in test mode, on the final netlist unless NETLIST and CHAINS name
 # others

@@ -51,6 +51,9 @@ step four_state make four-state
 step clock_skew env STAGE=6_final openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 step sram_derate make sram-derate
 step sram_slack make sram-slack
+step sram_slack_eco env DB=build/tds_sync_eco/6_final.odb REPORT=build/tds_sync_eco/reports/sram_slack.txt make sram-slack
+step reset_timing make reset-timing
+step reset_timing_eco env DB=build/tds_sync_eco/6_final.odb make reset-timing
 step floorplan env PLACED_DB=build/tds_sync/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step kit_margin make kit-margin
 step eco_check make eco-check
