@@ -102,13 +102,15 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	@grep -E "^route:" $(LOGS)/5_route.log
 
 # the last hold misses of the routed database, repaired with extracted parasitics and routed again
-$(BUILD)/5_3_eco_route.stamp: $(BUILD)/5_route.odb flow/lib/eco_fix.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/5_3_eco_route.stamp: $(BUILD)/5_route.odb flow/lib/eco_fix.tcl flow/lib/eco.tcl flow/lib/pin_slew.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/5_3_eco_route.odb: $(BUILD)/5_3_eco_route.stamp
 	$(call run,env ECO_STAGE=extract $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_extract)
-	$(call run,env CLOCK_DB=$(BUILD)/5_route.odb CLOCK_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef CLOCK_RESIZE=$(BUILD)/5_2_clock_resize.txt $(OPENROAD) flow/lib/clock_slew.tcl,5_2_clock_slew)
-	@grep "^clock slew:" $(LOGS)/5_2_clock_slew.log
+	$(call run,env SLEW_PINS=clock SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef SLEW_RESIZE=$(BUILD)/5_2_clock_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl,5_2_clock_slew)
+	@grep "^pin slew: round" $(LOGS)/5_2_clock_slew.log
+	$(call run,env SLEW_PINS=sram SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_ss_100C_1v60.spef SLEW_RESIZE=$(BUILD)/5_2_sram_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl,5_2_sram_slew)
+	@grep "^pin slew: round" $(LOGS)/5_2_sram_slew.log
 	$(call run,env ECO_STAGE=repair $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_repair)
 	@grep "^eco fix:" $(LOGS)/5_2_eco_repair.log
 	$(call run,env ECO_STAGE=route $(OPENROAD) flow/lib/eco_fix.tcl,5_3_eco_route)
@@ -387,14 +389,16 @@ $(ECO_BUILD)/%: REPORTS = $(ECO_BUILD)/reports
 
 eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(CLOSED)/reports/final_func.txt $(CLOSED)/reports/final_shift.txt
 
-$(ECO_BUILD)/5_1_global_route.stamp: flow/tds_sync/eco.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/summary.tcl $(KIT_UPDATE)/kit.tcl $(SDC) $(ECO_VIEWS) FORCE
+$(ECO_BUILD)/5_1_global_route.stamp: flow/tds_sync/eco.tcl flow/lib/eco.tcl flow/lib/pin_slew.tcl flow/lib/summary.tcl $(KIT_UPDATE)/kit.tcl $(SDC) $(ECO_VIEWS) FORCE
 	@test -f $(BUILD)/6_final.odb || { echo "no closed database at $(BUILD)/6_final.odb"; exit 1; }
 	$(call stamp,$$(sha256sum $(BUILD)/6_final.odb $(KIT_UPDATE)/*.txt $(KIT_UPDATE)/*.tcl $(KIT_UPDATE)/*.calibre))
 
 $(ECO_BUILD)/5_1_global_route.odb: $(ECO_BUILD)/5_1_global_route.stamp
 	$(call run,env ECO_STAGE=extract $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_0_eco_extract)
-	$(call run,env CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(ECO_BUILD)/closed/6_final_tt_025C_1v80.spef CLOCK_RESIZE=$(ECO_BUILD)/clock_resize.txt $(ECO_OPENROAD) flow/lib/clock_slew.tcl,5_0_clock_slew)
-	@grep "^clock slew:" $(LOGS)/5_0_clock_slew.log
+	$(call run,env SLEW_PINS=clock SLEW_DB=$(BUILD)/6_final.odb SLEW_SPEF=$(ECO_BUILD)/closed/6_final_tt_025C_1v80.spef SLEW_RESIZE=$(ECO_BUILD)/clock_resize.txt $(ECO_OPENROAD) flow/lib/pin_slew.tcl,5_0_clock_slew)
+	@grep "^pin slew: round" $(LOGS)/5_0_clock_slew.log
+	$(call run,env SLEW_PINS=sram SLEW_DB=$(BUILD)/6_final.odb SLEW_SPEF=$(ECO_BUILD)/closed/6_final_ss_100C_1v60.spef SLEW_RESIZE=$(ECO_BUILD)/sram_resize.txt $(ECO_OPENROAD) flow/lib/pin_slew.tcl,5_0_sram_slew)
+	@grep "^pin slew: round" $(LOGS)/5_0_sram_slew.log
 	$(call run,env ECO_STAGE=repair $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_1_eco_repair)
 	@grep "^eco:" $(LOGS)/5_1_eco_repair.log
 

@@ -89,6 +89,25 @@ proc break_even {group slack} {
   return $high
 }
 
+proc tied {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq $::tie_cell}]
+}
+
+# groups held by tie cells, and the read data of a port whose select is tied
+set tied_groups {}
+foreach group $groups {
+  set group_pins [dict get $pins $group]
+  if {[llength $group_pins] && ![string match dout* $group] && [llength [lmap pin $group_pins {expr {[tied $pin] ? [continue] : $pin}}]] == 0} {
+    lappend tied_groups $group
+  }
+}
+foreach port {0 1} {
+  if {"csb$port" in $tied_groups} {
+    lappend tied_groups dout$port
+  }
+}
+
 set_sram_derate $derate
 set rows {}
 foreach group $groups {
@@ -97,12 +116,12 @@ foreach group $groups {
     fail "no SRAM pins of group $group"
     continue
   }
+  if {$group in $tied_groups} {
+    lappend rows [list $group $count "tied" "" ""]
+    continue
+  }
   set slack [group_slack $group]
   if {$slack eq ""} {
-    if {$group in {addr1 csb1 dout1}} {
-      lappend rows [list $group $count "untimed" "" ""]
-      continue
-    }
     fail "no timed path at $group"
     continue
   }
@@ -114,11 +133,16 @@ foreach group $groups {
   }
 }
 
-# worst input slew at ss against the limit that the SDC cannot carry
+# worst input slew at ss against the limit that the SDC cannot carry; inputs held by a tie cell carry no edge
 set worst 0
 set worst_pin ""
+set tied 0
 foreach group {addr0 din0 csb0 web0 wmask0 addr1 csb1} {
   foreach pin [dict get $pins $group] {
+    if {[tied $pin]} {
+      incr tied
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew
@@ -137,7 +161,7 @@ puts $channel [format "%-8s %5s %10s %12s" group pins "slack ns" "break-even"]
 foreach row $rows {
   puts $channel [format "%-8s %5s %10s %12s" {*}[lrange $row 0 3]]
 }
-puts $channel [format "worst SRAM input slew at %s: %.3f ns at %s (limit %.3f ns)" $slow_corner $worst $worst_pin $slew_limit]
+puts $channel [format "worst SRAM input slew at %s: %.3f ns at %s (limit %.3f ns, %d inputs held by tie cells left out)" $slow_corner $worst $worst_pin $slew_limit $tied]
 close $channel
 puts [exec cat $report]
 

@@ -301,7 +301,7 @@ proc cell_changes {state table} {
   return [list $added $removed $resized]
 }
 
-# clock cells resized by flow/lib/clock_slew.tcl, one name and master a line
+# cells resized by flow/lib/pin_slew.tcl, one name and master a line
 proc apply_resizes {path} {
   set block [ord::get_db_block]
   set channel [open $path]
@@ -318,6 +318,6 @@ proc apply_resizes {path} {
     $inst swapMaster [[ord::get_db] findMaster $master]
     incr count
   }
-  puts "clock slew: $count clock cells resized"
+  puts "pin slew: $count cells resized from [file tail $path]"
   return $count
 }

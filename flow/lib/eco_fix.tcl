@@ -18,7 +18,7 @@ if {$stage eq "extract"} {
   }
 }
 
-# The clock cells that the typical corner's session resized, and the last hold misses, are repaired with extracted
+# The clock and SRAM input drivers that the sessions of flow/lib/pin_slew.tcl resized, and the last hold misses, are repaired with extracted
 # parasitics, and only the new and resized cells and their nets are placed and routed again.
 if {$stage eq "repair"} {
   read_db $build_dir/5_route.odb
@@ -38,6 +38,7 @@ if {$stage eq "repair"} {
   set state [design_state]
   global_route -start_incremental
   apply_resizes $build_dir/5_2_clock_resize.txt
+  apply_resizes $build_dir/5_2_sram_resize.txt
 
   # The guides are stale where antenna diodes were added after global routing, and the resizer stops on them
   # (RSZ-0074). Nets that the repair touches are estimated from placement, and the others keep their extraction.

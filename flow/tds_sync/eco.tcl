@@ -73,8 +73,9 @@ if {$stage eq "repair"} {
     }
     lappend table [list $master $chosen [llength $insts] $reason]
   }
-  # clock cells over the slew target at tt under the updated kit, after the replacement
+  # clock cells over the slew target at tt, and SRAM input drivers over it at ss, under the updated kit
   apply_resizes $build_dir/clock_resize.txt
+  apply_resizes $build_dir/sram_resize.txt
 
   set channel [open $report_dir/eco_replacements.txt w]
   foreach line [concat {{"banned cell" replacement count basis}} $table] {

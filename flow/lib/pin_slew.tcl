@@ -3,16 +3,27 @@ set_thread_count $threads
 
 # Sign-off judges clock slew at tt, so the routed database is timed at that corner alone, with its own extraction.
 # Every clock driver whose sinks see more than the target gets the next drive of its family, and so does the driver
-# ahead of it while its input is over the target too. The target leaves room for the kit update's wire capacitance
-# and for the new wires of the resized cells. The resizes are written out and applied in the repair session.
-set target 0.130
+# ahead of it while its input is over the target too. The SRAM inputs are held to 0.2 ns at ss, which repair before
+# routing does not see, so their drivers are resized the same way at ss. Each target leaves room for the kit update's
+# wire capacitance and for the new wires of the resized cells. The resizes are written out and applied in the repair
+# session.
+set pins $::env(SLEW_PINS)
+if {$pins eq "clock"} {
+  set corner $typical_corner
+  set target 0.130
+} elseif {$pins eq "sram"} {
+  set corner $slow_corner
+  set target 0.160
+} else {
+  error "SLEW_PINS is $pins, not clock or sram"
+}
 set rounds 4
-set resize_file $::env(CLOCK_RESIZE)
-define_corners $typical_corner
-read_liberty -corner $typical_corner $cell_lib($typical_corner)
-read_liberty -corner $typical_corner $sram_lib
-read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
+set resize_file $::env(SLEW_RESIZE)
+define_corners $corner
+read_liberty -corner $corner $cell_lib($corner)
+read_liberty -corner $corner $sram_lib
+read_db $::env(SLEW_DB)
+read_spef $::env(SLEW_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -81,16 +92,28 @@ proc driver_cell {pin} {
   return [get_cells -of_objects $drivers]
 }
 
-# clock pins of registers, clock gates and SRAMs
-set sinks [all_registers -clock_pins]
-foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
-  foreach pin [get_pins -of_objects $sram] {
-    if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
-      lappend sinks $pin
+if {$pins eq "clock"} {
+  set sinks [all_registers -clock_pins]
+  foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+    foreach pin [get_pins -of_objects $sram] {
+      if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+        lappend sinks $pin
+      }
+    }
+  }
+} else {
+  # inputs held by a tie cell carry no edge
+  set sinks {}
+  foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      set driver [driver_cell $pin]
+      if {[get_property $pin lib_pin_name] ni {clk0 clk1} && ($driver eq "" || [get_property $driver ref_name] ne $tie_cell)} {
+        lappend sinks $pin
+      }
     }
   }
 }
-puts "clock slew: [llength $sinks] clock pins"
+puts "pin slew: [llength $sinks] $pins pins at $corner"
 
 set resized [dict create]
 for {set round 0} {$round <= $rounds} {incr round} {
@@ -107,17 +130,23 @@ for {set round 0} {$round <= $rounds} {incr round} {
       lappend over $pin
     }
   }
-  puts [format "clock slew: round %d, worst %.1f ps at %s, %d pins over %.0f ps" $round [expr {$worst * 1000}] \
+  puts [format "pin slew: round %d, worst %.1f ps at %s, %d pins over %.0f ps" $round [expr {$worst * 1000}] \
     $worst_pin [llength $over] [expr {$target * 1000}]]
   if {[llength $over] == 0 || $round == $rounds} break
 
   set drivers [dict create]
   foreach pin $over {
     set cell [driver_cell $pin]
+    if {$pins eq "sram"} {
+      if {$cell ne ""} {
+        dict set drivers [get_full_name $cell] $cell
+      }
+      continue
+    }
     while {$cell ne ""} {
       set input [clock_input $cell]
       if {$input eq ""} {
-        puts "clock slew: [get_full_name $pin] is driven by [get_full_name $cell] ([get_property $cell ref_name]), not a clock cell"
+        puts "pin slew: [get_full_name $pin] is driven by [get_full_name $cell] ([get_property $cell ref_name]), not a clock cell"
         break
       }
       dict set drivers [get_full_name $cell] $cell
@@ -130,7 +159,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set master [get_property $cell ref_name]
     set bigger [next_drive $master]
     if {$bigger eq ""} {
-      puts "clock slew: $name ($master) has no larger drive"
+      puts "pin slew: $name ($master) has no larger drive"
       continue
     }
     set inst [sta::sta_to_db_inst $cell]
@@ -146,4 +175,4 @@ dict for {name master} $resized {
   puts $channel [list $name $master]
 }
 close $channel
-puts "clock slew: [dict size $resized] clock cells resized"
+puts "pin slew: [dict size $resized] cells resized"
