@@ -5,15 +5,16 @@ set_thread_count $threads
 # Every clock driver whose sinks see more than the target gets the next drive of its family, and so does the driver
 # ahead of it while its input is over the target too. The SRAM inputs are held to 0.2 ns at ss, which repair before
 # routing does not see, so their drivers are resized the same way at ss. Each target leaves room for the kit update's
-# wire capacitance and for the new wires of the resized cells. The resizes are written out and applied in the repair
-# session.
+# wire capacitance and for the new wires of the resized cells. The SRAM target is 0.12 ns against the 0.2 ns limit,
+# because a driver resized at 0.16 ns ended 45 ps higher once it was placed and routed again (run r13). The resizes
+# are written out and applied in the repair session.
 set pins $::env(SLEW_PINS)
 if {$pins eq "clock"} {
   set corner $typical_corner
   set target 0.130
 } elseif {$pins eq "sram"} {
   set corner $slow_corner
-  set target 0.160
+  set target 0.120
 } else {
   error "SLEW_PINS is $pins, not clock or sram"
 }

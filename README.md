@@ -49,7 +49,7 @@ rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `plac
 
 Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the cells whose master changed and that moved (`make eco-frozen`, from both databases, which `make signoff` runs before the ECO level's run).
 
-The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`.
+The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD (with `sta`), KLayout, Magic, Netgen, Verilator, Icarus Verilog, `xvfb-run` (Debian package `xvfb`, for the layout pictures), `/usr/bin/time` (package `time`), Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`. `make tools` looks for all of them, and `make signoff` runs it before it builds anything.
 
 ## Hand-off views
 
