@@ -222,6 +222,42 @@ The block is timed at three corners. Every corner uses the SRAM's only view, whi
 
 Setup and hold are signed off at all three corners in both modes, with 5% OCV and an uncertainty of 0.37 ns for setup and 50 ps for hold.
 
+Because the SRAM view is typical only, ``make sram-slack`` gives the setup slack at ss of each SRAM pin group with the project's derate of 1.10 on the SRAM's delays and checks, and the derate at which the group's worst path reaches zero slack. The input groups carry only the SRAM's setup time of 0.103 ns, so they would need a setup time about 90 times the view's before they fail. The read data leave on the falling edge, and their paths would fail at 12.9 times the view's clock-to-output delay. Port 1's address and select and the write masks are held by tie cells, so those groups carry no timed path.
+
+.. list-table:: SRAM setup slack at ss, closed database of run r13 (estimates)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slack (ns)
+     - Break-even derate
+   * - launch to ``addr0``
+     - 72
+     - +9.096
+     - 89.4
+   * - launch to ``din0``
+     - 256
+     - +9.712
+     - 95.4
+   * - launch to ``csb0``
+     - 8
+     - +9.180
+     - 90.2
+   * - launch to ``web0``
+     - 8
+     - +7.909
+     - 77.9
+   * - ``dout0`` to capture
+     - 256
+     - +4.740
+     - 12.86
+   * - ``wmask0``, ``addr1``, ``csb1``, ``dout1``
+     - 368
+     - tied
+     -
+
+The view's setup and hold tables end at an input slew of 0.04 ns and do not change with slew, so they cannot show what a slow edge does to the SRAM's input registers. The kit's ``dfxtp_1`` needs up to 0.07 ns more setup at ss at 0.2 ns than at 0.04 ns, which the input groups' slack covers many times over, so every SRAM input is held to 0.2 ns at ss. The timer takes no slew limit on a pin in an SDC (STA-0100 on a pin, an instance or a library cell), so the flow's run-time copy of the view carries the limit, the flow's last stage resizes the drivers of SRAM inputs over 0.12 ns on the routed database, and ``make sram-slack`` fails on any SRAM input over 0.2 ns. Sign-off holds the SRAM pins to the design's 1.5 ns under ``[[timing.macro_pin]]``. The worst SRAM input in run r13 has 0.154 ns at ss (``u_est_mem.u_sram_est2.u_macro/din0[9]``).
+
 ``make views`` writes the hand-off views of the closed database into ``build/tds_sync/views/``, and ``make views VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`` those of the ECO database into ``build/tds_sync_eco/views/``. The ECO's views need the override, so that its typical corner is extracted with the update's rules too. Each folder holds the same file names.
 
 .. list-table::
