@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, and DR-21 to DR-23 from layout runs that departed from the plan. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r12. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, and RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone). Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r12. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -193,5 +193,60 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Five tree structures (run r06), a balance step with delay cells at early gated branches and port registers (run r09), smaller leaf clusters (run r10) and leaf buffers for the sinks left on branch nets (runs r11 and r12), measured by ``scripts/clock_skew.tcl``.
      - ``scripts/clock_skew.tcl``: 4.466 ns of mean insertion and 0.887 ns of spread at ss (run r12), against about 2.5 ns and 0.3 ns; ``func`` port registers within 0.402 ns of the mean at ss (run r12)
      - open
+
+   * - RR-01
+     - high
+     - One clock pin, ``u_corr_ctrl.u_array.lane[25].u_lane.chain_in[18]``, had 151.15 ps at tt (run r12) and 153.08 ps after the ECO (run r12e), against 150 ps, behind a ``clkbuf_4`` leaf buffer of two sinks. The leaf-buffer step of the clock stage had grouped the tree builder's dummy load ``clkload883`` (a ``clkinv_16``, 35 to 40 fF of input) with one register and sized the buffer by its count of two. The buffer drove 42 to 48 fF from a 179 ps input slew at the far end of a branch net of 12 loads and 85 fF of wire (run r13, routed, tt).
+     - The routed-database ECO stage of each level extracts tt and gives every clock driver whose sinks exceed 130 ps the next drive of its family, and the driver ahead of it while that one's input exceeds 130 ps too (``flow/lib/clock_slew.tcl``). In run r13 this took that leaf buffer to ``clkbuf_8`` (estimated worst pin 120.8 ps), and at the ECO level no cell was over the target (129.4 ps under the updated rules). The clock stage still counts dummy loads as sinks, which the tree rework of RR-08 replaces.
+     - sign-off ``clocks``: worst clock pin 115.92 ps at tt at the closed level and 121.13 ps at the ECO level, against 150 ps (run r13)
+     - met
+   * - RR-02
+     - high
+     - In ``test_mode`` the reset synchronizers pass each reset port to every asynchronous clear and set pin, and the integration notes let the tester drive the resets in capture, yet ``shift`` held both resets by case analysis and ``func`` holds ``test_mode`` at 0, so no recovery or removal check covered that path in any mode.
+     - ``shift`` times the reset ports with the test port budget and without case analysis. The flow puts delay cells between each reset port and its input buffer until the worst path from the port has 0.15 ns of slack after the clock tree (none were needed in run r13, at +0.291 and +0.283 ns). The scan testbench drives the resets inside the tester's window and pulses them with ``scan_en`` low, and the integration notes, section Resets, give the same protocol.
+     - sign-off ``slack`` in ``shift``: ``make reset-timing`` at the closed and ECO levels of run r13, removal +0.366 and +0.525 ns at ss and +0.102 and +0.146 ns at ff, recovery at least +30.3 ns; sign-off ``slack`` in ``shift`` at both levels; ``make scan-shift`` reset check on the clock-tree netlist of run r13 (9,447 flip-flops judged)
+     - met
+   * - RR-03
+     - medium
+     - Two mutant survivors were not equivalent. The ``skid_valid`` term of ``hand_last`` in ``jd_reader`` changes the abort-word outcome that the interface manual specifies, and the ``SCAN`` match of ``left_known`` in ``profile`` moves the loop update by one read.
+     - Case ``backpressure`` holds ``jd_est_ready`` low until the last word of a stream waits behind a full skid register, starts a measurement and expects the abort word. Every run checks the cycle of each loop update against the model.
+     - sign-off ``mutants``: 29 of 30 and 19 of 20 caught, both mutants among them (function run of commit 25bd830)
+     - met
+   * - RR-04
+     - medium
+     - Two differences between the RTL and the model had no case: a ``COMMIT`` that lowers ``PERIOD`` to half the sample counter or less, and a ``WRITE_CFG`` or ``WRITE_CODE`` right behind a ``COMMIT`` while alignment is lost.
+     - The model accepted the writes behind a ``COMMIT``, which the interface manual refuses, and was corrected; case ``unaligned_commit`` now sends both. Case ``period_lower`` shows the RTL departing from the specification: after ``PERIOD`` falls from 6400 to 400 at count 1299 the status reads 900 where the count modulo ``PERIOD`` gives 100, and the capture region at 101 opens one period late. Its fix is a functional ECO after release 1.0.1.
+     - bench case ``unaligned_commit`` (pass); ``make bench-misses`` runs ``period_lower``, which fails and stands in ``signoff/pending``
+     - open
+   * - RR-05
+     - medium
+     - The SRAM path figures gave no slack by pin group and no derate at which a group fails, and the SRAM address and mask pins were held only to the design's 1.5 ns slew limit, while the view's tables end at 0.04 ns.
+     - ``make sram-slack`` reports the setup slack at ss of each SRAM pin group and the derate at which it reaches zero, and holds every SRAM input to 0.2 ns at ss. The timer takes no slew limit on a pin in an SDC (STA-0100 on a pin, an instance or a library cell), so the limit is set in the flow's run-time copy of the SRAM view, where repair meets it.
+     - ``make sram-slack``: every timed group positive at ss in run r13 (``dout0`` +4.740 ns, break-even derate 12.86), worst SRAM input 0.154 ns at ss at the closed level and 0.132 ns at the ECO level, against 0.2 ns
+     - met
+   * - RR-06
+     - medium
+     - The ECO level's ``[frozen]`` exceptions were the 4,020 moved cells copied by name from the ECO's own change report, so the frozen check could not fail for them. The ECO check counted a replacement at any drive of the same function as one for one, which would hide a later upsizing. The plan did not say how the ban's wording was read, and the run record quoted rerouted nets from two sources (21,717 and 20,588 in run r12e).
+     - ``scripts/eco_frozen.py`` lists the cells whose master changed between the two databases, and the ECO check holds those cells to a displacement bound. A replacement counts as one for one only at the replacement table's cell. The plan, section Kit update, states how the ban was read, and the run records quote moved cells, rerouted nets and the changed percentage from the change report alone.
+     - ``make eco-check`` and its self-test, which fails on a replaced cell moved past the bound and on a replaced cell resized again: 967 of 83,877 standard cells changed (1.15%), 7,164 replaced one for one, 4,480 cells of a new master moved, at most 33.10 um, and 22,904 nets rerouted (run r13); the self-test fails on a replaced cell moved 41.40 um and counts four cells upsized past the table's cell as resized
+     - met
+   * - RR-07
+     - low
+     - The power figures said "79.1 mW of it the SRAMs at 8 mW each", which cannot both hold, and the README named a release tag that is not in the repository.
+     - The SRAM share is given as the SRAM view's typical internal power on the workload, an estimate, and the README lists each release with its commit.
+     - README, releases table; run r13 record
+     - met
+   * - RR-08
+     - medium
+     - The clock tree has 4.466 ns of mean insertion and 0.887 ns of spread at ss (run r12), against the plan's aims of about 2.5 ns and 0.3 ns, from a tree builder run below a root at the north edge with delay cells that pad the free registers to the gated branches.
+     - Not in release 1.0.1. A designed distribution from the centre, with the clock gates cloned to the leaves, two test clocks in ``shift`` and no delay padding, is planned as a job of its own.
+     - ``scripts/clock_skew.tcl``: 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r13)
+     - open
+   * - RR-09
+     - high
+     - ``make signoff`` from a clean clone of commit 69e57db stopped at the final layout picture because ``xvfb-run`` was not installed and the README did not name it, and with both sign-off runs side by side the kernel killed the ECO level's for lack of memory (one process at 13.1 GB). The ``rtl`` check rests 28 of its 29,045 compare points (``u_profile.u_square_i.low_rows``) on 20,000 random cycles, which no document said.
+     - ``make signoff`` checks every tool that it needs before it builds anything, and the README lists them. The closed level is signed off while the ECO is built, and the ECO level alone afterwards, with the peak memory of each run logged. The verification plan, section Results, states the random compare points.
+     - ``make signoff`` of release 1.0.1 from a clean clone: not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPEN
+     - not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPENSTATE
 
 Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.

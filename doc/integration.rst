@@ -1,9 +1,9 @@
 Integration notes for tds_sync
 ==============================
 
-``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r12 (``build/tds_sync/6_final.odb``, layout of commits 9866fa8 and f53f4c5) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
+``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. Run r12 ended with ``SIGNOFF FAIL`` on one clock pin 1.15 ps over the slew limit, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
+The block is not signed off. Run r13 ended with ``SIGNOFF OPEN`` at both levels, with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
 Pins
 ----
@@ -79,9 +79,9 @@ Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed ne
      - 4.301 / 2.416 / 1.618
      - 0.402
 
-Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt (run r12). The spread at ff is 0.341 ns on ``clk_core``. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival in ``func`` (0.402 ns at ss, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. In ``shift`` every register is a port register of ``clk_test``, and the worst lies 0.553 ns from the mean at ss against a limit of 1.5 ns.
+Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt (run r13). The mean insertion of ``clk_core`` is 4.471 ns at ss and 1.660 ns at ff, and the spread 0.885 ns at ss and 0.335 ns at ff. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. In ``shift`` every register is a port register of ``clk_test``, and the worst lies 0.557 ns from the mean at ss against a limit of 1.5 ns.
 
-Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. At the typical corner one of the 9,447 flip-flop clock pins is over the 150 ps slew limit (151.15 ps in run r12, 153.08 ps on the same pin after the ECO), behind a ``clkbuf_4`` leaf buffer of two sinks in the lane array. It stays open.
+Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. The leaf-buffer step counts the tree builder's dummy loads (``clkload*``, up to 40 fF of input) as sinks, so a leaf buffer sized by its count can drive far more than its registers. The stage on the routed database therefore times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family (one leaf buffer in run r13). The worst clock pin has 115.92 ps at tt against 150 ps (run r13, sign-off).
 
 The timing models count every arc from the clock pin, so each clock-to-output arc and each setup and hold arc at an input contains the block's insertion delay. The top therefore treats the clock pin as a sink whose latency is already in the model, and balances its own registers against the model's arcs, not against the clock pin. A top that clocks its registers at the block's clock pin time gains the insertion delay on paths into the block and loses it on paths out.
 
@@ -159,9 +159,9 @@ The budgets are the input and output delays of the ``func`` constraints. They co
      - 19.53 (20%)
      - 19.53 (20%)
 
-Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test``.
+Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` and both resets included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test``.
 
-With these budgets run r12 met setup and hold at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow repairs the last hold misses on the routed database with extracted parasitics, and in run r12 that took three buffers and six rerouted nets. The worst ``func`` path runs from ``pkt_out_ready`` to ``pkt_out_data[31]`` (+0.44 ns at ss in the flow's own timing). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
+With these budgets run r13 met setup, hold, recovery and removal at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow's stage on the routed database resizes clock and SRAM input drivers and repairs the last hold misses with extracted parasitics, and in run r13 that took two hold buffers and 344 resized cells. The worst ``func`` path runs from ``pkt_out_ready`` to ``pkt_out_data[31]`` (+0.403 ns at ss, sign-off). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +310,10 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 r
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r12)
+   * - Figure (run r13)
      - Value
    * - power on the ``workload`` case, ``func`` at tt
-     - 132.3 mW, estimate (79.1 mW of it the SRAMs, each counted at 8 mW)
+     - 132.3 mW, estimate (79.1 mW of it the SRAMs: 64 mW that the sign-off limits add, 8 mW for each SRAM, and 15.1 mW of internal power from the SRAM's typical view on the workload)
    * - clock network power
      - 22.9 mW
    * - average supply current
@@ -323,7 +323,7 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 r
    * - static drop, ``VSS``
      - 0.230% (4.14 mV), estimate
 
-The drop is the block's own, with ideal sources at the 306 feed points. The maps of run r12 (``runs/r12_ir_vdd.png``, ``runs/r12_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets.
+The drop is the block's own, with ideal sources at the 306 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
 
 Scan
 ----
@@ -350,7 +350,7 @@ The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_
 
 Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop. Each ``scan_out`` port has a buffer of its own, and the functional loads of the chain's last flip-flop are connected ahead of it (since run r11), so no functional path runs over the port's wire.
 
-Shift timing is met in run r12 at every corner, as the table in section Port budgets gives. Hold in ``shift`` is repaired by the flow in a session of its own after the clock tree, because OpenROAD holds one set of constraints at a time.
+Shift timing is met in run r13 at every corner (setup +23.636 ns and hold +0.274 ns at ss, hold +0.007 ns at ff, sign-off). Hold in ``shift`` is repaired by the flow in a session of its own after the clock tree, because OpenROAD holds one set of constraints at a time.
 
 ECO database
 ------------
@@ -362,25 +362,29 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ECO of run r12)
+   * - Figure (ECO of run r13, ``make eco-check``)
      - Value
    * - banned instances left
      - 0
-   * - replaced one for one
-     - 6,509
+   * - replaced one for one (the replacement table's cell)
+     - 7,164
    * - added, removed, resized
-     - 115, 0, 804
+     - 100, 0, 867
    * - changed beyond the replacements
-     - 919 of 82,897 standard cells (1.11%, limit 8%)
-   * - replaced or resized cells moved by the legalizer
-     - 4,020
+     - 967 of 83,877 standard cells (1.15%, limit 8%)
+   * - cells of a new master moved by the legalizer
+     - 4,480, at most 33.10 um (bound 40.8 um)
    * - nets rerouted
-     - 21,717
-   * - ``func`` setup WNS at ss, hold WNS at ff (ns)
-     - +0.422, +0.048
-   * - ``shift`` setup WNS at ss, hold WNS at ff (ns)
-     - +23.664, +0.048
-   * - clock-pin slew at tt
-     - 153.08 ps on one pin, open
+     - 22,904
+   * - ``func`` setup WNS at ss, hold WNS at ff (ns, sign-off)
+     - +0.366, +0.046
+   * - ``shift`` setup WNS at ss, hold WNS at ff (ns, sign-off)
+     - +23.668, +0.046
+   * - ``shift`` removal at ss and ff (ns, sign-off)
+     - +0.522, +0.151
+   * - worst clock-pin slew at tt
+     - 121.13 ps
+   * - worst SRAM input slew at ss
+     - 0.132 ns
 
-The timing above is the ECO flow's own, with the scaled extraction. The closed database, timed under the updated kit without the ECO, has +0.306 ns of ``func`` setup slack at ss and +0.012 ns of hold slack at ff. The ECO level's whole sign-off run on the updated kit (run r12e) gave SIGNOFF FAIL with 28 checks passed: the clocks check failed on the same single clock pin as the closed database, at 153.08 ps against 150 ps, and the sdc item on the SRAM hold-check derate is open as a matter of the command. Setup WNS is +0.422, +2.736 and +3.642 ns and hold WNS +0.283, +0.126 and +0.050 ns at ss, tt and ff in ``func`` (``shift`` holds the same hold figures and +23.66 ns of setup at ss), static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,020 moved cells listed.
+The closed database, timed under the updated kit without the ECO, has +0.268 ns of ``func`` setup slack at ss and +0.015 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction). The ECO level's whole sign-off run on the updated kit (run r13) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,480 moved cells of a new master listed.

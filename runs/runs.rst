@@ -166,3 +166,23 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 
      - 0 (router, sign-off, density included)
      - 2913.18 x 2080.80 um, 51.66% (1.11% of cells changed)
+   * - r13
+     - bccb2fe
+     - 32
+     - GDS and the whole sign-off run (SIGNOFF OPEN: sdc, a ``tool:`` row)
+     - +0.403 ``func``; +23.64 ``shift`` (sign-off)
+     - 0.000
+     - +0.007 ff ``shift``, +0.008 ff ``func``; removal +0.102 ff ``shift`` (sign-off)
+     - 0
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 45.94% / 51.28%
+   * - r13e
+     - bccb2fe
+     - 32
+     - kit-update ECO to a GDS and its level's whole sign-off run (SIGNOFF OPEN: sdc, a ``tool:`` row)
+     - +0.366 ``func``; +23.67 ``shift`` (sign-off, updated kit)
+     - 0.000
+     - +0.046 ff (sign-off, updated kit)
+     - 
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 51.76% (1.15% of cells changed)

@@ -2,36 +2,45 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![routed layout, run r12](runs/r12_route_small.png)
+![routed layout, run r13](runs/r13_route_small.png)
 
 ## Status
 
 The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-The block is **not signed off**. Run r12 (layout of commit f53f4c5, the flow of this commit) took the full-size design through the flow to a GDS and ran the whole sign-off command on it, and the kit-update ECO (run r12e) was built from that database and its level was signed off on the updated kit. Both verdicts are SIGNOFF FAIL on one item that now stands in `signoff/pending`: one clock pin of 9,447 is 1.15 ps (ECO: 3.08 ps) over the 150 ps slew limit at the typical corner. The other open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), and the project's own clock aims, which five tree structures and four later steps did not meet. The records of runs r11, r12 and r12e give the figures and causes, and the table below comes from runs r12 and r12e. Release v1.0 is tagged on the commit of this README; it was not preceded by a `make signoff` from a clean checkout, and `signoff run --release` was not run, since its bars allow no open item. CI passed on a fresh clone (7 steps, about 22 minutes). Figures that rest on the typical-only SRAM view are estimates.
+The block is **not signed off**. Run r13 (work build of commit bccb2fe, 8 threads, `make signoff RECORD=1`) built the closed database and the kit-update ECO and ran the whole sign-off command on both levels: both levels ended SIGNOFF OPEN, the closed level with 28 checks passed and the ECO level with 29, and each with only the `sdc` item on the SRAM hold-check derate open. The open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), the plan's clock aims, which five tree structures and four later steps did not meet, and the bench case `period_lower`, in which the RTL departs from the specification (`make bench-misses`; its fix is a functional ECO after release 1.0.1). The table below comes from run r13, whose record gives the causes and fixes. Release 1.0.1 is made once a `make signoff` from a clean clone of its commit gives these verdicts; that run has not been made yet. Figures that rest on the typical-only SRAM view are estimates.
 
-| Target | Required | Closed database (run r12) | Kit-update ECO (run r12e) | State |
+## Releases
+
+| Release | Commit | Closed level | ECO level | Open at release |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.438 ns at ss, +2.790 tt, +3.659 ff; TNS 0 | `func` WNS +0.422 ns at ss, +2.736 tt, +3.642 ff; TNS 0 | met |
-| hold, 50 ps uncertainty | not negative at ss and ff | `func` +0.246 ss, +0.006 ff; `shift` +0.270 ss, +0.005 ff | `func` and `shift` +0.283 ss, +0.050 ff | met |
-| scan shift timing | `shift` met at 20 MHz | setup +23.63 ns at ss, port skew 0.55 of 1.5 ns | setup +23.66 ns at ss, port skew 0.53 of 1.5 ns | met |
+| 1.0 | 69e57db | SIGNOFF FAIL in run r12 (27 passed; clocks failed, sdc open) | SIGNOFF FAIL in run r12e (28 passed; clocks failed, sdc open) | one clock pin over the 150 ps slew limit at both levels (151.15 and 153.08 ps), listed as pending; the SRAM hold-check derate (`tool:`); the clock aims. A later `make signoff` from a clean clone of this commit stopped at the final layout picture on a missing `xvfb-run`, and, with that installed, lost the ECO level's sign-off run to the kernel for lack of memory; run alone, the ECO level gave SIGNOFF OPEN (29 passed), and the closed level gave SIGNOFF OPEN (28 passed) once its pin had a pending row. |
+| 1.0.1 | not made | | | waits for a `make signoff` from a clean clone of its commit |
+
+| Target | Required | Closed database (run r13) | Kit-update ECO (run r13) | State |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.403 ns at ss, +2.773 tt, +3.650 ff; TNS 0 | `func` WNS +0.366 ns at ss, +2.686 tt, +3.616 ff; TNS 0 | met |
+| hold, 50 ps uncertainty | not negative at ss and ff | `func` +0.243 ss, +0.008 ff; `shift` +0.274 ss, +0.007 ff | `func` +0.317 ss, +0.046 ff; `shift` +0.317 ss, +0.046 ff | met |
+| recovery and removal | not negative at ss and ff | `shift` recovery +30.63 ss, +36.31 ff; removal +0.367 ss, +0.102 ff | `shift` recovery +30.32 ss, +36.22 ff; removal +0.522 ss, +0.151 ff | met |
+| scan shift timing | `shift` met at 20 MHz | setup +23.64 ns at ss, port skew 0.56 of 1.5 ns | setup +23.67 ns at ss, port skew 0.55 of 1.5 ns | met |
 | port budgets and skew | registers within 0.5 ns of the mean | 0.40 ns at ss in `func` | 0.41 ns at ss in `func` | met |
-| clock-pin slew | 150 ps at tt | 1 pin at 151.15 ps | 1 pin at 153.08 ps | open (pending) |
-| power | sustained workload | 132.3 mW (79.1 mW of it the SRAMs at 8 mW each, an estimate) | 134.1 mW (SRAMs as in the closed database, an estimate) | measured |
+| clock-pin slew | 150 ps at tt (at most 142 ps at the closed level, to leave room for the update) | 115.9 ps | 121.1 ps | met |
+| SRAM input slew | 0.2 ns at ss (`make sram-slack`) | 0.154 ns | 0.132 ns | met |
+| power | sustained workload | 132.3 mW, 79.1 mW of it the SRAMs (an estimate: 64 mW that the sign-off limits add, 8 mW for each SRAM, and 15.1 mW of the typical SRAM view's own power on the workload) | 134.1 mW (SRAMs as in the closed database, an estimate) | measured |
 | static IR drop | within 2% per rail, SRAMs at 8 mW, fed at the met5 strap ends west and east | VDD 0.237% (4.26 mV), VSS 0.230% (4.14 mV) | VDD 0.244% (4.39 mV), VSS 0.237% (4.26 mV) | met |
 | loop latency | at most 12,000 core cycles | 2,251 cycles (bench) | same RTL | met |
-| size | about 37,000 cells, LANES 32 to 64 | 62,652 cells synthesized at LANES 32; 84,640 placed cells with taps, buffers and tree, fill aside | | estimate exceeded, check passes |
+| size | about 37,000 cells, LANES 32 to 64 | 62,652 cells synthesized at LANES 32; 85,554 placed cells with taps, buffers and tree, fill aside | | estimate exceeded, check passes |
 | outline | 1.4:1, long side east-west, die at most 6,200,000 um2 | 2,936.18 x 2,097.12 um (1.4001:1), 6,157,522 um2 | same | met |
-| starting utilization | 46% | 45.94% (51.2% after routing, fill aside) | | met |
-| routing | met1 to met4, met5 power only | 0 router violations, 0 antenna | 0 router violations, 0 antenna; 21,717 nets routed again | met |
-| DRC, LVS | clean | DRC 0 with the kit's density rules, LVS clean (SRAMs as black boxes) | DRC 0 with the density rules, LVS clean; `[frozen]` ports, logic, pins, outline and placement pass, with the 4,020 moved cells listed | met |
-| scan | full scan, chains of at most about 700 | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift simulation of all 16 chains passes | | met |
-| kit update margin | at least 0.6 ns on the broadcast and bus nets | sample 2.78, chip phase 1.85, code ring 1.43, symbol bus 3.30 ns at ss with the raised capacitance | | met |
-| kit update ECO | no banned instance, at most 8% changed beyond one-for-one | | 0 banned left; 6,509 replaced one for one; 919 of 82,897 (1.11%) added or resized | met |
-| clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 4.466 ns mean insertion, 0.887 ns spread (0.49 ns between the 5th and 95th percentiles) | | open (pending) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; clocks failed, sdc open) | SIGNOFF FAIL (28 passed; clocks failed, sdc open) | open |
+| starting utilization | 46% | 45.94% (51.3% after routing, fill aside) | | met |
+| routing | met1 to met4, met5 power only | 0 router violations, 0 antenna | 0 router violations, 0 antenna; 22,904 nets routed again | met |
+| DRC, LVS | clean | DRC 0 with the kit's density rules, LVS clean (SRAMs as black boxes) | DRC 0 with the density rules, LVS clean; `[frozen]` ports, logic, pins, outline and placement pass, with the 4,480 cells of a new master that moved listed | met |
+| scan | full scan, chains of at most about 700 | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift and reset-pulse simulation of all 16 chains passes (9,447 flip-flops judged after the pulse) | | met |
+| kit update margin | at least 0.6 ns on the broadcast and bus nets | sample 2.76, chip phase 1.86, code ring 1.29, symbol bus 3.28 ns at ss with the raised capacitance | | met |
+| kit update ECO | no banned instance, at most 8% changed beyond one-for-one | | 0 banned left; 7,164 replaced one for one; 967 of 83,877 (1.15%) added or resized; 4,480 cells of a new master moved, at most 33.10 um; 22,904 nets rerouted | met |
+| clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 4.471 ns mean insertion, 0.885 ns spread (0.49 ns between the 5th and 95th percentiles) | | open (pending) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN (29 passed; open: sdc, a `tool:` row) | open |
 
-The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 28 of 30 and 18 of 20. Four survivors remain, and the verification plan, section Mutants, gives the reason for each.
+The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 29 of 30 and 19 of 20. Two survivors remain, both shown equivalent in the verification plan, section Mutants. The bench case `period_lower` fails on the RTL and runs apart from the sign-off runs (`make bench-misses`).
 
 ## Test
 
