@@ -14,21 +14,9 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-# database, parasitics of every corner, constraints
-if {![file exists $database]} {
-  error "no database at $database"
-}
-read_db $database
+source scripts/final_db.tcl
+read_final_db $database $sdc
 set corners [get_scenes]
-foreach corner $corners {
-  set spef [file rootname $database]_$corner.spef
-  if {![file exists $spef]} {
-    error "no parasitics for $corner at $spef"
-  }
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc
 
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {

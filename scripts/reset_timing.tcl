@@ -3,19 +3,8 @@ set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/6_final.o
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "[file dirname $database]/reports/reset_timing.txt"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/tds_sync_shift.sdc"}]
 
-if {![file exists $database]} {
-  error "no database at $database"
-}
-read_db $database
-foreach corner [get_scenes] {
-  set spef [file rootname $database]_$corner.spef
-  if {![file exists $spef]} {
-    error "no parasitics for $corner at $spef"
-  }
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc
+source scripts/final_db.tcl
+read_final_db $database $sdc
 
 # recovery and removal at the asynchronous pins that the reset ports reach in test mode
 set failures 0

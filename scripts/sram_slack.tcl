@@ -11,19 +11,8 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-if {![file exists $database]} {
-  error "no database at $database"
-}
-read_db $database
-foreach corner [get_scenes] {
-  set spef [file rootname $database]_$corner.spef
-  if {![file exists $spef]} {
-    error "no parasitics for $corner at $spef"
-  }
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/tds_sync_func.sdc
+source scripts/final_db.tcl
+read_final_db $database constraints/tds_sync_func.sdc
 
 set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
 if {[llength $srams] != $sram_count} {
