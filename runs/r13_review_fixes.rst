@@ -193,7 +193,9 @@ Own checks
     dout0      256      4.740        12.86
     worst SRAM input slew at ss_100C_1v60: 0.154 ns at u_est_mem.u_sram_est2.u_macro/din0[9] (limit 0.200 ns, 112 inputs held by tie cells left out)
 
-Scan shift and the reset pulse pass on the final netlist (2,858 flip-flops cleared, 40 set, 6,549 holding their value), and the four-state run, the floorplan check, the SRAM derate check (64 arcs and checks), the kit margin (sample 2.763, chip phase 1.855, code ring 1.290, symbol bus 3.283 ns against 0.6 ns) and the ECO check pass. The clock aims are missed as before (``clk_core`` at ss: 4.471 ns of mean insertion, 0.885 ns of spread), and ``make bench-misses`` fails on case ``period_lower``, whose RTL fix comes after release 1.0.1. Both stand in ``signoff/pending``. The own checks were run by hand while the ECO level was signed off, and again by ``make signoff`` after it.
+Scan shift and the reset pulse pass on the final netlist (2,858 flip-flops cleared, 40 set, 6,549 holding their value), and the four-state run, the floorplan check, the SRAM derate check (64 arcs and checks), the kit margin (sample 2.763, chip phase 1.855, code ring 1.290, symbol bus 3.283 ns against 0.6 ns) and the ECO check pass. The clock aims are missed as before (``clk_core`` at ss: 4.471 ns of mean insertion, 0.885 ns of spread), and ``make bench-misses`` fails on case ``period_lower``, whose RTL fix comes after release 1.0.1. Both stand in ``signoff/pending``. The own checks were run by hand while the ECO level was signed off, and again by ``make signoff`` after it, which took 32 minutes for them and ended::
+
+    signoff: open under signoff/pending: bench_misses clock_skew
 
 Not checked
 -----------
