@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, and RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone). Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r12. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, and RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone). Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r13. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +149,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - The tree builder left some registers and the joined SRAM clock pins on branch nets driven by the upper levels of the tree, up to 656 um across, so 70 clock pins were over the 150 ps slew limit at tt (run r10). Leaf buffers for those sinks still left 31 pins over, behind one ``clkbuf_4`` of 19 sinks (run r11).
      - The sinks of every branch net are grouped within 50 um, at most 20 a group, under a leaf buffer sized by its sinks (``clkbuf_4`` up to 4, ``clkbuf_8`` up to 10, ``clkbuf_16`` above), and each SRAM clock pin gets a copy of its nearest leaf buffer.
-     - sign-off ``clocks``: 1 of 9,447 pins over, at 151.15 ps (run r12), 153.08 ps after the ECO
-     - open
+     - sign-off ``clocks``: 1 of 9,447 pins over, at 151.15 ps (run r12), 153.08 ps after the ECO; none over in run r13 (worst 115.92 ps, 121.13 ps after the ECO) with the rule of RR-01
+     - met
    * - TR-01
      - high
      - Each lower macro of a pair had about 64 scan flip-flops and their gates parked in a 12 um band beside its pin edge, with no rows behind it, and global route overflowed there (529 of 597 units).
