@@ -197,6 +197,33 @@ def check_lowered_period(wrong):
     return counts == [100, 101]
 
 
+def check_top_of_period(wrong):
+    # PERIOD 65535 and an ALIGN of -2 number the second chip 65534, and a commit at a measurement start then lowers
+    # PERIOD to 256
+    block = TdsSync()
+    word = 0
+    while block.first_chip:
+        block.fe_word(word, 0)
+        word += 1
+    for data, last in write_cfg_words(0, 65535) + [(make_header(PATTERN_IN, COMMIT, 0, 0), 1)]:
+        block.packet_word(data, last)
+    block.now += 16
+    block.packet_word(make_header(PATTERN_IN, ALIGN, 1, 0), 0)
+    block.packet_word(-2 & 0xFFFF, 1)
+    while block.chip_count != 65534:
+        block.fe_word(word, 0)
+        word += 1
+    block.now += 16
+    for data, last in write_cfg_words(0, 257 if wrong else 256):
+        block.packet_word(data, last)
+    block.apply_commit()
+    counted = len(block.chip_numbers)
+    while len(block.chip_numbers) < counted + 2:
+        block.fe_word(word, 0)
+        word += 1
+    return [count for _, count in block.chip_numbers[counted - 1:]] == [65534, 255, 0]
+
+
 def check_write_behind_commit(wrong):
     # alignment is lost and no measurement runs, so the commit applies at once but refuses the write right behind it
     block = TdsSync()
@@ -242,6 +269,7 @@ CHECKS = [
     ("noiseless path through the block", check_block),
     ("commit after a front-end reset waits for the measurement", check_unaligned_commit),
     ("counter after a commit that lowers the period", check_lowered_period),
+    ("counter at the top of the largest period lowered to 256", check_top_of_period),
     ("write directly behind a commit applied at once refused", check_write_behind_commit),
     ("stream cut behind a full skid register", check_counted_ready),
     ("loop update cycles", check_loop_latency),

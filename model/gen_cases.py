@@ -74,12 +74,13 @@ def configuration(config):
 # stimulus
 
 class Transmitter:
-    def __init__(self, number, start, paths, power=1.0, silent_from=None):
+    def __init__(self, number, start, paths, power=1.0, silent_from=None, starts=None):
         self.code = BASIC_CODES[number]
         self.start = start
         self.paths = paths
         self.power = power
         self.silent_from = silent_from
+        self.starts = starts
 
 
 def midamble(code):
@@ -103,7 +104,10 @@ def received_words(transmitters, total_chips, period, frequency, noise, rng, lev
     for transmitter in transmitters:
         chips = (rng.choice([-1.0, 1.0], total_chips) + 1j * rng.choice([-1.0, 1.0], total_chips)) / np.sqrt(2)
         pattern = midamble(transmitter.code)
-        for start in range(transmitter.start % period - period, total_chips, period):
+        starts = transmitter.starts
+        if starts is None:
+            starts = range(transmitter.start % period - period, total_chips, period)
+        for start in starts:
             for index in range(144):
                 if 0 <= start + index < total_chips:
                     chips[start + index] = pattern[index]
@@ -239,6 +243,11 @@ class Run:
         """ALIGN offset that puts the region back on the stimulus frame after a reset."""
         return (int(round(self.first_accepted / 4)) + shift) % period
 
+    def numbers_after_window(self, index, count=3):
+        """Numbers of the first chips taken from the word that completes window index on."""
+        word = self.model.window_words[index]
+        return [number for take_word, number in self.model.chip_numbers if take_word >= word][:count]
+
     def require(self, condition, message):
         if not condition:
             raise ModelError(f"{self.name}: {message}")
@@ -249,7 +258,10 @@ class Run:
         steps = script(self)
         condition = next(steps)
         model = self.model
-        for n in range(self.length):
+
+        # a script that runs several scenarios sets the length as it goes
+        n = 0
+        while n < self.length:
             self.word = n
             while condition is not None and condition.due(self, n) and (not condition.floating or self.safe(n)):
                 try:
@@ -259,6 +271,7 @@ class Run:
             model.now = CYCLES_PER_WORD * n
             if n > self.discard_until:
                 model.fe_word(n, self.words[n])
+            n += 1
         if condition is not None:
             raise ModelError(f"{self.name}: script not finished at the last word")
         self.commands.append((self.length, OP_END, END_CYCLES, 0))
@@ -270,7 +283,7 @@ class Run:
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
         files = [
-            ("fe.hex", [f"{word:08x}" for word in self.words]),
+            ("fe.hex", [f"{word:08x}" for word in self.words[:self.length]]),
             ("cmd.hex", [f"{w & 0xFFFFFFFF:08x}{o:08x}{a & 0xFFFFFFFF:08x}{b & 0xFFFFFFFF:08x}"
                          for w, o, a, b in self.commands]),
             ("jd_smp.hex", self.lines("jd_smp", 9)),
@@ -298,6 +311,52 @@ class Run:
             else:
                 lines.append(f"{item.value:0{digits}x}")
         return lines
+
+
+class Segment:
+    """A scenario's view of a run that it shares with other scenarios. Words and windows count from its start."""
+
+    def __init__(self, run, name, start):
+        self.run = run
+        self.name = name
+        self.model = run.model
+        self.start = start
+        self.windows = len(run.model.window_words)
+
+    @property
+    def word(self):
+        return self.run.word - self.start
+
+    @property
+    def first_accepted(self):
+        return self.run.first_accepted - self.start
+
+    def at(self, word, floating=True):
+        return self.run.at(self.start + word, floating)
+
+    def after_window(self, index, delta, floating=True):
+        return self.run.after_window(self.windows + index, delta, floating)
+
+    def after_chip(self, number, delta, floating=True):
+        return self.run.after_chip(number, delta, floating)
+
+    def send(self, packets, label, volatile=False):
+        self.run.send(packets, f"{self.name} {label}", volatile)
+
+    def reset(self, kind, length):
+        self.run.reset(kind, length)
+
+    def ready(self, port, mode):
+        self.run.ready(port, mode)
+
+    def realign_offset(self, period, shift=0):
+        return (int(round(self.first_accepted / 4)) + shift) % period
+
+    def numbers_after_window(self, index, count=3):
+        return self.run.numbers_after_window(self.windows + index, count)
+
+    def require(self, condition, message):
+        self.run.require(condition, f"{self.name}, {message}")
 
 
 # cases
@@ -360,8 +419,7 @@ def standard_transmitters(rng, values, count):
     return numbers, transmitters
 
 
-def build(name, seed, cells, length, script, frequency=0.0, noise=3.0, mute_from=None, transmitters=None,
-          **changes):
+def stimulus(seed, cells, length, frequency=0.0, noise=3.0, mute_from=None, transmitters=None, **changes):
     rng = np.random.RandomState(seed)
     values = registers(**changes)
     numbers, default_transmitters = standard_transmitters(rng, values, max(cells, 1))
@@ -369,9 +427,31 @@ def build(name, seed, cells, length, script, frequency=0.0, noise=3.0, mute_from
     settings = config(numbers[:cells], **changes)
     words = received_words(transmitters, length // 4 + 8, values[REGISTER["PERIOD"]], frequency, noise, rng,
                            mute_from=mute_from)
+    return settings, words
+
+
+def build(name, seed, cells, length, script, **options):
+    settings, words = stimulus(seed, cells, length, **options)
     run = Run(name, words, length)
     run.execute(lambda run: script(run, settings))
     return run
+
+
+class Scenario:
+    """A case's stimulus and script, run as its own case or as part of a longer one."""
+
+    def __init__(self, seed, cells, length, script, **options):
+        self.seed = seed
+        self.cells = cells
+        self.length = length
+        self.script = script
+        self.options = options
+
+    def stimulus(self):
+        return stimulus(self.seed, self.cells, self.length, **self.options)
+
+    def build(self, name):
+        return build(name, self.seed, self.cells, self.length, self.script, **self.options)
 
 
 def case_workload():
@@ -617,7 +697,7 @@ def case_align():
     return build("align", 21, 2, 8700, script, transmitters=transmitters)
 
 
-def case_unaligned_commit():
+def unaligned_commit():
     # the reset outlasts the longest measurement, and the realigned count then starts just below REGION_START
     reset_words = 808
 
@@ -647,10 +727,10 @@ def case_unaligned_commit():
         run.send(status_request(), "status")
         run.require(run.model.cell_status[0]["path_valid"], "serving path with the committed threshold")
     # no path passes an ABS_MIN of 2^31, so the first measurement sets no timing step
-    return build("unaligned_commit", 22, 2, 3500, script, ABS_MIN=1 << 31)
+    return Scenario(22, 2, 3500, script, ABS_MIN=1 << 31)
 
 
-def case_period_lower():
+def period_lower():
     # the counter runs to 1299 under the reset PERIOD while alignment is lost, so the commit that lowers PERIOD to
     # 400 numbers the next chips 100 and 101, and the region opens at 101. APPLY_CHIP lies in the guard before it.
     def script(run, settings):
@@ -666,7 +746,138 @@ def case_period_lower():
         yield run.after_window(0, AFTER)
         run.send(status_request(), "status")
         run.require(run.model.cell_status[0]["path_valid"], "serving path in the first region")
-    return build("period_lower", 23, 2, 7000, script, REGION_START=101, APPLY_CHIP=95)
+    return Scenario(23, 2, 7000, script, REGION_START=101, APPLY_CHIP=95)
+
+
+def period_range():
+    # A commit while alignment is lost raises PERIOD to 65535 at once, and the ALIGN numbers chip 4 27 below the region
+    # whose window ends at 65534. The commit pending there lowers PERIOD to 256, so the next chip is numbered 255, and
+    # REGION_START 63 carries the open region on at address 192. The commit at the next window raises PERIOD to 400.
+    # Last, a commit while alignment is lost lowers PERIOD to exactly half the counter plus one.
+    top_region = 65343
+    target = top_region - 27
+
+    # last chip of each window
+    window_ends = [65534 - target + 4]
+    window_ends.append(window_ends[0] + 256)
+    window_ends.append(window_ends[1] + 400)
+
+    def transmitters(rng, values, numbers):
+        starts = [end - 127 + values[REGISTER["REF_TAP"]] - 17 for end in window_ends]
+        serving = Transmitter(numbers[0], None, random_paths(rng, [16 + 3, 16 + 21], [0.7, 0.3]), starts=starts)
+        neighbour = Transmitter(numbers[1], None, random_paths(rng, [16], [1.0]), 0.5,
+                                starts=[start + 5 for start in starts])
+        return [serving, neighbour]
+
+    def script(run, settings):
+        run.ready("jd", ("high",))
+        run.ready("out", ("high",))
+        run.send(configuration(settings), "configuration")
+        yield run.at(19)
+        run.send(commit(), "commit that raises the period")
+
+        # The ALIGN waits a chip, because the RTL reduces an offset sent directly behind the commit modulo the reset
+        # PERIOD (case align_behind_commit).
+        yield run.at(23)
+        offset = (target - run.model.chip_count - 1) % 65535
+        offset = offset - 65535 if offset > 32767 else offset
+        run.send(align(offset), "align below the top region")
+        aligned = len(run.model.chip_numbers)
+        yield run.at(40)
+        run.send(status_request(), "status under the raised period")
+        counted = len(run.model.chip_numbers) - aligned - 1
+        run.require(run.model.chip_count == target + counted, f"counter at {run.model.chip_count}")
+        yield run.at(60)
+        run.send(write_cfg(REGISTER["PERIOD"], 256) + write_cfg(REGISTER["REGION_START"], 63)
+                 + write_cfg(REGISTER["APPLY_CHIP"], 240) + commit(), "commit that lowers the period at the top")
+        run.require(run.model.commit_pending, "commit waits for the window at 65534")
+
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status under the lowered period")
+        run.require(run.numbers_after_window(0) == [65534, 255, 0], f"chips numbered {run.numbers_after_window(0)}")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path in the window at 65534")
+        yield run.after_window(0, AFTER + 40)
+        run.send(write_cfg(REGISTER["PERIOD"], 400) + commit(), "commit that raises the period")
+
+        yield run.after_window(1, AFTER)
+        run.send(status_request(), "status under the raised period")
+        run.require(run.numbers_after_window(1) == [254, 255, 256],
+                    f"chips numbered {run.numbers_after_window(1)}")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path in the lowered period")
+        yield run.after_window(2, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path in the raised period")
+
+        # after a front-end reset the count runs to 511 under PERIOD 6400, twice the PERIOD that the last commit sets
+        yield run.at(run.word + 4)
+        run.reset("fe", 6)
+        yield run.at(run.word + 24)
+        run.send(write_cfg(REGISTER["PERIOD"], 6400) + commit(), "commit that raises the period, alignment lost")
+        yield run.after_chip(511, 0)
+        run.send(write_cfg(REGISTER["PERIOD"], 256) + commit(), "commit that halves the counter plus one")
+        yield run.after_chip(0, 0)
+        run.send(status_request(), "status at the first chip after the commit")
+        run.require(run.model.chip_numbers[-2][1] == 511 and run.model.chip_count == 0,
+                    f"counter at {run.model.chip_count}")
+
+    return Scenario(24, 2, 6600, script, transmitters=transmitters, PERIOD=65535, REGION_START=top_region)
+
+
+def case_unaligned_commit():
+    return unaligned_commit().build("unaligned_commit")
+
+
+def case_period_lower():
+    return period_lower().build("period_lower")
+
+
+def case_period_range():
+    return period_range().build("period_range")
+
+
+def case_commit_period():
+    # Each scenario runs with its own case's stimulus and commands. The second and third start behind a reset of both
+    # domains, which stands in for the power-on reset, and the reset waits until the scenario before has run its
+    # case's length and END cycles, so that each word that its case expects is compared before the reset.
+    scenarios = [("unaligned_commit", unaligned_commit()), ("period_lower", period_lower()),
+                 ("period_range", period_range())]
+    settle = END_CYCLES // CYCLES_PER_WORD
+
+    def script(run):
+        for index, (name, scenario) in enumerate(scenarios):
+            # reset of both domains, with room for it
+            if index:
+                end = run.length
+                run.length = end + 2 * settle
+                yield run.at(end + settle)
+                run.reset("core", 6)
+                run.reset("fe", 6)
+                yield run.at(run.first_accepted, floating=False)
+
+            # the scenario's words start with the first word that the block takes
+            start = run.first_accepted
+            settings, words = scenario.stimulus()
+            run.words = run.words[:start] + [0] * (start - len(run.words)) + words
+            run.length = start + scenario.length
+            yield from scenario.script(Segment(run, name, start), settings)
+
+    run = Run("commit_period", [], 0)
+    run.execute(script)
+    return run
+
+
+def case_align_behind_commit():
+    # the commit raises PERIOD to 65535 at once, and the ALIGN of -222 right behind it numbers the next chip 65316
+    def script(run, settings):
+        run.ready("jd", ("high",))
+        run.ready("out", ("high",))
+        run.send(configuration(settings), "configuration")
+        yield run.at(19)
+        run.send(commit() + align(-222), "commit that raises the period, and a negative ALIGN right behind it")
+        yield run.at(40)
+        run.send(status_request(), "status")
+        run.require(run.model.chip_numbers[3][1] == 65316, f"chip 3 numbered {run.model.chip_numbers[3][1]}")
+    return build("align_behind_commit", 25, 1, 400, script, PERIOD=65535)
 
 
 CASES = {
@@ -683,6 +894,9 @@ CASES = {
     "align": case_align,
     "unaligned_commit": case_unaligned_commit,
     "period_lower": case_period_lower,
+    "period_range": case_period_range,
+    "align_behind_commit": case_align_behind_commit,
+    "commit_period": case_commit_period,
 }
 
 
