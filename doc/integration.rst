@@ -116,7 +116,61 @@ Resets
 
 After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset port reaches every asynchronous clear and set pin of its domains directly. The effect of each reset at the ports is specified in the interface manual, section Resets.
 
-In test the tester holds both resets high throughout shift and may pulse them low between capture edges. It changes them like any other test input, from a rising clock edge to 10 ns after it, counted from the mean clock arrival at the registers. The ``shift`` constraints time the reset ports with that budget and without case analysis, so recovery and removal are checked at every asynchronous pin in that mode. A removal miss at ff would be common to the whole tree, so the flow puts ``dlymetal6s6s_1`` delay cells between each reset port and its input buffer until the worst path from the port has 0.15 ns of slack after the clock tree (``flow/lib/hold_shift.tcl``). The scan testbench drives the resets by the same rule and pulses them once with ``scan_en`` low, then checks every flip-flop's reset value through the chains.
+In test the tester holds both resets high throughout shift and may pulse them low between capture edges. It changes them like any other test input, from a rising clock edge to 10 ns after it, counted from the mean clock arrival at the registers. The ``shift`` constraints time the reset ports with that budget and without case analysis, so recovery and removal are checked at every asynchronous pin in that mode. A removal miss at ff would be common to the whole tree, so the flow puts ``dlymetal6s6s_1`` delay cells between each reset port and its input buffer until the worst path from the port has 0.24 ns of slack after the clock tree (``flow/lib/hold_shift.tcl``). The flow stops with an error when 16 delay cells, or a delay cell that gains less than 0.01 ns, leave a port short of that margin. The margin is the drift of that slack from the tree to the final database in run r13, plus the 0.05 ns of removal slack that the stages on the routed database require:
+
+.. list-table:: Worst path from each reset port in ``shift``, run r13 (ns)
+   :header-rows: 1
+
+   * - Port
+     - After the tree
+     - Removal at ff, routed database
+     - Removal at ff, final database
+     - Drift
+   * - ``rst_core_n``
+     - +0.291
+     - +0.142
+     - +0.142
+     - 0.149
+   * - ``rst_fe_n``
+     - +0.283
+     - +0.102
+     - +0.102
+     - 0.181
+
+The slack after the tree is taken with placement parasitics, and the later figures with the flow's extraction, which gives the sign-off figure of +0.102 ns at the final database. The whole drift arises between the tree and routing. The larger drift, 0.181 ns, and 0.05 ns give 0.231 ns, which is rounded up to 0.24 ns. With the earlier margin of 0.15 ns, a tree that just met it would have reached sign-off at about -0.03 ns.
+
+The scan testbench drives the resets by the same rule and pulses them once with ``scan_en`` low, then checks every flip-flop's reset value through the chains.
+
+Every reset pulse must hold its port low for the minimum reset pulse width of 2.0 ns, in function and in test. Each port reaches the clear pins of its synchronizers directly in every mode, and in ``test_mode`` it reaches every clear and set pin of its domains. At ss these pins need a low pulse of 0.52 to 0.83 ns at their own slew (the ``min_pulse_width`` tables of ``sdfrtp`` and ``sdfstp``), and the reset tree shortens a pulse on its way to each pin by the late falling delay less the early rising delay. On the databases of run r13 the widest need at a port is 1.051 ns at the closed level and 1.011 ns at the ECO level, so the stated width leaves about 0.95 ns for later layouts. In test, a pulse that falls and rises within the same 10 ns window must therefore rise at least 2.0 ns after it falls. OpenSTA checks pulse width only where a clock arrives, so ``make reset-pulse`` derives the width on the final database and fails when it exceeds the width stated here.
+
+.. list-table:: Reset pulse width at ss, databases of run r13 (``make reset-pulse``)
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Clear and set pins
+     - Shortening in the tree (ns)
+     - Widest need at the port (ns)
+   * - closed
+     - ``rst_core_n``
+     - 2,894
+     - up to 0.250
+     - 1.051 (``u_corr_ctrl.sample_count[3]``, ``sdfrtp_2``)
+   * - closed
+     - ``rst_fe_n``
+     - 114
+     - up to 0.181
+     - 0.892
+   * - ECO
+     - ``rst_core_n``
+     - 2,894
+     - up to 0.196
+     - 1.011 (``u_corr_ctrl.sample_count[3]``, ``sdfrtp_2``)
+   * - ECO
+     - ``rst_fe_n``
+     - 114
+     - up to 0.143
+     - 0.945
 
 Port budgets
 ------------
@@ -161,7 +215,28 @@ The budgets are the input and output delays of the ``func`` constraints. They co
 
 Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` and both resets included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test``.
 
-With these budgets run r13 met setup, hold, recovery and removal at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow's stage on the routed database resizes clock and SRAM input drivers and repairs the last hold misses with extracted parasitics, and in run r13 that took two hold buffers and 344 resized cells. The worst ``func`` path runs from ``pkt_out_ready`` to ``pkt_out_data[31]`` (+0.403 ns at ss, sign-off). SRAM paths rest on the typical-only view with a 10% derate, so their slack is an estimate.
+With these budgets run r13 met setup, hold, recovery and removal at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow's stage on the routed database resizes clock and SRAM input drivers and repairs the last hold misses with extracted parasitics, and in run r13 that took two hold buffers and 344 resized cells. It repairs ``func`` first. Because OpenROAD holds one set of constraints at a time, a second session then repairs hold in ``shift`` with the same margin, and a third times ``func`` again. The kit-update ECO and every later ECO on a routed database take the same three steps. The flow stops with an error when one of these worst slacks at ss or ff falls under its floor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Check
+     - Floor (ns)
+   * - ``shift`` repair
+     - hold
+     - 0.015
+   * - ``shift`` repair
+     - removal from the reset ports
+     - 0.05
+   * - ``func`` check
+     - setup
+     - 0
+   * - ``func`` check
+     - hold
+     - 0.015
+
+Each of these sessions reads the parasitics before the constraints, as sign-off does, because the port budgets take their reference register from the clock arrival when the constraints are read. The ``func`` repair of run r13 read its constraints first, and so timed the port budgets from another register. It saw +0.022 ns of hold at ff after its repair, where the same database timed as at sign-off has +0.010 ns (+0.008 ns at sign-off on the final database), and it saw +0.297 ns of setup at ss against +0.403 ns. Timed as at sign-off, the database of run r13 after that repair gives the sign-off figures at ff within 2 ps (hold +0.010 ns in ``func`` and +0.007 ns in ``shift``, removal +0.102 ns). The hold floor therefore lies just under the closed level's repair margin of 0.02 ns, and leaves room only for the placement of the repaired cells. The removal floor is the part of the reset root's margin that is kept at sign-off (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +425,7 @@ The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_
 
 Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop. Each ``scan_out`` port has a buffer of its own, and the functional loads of the chain's last flip-flop are connected ahead of it (since run r11), so no functional path runs over the port's wire.
 
-Shift timing is met in run r13 at every corner (setup +23.636 ns and hold +0.274 ns at ss, hold +0.007 ns at ff, sign-off). Hold in ``shift`` is repaired by the flow in a session of its own after the clock tree, because OpenROAD holds one set of constraints at a time.
+Shift timing is met in run r13 at every corner (setup +23.636 ns and hold +0.274 ns at ss, hold +0.007 ns at ff, sign-off). Hold in ``shift`` is repaired by the flow after the clock tree and again after the ``func`` repair on every routed database, each time in a session of its own, because OpenROAD holds one set of constraints at a time.
 
 ECO database
 ------------

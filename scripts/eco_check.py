@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
@@ -22,7 +23,7 @@ LIMIT_PCT = 8.0
 # updated capacitance, the load of two drive-2 inputs.
 MOVE_LIMIT_UM = 40.8
 CELL_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
-DUMP_FIELDS = {"design": 1, "liberty": 1, "units": 1, "master": 4, "inst": 5, "end": 1}
+DUMP_FIELDS = {"design": 1, "liberty": 1, "units": 1, "dont_use": 1, "master": 4, "inst": 5, "end": 1}
 ROUTING = re.compile(r"\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s")
 SEGMENT = re.compile(r"\s(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s")
 UNROUTED = hashlib.sha1(b"").digest()
@@ -80,7 +81,7 @@ def dump(database, work, timeout):
 
 
 def read_dump(path, database):
-    found = {"masters": {}, "insts": {}, "design": None, "liberty": None, "units": None, "end": None}
+    found = {"masters": {}, "insts": {}, "dont_use": [], "design": None, "liberty": None, "units": None, "end": None}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         kind, *fields = line.split("\t")
         if DUMP_FIELDS.get(kind) != len(fields) or found["end"] is not None:
@@ -93,6 +94,8 @@ def read_dump(path, database):
             if name in found["insts"]:
                 raise CheckError(f"{path} line {number} repeats instance {name}")
             found["insts"][name] = (master, int(x), int(y), orient)
+        elif kind == "dont_use":
+            found["dont_use"].append(fields[0])
         elif kind in ("end", "units"):
             found[kind] = int(fields[0])
         else:
@@ -240,9 +243,41 @@ def signature(liberty, name):
         return None
 
 
-def read_table(path, banned, liberty, used):
-    """{banned master: replacement} from the ECO's replacement table, held to the banned list and to the closed
-    database's count of each banned master."""
+def drive_of(name):
+    """Family and drive from the kit's names, such as a21oi and 2 for a21oi_2, or None for a name without a drive."""
+    match = re.fullmatch(r"(.*)_(\d+)", name)
+    return (match[1], int(match[2])) if match else None
+
+
+def rule_miss(old, new, liberty, allowed):
+    """Why a row breaks the ECO's replacement rule (replacement_cell in flow/lib/eco.tcl), or None. A delay cell takes
+    the allowed cell of its function, at its drive or the next, whose delay is nearest. The delays rest on the ECO's
+    slew and load and are not recomputed here. Any other cell takes the lowest allowed drive above its own in its
+    family."""
+    if drive_of(old) is None or drive_of(new) is None:
+        return "and one of them has no drive strength in its name"
+    family, drive = drive_of(old)
+    if "dly" in family:
+        if drive_of(new)[1] > drive + 1:
+            return f"a drive of {drive_of(new)[1]}, past the next drive of {drive + 1}"
+        return None
+    larger = sorted((drive_of(name)[1], name) for name in liberty
+                    if drive_of(name) and drive_of(name)[0] == family and drive_of(name)[1] > drive and allowed(name)
+                    and signature(liberty, name) == signature(liberty, old))
+    if not larger:
+        return "and its family has no allowed larger drive"
+    if new != larger[0][1]:
+        return f"where the next allowed drive of its family is {larger[0][1]}"
+    return None
+
+
+def read_table(path, banned, liberty, used, dont_use):
+    """{banned master: replacement} from the ECO's replacement table, held to the banned list, to the replacement
+    rule and to the closed database's count of each banned master."""
+
+    def allowed(name):
+        return name not in banned and not any(fnmatch.fnmatchcase(name, pattern) for pattern in dont_use)
+
     if not path.is_file():
         raise CheckError(f"no replacement table at {path}")
     table, header = {}, False
@@ -269,6 +304,10 @@ def read_table(path, banned, liberty, used):
             raise CheckError(f"{path} line {number} names {new}, which is no cell of the library")
         if signature(liberty, old) is None or signature(liberty, old) != signature(liberty, new):
             raise CheckError(f"{path} line {number} replaces {old} by {new}, which has another function")
+        if not allowed(new):
+            raise CheckError(f"{path} line {number} replaces {old} by {new}, which the flow does not use")
+        if miss := rule_miss(old, new, liberty, allowed):
+            raise CheckError(f"{path} line {number} replaces {old} by {new}, {miss}")
         if count != used.get(old, 0):
             raise CheckError(f"{path} line {number} counts {count} {old}, and the closed database holds "
                              f"{used.get(old, 0)}")
@@ -346,7 +385,7 @@ def check(closed_dir, eco_dir, banned_path, table_path, report_path, work, timeo
     banned = read_banned(banned_path, masters)
     liberty = read_liberty(Path(eco["liberty"]))
     used = Counter(master for master, *_ in closed["insts"].values())
-    replacement_of = read_table(table_path, banned, liberty, used)
+    replacement_of = read_table(table_path, banned, liberty, used, closed["dont_use"])
     if closed["units"] != eco["units"]:
         raise CheckError(f"the closed database has {closed['units']} units a micron and the ECO database "
                          f"{eco['units']}")
@@ -670,6 +709,11 @@ def selftest(closed_dir, work, timeout):
                             if row_of("clkbuf_1")(row) else row)
     other_function = edited_table("other_function", lambda row: row.replace(prefix + "a31oi_2", prefix + "a21oi_2")
                                   if row_of("a31oi_1")(row) else row)
+    oversized = edited_table("oversized", lambda row: row.replace(prefix + "a31oi_2", prefix + "a31oi_4")
+                             if row_of("a31oi_1")(row) else row)
+    oversized_delay = edited_table("oversized_delay", lambda row: row.replace(prefix + "dlymetal6s2s_1",
+                                                                              prefix + "buf_4")
+                                   if row_of("dlygate4sd3_1")(row) else row)
     short_table = edited_table("short", lambda row: None if row_of("clkinv_1")(row) else row)
     o211ai_count = next(int(row.split()[2]) for row in rows if row_of("o211ai_1")(row))
     recounted = edited_table("recounted", lambda row: re.sub(r"\s\d+\s", f" {o211ai_count + 1} ", row, count=1)
@@ -690,6 +734,10 @@ def selftest(closed_dir, work, timeout):
         ("a table with an unparsed line", good + ["--table", unparsed], f"cannot be parsed: {prefix}clkbuf_1 "),
         ("a table whose replacement has another function", good + ["--table", other_function],
          "which has another function"),
+        ("a table that upsizes past the next drive", good + ["--table", oversized],
+         f"where the next allowed drive of its family is {prefix}a31oi_2"),
+        ("a table that takes a delay cell past the next drive", good + ["--table", oversized_delay],
+         "a drive of 4, past the next drive of 2"),
         ("a table without the row of a banned cell in use", good + ["--table", short_table],
          f"has no row for {prefix}clkinv_1"),
         ("a table of another closed database", good + ["--table", recounted],

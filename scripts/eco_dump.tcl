@@ -6,6 +6,9 @@ set out [open $::env(DUMP_OUT) w]
 puts $out "design\t[$block getName]"
 puts $out "liberty\t$cell_lib($typical_corner)"
 puts $out "units\t[$block getDbUnitsPerMicron]"
+foreach pattern $dont_use {
+  puts $out "dont_use\t$pattern"
+}
 
 # masters with their signal pins, so that physical-only cells are known by their pins
 foreach lib [[ord::get_db] getLibs] {

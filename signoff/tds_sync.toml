@@ -17,6 +17,11 @@ model = ["tb/sram_model.sv"]
 [decks]
 density = true
 
+# The closed level keeps 8 ps of the 150 ps clock-pin bar for the kit update's wire capacitance (121.13 ps after the
+# update against 115.92 ps before it in run r13).
+[limits]
+clock_slew_ps = 142
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tds_sync_func.sdc"]

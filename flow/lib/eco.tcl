@@ -321,3 +321,162 @@ proc apply_resizes {path} {
   puts "pin slew: $count cells resized from [file tail $path]"
   return $count
 }
+
+# worst path of one check at one corner, as slack and endpoint; removal is taken from the reset ports to the clear and
+# set pins
+proc worst_check {corner check} {
+  switch $check {
+    setup {
+      set paths [find_timing_paths -path_delay max -scenes $corner -sort_by_slack -group_path_count 1]
+    }
+    hold {
+      set paths [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1]
+    }
+    removal {
+      set paths {}
+      foreach path [find_timing_paths -from [get_ports {rst_core_n rst_fe_n}] -path_delay min -scenes $corner \
+          -sort_by_slack -group_path_count 1000] {
+        if {[get_property [get_property $path endpoint] lib_pin_name] in {RESET_B SET_B}} {
+          set paths [list $path]
+          break
+        }
+      }
+    }
+    default {
+      error "no check $check"
+    }
+  }
+  if {[llength $paths] == 0} {
+    error "no timed $check path at $corner"
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst slack of each check at the slow and fast corners against its floor, in ns, such as {hold 0.015 removal 0.05}.
+# Every figure is printed before the misses stop the session.
+proc check_floors {mode floors} {
+  set misses {}
+  foreach corner [list $::slow_corner $::fast_corner] {
+    dict for {check floor} $floors {
+      lassign [worst_check $corner $check] slack endpoint
+      set line [format "%s %s %s: worst slack %.3f ns at %s, floor %.3f ns" $mode $corner $check $slack $endpoint $floor]
+      if {$slack < $floor} {
+        append line " FAIL"
+        lappend misses "$check at $corner"
+      }
+      puts "check: $line"
+    }
+  }
+  if {[llength $misses]} {
+    error "$mode timing under its floor: [join $misses {, }]"
+  }
+}
+
+# Hold repair in the shift mode on a routed database, then that mode's hold and removal floors at ss and ff. The
+# caller has read the database, its dont_use list, layer RC and routing layers, estimated parasitics from placement and
+# read the extracted SPEF of both corners over them, so that the nets the repair touches are estimated. It has read no
+# constraints, because the timer holds one mode a session. The arguments are the timing report to write, the repair's
+# hold margin and the floors of check_floors. The changed cells are placed and globally routed again and lose their old
+# wires, and the caller writes the database and checks the function mode again in a session of its own.
+proc repair_shift_hold {report hold_margin floors} {
+  set ::clock_tree_built 1
+  read_sdc constraints/tds_sync_shift.sdc
+  set_max_transition 0.5 [current_design]
+  file delete $report
+  report_summary $report
+  foreach corner [list $::slow_corner $::fast_corner] {
+    foreach check {hold removal} {
+      puts [format "shift hold: before repair, %s %s %.3f ns at %s" $corner $check {*}[worst_check $corner $check]]
+    }
+  }
+
+  set state [design_state]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+
+  legalize_changed $state
+
+  set nets [changed_nets $state]
+  unroute $nets
+  global_route -end_incremental -congestion_report_file [file rootname $report]_congestion.rpt
+
+  set channel [open $report a]
+  puts $channel "after hold repair in the shift mode"
+  close $channel
+  report_summary $report
+  lassign [cell_changes $state {}] added removed resized
+  puts "shift hold: $added cells added, $removed removed, $resized resized; [llength $nets] nets changed"
+  check_floors shift $floors
+}
+
+# A pin whose access the edit took away stops the router with DRT-1231, often on a net that the edit did not touch.
+# That net's wires are removed, so that the router routes it again from its guide, and the router runs again.
+proc detailed_route_eco {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    if {![catch {tee -variable output {detailed_route -output_drc $report -verbose 1}} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      error "router: no net at $inst_name/$pin_name, which has no access point"
+    }
+    puts "router: $inst_name/$pin_name has no access point, so net [$net getName] is routed again (attempt $attempt)"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "router: pins without access points after 10 attempts"
+}
+
+# Only new and resized cells move: every other placed cell is locked while the legalizer runs.
+proc legalize_changed {state} {
+  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  set locked [lock_unchanged $state]
+  detailed_placement
+  unlock $locked
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+  check_placement -verbose
+}
+
+# the wires of the changed nets go, so that the routers route them again; the count of those that had wires
+proc unroute {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# A routed database, with placement estimates for the nets that changed since its extraction and the extraction
+# (SPEF_PREFIX_CORNER.spef) for the others. No constraints are read, so that the caller's come after the parasitics.
+proc read_routed_db {database spef_prefix} {
+  read_db $database
+  set_dont_use $::dont_use
+  source $::layer_rc
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  estimate_parasitics -placement
+  foreach corner [list $::slow_corner $::fast_corner] {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
+}
+
+# the function mode timed again after the repair of the shift mode, in a session of its own
+proc recheck_func {report} {
+  set ::clock_tree_built 1
+  read_sdc constraints/tds_sync_func.sdc
+  set_max_transition 0.5 [current_design]
+  file delete $report
+  report_summary $report
+  check_floors func {setup 0 hold 0.015}
+}

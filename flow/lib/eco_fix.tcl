@@ -25,12 +25,15 @@ if {$stage eq "repair"} {
   set_dont_use $dont_use
   source $layer_rc
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set ::clock_tree_built 1
-  read_sdc constraints/tds_sync_func.sdc
-  set_max_transition 0.5 [current_design]
   foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build_dir/5_route_$corner.spef
   }
+
+  # The port budgets take their reference register from the clock arrival when the constraints are read, so the
+  # parasitics come first, as at sign-off.
+  set ::clock_tree_built 1
+  read_sdc constraints/tds_sync_func.sdc
+  set_max_transition 0.5 [current_design]
   set report $report_dir/eco_fix_timing.txt
   file delete $report
   report_summary $report
@@ -50,24 +53,10 @@ if {$stage eq "repair"} {
   repair_timing -hold -hold_margin 0.02 -allow_setup_violations
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-  set_placement_padding -global -left 1 -right 1
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  set locked [lock_unchanged $state]
-  detailed_placement
-  unlock $locked
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters $tie_cell -left 0 -right 0
-  check_placement -verbose
+  legalize_changed $state
 
   set nets [changed_nets $state]
-  set rerouted 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+  set rerouted [unroute $nets]
   global_route -end_incremental -congestion_report_file $report_dir/eco_fix_congestion.rpt
 
   set channel [open $report a]
@@ -77,6 +66,21 @@ if {$stage eq "repair"} {
   lassign [cell_changes $state {}] added removed resized
   puts "eco fix: $added cells added, $removed removed, $resized resized; [llength $nets] nets changed, $rerouted of them routed again"
   write_db $build_dir/5_2_eco_fix.odb
+}
+
+# The timer holds one mode a session, so hold in the shift mode is repaired in a session of its own after the function
+# mode's, and the function mode is checked again in a third.
+if {$stage in {shift recheck}} {
+  read_routed_db $build_dir/5_2_eco_fix.odb $build_dir/5_route
+}
+
+if {$stage eq "shift"} {
+  repair_shift_hold $report_dir/eco_fix_shift_timing.txt 0.02 {hold 0.015 removal 0.05}
+  write_db $build_dir/5_2_eco_fix.odb
+}
+
+if {$stage eq "recheck"} {
+  recheck_func $report_dir/eco_fix_recheck_timing.txt
 }
 
 if {$stage eq "route"} {

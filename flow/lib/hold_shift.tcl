@@ -19,8 +19,9 @@ report_summary $report
 
 # In test mode each reset port reaches every asynchronous clear and set pin of its domain, and a removal miss at ff is
 # common to the whole tree. Delay cells go between the port and its input buffer until the worst path from the port
-# has the margin, so that hold repair is left no miss at the sinks.
-set reset_margin 0.15
+# has the margin, so that hold repair is left no miss at the sinks. The margin covers the drift of that slack from here
+# to sign-off, and RESET_MARGIN replaces it only to see the rule fail.
+set reset_margin [expr {[info exists ::env(RESET_MARGIN)] ? $::env(RESET_MARGIN) : 0.24}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach port {rst_core_n rst_fe_n} {
   set delays 0
@@ -31,7 +32,12 @@ foreach port {rst_core_n rst_fe_n} {
       error "no timed path from $port in the shift mode"
     }
     set slack [get_property $path slack]
-    if {$slack >= $reset_margin || $delays == 16 || $slack < $previous + 0.01} break
+    if {$slack >= $reset_margin} break
+    if {$delays == 16 || $slack < $previous + 0.01} {
+      set reason [expr {$delays == 16 ? "at the limit of 16 delay cells" : "as the last delay cell gained under 0.01 ns"}]
+      error [format "reset root: %s has %.3f ns with %d delay cells, short of the %.3f ns margin, stopped %s" \
+        $port $slack $delays $reset_margin $reason]
+    }
     set previous $slack
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -18,6 +18,9 @@ if {$pins eq "clock"} {
 } else {
   error "SLEW_PINS is $pins, not clock or sram"
 }
+if {[info exists ::env(SLEW_TARGET)]} {
+  set target $::env(SLEW_TARGET)
+}
 set rounds 4
 set resize_file $::env(SLEW_RESIZE)
 define_corners $corner
@@ -177,3 +180,40 @@ dict for {name master} $resized {
 }
 close $channel
 puts "pin slew: [dict size $resized] cells resized"
+
+# A clock pin still over the target fails the stage, whether the rounds ran out, a driver is no clock cell or a
+# driver has no larger drive.
+if {$pins eq "clock" && [llength $over] > 0} {
+  set listed {}
+  foreach pin $over {
+    set cell [driver_cell $pin]
+    set master [expr {$cell eq "" ? "no single driver" : [get_property $cell ref_name]}]
+    lappend listed [list [pin_slew $pin] [get_full_name $pin] $master]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $listed] 0 19] {
+    puts [format "pin slew: %.1f ps at %s, driven by %s" [expr {[lindex $item 0] * 1000}] {*}[lrange $item 1 2]]
+  }
+  error [format "pin slew: %d clock pins over %.0f ps after round %d" [llength $over] [expr {$target * 1000}] $round]
+}
+
+# An SRAM input over the target fails the stage while its driver has a larger drive, and in any case over the SRAM
+# view's limit. Below that limit a pin whose driver is the largest of its family is only listed, because the target
+# is the flow's margin for the update and run r13 ended with six such pins at 0.154 ns or less after sign-off.
+if {$pins eq "sram" && [llength $over] > 0} {
+  set failing {}
+  foreach pin $over {
+    set cell [driver_cell $pin]
+    set master [expr {$cell eq "" ? "no single driver" : [get_property $cell ref_name]}]
+    set line [format "pin slew: %.1f ps at %s, driven by %s" [expr {[pin_slew $pin] * 1000}] [get_full_name $pin] $master]
+    if {$cell eq "" || [next_drive $master] ne "" || [pin_slew $pin] > 0.2} {
+      puts "$line FAIL"
+      lappend failing $pin
+    } else {
+      puts "$line, the largest of its family"
+    }
+  }
+  if {[llength $failing] > 0} {
+    error [format "pin slew: %d SRAM inputs over %.0f ps after round %d with a larger drive left, or over 200 ps" \
+      [llength $failing] [expr {$target * 1000}] $round]
+  }
+}

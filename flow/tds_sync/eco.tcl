@@ -26,9 +26,6 @@ if {$stage eq "repair"} {
   set_dont_use $dont_use
   source $layer_rc
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set ::clock_tree_built 1
-  read_sdc constraints/tds_sync_func.sdc
-  set_max_transition 0.5 [current_design]
   set block [ord::get_db_block]
   set cells_before [cell_count]
 
@@ -41,6 +38,12 @@ if {$stage eq "repair"} {
   foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build_dir/closed/6_final_$corner.spef
   }
+
+  # The port budgets take their reference register from the clock arrival when the constraints are read, so the
+  # parasitics come first, as at sign-off.
+  set ::clock_tree_built 1
+  read_sdc constraints/tds_sync_func.sdc
+  set_max_transition 0.5 [current_design]
   set report $report_dir/eco_timing.txt
   file delete $report
   set channel [open $report a]
@@ -136,15 +139,8 @@ if {$stage eq "repair"} {
     }
   }
 
-  set rerouted 0
   set nets [changed_nets $state]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+  set rerouted [unroute $nets]
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
   set channel [open $report a]
@@ -159,13 +155,28 @@ if {$stage eq "repair"} {
   write_db $build_dir/5_1_global_route.odb
 }
 
+# The timer holds one mode a session, so hold in the shift mode is repaired in a session of its own after the function
+# mode's, and the function mode is checked again in a third.
+if {$stage in {shift recheck}} {
+  read_routed_db $build_dir/5_1_global_route.odb $build_dir/closed/6_final
+}
+
+if {$stage eq "shift"} {
+  repair_shift_hold $report_dir/eco_shift_timing.txt 0.05 {hold 0.015 removal 0.05}
+  write_db $build_dir/5_1_global_route.odb
+}
+
+if {$stage eq "recheck"} {
+  recheck_func $report_dir/eco_recheck_timing.txt
+}
+
 if {$stage eq "route"} {
   read_db $build_dir/5_1_global_route.odb
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   set start [clock seconds]
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  detailed_route_eco $report_dir/route_drc.rpt
   puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
 
   # diodes added after routing need the router again
@@ -177,4 +188,14 @@ if {$stage eq "route"} {
   global_connect
   check_supplies
   write_db $build_dir/5_route.odb
+
+  # The clock pins are timed at tt on this routing with the updated rules (scripts/clock_pin_slew.tcl). Extraction
+  # drops the router's patches, so it follows the write.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules($typical_corner)
+  file delete $build_dir/5_route_$typical_corner.spef
+  write_spef $build_dir/5_route_$typical_corner.spef
+  if {![file exists $build_dir/5_route_$typical_corner.spef]} {
+    error "no parasitics were extracted at $typical_corner"
+  }
 }
