@@ -20,7 +20,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: reset-timing reset-timing-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: views-feco frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -113,6 +113,10 @@ $(BUILD)/5_3_eco_route.odb: $(BUILD)/5_3_eco_route.stamp
 	@grep "^pin slew: round" $(LOGS)/5_2_sram_slew.log
 	$(call run,env ECO_STAGE=repair $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_repair)
 	@grep "^eco fix:" $(LOGS)/5_2_eco_repair.log
+	$(call run,env ECO_STAGE=shift $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_shift)
+	@grep -E "^(shift hold|check):" $(LOGS)/5_2_eco_shift.log
+	$(call run,env ECO_STAGE=recheck $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_recheck)
+	@grep "^check:" $(LOGS)/5_2_eco_recheck.log
 	$(call run,env ECO_STAGE=route $(OPENROAD) flow/lib/eco_fix.tcl,5_3_eco_route)
 	@grep "^eco fix:" $(LOGS)/5_3_eco_route.log
 
@@ -232,6 +236,48 @@ reset-timing-selftest:
 	@grep -q "removal: worst slack -" $(BUILD)/selftest/reset_timing.log
 	@echo "reset timing failed on reset paths at half their early delay, as it must"
 
+# the minimum reset pulse width at the ports at ss against the width in the integration notes, on the final database
+# unless DB names another
+reset-pulse:
+	$(OPENROAD) scripts/reset_pulse.tcl
+
+# the check must fail on a stated width short of the derived one and on notes that do not state it
+reset-pulse-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if RESET_PULSE_NS=0.5 REPORT=$(BUILD)/selftest/reset_pulse_short.txt $(OPENROAD) scripts/reset_pulse.tcl > $(BUILD)/selftest/reset_pulse_short.log 2>&1; \
+	  then echo "reset pulse passed a stated width of 0.5 ns"; exit 1; fi
+	@grep -q "^the stated width is short of the derived one" $(BUILD)/selftest/reset_pulse_short.log
+	@grep -v "minimum reset pulse width of" doc/integration.rst > $(BUILD)/selftest/integration_unstated.rst
+	@if NOTES=$(BUILD)/selftest/integration_unstated.rst REPORT=$(BUILD)/selftest/reset_pulse_unstated.txt $(OPENROAD) scripts/reset_pulse.tcl > $(BUILD)/selftest/reset_pulse_unstated.log 2>&1; \
+	  then echo "reset pulse passed notes without the width"; exit 1; fi
+	@grep -q "states the minimum reset pulse width 0 times" $(BUILD)/selftest/reset_pulse_unstated.log
+	@echo "reset pulse failed on a short stated width and on notes without it, as it must"
+
+# The clock-slew stage must fail while a clock pin stays over its target, the SRAM stage while an input stays over
+# its target with a larger drive left, and the tt check on a limit below the layout's worst pin and without its
+# parasitics. Both read the routed database and the typical parasitics of the
+# closed flow's last stage.
+clock-slew-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if SLEW_PINS=clock SLEW_TARGET=0.100 SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef \
+	  SLEW_RESIZE=$(BUILD)/selftest/clock_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl > $(BUILD)/selftest/pin_slew_target.log 2>&1; \
+	  then echo "the clock slew stage passed pins over a 100 ps target"; exit 1; fi
+	@grep "clock pins over 100 ps after round" $(BUILD)/selftest/pin_slew_target.log
+	@if SLEW_PINS=sram SLEW_TARGET=0.080 SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_ss_100C_1v60.spef \
+	  SLEW_RESIZE=$(BUILD)/selftest/sram_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl > $(BUILD)/selftest/pin_slew_sram.log 2>&1; \
+	  then echo "the SRAM slew stage passed pins over an 80 ps target with a larger drive left"; exit 1; fi
+	@grep "SRAM inputs over 80 ps after round" $(BUILD)/selftest/pin_slew_sram.log
+	@if DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route_tt_025C_1v80.spef CLOCK_SLEW_LIMIT=50 REPORT=$(BUILD)/selftest/clock_pin_slew.txt \
+	  $(OPENROAD) scripts/clock_pin_slew.tcl > $(BUILD)/selftest/clock_pin_slew.log 2>&1; \
+	  then echo "clock pin slew passed a limit of 50 ps"; exit 1; fi
+	@grep "^clock pin slew: worst .* pins over 50 ps" $(BUILD)/selftest/clock_pin_slew.log
+	@grep -q "^clock pin slew: FAIL" $(BUILD)/selftest/clock_pin_slew.log
+	@if DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/selftest/missing.spef REPORT=$(BUILD)/selftest/clock_pin_slew_missing.txt \
+	  $(OPENROAD) scripts/clock_pin_slew.tcl > $(BUILD)/selftest/clock_pin_slew_missing.log 2>&1; \
+	  then echo "clock pin slew passed without parasitics"; exit 1; fi
+	@grep -q "no file at $(BUILD)/selftest/missing.spef" $(BUILD)/selftest/clock_pin_slew_missing.log
+	@echo "the slew stages and the tt check failed on all four bad inputs, as they must"
+
 # gate-level scan shift through every chain and a reset pulse in test mode, on the final netlist unless NETLIST and CHAINS name
 # others
 NETLIST ?= $(BUILD)/6_final.v
@@ -295,6 +341,9 @@ VIEW_RUN := env VIEW_BUILD=$(VIEW_BUILD)
 ifeq ($(VIEW_BUILD)$(KIT_OVERRIDE),build/tds_sync_eco)
 $(error the views of build/tds_sync_eco need KIT_OVERRIDE=build/kit_update/kit.tcl)
 endif
+ifeq ($(VIEW_BUILD)$(KIT_OVERRIDE),build/tds_sync_feco)
+$(error the views of build/tds_sync_feco need KIT_OVERRIDE=build/kit_update/kit.tcl)
+endif
 
 $(VIEW_DIR)/%: private LOGS = $(VIEW_BUILD)/logs
 $(VIEW_DIR)/%: private REPORTS = $(VIEW_BUILD)/reports
@@ -302,6 +351,10 @@ $(VIEW_DIR)/%: private REPORTS = $(VIEW_BUILD)/reports
 
 views: $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/check.txt
 	@cat $(VIEW_DIR)/check.txt
+
+# the functional ECO level's views, which a top level uses from release 1.1 on
+views-feco:
+	$(MAKE) --no-print-directory views VIEW_BUILD=$(FECO_BUILD) KIT_OVERRIDE=$(KIT_UPDATE)/kit.tcl
 
 $(VIEW_DIR)/$(DESIGN).gds: $(VIEW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -376,6 +429,10 @@ early: $(BUILD)/3_place.odb
 early-eco: $(BUILD)/3_place.odb kit-update
 	signoff run signoff/tds_sync_eco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(ECO_BUILD)/early
 
+# the functional ECO level's constraints on the same placed database, with the corrected RTL's design file
+early-feco: $(BUILD)/3_place.odb kit-update $(FECO_BUILD)/design.json
+	signoff run signoff/tds_sync_feco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(FECO_BUILD)/early
+
 # banned cells and changed instances of the kit-update ECO against the closed database
 # Kit-update ECO in a folder of its own. The closed database is an input and not a target, so that no later change to
 # the flow's scripts rebuilds it. Its content and the kit update's files join the first stamp.
@@ -401,6 +458,10 @@ $(ECO_BUILD)/5_1_global_route.odb: $(ECO_BUILD)/5_1_global_route.stamp
 	@grep "^pin slew: round" $(LOGS)/5_0_sram_slew.log
 	$(call run,env ECO_STAGE=repair $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_1_eco_repair)
 	@grep "^eco:" $(LOGS)/5_1_eco_repair.log
+	$(call run,env ECO_STAGE=shift $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_1_eco_shift)
+	@grep -E "^(shift hold|check):" $(LOGS)/5_1_eco_shift.log
+	$(call run,env ECO_STAGE=recheck $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_1_eco_recheck)
+	@grep "^check:" $(LOGS)/5_1_eco_recheck.log
 
 $(ECO_BUILD)/5_route.stamp: $(ECO_BUILD)/5_1_global_route.odb flow/tds_sync/eco.tcl flow/lib/eco.tcl $(ECO_VIEWS) FORCE
 	$(call stamp)
@@ -409,7 +470,12 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.stamp
 	$(call run,env ECO_STAGE=route $(ECO_OPENROAD) flow/tds_sync/eco.tcl,5_2_eco_route)
 	@grep "^eco:" $(LOGS)/5_2_eco_route.log
 
-$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_route.odb flow/lib/final.tcl $(ECO_VIEWS) FORCE
+# clock-pin slew at tt on the ECO's own routing, extracted with the updated rules by the route stage
+$(ECO_BUILD)/reports/clock_pin_slew.txt: $(ECO_BUILD)/5_route.odb scripts/clock_pin_slew.tcl
+	$(call run,env DB=$< SPEF=$(ECO_BUILD)/5_route_tt_025C_1v80.spef REPORT=$@ $(ECO_OPENROAD) scripts/clock_pin_slew.tcl,5_3_clock_pin_slew)
+	@grep "^clock pin slew:" $(LOGS)/5_3_clock_pin_slew.log
+
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/reports/clock_pin_slew.txt flow/lib/final.tcl $(ECO_VIEWS) FORCE
 	$(call stamp)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
@@ -443,7 +509,7 @@ eco-check: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(BANNED_CELLS)
 # the check must count an edited copy of the closed database exactly and count replaced cells at a larger drive than
 # the replacement table's as resized, and fail on a banned cell left in, on 9% of the cells resized, on a replaced cell
 # moved past the bound, on a missing database, a garbled, empty or unknown banned list, a DEF of another database and
-# a missing, unparsed or wrong replacement table
+# a missing, unparsed or wrong replacement table, a row past the next allowed drive among them
 eco-check-selftest: $(BUILD)/6_final.odb
 	python3 scripts/eco_check.py --selftest --closed $(BUILD) --work build/eco_check_selftest
 
@@ -451,18 +517,130 @@ eco-check-selftest: $(BUILD)/6_final.odb
 eco-frozen: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	python3 scripts/eco_frozen.py
 
+# Functional ECO on the kit-update database in a folder of its own: the corrected RTL is the released RTL with the
+# patches of eco/ applied to copies, and its patch comes from its synthesis. The kit-update database is an input and
+# not a target, like the closed one of the kit-update ECO, and its content joins the patch stage's stamp.
+FECO_BUILD := build/$(DESIGN)_feco
+FECO_SETUP := flow/tds_sync/feco_setup.tcl
+FECO_OPENROAD := env KIT_OVERRIDE=$(FECO_SETUP) ECO_DIR=$(FECO_BUILD) $(OPENROAD)
+FECO_VIEWS := $(ECO_VIEWS) $(FECO_SETUP)
+FECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
+
+$(FECO_BUILD)/%: LOGS = $(FECO_BUILD)/logs
+$(FECO_BUILD)/%: REPORTS = $(FECO_BUILD)/reports
+
+feco-rtl: $(FECO_BUILD)/design.json
+feco: $(FECO_BUILD)/6_final.gds $(FECO_BUILD)/6_final.v $(FECO_BUILD)/reports/6_final.png
+
+$(FECO_BUILD)/design.stamp: design.json eco/feco.json $(wildcard eco/*.patch) $(RTL) scripts/feco_design.py FORCE
+	$(call stamp)
+
+$(FECO_BUILD)/design.json: $(FECO_BUILD)/design.stamp
+	python3 scripts/feco_design.py --out $(FECO_BUILD)
+
+$(FECO_BUILD)/1_synth.stamp: $(FECO_BUILD)/design.json $$(FECO_RTL) flow/lib/synth.tcl flow/tds_sync/feco_synth.tcl flow/tds_sync/setup.tcl FORCE
+	$(call stamp)
+
+$(FECO_BUILD)/1_synth.v: $(FECO_BUILD)/1_synth.stamp
+	$(call run,env DESIGN_JSON=$(FECO_BUILD)/design.json KIT_OVERRIDE=flow/tds_sync/feco_synth.tcl yosys -c flow/lib/synth.tcl,1_synth)
+
+$(FECO_BUILD)/patch/patch.stamp: $(FECO_BUILD)/1_synth.v $(FECO_BUILD)/design.json scripts/feco_patch.py scripts/gate_netlist.py flow/lib/synth.tcl $(KIT_UPDATE)/kit.tcl FORCE
+	@for file in $(BUILD)/1_synth.v $(ECO_BUILD)/reports/eco_replacements.txt; do test -f $$file || { echo "no $$file"; exit 1; }; done
+	$(call stamp,$$(sha256sum $(BUILD)/1_synth.v $(ECO_BUILD)/reports/eco_replacements.txt $(BANNED_CELLS)))
+
+$(FECO_BUILD)/patch/patch.txt: $(FECO_BUILD)/patch/patch.stamp
+	$(call run,python3 scripts/feco_patch.py --work $(FECO_BUILD)/patch,5_0_feco_derive)
+	@grep "^feco patch:" $(LOGS)/5_0_feco_derive.log
+
+$(FECO_BUILD)/5_1_global_route.stamp: $(FECO_BUILD)/patch/patch.txt flow/tds_sync/feco.tcl flow/lib/eco.tcl flow/lib/summary.tcl $(SDC) $(FECO_VIEWS) FORCE
+	@test -f $(ECO_BUILD)/6_final.odb || { echo "no kit-update database at $(ECO_BUILD)/6_final.odb"; exit 1; }
+	$(call stamp,$$(sha256sum $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_*.spef))
+
+$(FECO_BUILD)/5_1_global_route.odb: $(FECO_BUILD)/5_1_global_route.stamp
+	$(call run,env ECO_STAGE=patch $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_patch)
+	@grep "^feco:" $(LOGS)/5_1_feco_patch.log
+	$(call run,env ECO_STAGE=shift $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_shift)
+	@grep -E "^(shift hold|check):" $(LOGS)/5_1_feco_shift.log
+	$(call run,env ECO_STAGE=recheck $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_recheck)
+	@grep "^check:" $(LOGS)/5_1_feco_recheck.log
+
+$(FECO_BUILD)/5_route.stamp: $(FECO_BUILD)/5_1_global_route.odb flow/tds_sync/eco.tcl flow/lib/eco.tcl $(FECO_VIEWS) FORCE
+	$(call stamp)
+
+$(FECO_BUILD)/5_route.odb: $(FECO_BUILD)/5_route.stamp
+	$(call run,env ECO_STAGE=route $(FECO_OPENROAD) flow/tds_sync/eco.tcl,5_2_feco_route)
+	@grep "^eco:" $(LOGS)/5_2_feco_route.log
+
+# clock-pin slew at tt on the patch's own routing, extracted with the updated rules by the route stage
+$(FECO_BUILD)/reports/clock_pin_slew.txt: $(FECO_BUILD)/5_route.odb scripts/clock_pin_slew.tcl
+	$(call run,env DB=$< SPEF=$(FECO_BUILD)/5_route_tt_025C_1v80.spef REPORT=$@ $(FECO_OPENROAD) scripts/clock_pin_slew.tcl,5_3_clock_pin_slew)
+	@grep "^clock pin slew:" $(LOGS)/5_3_clock_pin_slew.log
+
+$(FECO_BUILD)/6_final.stamp: $(FECO_BUILD)/5_route.odb $(FECO_BUILD)/reports/clock_pin_slew.txt flow/lib/final.tcl $(FECO_VIEWS) FORCE
+	$(call stamp)
+
+$(FECO_BUILD)/6_final.odb: $(FECO_BUILD)/6_final.stamp
+	$(call run,$(FECO_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(FECO_BUILD)/reports/final_%.txt: $(FECO_BUILD)/6_final.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
+	$(call run,env MODE=$* $(FECO_OPENROAD) flow/lib/final_timing.tcl,6_timing_$*)
+	@grep -E "^(ss|ff)_" $@
+
+$(FECO_BUILD)/kit/klayout.lyt: $(FECO_BUILD)/6_final.odb
+	$(layer_map)
+
+$(FECO_BUILD)/6_final.gds: $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/kit/klayout.lyt $(FECO_BUILD)/reports/final_func.txt $(FECO_BUILD)/reports/final_shift.txt
+	$(def2stream)
+
+$(FECO_BUILD)/reports/6_final.png: $(FECO_BUILD)/6_final.odb flow/lib/image.tcl scripts/shrink_png.py
+	$(call run,env IMAGE_STAGE=6_final KIT_OVERRIDE=$(FECO_SETUP) ECO_DIR=$(FECO_BUILD) xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,6_final_image)
+	python3 scripts/shrink_png.py $@ $(FECO_BUILD)/reports/6_final_small.png 3
+
+$(FECO_BUILD)/6_final.v: $(FECO_BUILD)/6_final.odb scripts/write_netlist.tcl
+	$(call run,NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl,6_final_netlist)
+
+# the functional ECO level's [frozen] exceptions, from both databases
+feco-frozen: $(ECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.odb
+	python3 scripts/feco_frozen.py
+
+# cells added, removed, resized and moved and nets routed again by the functional ECO, held to its patch
+feco-check: $(FECO_BUILD)/6_final.odb
+	python3 scripts/feco_check.py
+
+# the check must fail on an unchanged cell moved, a cell removed outside the cones, a repair buffer away from them and
+# a patch cell missing
+feco-check-selftest: $(FECO_BUILD)/6_final.odb
+	python3 scripts/feco_check.py --selftest
+
 # reference model check and the generated cases
 cases:
 	python3 model/check_model.py
 	python3 model/gen_cases.py
 
 # bench, coverage and mutants through the sign-off command
-function:
-	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+# Bench, coverage and mutants through the sign-off command on the corrected RTL, and the bench alone on the released
+# RTL that the closed and kit-update levels keep.
+function: $(FECO_BUILD)/design.json
+	signoff run signoff/tds_sync_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_released
+
+# The released RTL stays as the release commit of 1.0.1 holds it, since the closed and kit-update levels are built
+# from it; its corrections are the patches of eco/.
+RELEASED_RTL ?= 0daed56
+
+frozen-rtl:
+	git diff --exit-code --stat $(RELEASED_RTL) -- rtl design.json
+
+# the check must fail against a commit whose RTL differs
+frozen-rtl-selftest:
+	@if git diff --quiet 915c7eb -- rtl design.json; then echo "the selftest commit has the same RTL"; exit 1; fi
+	@if $(MAKE) --no-print-directory frozen-rtl RELEASED_RTL=915c7eb > /dev/null 2>&1; \
+	  then echo "frozen-rtl passed against a commit with other RTL"; exit 1; fi
+	@echo "frozen-rtl failed against a commit with other RTL, as it must"
 
 # Bench cases that the RTL fails, kept out of the sign-off runs because a failing run stops the coverage and mutant
 # checks. Each stands in signoff/pending until its RTL fix lands, and then joins the runs.
-BENCH_MISSES := period_lower
+BENCH_MISSES := period_lower period_range align_behind_commit
 
 bench-misses:
 	@failed=0; for name in $(BENCH_MISSES); do scripts/bench_case.sh $$name || failed=1; done; exit $$failed

@@ -248,5 +248,41 @@ The plan was reviewed before design work by working concrete cases through it: a
      - ``make signoff`` checks every tool that it needs before it builds anything, and the README lists them. The closed level is signed off while the ECO is built, and the ECO level alone afterwards, with the peak memory of each run logged. The verification plan, section Results, states the random compare points.
      - ``make signoff`` of release 1.0.1 from a clean clone: not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPEN
      - not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPENSTATE
+   * - RR-10
+     - medium
+     - The ECO check took the replacement table that the ECO writes and held each row to the same function but not to a drive, so a row from ``a31oi_1`` to ``a31oi_4`` would have counted every such upsizing as one for one. ``make signoff`` rewrote the ECO level's ``[frozen]`` exceptions before its run and only printed a line when they differed from the committed list, so a release commit could carry a list that was not the one signed off.
+     - The ECO check holds each row to the replacement rule of the plan: a delay cell takes an allowed cell of its function at its drive or the next, and any other cell the lowest allowed drive above its own in its family. In ``make signoff`` a configuration that differs from the committed one after its exceptions are written fails its step (``frozen_list`` and ``frozen_list_feco``).
+     - ``make eco-check-selftest``, which fails on a row from ``a31oi_1`` to ``a31oi_4`` and on one from ``dlygate4sd3_1`` to ``buf_4``; the table of run r13 passes the rule with the same counts; the ``frozen_list`` steps of the release run of 1.1
+     - open
+   * - RR-11
+     - medium
+     - ``flow/lib/pin_slew.tcl`` ended without error when pins stayed over its target after the last round, when a driver was no clock cell, or when a driver had no larger drive (a ``clkbuf_16`` in run r13). Nothing held the closed level to the 142 ps that leaves room for the update.
+     - The clock stage fails while any clock pin is over its target after its last round. The SRAM stage fails while an input is over its target and its driver has a larger drive, and in any case over the view's 0.2 ns, and lists the inputs whose driver is the largest of its family (six in run r13, at most 126 ps before the resize was routed). The closed level's configuration sets ``clock_slew_ps = 142`` under ``[limits]``. Each ECO level extracts tt after its own routing and holds every register and SRAM clock pin to 150 ps before its final stage (``scripts/clock_pin_slew.tcl``).
+     - ``make clock-slew-selftest`` (the clock stage at a 100 ps target, the SRAM stage at 80 ps, the tt check at 50 ps and without parasitics); closed-level ``clocks`` at 142 ps and the tt checks of both ECO levels in the release run of 1.1
+     - open
+   * - RR-12
+     - medium
+     - The stages on the routed database read only the ``func`` constraints, in which ``clk_fe`` and ``clk_core`` are asynchronous and the reset ports are false paths for hold, so hold under the one test clock of ``shift`` and removal were never repaired after the tree (``shift`` hold +0.007 ns at ff in run r13). The reset root rule stopped quietly at 16 cells or when slack stopped improving, with 0.18 ns of drift from the tree to sign-off against its 0.15 ns margin.
+     - Every routed database (closed flow, kit-update ECO, functional ECO) is repaired in ``func``, then for hold in ``shift`` in a session of its own, then timed in ``func`` again, and the flow stops when ``shift`` hold is under 0.015 ns, removal under 0.05 ns, ``func`` setup negative or ``func`` hold under 0.015 ns at ss or ff. These sessions read the parasitics before the constraints, as sign-off does. The reset root rule stops with an error short of its margin, now 0.24 ns, the 0.181 ns drift of ``rst_fe_n`` in run r13 plus the 0.05 ns removal floor (integration notes, section Resets).
+     - sign-off ``shift`` hold and removal at ff on every level in the release run of 1.1. On the routed database of run r13 the new sessions gave ``shift`` hold +0.027 ns at ff with ``func`` at +0.403 ns setup at ss and +0.022 ns hold at ff (trial, not signed off); the floors and the root rule were seen failing on a floor above the achieved slack and on a 10 ns margin
+     - open
+   * - RR-13
+     - low
+     - The integration notes' timing table was run r12's under a paragraph that names run r13. The RR-01 row named the renamed ``flow/lib/clock_slew.tcl`` and 129.4 ps, and the RR-09 row's state cell was garbled.
+     - The table and both rows are corrected from the release run of 1.0.1, which names its figures.
+     - integration notes, section Port budgets, and this table, read against the record of run r14
+     - met
+   * - RR-14
+     - medium
+     - The verification plan said that static timing covers the reset pulse width in ``shift``, but a reset port with only input delays carries no waveform, so no pulse width was checked, and the integration notes let the tester change a reset anywhere in a 10 ns window with no minimum width.
+     - The integration notes, section Resets, state a minimum reset pulse width of 2.0 ns at the ports, from the clear and set pins' low-pulse width at ss (0.52 to 0.83 ns at their slew) and the tree's shortening of a pulse (up to 0.25 ns). ``make reset-pulse`` derives the width on each level's final database and fails when the stated one is short. The verification plan no longer claims the check for static timing.
+     - ``make reset-pulse`` on every level: 1.051 and 1.011 ns at the closed and kit-update levels on the databases of run r13 against 2.0 ns; ``make reset-pulse-selftest`` fails on a stated 0.5 ns and on notes without the width
+     - open
+   * - FX-01
+     - medium
+     - Case ``period_lower`` (RR-04): after a ``COMMIT`` that lowers ``PERIOD`` from 6400 to 400 while alignment is lost, with the sample counter at 1299, the released RTL numbers the next chip 900 where the specification gives 100. Case ``period_range`` shows the same at the ends of the range (65535 lowered to 256 at count 65534, status 9434 where 218 is specified).
+     - The corrected RTL (eco/period_lower.patch on ``capture``) reduces the sum of a chip by the largest ``PERIOD`` times a power of two that it holds, one step a cycle and at most eight, before the chip is numbered. The fix reaches the layout as a functional ECO on the kit-update database in level ``tds_sync_feco``, whose patch ``scripts/feco_patch.py`` derives from the corrected RTL's synthesis. The closed and kit-update levels keep the released RTL with these cases as listed misses. Case ``align_behind_commit`` (an ``ALIGN`` directly behind a ``COMMIT`` that changes ``PERIOD``) still departs on the corrected RTL and is listed in ``signoff/pending``.
+     - bench run ``commit_period`` on the corrected RTL (passes, with the other eleven runs, coverage 98.34% of lines and 97.50% of branches, mutants 29 of 30 and 19 of 20); the gate-level runs of the ``tds_sync_feco`` level in the release run of 1.1
+     - open
 
 Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.

@@ -279,7 +279,7 @@ The aims are about 0.3 ns of spread over every register and SRAM clock pin and u
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 
-The constraints have two modes. In ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` one 50 ns clock drives both ports, ``test_mode`` is held at 1 and both resets at their released value, while ``scan_en`` is timed as an input with 20% of the period, so that its buffer tree is checked at every scan flip-flop and clock gate. OpenROAD holds one set of constraints at a time, so the flow repairs hold in ``shift`` in a session of its own after the tree.
+The constraints have two modes. In ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` one 50 ns clock drives both ports and ``test_mode`` is held at 1, while ``scan_en`` and both resets are timed as inputs with 20% of the period, so that the ``scan_en`` tree is checked at every scan flip-flop and clock gate and recovery and removal at every clear and set pin. OpenROAD holds one set of constraints at a time, so the flow repairs hold in ``shift`` in a session of its own after the tree, and again after the ``func`` repair on every routed database, which is then followed by a session that checks ``func`` once more.
 
 Timing budget
 -------------
@@ -495,3 +495,22 @@ On the database of run r09 the scaled rules raise the net capacitance at ss by 1
      - 2.980
 
 That database still holds 6,356 instances of banned cells among the 82,263 of its netlist, 707 of them ``dlygate4sd3_1`` hold buffers and 256 ``clkbuf_1`` cells, and the clock balance step places ``clkbuf_1`` delay cells by name.
+
+Functional ECO
+--------------
+
+A change of function after release is made on the kit-update database, under the updated kit, in the level ``tds_sync_feco``. The closed and kit-update levels keep the released RTL in ``rtl/``, which ``make frozen-rtl`` holds to the release commit of 1.0.1. The corrected RTL is that RTL with the patches that eco/feco.json lists applied to copies in ``build/tds_sync_feco/rtl/`` (``scripts/feco_design.py``, which refuses a patch that needs an offset or fuzz), and ``build/tds_sync_feco/design.json`` names those copies and the level's bench runs.
+
+The first such change corrects the sample counter (section Sample counter and capture). After a ``COMMIT`` that lowers ``PERIOD``, the sum of the counter, the pending ``ALIGN`` offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until a single subtraction brings it into range. ``PERIOD`` is at least 256, so the sum, below 2^17, needs at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips.
+
+``scripts/feco_patch.py`` derives the patch:
+
+1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Its registers keep their RTL names there, and random simulation of both netlists from the Liberty functions (200 rounds of 64 patterns, with biased rounds so that rare enables are taken) gives the registers whose next state or asynchronous pins differ. For ``capture`` these are the 16 bits of ``chip_count``, bits 1 to 16 of ``sum_q``, ``started``, ``stage1_valid`` and ``stage2_valid``. Bit 0 of ``sum_q`` is unchanged, since every step is an even number.
+2. The whole corrected RTL is synthesized with the closed flow's settings (``build/tds_sync_feco/1_synth.v``, the reference of the level's ``equiv`` check), and the new cone of each changed register is taken from it, back to registers, ports and constants. Flat synthesis names registers differently from one run to the next where it splits memories (the 256 ``current_estimate`` registers of ``tf_unit``), so every register at the edge of a cone must exist in the released netlist as the same cell and show the same next state on random patterns, or the script stops.
+3. Cells of a banned master take the replacement of the kit-update ECO's table, and any banned master without one stops the script. The patch file lists the new cells, their connections (new nets, the output pins of registers in the database, ports, ties) and the register inputs that they drive.
+
+The script stops on an added or removed register, which a patch of this kind does not handle. The corrected ``capture`` adds none.
+
+``flow/tds_sync/feco.tcl`` applies the patch to the kit-update database. It disconnects the changed registers' inputs and removes every combinational cell, with its antenna diodes, that then drives nothing, up the old cones. The new cells start at the mean of the pins that they connect to, and the global placer then spreads them over the free sites around that point with every other cell fixed, because the means pile them up where the old cones stood and global routing overflowed there. The legalizer then moves only the new and resized cells. Repair follows in ``func`` with the kit-update database's extraction for the unchanged nets and placement estimates for the others, then hold and removal in ``shift`` and a last check of ``func`` in sessions of their own. The global router takes the new nets and those whose wires were removed, the detailed router routes them on the routed database, and fill and extraction follow with the update's rules, as in the kit-update ECO.
+
+``scripts/feco_check.py`` (``make feco-check``) counts the changes against the kit-update database and fails when a removed cell is not one that the patch swept, when an unchanged cell moved, when a cell of the patch is missing, or when a repair change reaches no patched cone through a net. ``make feco-frozen`` writes the level's ``[frozen]`` exceptions, the start cells that the patch removed or that moved.

@@ -9,10 +9,10 @@ for tool in verilator python3; do
 done
 [ -d tests/cases/$name ] || { echo "bench case: no case folder tests/cases/$name"; exit 1; }
 
-out=build/bench_case
+out=${BENCH_OUT:-build/bench_case}
 mkdir -p $out
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+rtl=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["clocks"][0]["period_ns"])')
 
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -DFUNCTIONAL --Mdir $out/obj --cc --main --exe --build -j ${THREADS:-4} --prefix Vbench \

@@ -26,12 +26,14 @@ cases_current() {
 }
 
 step model cases_current
+step frozen_rtl make frozen-rtl
 step function make function
 step four_state make four-state
 step place make place
 step floorplan make check-floorplan
 step early make early
 step early_eco make early-eco
+step early_feco make early-feco
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -12,9 +12,9 @@ for file in $kit/primitives.v $kit/sky130_fd_sc_hd.v; do
   [ -f $file ] || { echo "four-state: $file is missing"; exit 1; }
 done
 
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p $out
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))')
 
 # the clock-gate cell comes from the kit's functional models
 if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I . -s four_state_tb -o $out/sim \

@@ -414,11 +414,15 @@ proc repair_shift_hold {report hold_margin floors} {
 # That net's wires are removed, so that the router routes it again from its guide, and the router runs again.
 proc detailed_route_eco {report} {
   set block [ord::get_db_block]
+  set command [list detailed_route -output_drc $report -verbose 1]
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    if {![catch {tee -variable output {detailed_route -output_drc $report -verbose 1}} message]} {
+    if {![catch {tee -variable output $command} message]} {
       return
     }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    if {![info exists output] && [info exists ::output]} {
+      set output $::output
+    }
+    if {![info exists output] || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
       error $message
     }
     set inst [$block findInst $inst_name]
@@ -479,4 +483,34 @@ proc recheck_func {report} {
   file delete $report
   report_summary $report
   check_floors func {setup 0 hold 0.015}
+}
+
+# A functional patch may repair only its own cells and the cells on their nets: every other cell is held as it is
+# while the resizer runs. The held cells are returned to be released before the database is written.
+proc hold_outside {insts} {
+  set keep [dict create]
+  foreach inst $insts {
+    dict set keep [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        dict set keep [[$other getInst] getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $keep [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_held {held} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }

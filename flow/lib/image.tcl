@@ -17,8 +17,13 @@ set units {
   5 {u_cfg*}
   6 {u_sym_pipe*}
 }
+# and the cells of a functional patch in a colour of their own
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
+  if {[string match feco_* $name]} {
+    gui::highlight_inst $name 7
+    continue
+  }
   if {[[$inst getMaster] isBlock] || [string first . $name] < 0} continue
   set unit [lindex [split $name .] 0]
   foreach {group patterns} $units {

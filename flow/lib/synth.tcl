@@ -11,6 +11,10 @@ set channel [open $design_json]
 set manifest [json::json2dict [read $channel]]
 close $channel
 set top [dict get $manifest top]
+# one unit alone, for the functional ECO's comparison
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
 set slang_args [list --top $top --best-effort-hierarchy]
 if {[dict exists $manifest inc]} {
   foreach folder [dict get $manifest inc] {

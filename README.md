@@ -54,7 +54,7 @@ runs the model check and compares the regenerated cases with the committed ones,
 make signoff
 ```
 
-rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the ECO stage on the routed database that repairs the last hold misses with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, which writes the banned cells and the scaled layer RC and extraction rules into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`). It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) on the cores that the ECO leaves while the ECO is built, then writes the ECO level's `[frozen]` exceptions (`make eco-frozen`) and runs `signoff run` whole on the ECO level (`signoff/tds_sync_eco.toml`) alone, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`, both levels), recovery and removal in `shift` at every clear and set pin (`make reset-timing`, both levels), the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench case that the RTL fails (`make bench-misses`, listed in `signoff/pending`), and the ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. In run r13, at `THREADS=8` on 15 cores and 47 GB, the closed flow took about two hours, the closed level's sign-off run 67 minutes beside the 53-minute ECO (its largest process 12.4 GB, with 16 to 17 GB in use on the machine when sampled), the ECO level's run 81 minutes alone (largest process 15.1 GB) and the own checks about half an hour, so about five hours in all. Both sign-off runs at once did not fit in 47 GB. `RECORD=1` renews `runs/signoff.csv`.
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the ECO stage on the routed database that repairs the last hold misses of both modes with extracted parasitics and checks both modes again, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, which writes the banned cells and the scaled layer RC and extraction rules into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`). It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) on the cores that the ECO leaves while the ECO is built, then writes the ECO level's `[frozen]` exceptions (`make eco-frozen`) and runs `signoff run` whole on the ECO level (`signoff/tds_sync_eco.toml`) alone, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`, both levels), recovery and removal in `shift` at every clear and set pin (`make reset-timing`, both levels), the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench case that the RTL fails (`make bench-misses`, listed in `signoff/pending`), and the ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. In run r13, at `THREADS=8` on 15 cores and 47 GB, the closed flow took about two hours, the closed level's sign-off run 67 minutes beside the 53-minute ECO (its largest process 12.4 GB, with 16 to 17 GB in use on the machine when sampled), the ECO level's run 81 minutes alone (largest process 15.1 GB) and the own checks about half an hour, so about five hours in all. Both sign-off runs at once did not fit in 47 GB. `RECORD=1` renews `runs/signoff.csv`.
 
 Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the cells whose master changed and that moved (`make eco-frozen`, from both databases, which `make signoff` runs before the ECO level's run).
 
