@@ -619,8 +619,9 @@ cases:
 
 # bench, coverage and mutants through the sign-off command
 # Bench, coverage and mutants through the sign-off command on the corrected RTL, and the bench alone on the released
-# RTL that the closed and kit-update levels keep.
-function: $(FECO_BUILD)/design.json
+# RTL that the closed and kit-update levels keep. The new level's corners name the kit update's extraction rules, so
+# the update is written first.
+function: $(FECO_BUILD)/design.json $(KIT_UPDATE)/kit.tcl
 	signoff run signoff/tds_sync_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_released
 

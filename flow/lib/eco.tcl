@@ -485,11 +485,14 @@ proc recheck_func {report} {
   check_floors func {setup 0 hold 0.015}
 }
 
-# A functional patch may repair only its own cells and the cells on their nets: every other cell is held as it is
-# while the resizer runs. The held cells are returned to be released before the database is written.
+# A functional patch may repair only its own cells, the cells on their nets and those nets: every other cell and net
+# is held as it is while the resizer runs, since a buffer on a net with a held load stops the resizer (RSZ-3006). The
+# held objects are returned to be released before the database is written.
 proc hold_outside {insts} {
+  set own [dict create]
   set keep [dict create]
   foreach inst $insts {
+    dict set own [$inst getName] 1
     dict set keep [$inst getName] 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -500,17 +503,32 @@ proc hold_outside {insts} {
     }
   }
   set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
     if {![dict exists $keep [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $own [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched} {
+      $net setDoNotTouch 1
+      lappend held $net
     }
   }
   return $held
 }
 
 proc release_held {held} {
-  foreach inst $held {
-    $inst setDoNotTouch 0
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
