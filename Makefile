@@ -10,6 +10,7 @@ export THREADS LANES KIT_OVERRIDE
 DESIGN := tds_sync
 BUILD := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
+FECO_BUILD := build/$(DESIGN)_feco
 BANNED_CELLS := build/kit_update/banned_cells.txt
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -520,7 +521,6 @@ eco-frozen: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 # Functional ECO on the kit-update database in a folder of its own: the corrected RTL is the released RTL with the
 # patches of eco/ applied to copies, and its patch comes from its synthesis. The kit-update database is an input and
 # not a target, like the closed one of the kit-update ECO, and its content joins the patch stage's stamp.
-FECO_BUILD := build/$(DESIGN)_feco
 FECO_SETUP := flow/tds_sync/feco_setup.tcl
 FECO_OPENROAD := env KIT_OVERRIDE=$(FECO_SETUP) ECO_DIR=$(FECO_BUILD) $(OPENROAD)
 FECO_VIEWS := $(ECO_VIEWS) $(FECO_SETUP)
