@@ -662,7 +662,7 @@ four-state-selftest:
 	@echo "four-state run failed on both bad inputs, as it must"
 
 # tools of the whole build and sign-off, checked before anything is built
-SIGNOFF_TOOLS := signoff yosys openroad sta klayout magic netgen verilator iverilog xvfb-run python3
+SIGNOFF_TOOLS := signoff yosys openroad sta klayout magic netgen verilator iverilog xvfb-run patch python3
 
 tools:
 	@missing=""; for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \

@@ -250,6 +250,93 @@ def synthesize_unit(module, design_path, folder):
     return folder / "1_synth.v"
 
 
+def identifier(name):
+    """A net or cell name as Verilog writes it, escaped unless it is a plain identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def write_patched_netlist(old, new, cone_cells, changed, roots, path):
+    """The released synthesis with the changed registers' cones taken from the corrected synthesis, the cells that only
+    the old cones used swept out, and the cell and net names of the database edit. Returns the count of swept cells."""
+    loads = {}
+    for cell, (cell_type, pins) in old.netlist.cells.items():
+        for pin in old.model.inputs(cell_type):
+            for bit in pins.get(pin, []):
+                loads.setdefault(old.resolve(bit), set()).add((cell, pin))
+    kept = {old.resolve(right) for _, right in old.netlist.assigns}
+    kept |= {bit for bit, kind in ((b, old.netlist.ports.get(b.split("[")[0])) for b in loads) if kind == "output"}
+    changed_cells = {old.flops[name] for name in changed}
+
+    # the changed registers leave their old cones, and each cell that then drives nothing goes
+    swept = set()
+    pending = [old.resolve(bit) for name in changed for bit in old.netlist.cells[old.flops[name]][1]["D"]]
+    for name in changed:
+        loads[pending[changed.index(name)]].discard((old.flops[name], "D"))
+    while pending:
+        net = pending.pop()
+        if net in kept or net not in old.driver or any(cell not in swept for cell, _ in loads.get(net, ())):
+            continue
+        cell = old.driver[net][0]
+        cell_type, pins = old.netlist.cells[cell]
+        if cell in swept or cell in old.states:
+            continue
+        outputs = [old.resolve(bit) for pin in old.model.outputs(cell_type) for bit in pins.get(pin, [])]
+        if any(bit in kept or any(user not in swept for user, _ in loads.get(bit, ())) for bit in outputs):
+            continue
+        swept.add(cell)
+        for pin in old.model.inputs(cell_type):
+            pending.extend(old.resolve(bit) for bit in pins.get(pin, []))
+
+    nets = {}
+
+    def net_text(bit):
+        bit = new.resolve(bit)
+        if bit.startswith("const:"):
+            return f"1'b{bit[-1]}"
+        if bit not in new.driver:
+            base = bit.split("[")[0]
+            return bit if base in new.netlist.widths else identifier(bit)
+        cell, pin, _ = new.driver[bit]
+        if cell in new.states:
+            return old.netlist.raw_pins[old.flops[register_name(cell)]][pin]
+        if bit not in nets:
+            nets[bit] = f"feco_net_{len(nets)}"
+        return nets[bit]
+
+    blocks = []
+    for cell in sorted(cone_cells):
+        cell_type, pins = new.netlist.cells[cell]
+        connections = []
+        for pin in sorted(pins):
+            texts = [net_text(bit) for bit in pins[pin]]
+            connections.append(f"    .{pin}({texts[0] if len(texts) == 1 else '{ ' + ', '.join(texts) + ' }'})")
+        blocks.append(f"  {cell_type} feco_{cell.strip('_')} (\n" + ",\n".join(connections) + "\n  );")
+    drives = {old.flops[name]: net_text(roots[name][0]) for name in changed}
+
+    lines = list(old.netlist.lines)
+    skip = set()
+    for cell in swept:
+        start, end = old.netlist.spans[cell]
+        skip.update(range(start, end + 1))
+    for cell, text in drives.items():
+        start, end = old.netlist.spans[cell]
+        for number in range(start, end + 1):
+            if re.match(r"^\s+\.D\(", lines[number]):
+                lines[number] = re.sub(r"\.D\(.*\)", f".D({text})", lines[number])
+    first_cell = min(start for start, _ in old.netlist.spans.values())
+    end_module = max(number for number, line in enumerate(lines) if line.strip() == "endmodule")
+    out = []
+    for number, line in enumerate(lines):
+        if number == first_cell:
+            out.extend(f"  wire {name};" for name in sorted(nets.values(), key=lambda name: int(name.rsplit("_", 1)[1])))
+        if number == end_module:
+            out.extend(blocks)
+        if number not in skip:
+            out.append(line)
+    Path(path).write_text("\n".join(out))
+    return len(swept)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--changes", default="eco/feco.json")
@@ -260,6 +347,7 @@ def main():
     parser.add_argument("--table", default="build/tds_sync_eco/reports/eco_replacements.txt")
     parser.add_argument("--banned", default="build/kit_update/banned_cells.txt")
     parser.add_argument("--work", default="build/tds_sync_feco/patch")
+    parser.add_argument("--patched-netlist", default="build/tds_sync_feco/1_synth_patched.v")
     parser.add_argument("--liberty", default=os.path.expandvars(
         "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"))
     parser.add_argument("--macro-liberty", default=os.path.expandvars(
@@ -361,6 +449,12 @@ def main():
         for name in changed_full:
             lines.append(f"drive {database_name(old.flops[name])} D {net_of(roots[name][0])}")
         (work / "patch.txt").write_text("\n".join(lines) + "\n")
+
+        # The corrected synthesis as the patch composes it, the reference of the level's equivalence check. A fresh flat
+        # synthesis splits some memories into registers under other names than the released one did.
+        swept = write_patched_netlist(old, new, cone_cells, changed_full, roots, arguments.patched_netlist)
+        report.append(f"patched netlist {arguments.patched_netlist}: {swept} cells of the released synthesis swept, "
+                      f"{len(cone_cells)} added")
 
         report.append(f"new cones: {len(cone_cells)} cells from {arguments.new_netlist}, {len(nets)} nets, "
                       f"{len(leaves)} leaves ({len(leaf_registers)} registers)")

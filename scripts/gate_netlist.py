@@ -47,21 +47,27 @@ class Netlist:
         self.ports = {}
         self.widths = {}
         self.assigns = []
+        self.spans = {}
+        self.raw_pins = {}
         with open(path) as channel:
-            lines = channel.read().split("\n")
+            self.lines = channel.read().split("\n")
         current = None
         pending = []
-        for line in lines:
+        for number, line in enumerate(self.lines):
             if current is not None:
                 if line.strip() == ");":
                     cell_type, cell_name = current
                     pins = {}
+                    raw = {}
                     for pin_line in pending:
                         match = PIN.match(pin_line)
                         if not match:
                             raise ValueError(f"unparsed pin line in {cell_name}: {pin_line}")
                         pins[match.group(1)] = bits(match.group(2), self.widths)
+                        raw[match.group(1)] = match.group(2)
                     self.cells[cell_name] = (cell_type, pins)
+                    self.raw_pins[cell_name] = raw
+                    self.spans[cell_name] = (start, number)
                     current = None
                     pending = []
                 else:
@@ -79,6 +85,7 @@ class Netlist:
             match = INSTANCE.match(line)
             if match and not line.strip().startswith(("module", "assign", "input", "output", "wire")):
                 current = (match.group(1), name(match.group(2)))
+                start = number
                 continue
             match = ASSIGN.match(line)
             if match:

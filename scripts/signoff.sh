@@ -21,14 +21,16 @@ step() {
   fi
 }
 
-# The content that a level's sign-off reads: every tracked file with the work tree's changes, the build files that
-# its configuration and design file name, and the command's version.
+# The content that a level's sign-off reads: every tracked file with the work tree's changes, the documents and run
+# records aside (a run with RECORD=1 rewrites runs/signoff.csv), the build files that its configuration and design file
+# name, and the command's version.
 level_inputs() {
   local config=$1
   local design=$(sed -n 's/^design = "\(.*\)"$/\1/p' $config)
+  local sources=(. ':!runs' ':!doc' ':!README.md')
   {
-    git ls-files -s
-    git diff HEAD
+    git ls-files -s -- "${sources[@]}"
+    git diff HEAD -- "${sources[@]}"
     signoff --version
     for file in $(grep -ho '"build/[^"*]*"' $config $design | tr -d '"' | sort -u); do
       sha256sum $file 2>&1

@@ -1,9 +1,11 @@
 include = "signoff/tds_sync_feco.limits.toml"
 design = "build/tds_sync_feco/design.json"
 
-# The corrected RTL is synthesized with the closed flow's settings, and its netlist is the reference of equiv.
+# The reference of equiv is the corrected RTL's synthesis as the patch composes it: the released synthesis with the
+# changed registers' cones from the corrected RTL's synthesis. A fresh flat synthesis splits the memory of tf_unit's
+# current_estimate into registers under other names, which the check does not pair; rtl compares with the corrected RTL.
 [files]
-synth = "build/tds_sync_feco/1_synth.v"
+synth = "build/tds_sync_feco/1_synth_patched.v"
 odb = "build/tds_sync_feco/6_final.odb"
 gds = "build/tds_sync_feco/6_final.gds"
 
@@ -28,6 +30,379 @@ keep = ["ports", "pins", "outline", "placement"]
 reason = "the patch replaces the changed cones of the sample counter and removes the cells that they no longer use, and its repair moves some neighbours"
 # written by scripts/feco_frozen.py from both databases: start cells that the patch removed or moved
 except = [
+  "_082005_",
+  "_082007_",
+  "_082009_",
+  "_082010_",
+  "_082011_",
+  "_082012_",
+  "_082013_",
+  "_082014_",
+  "_082015_",
+  "_082016_",
+  "_082019_",
+  "_082020_",
+  "_082021_",
+  "_082022_",
+  "_082023_",
+  "_082024_",
+  "_082025_",
+  "_082027_",
+  "_082028_",
+  "_082029_",
+  "_082030_",
+  "_082031_",
+  "_082032_",
+  "_082033_",
+  "_082034_",
+  "_082035_",
+  "_082036_",
+  "_082038_",
+  "_082039_",
+  "_082040_",
+  "_082041_",
+  "_082042_",
+  "_082043_",
+  "_082044_",
+  "_082045_",
+  "_082046_",
+  "_082047_",
+  "_082048_",
+  "_082049_",
+  "_082051_",
+  "_082052_",
+  "_082053_",
+  "_082054_",
+  "_082055_",
+  "_082056_",
+  "_082057_",
+  "_082058_",
+  "_082059_",
+  "_082060_",
+  "_082061_",
+  "_082062_",
+  "_082063_",
+  "_082064_",
+  "_082065_",
+  "_082066_",
+  "_082067_",
+  "_082068_",
+  "_082069_",
+  "_082070_",
+  "_082071_",
+  "_082072_",
+  "_082073_",
+  "_082074_",
+  "_082075_",
+  "_082076_",
+  "_082077_",
+  "_082079_",
+  "_082080_",
+  "_082081_",
+  "_082082_",
+  "_082083_",
+  "_082084_",
+  "_082085_",
+  "_082086_",
+  "_082087_",
+  "_082088_",
+  "_082089_",
+  "_082090_",
+  "_082091_",
+  "_082092_",
+  "_082093_",
+  "_082094_",
+  "_082096_",
+  "_082097_",
+  "_082098_",
+  "_082099_",
+  "_082100_",
+  "_082101_",
+  "_082102_",
+  "_082103_",
+  "_082104_",
+  "_082105_",
+  "_082106_",
+  "_082107_",
+  "_082109_",
+  "_082110_",
+  "_082111_",
+  "_082113_",
+  "_082114_",
+  "_082115_",
+  "_082116_",
+  "_082117_",
+  "_082118_",
+  "_082119_",
+  "_082120_",
+  "_082121_",
+  "_082122_",
+  "_082123_",
+  "_082124_",
+  "_082125_",
+  "_082126_",
+  "_082127_",
+  "_082128_",
+  "_082129_",
+  "_082130_",
+  "_082131_",
+  "_082132_",
+  "_082133_",
+  "_082134_",
+  "_082135_",
+  "_082136_",
+  "_082137_",
+  "_082138_",
+  "_082139_",
+  "_082140_",
+  "_082141_",
+  "_082142_",
+  "_082143_",
+  "_082144_",
+  "_082145_",
+  "_082146_",
+  "_082147_",
+  "_082148_",
+  "_082149_",
+  "_082150_",
+  "_082151_",
+  "_082152_",
+  "_082153_",
+  "_082154_",
+  "_082155_",
+  "_082156_",
+  "_082157_",
+  "_082158_",
+  "_082159_",
+  "_082160_",
+  "_082161_",
+  "_082162_",
+  "_082163_",
+  "_082164_",
+  "_082165_",
+  "_082166_",
+  "_082167_",
+  "_082168_",
+  "_082169_",
+  "_082170_",
+  "_082171_",
+  "_082172_",
+  "_082173_",
+  "_082174_",
+  "_082175_",
+  "_082176_",
+  "_082177_",
+  "_082178_",
+  "_082179_",
+  "_082180_",
+  "_082184_",
+  "_082185_",
+  "_082186_",
+  "_082187_",
+  "_082188_",
+  "_082189_",
+  "_082190_",
+  "_082191_",
+  "_082192_",
+  "_082193_",
+  "_082194_",
+  "_082195_",
+  "_082196_",
+  "_082197_",
+  "_082198_",
+  "_082199_",
+  "_082200_",
+  "_082201_",
+  "_082202_",
+  "_082203_",
+  "_082204_",
+  "_082205_",
+  "_082206_",
+  "_082207_",
+  "_082208_",
+  "_082209_",
+  "_082210_",
+  "_082211_",
+  "_082212_",
+  "_082213_",
+  "_082214_",
+  "_082215_",
+  "_082216_",
+  "_082217_",
+  "_082218_",
+  "_082219_",
+  "_082220_",
+  "_082221_",
+  "_082222_",
+  "_082223_",
+  "_082224_",
+  "_082225_",
+  "_082226_",
+  "_082227_",
+  "_082228_",
+  "_082229_",
+  "_082230_",
+  "_082231_",
+  "_082232_",
+  "_082233_",
+  "_082234_",
+  "_082235_",
+  "_082236_",
+  "_082237_",
+  "_082238_",
+  "_082239_",
+  "_082240_",
+  "_082241_",
+  "_082242_",
+  "_082243_",
+  "_082244_",
+  "_082245_",
+  "_082246_",
+  "_082247_",
+  "_082248_",
+  "_082249_",
+  "_082250_",
+  "_082251_",
+  "_082252_",
+  "_082253_",
+  "_082254_",
+  "_082255_",
+  "_082256_",
+  "_082257_",
+  "_082258_",
+  "_082259_",
+  "_082260_",
+  "_082261_",
+  "_082262_",
+  "_082263_",
+  "_082264_",
+  "_082265_",
+  "_082266_",
+  "_082267_",
+  "_082268_",
+  "_082269_",
+  "_082270_",
+  "_082271_",
+  "_082272_",
+  "_082273_",
+  "_082274_",
+  "_082275_",
+  "_082276_",
+  "_082277_",
+  "_082278_",
+  "_082279_",
+  "_082280_",
+  "_082281_",
+  "_082282_",
+  "_082283_",
+  "_082284_",
+  "_082285_",
+  "_082286_",
+  "_082287_",
+  "_082288_",
+  "_082289_",
+  "_082290_",
+  "_082291_",
+  "_082292_",
+  "_082293_",
+  "_082294_",
+  "_082295_",
+  "_082296_",
+  "_082297_",
+  "_082298_",
+  "_082299_",
+  "_082300_",
+  "_082301_",
+  "_082302_",
+  "_082303_",
+  "_082304_",
+  "_082305_",
+  "_082306_",
+  "_082307_",
+  "_082308_",
+  "_082309_",
+  "_082310_",
+  "_082311_",
+  "_082312_",
+  "_082313_",
+  "_082314_",
+  "_082315_",
+  "_082316_",
+  "_082317_",
+  "_082318_",
+  "_082319_",
+  "_082320_",
+  "_082321_",
+  "_082322_",
+  "_082323_",
+  "_082324_",
+  "_082325_",
+  "_082326_",
+  "_082327_",
+  "_082328_",
+  "_082329_",
+  "_082330_",
+  "_082331_",
+  "_082332_",
+  "_082333_",
+  "_082334_",
+  "_082335_",
+  "_082336_",
+  "_082337_",
+  "_082338_",
+  "_082339_",
+  "_082340_",
+  "_082341_",
+  "_082342_",
+  "_082343_",
+  "_082344_",
+  "_082345_",
+  "_082346_",
+  "_082347_",
+  "_082348_",
+  "_082349_",
+  "_082350_",
+  "_082351_",
+  "_082352_",
+  "_082353_",
+  "_082354_",
+  "_082355_",
+  "_082356_",
+  "_082357_",
+  "_082358_",
+  "_082359_",
+  "_082360_",
+  "_082361_",
+  "_082362_",
+  "_082363_",
+  "_082364_",
+  "_082365_",
+  "_082366_",
+  "_082367_",
+  "_082368_",
+  "_082369_",
+  "_082370_",
+  "_082371_",
+  "_082372_",
+  "_104625_",
+  "_104626_",
+  "_104627_",
+  "_104628_",
+  "_104629_",
+  "_104630_",
+  "_104631_",
+  "_104632_",
+  "_104633_",
+  "_104634_",
+  "chip_count[14]$_DFFE_PN0P_",
+  "load_slew1023",
+  "load_slew1322",
+  "period[13]$_DFF_PN0_",
+  "wire1213",
+  "wire1450",
+  "wire17032",
+  "wire1867",
+  "wire4336",
 ]
 
 # The kit's SRAM LEF gives its inputs no gate area, so the antenna check would pass any wire into them. The closed
