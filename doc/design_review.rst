@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, and RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone). Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in run r13. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), and FX-01 is the functional change that follows release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,8 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - RR-01
      - high
      - One clock pin, ``u_corr_ctrl.u_array.lane[25].u_lane.chain_in[18]``, had 151.15 ps at tt (run r12) and 153.08 ps after the ECO (run r12e), against 150 ps, behind a ``clkbuf_4`` leaf buffer of two sinks. The leaf-buffer step of the clock stage had grouped the tree builder's dummy load ``clkload883`` (a ``clkinv_16``, 35 to 40 fF of input) with one register and sized the buffer by its count of two. The buffer drove 42 to 48 fF from a 179 ps input slew at the far end of a branch net of 12 loads and 85 fF of wire (run r13, routed, tt).
-     - The routed-database ECO stage of each level extracts tt and gives every clock driver whose sinks exceed 130 ps the next drive of its family, and the driver ahead of it while that one's input exceeds 130 ps too (``flow/lib/clock_slew.tcl``). In run r13 this took that leaf buffer to ``clkbuf_8`` (estimated worst pin 120.8 ps), and at the ECO level no cell was over the target (129.4 ps under the updated rules). The clock stage still counts dummy loads as sinks, which the tree rework of RR-08 replaces.
-     - sign-off ``clocks``: worst clock pin 115.92 ps at tt at the closed level and 121.13 ps at the ECO level, against 150 ps (run r13)
+     - The routed-database ECO stage of each level extracts tt and gives every clock driver whose sinks exceed 130 ps the next drive of its family, and the driver ahead of it while that one's input exceeds 130 ps too (``flow/lib/pin_slew.tcl``). In runs r13 and r14 this took that leaf buffer to ``clkbuf_8`` (estimated worst pin 120.8 ps), and at the ECO level no cell was over the target (129.6 ps under the updated rules). The clock stage still counts dummy loads as sinks, which the tree rework of RR-08 replaces.
+     - sign-off ``clocks``: worst clock pin 115.92 ps at tt at the closed level and 121.13 ps at the ECO level, against 150 ps (runs r13 and r14)
      - met
    * - RR-02
      - high
@@ -246,8 +246,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - ``make signoff`` from a clean clone of commit 69e57db stopped at the final layout picture because ``xvfb-run`` was not installed and the README did not name it, and with both sign-off runs side by side the kernel killed the ECO level's for lack of memory (one process at 13.1 GB). The ``rtl`` check rests 28 of its 29,045 compare points (``u_profile.u_square_i.low_rows``) on 20,000 random cycles, which no document said.
      - ``make signoff`` checks every tool that it needs before it builds anything, and the README lists them. The closed level is signed off while the ECO is built, and the ECO level alone afterwards, with the peak memory of each run logged. The verification plan, section Results, states the random compare points.
-     - ``make signoff`` of release 1.0.1 from a clean clone: not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPEN
-     - not made yet. Run r13 (a work build) ran ``make signoff`` with the tool check and this order: the closed level's run took 67 minutes at 7 threads beside the 53-minute ECO, with 12.4 GB in its largest process, and the ECO level's run alone at 8 threads ended after it; both levels ended SIGNOFF OPENSTATE
+     - ``make signoff RECORD=1`` of release 1.0.1 from a clean clone of commit 0daed56 (run r14, 8 threads on 15 cores and 47 GB): the tool check passed first, the closed level's run took 59 minutes at 7 threads beside the 48-minute ECO (12.8 GB in its largest process) and the ECO level's 60 minutes alone (14.0 GB), both levels ended SIGNOFF OPEN with only the ``tool:`` row open, and the whole run took 4 h 6 min
+     - met
    * - RR-10
      - medium
      - The ECO check took the replacement table that the ECO writes and held each row to the same function but not to a drive, so a row from ``a31oi_1`` to ``a31oi_4`` would have counted every such upsizing as one for one. ``make signoff`` rewrote the ECO level's ``[frozen]`` exceptions before its run and only printed a line when they differed from the committed list, so a release commit could carry a list that was not the one signed off.

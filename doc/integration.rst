@@ -3,7 +3,7 @@ Integration notes for tds_sync
 
 ``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. Run r13 ended with ``SIGNOFF OPEN`` at both levels, with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
+The block is not signed off. Run r14, the release run of 1.0.1, ended with ``SIGNOFF OPEN`` at both levels, as run r13 did, with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
 Pins
 ----
@@ -238,18 +238,24 @@ With these budgets run r13 met setup, hold, recovery and removal at every corner
 
 Each of these sessions reads the parasitics before the constraints, as sign-off does, because the port budgets take their reference register from the clock arrival when the constraints are read. The ``func`` repair of run r13 read its constraints first, and so timed the port budgets from another register. It saw +0.022 ns of hold at ff after its repair, where the same database timed as at sign-off has +0.010 ns (+0.008 ns at sign-off on the final database), and it saw +0.297 ns of setup at ss against +0.403 ns. Timed as at sign-off, the database of run r13 after that repair gives the sign-off figures at ff within 2 ps (hold +0.010 ns in ``func`` and +0.007 ns in ``shift``, removal +0.102 ns). The hold floor therefore lies just under the closed level's repair margin of 0.02 ns, and leaves room only for the placement of the repaired cells. The removal floor is the part of the reset root's margin that is kept at sign-off (section Resets).
 
-.. list-table::
+.. list-table:: Sign-off WNS of run r14, the release run of 1.0.1 (run r13 gave the same figures)
    :header-rows: 1
 
-   * - Mode
+   * - Level and mode
      - Setup WNS, ss / tt / ff (ns)
      - Hold WNS, ss / tt / ff (ns)
-   * - ``func``
-     - +0.438 / +2.790 / +3.659
-     - +0.246 / +0.090 / +0.006
-   * - ``shift``
-     - +23.633 / +23.919 / +24.005
-     - +0.270 / +0.087 / +0.005
+   * - closed, ``func``
+     - +0.403 / +2.773 / +3.650
+     - +0.243 / +0.091 / +0.008
+   * - closed, ``shift``
+     - +23.636 / +23.922 / +24.008
+     - +0.274 / +0.089 / +0.007
+   * - kit-update ECO, ``func``
+     - +0.366 / +2.686 / +3.616
+     - +0.317 / +0.131 / +0.046
+   * - kit-update ECO, ``shift``
+     - +23.668 / +23.938 / +24.016
+     - +0.317 / +0.131 / +0.046
 
 Symbol bus
 ----------
@@ -463,3 +469,36 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
      - 0.132 ns
 
 The closed database, timed under the updated kit without the ECO, has +0.268 ns of ``func`` setup slack at ss and +0.015 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction). The ECO level's whole sign-off run on the updated kit (run r13) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,480 moved cells of a new master listed.
+
+Functional ECO database
+-----------------------
+
+From release 1.1 the top level takes the database of the functional ECO, ``build/tds_sync_feco/``, with the same file names and views (``make views-feco``). It is the kit-update database with the sample-counter correction patched in (plan, section Functional ECO), under the updated kit. The pins, the outline, the macros, the power grid, the clock tree and the scan chains are those of the kit-update database, and every cell outside the patched cones keeps its master and its place. Only the function after a ``COMMIT`` that lowers ``PERIOD`` changes at the ports (interface manual, section Where requests meet), and the count of the chip after such a commit can settle up to eight core cycles later than other chips.
+
+A trial of the patch on the kit-update database of run r13 (run r15, a work build, before its release run) gave these figures. Its sign-off run passed every check but ``equiv``, whose reference has changed since (run r15's record), ``sdc`` on the SRAM derate (a ``tool:`` row) and ``record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r15, ``make feco-check`` and sign-off)
+     - Value
+   * - registers with a changed next state
+     - 35 (``chip_count``, ``sum_q[16:1]``, ``started``, ``stage1_valid``, ``stage2_valid``)
+   * - cells added by the patch, removed by it
+     - 1,366, 371 (the corrected ``capture`` alone synthesizes to 2,411 cells, the released one to 1,657)
+   * - cells added and resized by repair
+     - 13, 3
+   * - unchanged cells moved
+     - 0
+   * - nets routed again, new, removed
+     - 300, 1,379, 371
+   * - ``func`` setup WNS at ss, hold WNS at ff (ns, sign-off)
+     - +0.365, +0.045
+   * - ``shift`` setup WNS at ss, hold WNS at ff (ns, sign-off)
+     - +23.668, +0.045
+   * - ``shift`` removal at ss and ff (ns, sign-off)
+     - +0.523, +0.151
+   * - worst clock-pin slew at tt (ps, sign-off)
+     - 121.13
+   * - static IR drop, VDD and VSS (sign-off); power on the workload
+     - 0.244%, 0.237%; 134.2 mW

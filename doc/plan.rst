@@ -506,8 +506,9 @@ The first such change corrects the sample counter (section Sample counter and ca
 ``scripts/feco_patch.py`` derives the patch:
 
 1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Its registers keep their RTL names there, and random simulation of both netlists from the Liberty functions (200 rounds of 64 patterns, with biased rounds so that rare enables are taken) gives the registers whose next state or asynchronous pins differ. For ``capture`` these are the 16 bits of ``chip_count``, bits 1 to 16 of ``sum_q``, ``started``, ``stage1_valid`` and ``stage2_valid``. Bit 0 of ``sum_q`` is unchanged, since every step is an even number.
-2. The whole corrected RTL is synthesized with the closed flow's settings (``build/tds_sync_feco/1_synth.v``, the reference of the level's ``equiv`` check), and the new cone of each changed register is taken from it, back to registers, ports and constants. Flat synthesis names registers differently from one run to the next where it splits memories (the 256 ``current_estimate`` registers of ``tf_unit``), so every register at the edge of a cone must exist in the released netlist as the same cell and show the same next state on random patterns, or the script stops.
+2. The whole corrected RTL is synthesized with the closed flow's settings (``build/tds_sync_feco/1_synth.v``), and the new cone of each changed register is taken from it, back to registers, ports and constants. Flat synthesis names registers differently from one run to the next where it splits memories (the 256 ``current_estimate`` registers of ``tf_unit``), so every register at the edge of a cone must exist in the released netlist as the same cell and show the same next state on random patterns, or the script stops.
 3. Cells of a banned master take the replacement of the kit-update ECO's table, and any banned master without one stops the script. The patch file lists the new cells, their connections (new nets, the output pins of registers in the database, ports, ties) and the register inputs that they drive.
+4. The same edit on the released synthesis gives ``build/tds_sync_feco/1_synth_patched.v``, the corrected RTL's synthesis as the patch composes it, which is the reference of the level's ``equiv`` check. The fresh synthesis of step 2 cannot be, because it names the 256 registers of ``tf_unit``'s ``current_estimate`` array by another split of the array than the released synthesis, and the check pairs registers by name (run r15). The level's ``rtl`` check compares the layout with the corrected RTL itself.
 
 The script stops on an added or removed register, which a patch of this kind does not handle. The corrected ``capture`` adds none.
 

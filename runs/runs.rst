@@ -186,3 +186,33 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 
      - 0 (router, sign-off, density included)
      - 2913.18 x 2080.80 um, 51.76% (1.15% of cells changed)
+   * - r14
+     - 0daed56
+     - 32
+     - release run of 1.0.1 from a clean clone: GDS and the whole sign-off run (SIGNOFF OPEN: sdc, a ``tool:`` row), every figure that of run r13
+     - +0.403 ``func``; +23.64 ``shift`` (sign-off)
+     - 0.000
+     - +0.007 ff ``shift``, +0.008 ff ``func``; removal +0.102 ff ``shift`` (sign-off)
+     - 0
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 45.94% / 51.28%
+   * - r14e
+     - 0daed56
+     - 32
+     - kit-update ECO of the release run (SIGNOFF OPEN: sdc, a ``tool:`` row), every figure that of run r13e
+     - +0.366 ``func``; +23.67 ``shift`` (sign-off, updated kit)
+     - 0.000
+     - +0.046 ff (sign-off, updated kit)
+     - 
+     - 0 (router, sign-off, density included)
+     - 2913.18 x 2080.80 um, 51.76% (1.15% of cells changed)
+   * - r15
+     - e71b4d8 (work build)
+     - 32
+     - functional ECO on the kit-update database to a GDS, and its level's sign-off run (``equiv`` failed on register names until its reference changed, ``sdc`` before its ``tool:`` rows)
+     - +0.363 ``func``; +23.67 ``shift`` (flow, updated kit)
+     - 0.000
+     - +0.044 ff (flow, updated kit)
+     - 0
+     - 0 (router)
+     - 2913.18 x 2080.80 um (2.09% of cells changed)

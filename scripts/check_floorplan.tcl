@@ -339,7 +339,7 @@ proc scan_successors {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend flops $cell
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
         foreach output [$cell getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend front [$output getNet]
