@@ -2,22 +2,25 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![routed layout, run r13](runs/r13_route_small.png)
+![routed layout of runs r13 and r14 (the same layout)](runs/r13_route_small.png)
 
 ## Status
 
 The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
 
-The block is **not signed off**. Run r13 (work build of commit bccb2fe, 8 threads, `make signoff RECORD=1`) built the closed database and the kit-update ECO and ran the whole sign-off command on both levels: both levels ended SIGNOFF OPEN, the closed level with 28 checks passed and the ECO level with 29, and each with only the `sdc` item on the SRAM hold-check derate open. The open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), the plan's clock aims, which five tree structures and four later steps did not meet, and the bench case `period_lower`, in which the RTL departs from the specification (`make bench-misses`; its fix is a functional ECO after release 1.0.1). The table below comes from run r13, whose record gives the causes and fixes. Release 1.0.1 is made once a `make signoff` from a clean clone of its commit gives these verdicts; that run has not been made yet. Figures that rest on the typical-only SRAM view are estimates.
+The block is **not signed off**. Run r14, the release run of 1.0.1 (`make signoff RECORD=1` from a clean clone of commit 0daed56, 8 threads), built the closed database and the kit-update ECO and ran the whole sign-off command on both levels: both ended SIGNOFF OPEN, the closed level with 28 checks passed and the ECO level with 29, each with only the `sdc` item on the SRAM hold-check derate open. It reproduced every figure of run r13, a work build of the same inputs. The open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), the plan's clock aims, which five tree structures and four later steps did not meet, and the bench cases in which the released RTL departs from the specification (`make bench-misses`: `period_lower` and `period_range`, which the functional ECO corrects, and `align_behind_commit`, which it does not). The table below comes from run r14, and runs r13 and r14 give the causes and fixes. Figures that rest on the typical-only SRAM view are estimates.
+
+Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update database with the sample-counter fix patched in (plan, section Functional ECO), and the fixes of the review of release 1.0.1. Its scripts have landed and a trial on the kit-update database (run r15, a work build) met timing and passed the frozen, slack, gatesim and rtl checks, but its release run has not been made.
 
 ## Releases
 
 | Release | Commit | Closed level | ECO level | Open at release |
 | --- | --- | --- | --- | --- |
 | 1.0 | 69e57db | SIGNOFF FAIL in run r12 (27 passed; clocks failed, sdc open) | SIGNOFF FAIL in run r12e (28 passed; clocks failed, sdc open) | one clock pin over the 150 ps slew limit at both levels (151.15 and 153.08 ps), listed as pending; the SRAM hold-check derate (`tool:`); the clock aims. A later `make signoff` from a clean clone of this commit stopped at the final layout picture on a missing `xvfb-run`, and, with that installed, lost the ECO level's sign-off run to the kernel for lack of memory; run alone, the ECO level gave SIGNOFF OPEN (29 passed), and the closed level gave SIGNOFF OPEN (28 passed) once its pin had a pending row. |
-| 1.0.1 | not made | | | waits for a `make signoff` from a clean clone of its commit |
+| 1.0.1 | 0daed56 | SIGNOFF OPEN in run r14 (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN in run r14 (29 passed; open: sdc, a `tool:` row) | the SRAM hold-check derate (`tool:`, `make sram-derate` stands in); the clock aims; the bench cases `period_lower`, `period_range` and `align_behind_commit` on the released RTL (`make bench-misses`). `signoff run --release` (run r14): SIGNOFF FAIL at the closed level (29 passed; failed: sdc, the `tool:` row's items, which the release bars count); not yet made at the ECO level |
+| 1.1 | not made | | | waits for the release run of its commit, with the functional ECO level |
 
-| Target | Required | Closed database (run r13) | Kit-update ECO (run r13) | State |
+| Target | Required | Closed database (run r14) | Kit-update ECO (run r14) | State |
 | --- | --- | --- | --- | --- |
 | core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.403 ns at ss, +2.773 tt, +3.650 ff; TNS 0 | `func` WNS +0.366 ns at ss, +2.686 tt, +3.616 ff; TNS 0 | met |
 | hold, 50 ps uncertainty | not negative at ss and ff | `func` +0.243 ss, +0.008 ff; `shift` +0.274 ss, +0.007 ff | `func` +0.317 ss, +0.046 ff; `shift` +0.317 ss, +0.046 ff | met |
@@ -40,7 +43,7 @@ The block is **not signed off**. Run r13 (work build of commit bccb2fe, 8 thread
 | clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 4.471 ns mean insertion, 0.885 ns spread (0.49 ns between the 5th and 95th percentiles) | | open (pending) |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN (29 passed; open: sdc, a `tool:` row) | open |
 
-The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 29 of 30 and 19 of 20. Two survivors remain, both shown equivalent in the verification plan, section Mutants. The bench case `period_lower` fails on the RTL and runs apart from the sign-off runs (`make bench-misses`).
+The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines and 97.5% of branches, and the mutant check catches 29 of 30 and 19 of 20. Two survivors remain, both shown equivalent in the verification plan, section Mutants. The bench cases `period_lower`, `period_range` and `align_behind_commit` fail on the released RTL and run apart from the sign-off runs (`make bench-misses`). On the corrected RTL of the functional ECO, whose runs hold `period_lower` and `period_range` in the case `commit_period`, all 12 runs pass, coverage is 98.34% of lines and 97.50% of branches, and the mutant check catches 29 of 30 and 19 of 20 (CI).
 
 ## Test
 
@@ -48,17 +51,19 @@ The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines a
 make ci
 ```
 
-runs the model check and compares the regenerated cases with the committed ones, the sign-off command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it. `.ci/run` installs what these use and calls it.
+runs the model check and compares the regenerated cases with the committed ones, holds the released RTL to the release commit of 1.0.1 (`make frozen-rtl`), runs the sign-off command on the corrected RTL of the functional ECO (`lock`, `design`, `bench`, `coverage`, `mutants`, through `signoff/tds_sync_feco.toml`) and the bench alone on the released RTL, the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it for each of the three levels. `.ci/run` installs what these use and calls it.
 
 ```
 make signoff
 ```
 
-rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the ECO stage on the routed database that repairs the last hold misses of both modes with extracted parasitics and checks both modes again, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, which writes the banned cells and the scaled layer RC and extraction rules into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`). It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) on the cores that the ECO leaves while the ECO is built, then writes the ECO level's `[frozen]` exceptions (`make eco-frozen`) and runs `signoff run` whole on the ECO level (`signoff/tds_sync_eco.toml`) alone, and then the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the final netlist (`make scan-shift`), the four-state reset run (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final database (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`, both levels), recovery and removal in `shift` at every clear and set pin (`make reset-timing`, both levels), the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench case that the RTL fails (`make bench-misses`, listed in `signoff/pending`), and the ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. In run r13, at `THREADS=8` on 15 cores and 47 GB, the closed flow took about two hours, the closed level's sign-off run 67 minutes beside the 53-minute ECO (its largest process 12.4 GB, with 16 to 17 GB in use on the machine when sampled), the ECO level's run 81 minutes alone (largest process 15.1 GB) and the own checks about half an hour, so about five hours in all. Both sign-off runs at once did not fit in 47 GB. `RECORD=1` renews `runs/signoff.csv`.
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the stage on the routed database that resizes clock and SRAM input drivers and repairs hold in `func` and then hold and removal in `shift` with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, into `build/kit_update/`), the kit-update ECO (`make eco`, in `build/tds_sync_eco/`) and the functional ECO on the kit-update database (`make feco`, in `build/tds_sync_feco/`). It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) while the kit-update ECO is built, on the cores that the build leaves, then writes that level's `[frozen]` exceptions (`make eco-frozen`) and runs the kit-update level (`signoff/tds_sync_eco.toml`) while the functional ECO is built, then writes its exceptions (`make feco-frozen`) and runs the functional ECO level (`signoff/tds_sync_feco.toml`) alone. A level's exceptions that differ from the committed ones after they are written fail the run. A level's sign-off run is not repeated while the content of its inputs is unchanged (the tracked sources, the build files that its configuration names and the command's version), so a `make signoff` cut short resumes where it stopped. Then come the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the closed and of the functional ECO's netlist (`make scan-shift`), the four-state reset run of the released and of the corrected RTL (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final databases (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`), recovery and removal in `shift` at every clear and set pin (`make reset-timing`), the minimum reset pulse width at the ports against the integration notes (`make reset-pulse`), each of these three at all three levels, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench cases that the RTL fails (`make bench-misses`, listed in `signoff/pending`), the kit-update ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`) and the functional ECO's change count (`make feco-check`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. `RECORD=1` renews `runs/signoff.csv`.
 
-Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO level's `[frozen]` exceptions, the cells whose master changed and that moved (`make eco-frozen`, from both databases, which `make signoff` runs before the ECO level's run).
+The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes alone (largest process 14.0 GB) and the own checks 29 minutes. The functional ECO adds about an hour of build beside the kit-update level's sign-off and a third sign-off run, so `make signoff` with three levels takes about seven hours and is expected to finish in a second session, where it resumes.
 
-The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD (with `sta`), KLayout, Magic, Netgen, Verilator, Icarus Verilog, `xvfb-run` (Debian package `xvfb`, for the layout pictures), `/usr/bin/time` (package `time`), Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`. `make tools` looks for all of them, and `make signoff` runs it before it builds anything.
+Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO levels' `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved; `make feco-frozen`: the start cells that the patch removed or moved), which `make signoff` writes before each level's run.
+
+The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD (with `sta`), KLayout, Magic, Netgen, Verilator, Icarus Verilog, `xvfb-run` (Debian package `xvfb`, for the layout pictures), `/usr/bin/time` (package `time`), `patch`, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`. `make tools` looks for all of them, and `make signoff` runs it before it builds anything.
 
 ## Hand-off views
 
@@ -66,7 +71,7 @@ The project needs the `signoff` command installed on the machine: it is the proj
 make views
 ```
 
-writes the views that a top level needs into `build/tds_sync/views/` and checks them. `VIEW_BUILD` names another routed database, such as the kit-update ECO's (`VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`, so that its typical corner is extracted with the update's rules). The GDS view is a copy of the flow's `6_final.gds`, so `make views` first builds that when it is out of date.
+writes the views that a top level needs into `build/tds_sync/views/` and checks them. `VIEW_BUILD` names another routed database, such as the kit-update ECO's (`VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`, so that its typical corner is extracted with the update's rules). From release 1.1 on a top level uses the functional ECO's views, which `make views-feco` writes into `build/tds_sync_feco/views/` in the same way. The GDS view is a copy of the flow's `6_final.gds`, so `make views` first builds that when it is out of date.
 
 | File | Content |
 | --- | --- |
@@ -93,14 +98,15 @@ The views pass when every one of these holds:
 
 | Path | Content |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file, top `tds_sync` |
+| `rtl/` | SystemVerilog, one module per file, top `tds_sync`, as released in 1.0.1 |
+| `eco/` | RTL patches of the functional ECO and its bench runs (`eco/feco.json`) |
 | `tb/` | self-checking testbench, scan shift testbench and a quiet model of the SRAM |
 | `model/` | bit-exact reference model and the case generator (`make cases`) |
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib/`) and this block's setup and floorplan (`flow/tds_sync/`) |
 | `scripts/` | scan stitching, the floorplan and scan check, the gate-level scan shift check, the hand-off view checks, CI |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of the closed, kit-update and functional ECO levels, and the specification's limits |
 | `doc/` | specification, interface manual, design review, verification plan |
 | `runs/` | runs table and the record of each run that decided something |
 
