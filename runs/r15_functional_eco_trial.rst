@@ -102,7 +102,9 @@ The other 28 passed: ``lock``, ``design``, ``size``, ``bench`` (16 of 16), ``str
 
 TNS is 0 everywhere. The worst clock pin has 121.13 ps at tt, IR drop is 0.244% on VDD and 0.237% on VSS, and power 134.2 mW, all within 0.1% of the kit-update level. The own checks of the level, run by hand with the commands of ``scripts/signoff.sh``: scan shift through all 16 chains of its netlist and the reset pulse pass, the four-state run of the corrected RTL passes, ``make reset-pulse`` derives 1.106 ns against the stated 2.0 ns, reset timing gives removal +0.525 and +0.146 ns at ss and ff, ``make sram-slack`` and ``make sram-derate`` pass (worst SRAM input 0.132 ns), and the clock check misses the plan's aims as the other levels do (4.645 ns of insertion and 0.859 ns of spread at ss under the updated kit, listed as ``clock_skew_feco``). The floorplan check failed first on every scan chain: its chain tracer passed through buffers, inverters and delay gates, but not through the ``clkdlybuf4s`` cells that replace the delay gates under the update, so it fails on the kit-update database of run r13 (the same layout as run r14's) too, which no run had checked with it. With those cells added to the tracer it passes on the functional ECO's database.
 
-Not checked here: a whole sign-off run with the new ``equiv`` reference, the ``tool:`` rows and a recorded row, which belongs to the release run of 1.1, and the views of the level (``make views-feco``).
+The hand-off views of the level (``make views`` with ``VIEW_BUILD=build/tds_sync_feco`` and the update's kit, the recipe of ``make views-feco``, on this database) pass their checks: 502 signal and 2 supply pins, the SPEF capacitance falling from 880.1 pF at ss to 812.6 and 727.3 pF, and every one of the 282 clock-to-output arcs slower at ss than at tt and at tt than at ff (``sym_out_valid`` 7.259, 4.012 and 2.641 ns).
+
+Not checked here: a whole sign-off run with the new ``equiv`` reference, the ``tool:`` rows and a recorded row, which belongs to the release run of 1.1.
 
 .. image:: r15_feco_small.png
 
