@@ -108,4 +108,9 @@ Release runs
             fail derate/shift: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 10% [open: tool: ...]
     SIGNOFF FAIL tds_sync (not signed off): 29 passed; failed: sdc; not applicable: frozen, rebuilt, levels, faults
 
-Every other check passed, ``record`` among them, which compares the figures with ``runs/signoff.csv``. The kit-update level's ``--release`` run was not made in this session: it takes about an hour alone, and would have ended after the point at which the session's work had to land. It is the first step of the next session, on the same build.
+Every other check passed, ``record`` among them, which compares the figures with ``runs/signoff.csv``. The kit-update level's ``--release`` run followed on the same build (``-j 12``, 68 minutes, largest process 14.9 GB), with the same result::
+
+    FAIL  sdc          21 of 23 items passed
+            fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 10% [open: tool: ...]
+            fail derate/shift: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 10% [open: tool: ...]
+    SIGNOFF FAIL tds_sync_eco (not signed off): 30 passed; failed: sdc; not applicable: rebuilt, levels, faults

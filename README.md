@@ -17,7 +17,7 @@ Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update databa
 | Release | Commit | Closed level | ECO level | Open at release |
 | --- | --- | --- | --- | --- |
 | 1.0 | 69e57db | SIGNOFF FAIL in run r12 (27 passed; clocks failed, sdc open) | SIGNOFF FAIL in run r12e (28 passed; clocks failed, sdc open) | one clock pin over the 150 ps slew limit at both levels (151.15 and 153.08 ps), listed as pending; the SRAM hold-check derate (`tool:`); the clock aims. A later `make signoff` from a clean clone of this commit stopped at the final layout picture on a missing `xvfb-run`, and, with that installed, lost the ECO level's sign-off run to the kernel for lack of memory; run alone, the ECO level gave SIGNOFF OPEN (29 passed), and the closed level gave SIGNOFF OPEN (28 passed) once its pin had a pending row. |
-| 1.0.1 | 0daed56 | SIGNOFF OPEN in run r14 (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN in run r14 (29 passed; open: sdc, a `tool:` row) | the SRAM hold-check derate (`tool:`, `make sram-derate` stands in); the clock aims; the bench cases `period_lower`, `period_range` and `align_behind_commit` on the released RTL (`make bench-misses`). `signoff run --release` (run r14): SIGNOFF FAIL at the closed level (29 passed; failed: sdc, the `tool:` row's items, which the release bars count); not yet made at the ECO level |
+| 1.0.1 | 0daed56 | SIGNOFF OPEN in run r14 (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN in run r14 (29 passed; open: sdc, a `tool:` row) | the SRAM hold-check derate (`tool:`, `make sram-derate` stands in); the clock aims; the bench cases `period_lower`, `period_range` and `align_behind_commit` on the released RTL (`make bench-misses`). `signoff run --release` (run r14): SIGNOFF FAIL at both levels on the `tool:` row's `sdc` items alone, which the release bars count (29 and 30 passed) |
 | 1.1 | not made | | | waits for the release run of its commit, with the functional ECO level |
 
 | Target | Required | Closed database (run r14) | Kit-update ECO (run r14) | State |
