@@ -42,7 +42,35 @@ setattr -set tds_sync_synchronizer 1 sync_2ff*/t:*dff* reset_sync*/t:*dff*
 # registers whose signal carries keep, such as the broadcast copies, stay apart
 setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} t:*dff* %i
 
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# synth's own steps, with its coarse stage written out so that memory_share
+# merges no register-array words into wide words: whether it widens an array
+# depends on the rest of the flat design (u_tf_unit.current_estimate was
+# widened in the corrected RTL's synthesis and not in the released one), and a
+# widened array's flip-flops take other names. Word by word, each register
+# keeps the name array[word][bit] whatever the other units hold. The list is
+# that of `help synth`, coarse stage, for the options used here (-flatten, no
+# -nofsm, -noalumacc, -noshare, -booth or -lut).
+set synth_args [list -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth {*}$synth_args -run begin:coarse
+# (yosys proc, since Tcl has a proc of its own)
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
+synth {*}$synth_args -run fine:
 opt -purge
 
 # flip-flops keep the names of their registers
