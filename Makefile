@@ -21,7 +21,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: views-feco frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: views-feco frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -677,6 +677,11 @@ tools:
 # ECO level is signed off alone afterwards, since both sign-off runs at once did not fit in 47 GB.
 signoff: tools $(BUILD)/6_final.gds $(REPORTS)/6_final.png $(KIT_UPDATE)/kit.tcl
 	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+
+# The resume rule of make signoff, with a stub sign-off command. A level must run again on a changed report.json,
+# record option, lock, tracked file or tool version, and a failed version query must fail its key.
+signoff-resume-selftest:
+	scripts/signoff_resume_selftest.sh
 
 # every landing
 ci:

@@ -1,10 +1,11 @@
 #!/bin/bash
 # the whole sign-off runs of the closed, kit-update and functional ECO databases, then the project's own checks; every
 # failure is counted
-cd "$(dirname "$0")/.."
+cd "$(dirname "${BASH_SOURCE[0]}")/.."
 threads=${THREADS:-8}
 logs=build/signoff_logs
-mkdir -p $logs
+outputs=build/signoff_run
+mkdir -p $logs $outputs
 failed=()
 
 step() {
@@ -21,40 +22,158 @@ step() {
   fi
 }
 
-# The content that a level's sign-off reads: every tracked file with the work tree's changes, the documents and run
+# A tool's version, the first line it prints. A query that fails, hangs or prints nothing fails the key, since a key
+# without that version would let a level stand across a tool update.
+version() {
+  local text
+  if ! text=$(timeout 60 "$@" 2>&1 < /dev/null); then
+    echo "version query failed: $*" >&2
+    [ -n "$text" ] && echo "$text" >&2
+    return 1
+  fi
+  text=$(grep -m 1 . <<< "$text")
+  if [ -z "$text" ]; then
+    echo "version query printed nothing: $*" >&2
+    return 1
+  fi
+  echo "version $1: $text"
+}
+
+# the lock, as signoff lock reads it
+lock_inputs() (
+  set -o pipefail
+  local lock=../shared/lock
+  if [ ! -e $lock ] && [ ! -L $lock ]; then
+    echo "lock: none"
+    return
+  fi
+  echo "lock:"
+  cd $lock && find -L . ! -type d -print0 | LC_ALL=C sort -z | xargs -0 -r sha256sum
+)
+
+# kit version
+pdk_inputs() {
+  local info=$PDK_ROOT/sky130A/.config/nodeinfo.json
+  if [ -z "$PDK_ROOT" ] || [ ! -f "$info" ]; then
+    echo "no kit version file at $info" >&2
+    return 1
+  fi
+  echo "pdk: $PDK_ROOT"
+  sha256sum "$info"
+}
+
+# The flow's commit where it is a checkout. An installed flow has no version file, so its Makefile, scripts and
+# sky130hd platform files stand for it.
+flow_inputs() (
+  set -o pipefail
+  if [ -z "$FLOW_HOME" ] || [ ! -d "$FLOW_HOME/platforms/sky130hd" ]; then
+    echo "no sky130hd platform under FLOW_HOME=$FLOW_HOME" >&2
+    return 1
+  fi
+  echo "flow: $FLOW_HOME"
+  cd "$FLOW_HOME" || return 1
+  if git rev-parse --git-dir > /dev/null 2>&1; then
+    git rev-parse HEAD && git diff HEAD -- . | sha256sum
+  else
+    find -L Makefile scripts platforms/sky130hd ! -type d -print0 | LC_ALL=C sort -z | xargs -0 -r sha256sum
+  fi
+)
+
+# The content that a level's sign-off reads: every tracked file as the work tree holds it, the documents and run
 # records aside (a run with RECORD=1 rewrites runs/signoff.csv), the build files that its configuration and design file
-# name, and the command's version.
-level_inputs() {
+# name, the lock, the record option, and the versions of the command, the tools, the kit and the flow.
+level_inputs() (
+  set -o pipefail
   local config=$1
   local design=$(sed -n 's/^design = "\(.*\)"$/\1/p' $config)
   local sources=(. ':!runs' ':!doc' ':!README.md')
-  {
-    git ls-files -s -- "${sources[@]}"
-    git diff HEAD -- "${sources[@]}"
-    signoff --version
-    for file in $(grep -ho '"build/[^"*]*"' $config $design | tr -d '"' | sort -u); do
-      sha256sum $file 2>&1
-    done
-  } | sha256sum | cut -d' ' -f1
+  for file in $config $design; do
+    if [ ! -f "$file" ]; then
+      echo "missing $file" >&2
+      return 1
+    fi
+  done
+
+  echo "tracked files:"
+  git ls-files -z -- "${sources[@]}" | while IFS= read -r -d '' file; do
+    if [ -e "$file" ] || [ -L "$file" ]; then
+      sha256sum "$file" || exit 1
+    else
+      echo "deleted $file"
+    fi
+  done || return 1
+
+  echo "build files:"
+  for file in $(grep -ho '"build/[^"*]*"' $config $design | tr -d '"' | sort -u); do
+    if [ -f $file ]; then
+      sha256sum $file || return 1
+    else
+      echo "missing $file"
+    fi
+  done
+
+  lock_inputs || return 1
+  echo "record: ${record[*]:-none}"
+  version signoff --version || return 1
+  version yosys -V || return 1
+  version openroad -version || return 1
+  version sta -version || return 1
+  version klayout -v || return 1
+  version magic --version || return 1
+  version netgen -batch quit || return 1
+  version verilator --version || return 1
+  version iverilog -V || return 1
+  pdk_inputs || return 1
+  flow_inputs || return 1
+)
+
+report_verdict() {
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$1" 2> /dev/null
 }
 
-# A level's sign-off is not run again while the content of its inputs is unchanged, so that a run cut short resumes
-# where it stopped. The earlier log then stands, and its verdict counts again.
+# A level's sign-off is not run again while its inputs are unchanged, so that a run cut short resumes where it stopped.
+# It signs off into a folder of its own, since a hand run of the command empties build/signoff/NAME. The stamp holds
+# the key, the hash of the report.json written under it and the verdict line, and the level stands only while all
+# three still agree with that folder. Its verdict then counts again.
 level() {
   local name=$1
   local config=$2
   local jobs=$3
-  local key=$(level_inputs $config)
-  local stamp=build/signoff/$name.inputs
-  if [ -f $stamp ] && [ "$(cat $stamp)" = "$key" ] && [ -f $logs/command_$name.log ] \
-      && grep -q "^SIGNOFF \(PASS\|OPEN\|FAIL\)" $logs/command_$name.log; then
-    echo "signoff: command_$name unchanged since its last run"
-    grep -q "^SIGNOFF \(PASS\|OPEN\)" $logs/command_$name.log || failed+=(command_$name)
-    return
+  local out=$outputs/$name
+  local report=$out/report.json
+  local stamp=$outputs/$name.stamp
+  local key=""
+  if level_inputs $config > $outputs/$name.inputs 2> $logs/inputs_$name.log; then
+    key=$(sha256sum < $outputs/$name.inputs | cut -d' ' -f1)
+  else
+    failed+=(inputs_$name)
+    echo "signoff: inputs_$name FAILED, so command_$name runs again and leaves no stamp"
+    tail -n 30 $logs/inputs_$name.log
   fi
+
+  if [ -n "$key" ] && [ -f $stamp ] && [ -f $report ]; then
+    local stamped_key=$(sed -n 's/^key //p' $stamp)
+    local stamped_hash=$(sed -n 's/^report.json //p' $stamp)
+    local stamped_line=$(grep -m 1 "^SIGNOFF " $stamp)
+    local hash=$(sha256sum < $report | cut -d' ' -f1)
+    local verdict=$(report_verdict $report)
+    if [ "$stamped_key" = "$key" ] && [ "$stamped_hash" = "$hash" ] && [ -n "$verdict" ] \
+        && [ "$(cut -d' ' -f2 <<< "$stamped_line")" = "$verdict" ]; then
+      echo "signoff: command_$name unchanged since its last run (report.json sha256 $hash): $stamped_line"
+      if [ "$verdict" = FAIL ]; then
+        failed+=(command_$name)
+      fi
+      return
+    fi
+  fi
+
   rm -f $stamp
-  step command_$name /usr/bin/time -v signoff run $config -j $jobs --out build/signoff/$name "${record[@]}"
-  grep -q "^SIGNOFF \(PASS\|OPEN\|FAIL\)" $logs/command_$name.log && echo "$key" > $stamp
+  step command_$name /usr/bin/time -v signoff run $config -j $jobs --out $out "${record[@]}"
+  local line=$(grep "^SIGNOFF \(PASS\|OPEN\|FAIL\)\b" $logs/command_$name.log | tail -n 1)
+  if [ -n "$key" ] && [ -n "$line" ] && [ -f $report ] \
+      && [ "$(report_verdict $report)" = "$(cut -d' ' -f2 <<< "$line")" ]; then
+    printf 'key %s\nreport.json %s\n%s\n' $key $(sha256sum < $report | cut -d' ' -f1) "$line" > $stamp
+  fi
 }
 
 # the command exits with 0 on PASS and on OPEN, where every miss stands in signoff/pending
@@ -62,6 +181,11 @@ level() {
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
+fi
+
+# the resume self-test sources this file for its functions alone
+if [ "${BASH_SOURCE[0]}" != "$0" ]; then
+  return 0
 fi
 
 # Each ECO is built while the level before it is signed off, on the cores that the build leaves, and the functional
