@@ -21,7 +21,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: views-feco frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -551,6 +551,11 @@ $(FECO_BUILD)/patch/patch.stamp: $(FECO_BUILD)/1_synth.v $(FECO_BUILD)/design.js
 $(FECO_BUILD)/patch/patch.txt: $(FECO_BUILD)/patch/patch.stamp
 	$(call run,python3 scripts/feco_patch.py --work $(FECO_BUILD)/patch,5_0_feco_derive)
 	@grep "^feco patch:" $(LOGS)/5_0_feco_derive.log
+
+# the proof of the patch must find no change in capture's synthesis against itself, accept one cell changed in a D cone,
+# and stop on one changed in the cone of an output port and of an SRAM input
+feco-patch-selftest: $(FECO_BUILD)/patch/patch.txt
+	python3 scripts/feco_patch.py --selftest --work $(FECO_BUILD)/patch
 
 $(FECO_BUILD)/5_1_global_route.stamp: $(FECO_BUILD)/patch/patch.txt flow/tds_sync/feco.tcl flow/lib/eco.tcl flow/lib/summary.tcl $(SDC) $(FECO_VIEWS) FORCE
 	@test -f $(ECO_BUILD)/6_final.odb || { echo "no kit-update database at $(ECO_BUILD)/6_final.odb"; exit 1; }

@@ -505,10 +505,11 @@ The first such change corrects the sample counter (section Sample counter and ca
 
 ``scripts/feco_patch.py`` derives the patch:
 
-1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Its registers keep their RTL names there, and random simulation of both netlists from the Liberty functions (200 rounds of 64 patterns, with biased rounds so that rare enables are taken) gives the registers whose next state or asynchronous pins differ. For ``capture`` these are the 16 bits of ``chip_count``, bits 1 to 16 of ``sum_q``, ``started``, ``stage1_valid`` and ``stage2_valid``. Bit 0 of ``sum_q`` is unchanged, since every step is an even number.
-2. The whole corrected RTL is synthesized with the closed flow's settings (``build/tds_sync_feco/1_synth.v``), and the new cone of each changed register is taken from it, back to registers, ports and constants. Flat synthesis names registers differently from one run to the next where it splits memories (the 256 ``current_estimate`` registers of ``tf_unit``), so every register at the edge of a cone must exist in the released netlist as the same cell and show the same next state on random patterns, or the script stops.
+1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Both netlists are cut at their state cells into combinational modules whose ports are the unit's ports, the outputs of its registers, clock gates and SRAMs, and every input pin of those cells, and Yosys (``equiv_simple``) proves each output of the one equal to the same output of the other. That command uses the other pairs as cut points, so a pair that it cannot prove is taken out of the pairing and the rest proven again, until every pair that is left has been proven. The pins left unproven are the change. The script stops when one of them is an output of the unit, an SRAM input or a register pin other than ``D``, or when a changed register changes its cell.
+2. The whole corrected RTL is synthesized with the closed flow's script (``build/tds_sync_feco/1_synth.v``), and the new cone of each changed register is taken from it, back to registers, ports and constants. Since release 1.1 the synthesis script runs Yosys's memory passes without widening, so that each register array keeps one name per word and both syntheses give every register the same name. Before, whether an array was widened depended on the rest of the flat design, and the corrected RTL's synthesis named the 256 registers of ``tf_unit``'s ``current_estimate`` as two 128-bit words (run r15). Every register at the edge of a cone must exist in the released netlist as the same cell, and the same proof on the two whole netlists, limited to those registers and the changed ones, must find nothing beyond the changed registers' ``D`` pins, or the script stops.
 3. Cells of a banned master take the replacement of the kit-update ECO's table, and any banned master without one stops the script. The patch file lists the new cells, their connections (new nets, the output pins of registers in the database, ports, ties) and the register inputs that they drive.
-4. The same edit on the released synthesis gives ``build/tds_sync_feco/1_synth_patched.v``, the corrected RTL's synthesis as the patch composes it, which is the reference of the level's ``equiv`` check. The fresh synthesis of step 2 cannot be, because it names the 256 registers of ``tf_unit``'s ``current_estimate`` array by another split of the array than the released synthesis, and the check pairs registers by name (run r15). The level's ``rtl`` check compares the layout with the corrected RTL itself.
+
+The level's ``equiv`` check compares the layout with ``build/tds_sync_feco/1_synth.v``, which the patch script reads but never writes, and ``rtl`` compares it with the corrected RTL. A ``[[fault]]`` of the level's configuration disconnects, in a copy of the final database, the driver of one net that the patch puts on a register's ``D`` pin, and ``equiv`` must fail on it.
 
 The script stops on an added or removed register, which a patch of this kind does not handle. The corrected ``capture`` adds none.
 

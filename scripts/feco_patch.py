@@ -4,18 +4,13 @@ from the corrected synthesis, and the connections of those cones to the released
 import argparse
 import json
 import os
-import random
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_netlist import Netlist, liberty_functions, liberty_pins  # noqa: E402
-
-MASK = (1 << 64) - 1
-ROUNDS = 200
-LEAF_ROUNDS = 20
+from gate_netlist import Netlist, bits, liberty_pins  # noqa: E402
 
 
 class PatchError(Exception):
@@ -27,17 +22,12 @@ def register_name(cell):
 
 
 class Model:
-    """Cell directions and functions of the kit, with every state-holding cell kept as a cut point."""
+    """Cell directions of the kit, and the cells that hold state."""
 
     def __init__(self, liberty, macro_liberty):
         self.directions, self.sequential = liberty_pins([liberty, macro_liberty])
         self.macros = set(liberty_pins([macro_liberty])[0])
         self.sequential |= self.macros
-        self.functions = {}
-        for cell, pins in liberty_functions(liberty).items():
-            for pin, expression in pins.items():
-                names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
-                self.functions[(cell, pin)] = (compile(expression, f"{cell}/{pin}", "eval"), names)
 
     def outputs(self, cell_type):
         return [pin for pin, kind in self.directions[cell_type].items() if kind == "output"]
@@ -95,88 +85,110 @@ class Graph:
         return cells, leaves
 
 
-def evaluate(graph, leaf_value):
-    """Value of a net as 64 patterns, from the values of the cone's leaves."""
-    values = {}
-
-    def value(net):
-        net = graph.resolve(net)
-        if net in values:
-            return values[net]
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in values:
-                stack.pop()
-                continue
-            if top.startswith("const:"):
-                values[top] = MASK if top.endswith("1") else 0
-                stack.pop()
-                continue
-            if top not in graph.driver or graph.driver[top][0] in graph.states:
-                values[top] = leaf_value(graph, top)
-                stack.pop()
-                continue
-            cell, pin, _ = graph.driver[top]
-            cell_type, pins = graph.netlist.cells[cell]
-            code, names = graph.model.functions[(cell_type, pin)]
-            missing = [graph.resolve(pins[name][0]) for name in names if graph.resolve(pins[name][0]) not in values]
-            if missing:
-                stack.extend(missing)
-                continue
-            values[top] = eval(code, {}, {name: values[graph.resolve(pins[name][0])] for name in names}) & MASK
-            stack.pop()
-        return values[net]
-    return value
+def state_key(graph, cell):
+    return cell if graph.netlist.cells[cell][0] in graph.model.macros else register_name(cell)
 
 
-def leaf_key(graph, net):
-    """A leaf's name for the shared random value: the register and pin that drive it, or the net."""
-    if net in graph.driver:
-        cell, pin, index = graph.driver[net]
-        return f"{register_name(cell)}/{pin}/{index}"
-    return net
+def write_cut(graph, module, prefix, path, states=None):
+    """The logic between the state cells as one combinational module. Ports, state outputs (q:) and state inputs (d:)
+    become its ports, and every other net and cell takes the prefix, so that only those ports pair. With a set of
+    state names, only those states' inputs and their cones are written, and no output port."""
+    netlist = graph.netlist
+    kept = None
+    if states is not None:
+        pins = [bit for cell in graph.states if state_key(graph, cell) in states
+                for pin in graph.model.inputs(netlist.cells[cell][0]) for bit in netlist.cells[cell][1].get(pin, [])]
+        kept = graph.cone(pins)[0] | {cell for cell in graph.states if state_key(graph, cell) in states}
+    inputs, outputs, wires, assigns, cells = set(), [], [], [], []
+    names = {}
+
+    def net(bit):
+        bit = graph.resolve(bit)
+        if bit.startswith("const:"):
+            return f"1'b{bit[-1]}"
+        if bit in names:
+            return names[bit]
+        if bit not in graph.driver:
+            if netlist.ports.get(bit.split("[")[0]) != "input":
+                raise PatchError(f"net {bit} has no driver and is no input")
+            names[bit] = identifier(f"in:{bit}")
+            inputs.add(names[bit])
+        else:
+            cell, pin, index = graph.driver[bit]
+            if cell in graph.states:
+                names[bit] = identifier(f"q:{state_key(graph, cell)}/{pin}/{index}")
+                inputs.add(names[bit])
+            else:
+                names[bit] = f"{prefix}_net_{len(names)}"
+                wires.append(names[bit])
+        return names[bit]
+
+    for number, (cell, (cell_type, pins)) in enumerate(sorted(netlist.cells.items())):
+        if kept is not None and cell not in kept:
+            continue
+        if cell in graph.states:
+            for pin in graph.model.inputs(cell_type):
+                for index, bit in enumerate(pins.get(pin, [])):
+                    outputs.append(identifier(f"d:{state_key(graph, cell)}/{pin}/{index}"))
+                    assigns.append((outputs[-1], bit))
+            continue
+        connections = [f".{pin}({net(pins[pin][0])})" for pin in graph.model.inputs(cell_type)]
+        connections += [f".{pin}({net(pins[pin][0])})" for pin in graph.model.outputs(cell_type) if pins.get(pin)]
+        cells.append(f"  {cell_type} {prefix}_cell_{number} ({', '.join(connections)});")
+    for port, kind in sorted(netlist.ports.items()):
+        if kind == "output" and kept is None:
+            high, low = netlist.widths.get(port, (None, None))
+            for bit in ([port] if high is None else [f"{port}[{i}]" for i in range(min(high, low), max(high, low) + 1)]):
+                outputs.append(identifier(f"out:{bit}"))
+                assigns.append((outputs[-1], bit))
+
+    lines = [f"module {module} ({', '.join(sorted(inputs) + outputs)});"]
+    lines += [f"  input {name};" for name in sorted(inputs)]
+    lines += [f"  output {name};" for name in outputs]
+    lines += [f"  wire {name};" for name in wires]
+    lines += [f"  assign {name} = {net(bit)};" for name, bit in assigns]
+    lines += cells + ["endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+    return {name.strip().lstrip("\\") for name in inputs}, {name.strip().lstrip("\\") for name in outputs}
 
 
-def random_leaf(seed, bias):
-    def leaf_value(graph, net):
-        generator = random.Random(f"{seed}:{leaf_key(graph, net)}")
-        if bias == 0.5:
-            return generator.getrandbits(64)
-        word = 0
-        for bit in range(64):
-            if generator.random() < bias:
-                word |= 1 << bit
-        return word
-    return leaf_value
-
-
-def next_state_pins(graph, cell):
-    cell_type, pins = graph.netlist.cells[cell]
-    return {pin: pins[pin] for pin in graph.model.inputs(cell_type) if pin not in ("CLK", "GATE")}
-
-
-def differing_registers(old, new, names, rounds):
-    """Registers among names whose next state or asynchronous pins differ on random patterns."""
-    changed = set()
-    for round_index in range(rounds):
-        bias = (0.5, 0.1, 0.9, 0.3, 0.7)[round_index % 5]
-        leaf_value = random_leaf(round_index, bias)
-        old_value = evaluate(old, leaf_value)
-        new_value = evaluate(new, leaf_value)
-        for name in names:
-            if name in changed:
-                continue
-            old_pins = next_state_pins(old, old.flops[name])
-            new_pins = next_state_pins(new, new.flops[name])
-            if sorted(old_pins) != sorted(new_pins):
-                changed.add(name)
-                continue
-            for pin, nets in old_pins.items():
-                if [old_value(net) for net in nets] != [new_value(net) for net in new_pins[pin]]:
-                    changed.add(name)
-                    break
-    return changed
+def proven_differences(old, new, folder, liberty, states=None):
+    """State inputs and outputs whose function differs, or could not be shown equal, between two netlists whose state
+    cells carry the same names. Yosys's equiv_simple proves each pair with the other pairs as cut points, so a pair
+    left unproven is taken out of the pairing and the rest proven again, until every pair that stays is proven."""
+    folder.mkdir(parents=True, exist_ok=True)
+    old_inputs, old_outputs = write_cut(old, "gold", "old", folder / "gold.v", states)
+    new_inputs, new_outputs = write_cut(new, "gate", "new", folder / "gate.v", states)
+    if old_outputs != new_outputs:
+        difference = sorted(old_outputs ^ new_outputs)
+        raise PatchError(f"{len(difference)} state pins or outputs stand in one netlist only, such as {difference[0]}")
+    unpaired = set()
+    for attempt in range(20):
+        (folder / "unpaired.txt").write_text("".join(f"{name}\n" for name in sorted(unpaired)))
+        (folder / "proof.ys").write_text(
+            f"read_liberty -ignore_miss_func -ignore_miss_dir {liberty}\n"
+            f"read_verilog {folder / 'gold.v'} {folder / 'gate.v'}\n"
+            "flatten gold gate\n"
+            f"equiv_make -blacklist {folder / 'unpaired.txt'} gold gate equiv\n"
+            "hierarchy -top equiv\n"
+            "equiv_simple\n"
+            "equiv_status\n")
+        log = folder / f"proof_{attempt}.log"
+        result = subprocess.run(["yosys", "-q", "-l", str(log), str(folder / "proof.ys")], capture_output=True, text=True)
+        text = log.read_text() if log.exists() else ""
+        total = re.search(r"Found (\d+) \$equiv cells in equiv", text)
+        if result.returncode != 0 or not total:
+            raise PatchError(f"the equivalence proof did not run, see {log}")
+        if int(total.group(1)) != len(old_outputs) - len(unpaired):
+            raise PatchError(f"the proof paired {total.group(1)} of {len(old_outputs) - len(unpaired)} outputs, see {log}")
+        found = set(re.findall(r"Unproven \$equiv \S+: \\(\S+)_gold ", text))
+        counted = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
+        if (counted and int(counted.group(2)) != len(found)) or (not counted and found):
+            raise PatchError(f"the list of unproven pairs in {log} cannot be read")
+        if not found - unpaired:
+            return unpaired
+        unpaired |= found
+    raise PatchError(f"the proof did not settle in 20 rounds, see {folder}")
 
 
 def unit_instances(design, changes):
@@ -255,86 +267,73 @@ def identifier(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-def write_patched_netlist(old, new, cone_cells, changed, roots, path):
-    """The released synthesis with the changed registers' cones taken from the corrected synthesis, the cells that only
-    the old cones used swept out, and the cell and net names of the database edit. Returns the count of swept cells."""
-    loads = {}
-    for cell, (cell_type, pins) in old.netlist.cells.items():
-        for pin in old.model.inputs(cell_type):
-            for bit in pins.get(pin, []):
-                loads.setdefault(old.resolve(bit), set()).add((cell, pin))
-    kept = {old.resolve(right) for _, right in old.netlist.assigns}
-    kept |= {bit for bit, kind in ((b, old.netlist.ports.get(b.split("[")[0])) for b in loads) if kind == "output"}
-    changed_cells = {old.flops[name] for name in changed}
-
-    # the changed registers leave their old cones, and each cell that then drives nothing goes
-    swept = set()
-    pending = [old.resolve(bit) for name in changed for bit in old.netlist.cells[old.flops[name]][1]["D"]]
+def changed_registers(module, old, new, differences):
+    """The registers whose D pins differ, where nothing else of the unit does."""
+    others = sorted(name for name in differences if not re.fullmatch(r"d:.*/D/\d+", name))
+    if others:
+        raise PatchError(f"{module}: {len(others)} outputs or state pins other than D differ, such as "
+                         f"{others[0]}; the patch re-drives the D pins of registers only")
+    changed = sorted({name[2:].rsplit("/", 2)[0] for name in differences})
     for name in changed:
-        loads[pending[changed.index(name)]].discard((old.flops[name], "D"))
-    while pending:
-        net = pending.pop()
-        if net in kept or net not in old.driver or any(cell not in swept for cell, _ in loads.get(net, ())):
-            continue
-        cell = old.driver[net][0]
-        cell_type, pins = old.netlist.cells[cell]
-        if cell in swept or cell in old.states:
-            continue
-        outputs = [old.resolve(bit) for pin in old.model.outputs(cell_type) for bit in pins.get(pin, [])]
-        if any(bit in kept or any(user not in swept for user, _ in loads.get(bit, ())) for bit in outputs):
-            continue
-        swept.add(cell)
-        for pin in old.model.inputs(cell_type):
-            pending.extend(old.resolve(bit) for bit in pins.get(pin, []))
+        if name not in old.flops:
+            raise PatchError(f"{module}: the inputs of {name} differ; the patch re-drives registers only")
+        old_type, new_type = old.netlist.cells[old.flops[name]][0], new.netlist.cells[new.flops[name]][0]
+        if old_type != new_type:
+            raise PatchError(f"{module}: register {name} changes from {old_type} to {new_type}")
+    return changed
 
-    nets = {}
 
-    def net_text(bit):
-        bit = new.resolve(bit)
-        if bit.startswith("const:"):
-            return f"1'b{bit[-1]}"
-        if bit not in new.driver:
-            base = bit.split("[")[0]
-            return bit if base in new.netlist.widths else identifier(bit)
-        cell, pin, _ = new.driver[bit]
-        if cell in new.states:
-            return old.netlist.raw_pins[old.flops[register_name(cell)]][pin]
-        if bit not in nets:
-            nets[bit] = f"feco_net_{len(nets)}"
-        return nets[bit]
+def selftest(model, liberty, folder):
+    """The proof and the stop rules on the released capture against copies of itself with one cell changed."""
+    netlist_path = folder / "capture_old" / "1_synth.v"
+    if not netlist_path.is_file():
+        raise PatchError(f"no synthesis of capture alone at {netlist_path}; run the patch first")
+    old = Graph(Netlist(netlist_path), model)
+    swap = {f"sky130_fd_sc_hd__{a}_{drive}": f"sky130_fd_sc_hd__{b}_{drive}"
+            for a, b in (("nand2", "nor2"), ("nor2", "nand2"), ("inv", "buf")) for drive in (1, 2, 4)}
 
-    blocks = []
-    for cell in sorted(cone_cells):
-        cell_type, pins = new.netlist.cells[cell]
-        connections = []
-        for pin in sorted(pins):
-            texts = [net_text(bit) for bit in pins[pin]]
-            connections.append(f"    .{pin}({texts[0] if len(texts) == 1 else '{ ' + ', '.join(texts) + ' }'})")
-        blocks.append(f"  {cell_type} feco_{cell.strip('_')} (\n" + ",\n".join(connections) + "\n  );")
-    drives = {old.flops[name]: net_text(roots[name][0]) for name in changed}
+    def altered(nets, avoid):
+        """A copy whose first NAND2, NOR2 or inverter in the cone of the nets, and outside that of avoid, is changed."""
+        cells = sorted(old.cone(nets)[0] - old.cone(avoid)[0])
+        for cell in cells:
+            if old.netlist.cells[cell][0] in swap:
+                copy = Graph(Netlist(netlist_path), model)
+                cell_type, pins = copy.netlist.cells[cell]
+                copy.netlist.cells[cell] = (swap[cell_type], pins)
+                return copy, cell
+        raise PatchError("no cell to change in the self-test")
 
-    lines = list(old.netlist.lines)
-    skip = set()
-    for cell in swept:
-        start, end = old.netlist.spans[cell]
-        skip.update(range(start, end + 1))
-    for cell, text in drives.items():
-        start, end = old.netlist.spans[cell]
-        for number in range(start, end + 1):
-            if re.match(r"^\s+\.D\(", lines[number]):
-                lines[number] = re.sub(r"\.D\(.*\)", f".D({text})", lines[number])
-    first_cell = min(start for start, _ in old.netlist.spans.values())
-    end_module = max(number for number, line in enumerate(lines) if line.strip() == "endmodule")
-    out = []
-    for number, line in enumerate(lines):
-        if number == first_cell:
-            out.extend(f"  wire {name};" for name in sorted(nets.values(), key=lambda name: int(name.rsplit("_", 1)[1])))
-        if number == end_module:
-            out.extend(blocks)
-        if number not in skip:
-            out.append(line)
-    Path(path).write_text("\n".join(out))
-    return len(swept)
+    def pins_of(pin):
+        return [bit for cell in sorted(old.states) for bit in old.netlist.cells[cell][1].get(pin, [])]
+
+    macro_inputs = [bit for cell in sorted(old.states) if old.netlist.cells[cell][0] in model.macros
+                    for pin in model.inputs(old.netlist.cells[cell][0]) for bit in old.netlist.cells[cell][1].get(pin, [])]
+
+    outputs = [bit for port, kind in old.netlist.ports.items() if kind == "output"
+               for bit in bits(port, old.netlist.widths)]
+    cases = [
+        ("a D pin", altered(pins_of("D"), outputs + macro_inputs), None),
+        ("an output port", altered(outputs, pins_of("D") + macro_inputs), "outputs or state pins other than D differ"),
+        ("an SRAM input", altered(macro_inputs, pins_of("D") + outputs), "outputs or state pins other than D differ"),
+    ]
+    failures = 0
+    if proven_differences(old, old, folder / "selftest_same", liberty):
+        print("feco patch selftest: FAIL, a netlist differs from itself")
+        failures += 1
+    for label, (copy, cell), expected in cases:
+        differences = proven_differences(old, copy, folder / f"selftest_{label.replace(' ', '_')}", liberty)
+        try:
+            changed = changed_registers("capture", old, copy, differences)
+            outcome = f"accepted, {len(changed)} registers changed"
+            good = expected is None and changed
+        except PatchError as error:
+            outcome = f"stopped: {error}"
+            good = expected is not None and expected in str(error)
+        print(f"feco patch selftest: {cell} changed in the cone of {label}: {outcome} -> {'as it must' if good else 'WRONG'}")
+        failures += not good
+    if failures:
+        sys.exit(f"feco patch selftest: {failures} cases wrong")
+    print("feco patch selftest: the proof found no change in a netlist against itself, and each changed cell as it must")
 
 
 def main():
@@ -347,11 +346,11 @@ def main():
     parser.add_argument("--table", default="build/tds_sync_eco/reports/eco_replacements.txt")
     parser.add_argument("--banned", default="build/kit_update/banned_cells.txt")
     parser.add_argument("--work", default="build/tds_sync_feco/patch")
-    parser.add_argument("--patched-netlist", default="build/tds_sync_feco/1_synth_patched.v")
     parser.add_argument("--liberty", default=os.path.expandvars(
         "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"))
     parser.add_argument("--macro-liberty", default=os.path.expandvars(
         "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"))
+    parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -360,6 +359,9 @@ def main():
         changes = json.loads(Path(arguments.changes).read_text())
         design = json.loads(Path(arguments.design).read_text())
         model = Model(arguments.liberty, arguments.macro_liberty)
+        if arguments.selftest:
+            selftest(model, arguments.liberty, work)
+            return
         table = replacement_table(arguments.table)
         banned = set(Path(arguments.banned).read_text().split())
         if not banned:
@@ -368,7 +370,7 @@ def main():
         new = Graph(Netlist(arguments.new_netlist), model)
         report = []
 
-        # changed registers, from each patched unit synthesized alone before and after
+        # changed registers, from each patched unit synthesized alone before and after and compared by proof
         changed_full = []
         for module, (instance, connections) in unit_instances(design, changes).items():
             unit_old = Graph(Netlist(synthesize_unit(module, arguments.design, work / f"{module}_old")), model)
@@ -378,10 +380,11 @@ def main():
             if added or removed:
                 raise PatchError(f"{module}: {len(added)} registers added and {len(removed)} removed (such as "
                                  f"{(added + removed)[0]}); the patch handles changed registers only")
-            changed = sorted(differing_registers(unit_old, unit_new, sorted(unit_old.flops), ROUNDS))
+            differences = proven_differences(unit_old, unit_new, work / f"{module}_proof", arguments.liberty)
+            changed = changed_registers(module, unit_old, unit_new, differences)
             report.append(f"unit {module} ({instance}): {len(unit_old.netlist.cells)} cells before, "
                           f"{len(unit_new.netlist.cells)} after, {len(unit_old.flops)} registers, "
-                          f"{len(changed)} with a changed next state")
+                          f"{len(changed)} with a changed next state; outputs and other state pins proven equal")
             for name in changed:
                 full = full_name(name, instance, connections, unit_new, new.flops)
                 if full not in old.flops:
@@ -396,7 +399,7 @@ def main():
         cone_cells, leaves = new.cone([bit for nets in roots.values() for bit in nets])
         old_cells, _ = old.cone([bit for name in changed_full for bit in old.netlist.cells[old.flops[name]][1]["D"]])
 
-        # every leaf register must be the released one: same kind and the same next state on random patterns
+        # every leaf register must be the released one, as the same cell
         leaf_registers = set()
         for net in leaves:
             if net.startswith("const:"):
@@ -413,10 +416,19 @@ def main():
             if name not in old.flops or old.netlist.cells[old.flops[name]][0] != new.netlist.cells[cell][0]:
                 raise PatchError(f"cone leaf register {name} is not in the released netlist as the same cell")
             leaf_registers.add(name)
-        moved = differing_registers(old, new, sorted(leaf_registers - set(changed_full)), LEAF_ROUNDS)
-        if moved:
-            raise PatchError(f"{len(moved)} leaf registers of the cones differ from the released ones, such as "
-                             f"{sorted(moved)[0]}")
+
+        # in the whole synthesis, the leaf registers keep their next state and the changed ones change D alone
+        expected = {f"d:{name}/D/{index}" for name in changed_full
+                    for index in range(len(old.netlist.cells[old.flops[name]][1]["D"]))}
+        differences = proven_differences(old, new, work / "design_proof", arguments.liberty,
+                                         leaf_registers | set(changed_full))
+        beyond = sorted(differences - expected)
+        if beyond:
+            raise PatchError(f"{len(beyond)} pins of the cones' registers differ in the whole synthesis beyond the "
+                             f"changed registers' D pins, such as {beyond[0]}")
+        report.append(f"whole synthesis: {len(leaf_registers | set(changed_full))} registers of the cones compared, "
+                      f"{len(differences)} of the changed registers' {len(expected)} D pins differ, every other "
+                      f"pin proven equal")
 
         # patch file for the database edit
         lines = []
@@ -449,12 +461,6 @@ def main():
         for name in changed_full:
             lines.append(f"drive {database_name(old.flops[name])} D {net_of(roots[name][0])}")
         (work / "patch.txt").write_text("\n".join(lines) + "\n")
-
-        # The corrected synthesis as the patch composes it, the reference of the level's equivalence check. A fresh flat
-        # synthesis splits some memories into registers under other names than the released one did.
-        swept = write_patched_netlist(old, new, cone_cells, changed_full, roots, arguments.patched_netlist)
-        report.append(f"patched netlist {arguments.patched_netlist}: {swept} cells of the released synthesis swept, "
-                      f"{len(cone_cells)} added")
 
         report.append(f"new cones: {len(cone_cells)} cells from {arguments.new_netlist}, {len(nets)} nets, "
                       f"{len(leaves)} leaves ({len(leaf_registers)} registers)")

@@ -1,4 +1,4 @@
-"""Flat gate-level netlists as Yosys writes them, and the cell functions of their Liberty files."""
+"""Flat gate-level netlists as Yosys writes them, and the pins of their Liberty cells."""
 import re
 
 INSTANCE = re.compile(r"^\s+(\S+)\s+(\\\S+|\S+)\s+\(\s*$")
@@ -134,27 +134,3 @@ def liberty_pins(paths):
                 if re.match(r'^(ff|latch|statetable)\s*\(', stripped) and cell:
                     sequential.add(cell)
     return directions, sequential
-
-
-def liberty_functions(path):
-    """Output functions of the combinational cells, as Python expressions on the pin names."""
-    functions = {}
-    cell = None
-    pin = None
-    with open(path) as channel:
-        for line in channel:
-            stripped = line.strip()
-            match = re.match(r'^cell\s*\(\s*"?([^")]+)"?\s*\)', stripped)
-            if match:
-                cell = match.group(1)
-                continue
-            match = re.match(r'^pin\s*\(\s*"?([^")]+)"?\s*\)', stripped)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'^function\s*:\s*"([^"]*)"\s*;', stripped)
-            if match and cell and pin:
-                text = match.group(1)
-                expression = re.sub(r"\s+", " ", text.replace("!", " ~").replace("*", "&").replace("+", "|"))
-                functions.setdefault(cell, {})[pin] = expression
-    return functions

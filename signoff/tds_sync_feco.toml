@@ -1,11 +1,9 @@
 include = "signoff/tds_sync_feco.limits.toml"
 design = "build/tds_sync_feco/design.json"
 
-# The reference of equiv is the corrected RTL's synthesis as the patch composes it: the released synthesis with the
-# changed registers' cones from the corrected RTL's synthesis. A fresh flat synthesis splits the memory of tf_unit's
-# current_estimate into registers under other names, which the check does not pair; rtl compares with the corrected RTL.
+# equiv compares the layout with the corrected RTL's own synthesis, which the patch does not write
 [files]
-synth = "build/tds_sync_feco/1_synth_patched.v"
+synth = "build/tds_sync_feco/1_synth.v"
 odb = "build/tds_sync_feco/6_final.odb"
 gds = "build/tds_sync_feco/6_final.gds"
 
@@ -618,3 +616,9 @@ sources.VSS = [
   ["met5", 0.800, 2061.760], ["met5", 2935.380, 2061.760],
   ["met5", 0.800, 2088.960], ["met5", 2935.380, 2088.960],
 ]
+
+# a layout that lacks one driver of the patch must fail equiv
+[[fault]]
+name = "dropped_patch_driver"
+build = "openroad -no_init -no_splash -exit tests/faults/drop_patch_driver.tcl"
+fails = "equiv"
