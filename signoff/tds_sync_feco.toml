@@ -21,12 +21,13 @@ name = "ff_n40C_1v95"
 rcx = "build/kit_update/rules.openrcx.sky130A.min.calibre"
 
 # The patch starts from the kit-update database and changes the function, so logic is not kept. Every start cell
-# keeps its place except those that the patch removed or moved.
+# keeps its place except the cells of the cones that the patch sweeps, which go, and resized cells, which may move as
+# far as the kit-update level allows.
 [frozen]
 start = "build/tds_sync_eco/6_final.odb"
 keep = ["ports", "pins", "outline", "placement"]
 reason = "the patch replaces the changed cones of the sample counter and removes the cells that they no longer use, and its repair moves some neighbours"
-# written by scripts/feco_frozen.py from both databases: start cells that the patch removed or moved
+# written by scripts/feco_frozen.py from both databases: start cells that the patch's sweep removed, and resized cells that moved at most 40.8 um
 except = [
   "_082005_",
   "_082007_",

@@ -109,7 +109,7 @@ proc sweep_dead {nets} {
 
 # flip-flops, latches and clock gates of the kit, by name
 proc sequential_cell {inst} {
-  return [regexp {__(s?e?df|s?dl|s?dlclkp)} [[$inst getMaster] getName]]
+  return [regexp {__(s?e?df|dlx|dlr|s?dlclkp)} [[$inst getMaster] getName]]
 }
 
 # every output of the cell drives nothing
