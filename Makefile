@@ -21,7 +21,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-frozen-selftest feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses bench-misses-feco sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -604,17 +604,23 @@ $(FECO_BUILD)/reports/6_final.png: $(FECO_BUILD)/6_final.odb flow/lib/image.tcl 
 $(FECO_BUILD)/6_final.v: $(FECO_BUILD)/6_final.odb scripts/write_netlist.tcl
 	$(call run,NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl,6_final_netlist)
 
-# the functional ECO level's [frozen] exceptions, from both databases
-feco-frozen: $(ECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.odb
+# the functional ECO level's [frozen] exceptions, from both databases and the cones that the patch sweeps
+feco-frozen: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb
 	python3 scripts/feco_frozen.py
 
-# cells added, removed, resized and moved and nets routed again by the functional ECO, held to its patch
-feco-check: $(FECO_BUILD)/6_final.odb
+# the list must leave out a resized cell moved 100 um, a cell removed outside the swept cones and a cell moved with
+# its master, and list a resized cell moved 10 um
+feco-frozen-selftest: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb
+	python3 scripts/feco_frozen.py --selftest
+
+# cells added, removed, resized and moved, banned cells and nets routed again by the functional ECO, held to its patch
+feco-check: $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.v $(BANNED_CELLS)
 	python3 scripts/feco_check.py
 
-# the check must fail on an unchanged cell moved, a cell removed outside the cones, a repair buffer away from them and
-# a patch cell missing
-feco-check-selftest: $(FECO_BUILD)/6_final.odb
+# the check must fail on an unchanged cell moved, a cell removed outside the cones, a repair buffer away from them, a
+# patch cell missing, a resized cell moved 100 um, a banned cell, a swept cell left in, a netlist of another database,
+# a drive of a register that the netlist lacks and an unparsed or missing netlist
+feco-check-selftest: $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.v $(BANNED_CELLS)
 	python3 scripts/feco_check.py --selftest
 
 # reference model check and the generated cases
@@ -646,10 +652,16 @@ frozen-rtl-selftest:
 
 # Bench cases that the RTL fails, kept out of the sign-off runs because a failing run stops the coverage and mutant
 # checks. Each stands in signoff/pending until its RTL fix lands, and then joins the runs.
-BENCH_MISSES := period_lower period_range align_behind_commit
+BENCH_MISSES := period_lower period_range align_behind_commit align_lower_commit
 
 bench-misses:
 	@failed=0; for name in $(BENCH_MISSES); do scripts/bench_case.sh $$name || failed=1; done; exit $$failed
+
+# the same cases on the corrected RTL, which must pass every one of them
+bench-misses-feco: $(FECO_BUILD)/design.json
+	@failed=0; for name in $(BENCH_MISSES); do \
+	  DESIGN_JSON=$(FECO_BUILD)/design.json BENCH_OUT=build/bench_feco scripts/bench_case.sh $$name || failed=1; done; \
+	  exit $$failed
 
 # one reset with unknown start values, in Icarus Verilog
 four-state:

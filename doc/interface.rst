@@ -549,7 +549,7 @@ Where requests meet
      - in the databases of releases 1.0 and 1.0.1 only, the counter is brought into range by one subtraction of ``PERIOD`` a chip, so for (counter - ``PERIOD``) / (``PERIOD`` - 1) chips, rounded down, it stays at or above ``PERIOD`` and reads so in the status; a region start or a step that the block specification places in those chips is missed, and the count then equals the specification's. The corrected RTL numbers the next chip modulo ``PERIOD``, and its count can take up to eight more cycles while the sum is reduced
    * - sample counter
      - ``ALIGN`` whose header directly follows the header of a ``COMMIT`` that applies at once and changes ``PERIOD``
-     - the offset is reduced modulo the ``PERIOD`` in force before the commit, so a negative offset o numbers the next chip (c + 1 + o + that ``PERIOD``) mod ``PERIOD`` and not ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``; an ``ALIGN`` sent one chip after the ``COMMIT`` is reduced modulo the new ``PERIOD``
+     - in the databases of releases 1.0 and 1.0.1, and at the closed and kit-update levels of 1.1, the offset is checked against and reduced modulo the ``PERIOD`` in force before the commit, so a negative offset o numbers the next chip (c + 1 + o + that ``PERIOD``) mod ``PERIOD`` and not ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``; an ``ALIGN`` sent one chip after the ``COMMIT`` is reduced modulo the new ``PERIOD``. The corrected RTL checks and reduces the offset with the new ``PERIOD``
    * - window complete
      - a measurement still running
      - the new measurement is skipped, ``overrun_count`` is incremented, and the previous serving-cell taps are cleared

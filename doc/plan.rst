@@ -503,6 +503,8 @@ A change of function after release is made on the kit-update database, under the
 
 The first such change corrects the sample counter (section Sample counter and capture). After a ``COMMIT`` that lowers ``PERIOD``, the sum of the counter, the pending ``ALIGN`` offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until a single subtraction brings it into range. ``PERIOD`` is at least 256, so the sum, below 2^17, needs at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips.
 
+The second change follows the interface manual, section Packets, for an ``ALIGN`` directly behind a ``COMMIT`` that applies at once. ``PERIOD`` changes at the end of the cycle in which the commit is applied, while the parser checks the offset's range a cycle before and ``capture`` reduces the offset in that cycle, both with the old ``PERIOD``. ``cfg`` therefore drives a new output ``period_next``, which is the shadow ``PERIOD`` in the cycle before a commit is applied and in the cycle of the commit, and the active ``PERIOD`` otherwise. The parser's range check and ``capture``'s reduction of the offset read it, and the sample counter keeps reading ``PERIOD``. The change adds no register, only a 16-bit multiplexer selected by registers, and the top module connects the new port (eco/align_period.patch, on ``cfg``, ``capture`` and the top module, applied after eco/period_lower.patch).
+
 ``scripts/feco_patch.py`` derives the patch:
 
 1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Both netlists are cut at their state cells into combinational modules whose ports are the unit's ports, the outputs of its registers, clock gates and SRAMs, and every input pin of those cells, and Yosys (``equiv_simple``) proves each output of the one equal to the same output of the other. That command uses the other pairs as cut points, so a pair that it cannot prove is taken out of the pairing and the rest proven again, until every pair that is left has been proven. The pins left unproven are the change. The script stops when one of them is an output of the unit, an SRAM input or a register pin other than ``D``, or when a changed register changes its cell.
@@ -511,8 +513,8 @@ The first such change corrects the sample counter (section Sample counter and ca
 
 The level's ``equiv`` check compares the layout with ``build/tds_sync_feco/1_synth.v``, which the patch script reads but never writes, and ``rtl`` compares it with the corrected RTL. A ``[[fault]]`` of the level's configuration disconnects, in a copy of the final database, the driver of one net that the patch puts on a register's ``D`` pin, and ``equiv`` must fail on it.
 
-The script stops on an added or removed register, which a patch of this kind does not handle. The corrected ``capture`` adds none.
+A unit may gain ports and lose none. Its new outputs are not compared, and where the top module is patched or a unit has a new port, the top's own logic is synthesized with every unit below it a black box (``SYNTH_BLACKBOX``) and compared in the same way, so that the top may only connect the new ports. The script stops on an added or removed register, which a patch of this kind does not handle. The corrected RTL adds none. Its patch changes 53 registers: 35 for the sample counter, the 16 bits of ``align_shift`` in ``capture``, and ``align_valid`` and ``packet_error`` of the parser.
 
 ``flow/tds_sync/feco.tcl`` applies the patch to the kit-update database. It disconnects the changed registers' inputs and removes every combinational cell, with its antenna diodes, that then drives nothing, up the old cones. The new cells start at the mean of the pins that they connect to, and the global placer then spreads them over the free sites around that point with every other cell fixed, because the means pile them up where the old cones stood and global routing overflowed there. The legalizer then moves only the new and resized cells. Repair follows in ``func`` with the kit-update database's extraction for the unchanged nets and placement estimates for the others, then hold and removal in ``shift`` and a last check of ``func`` in sessions of their own. The global router takes the new nets and those whose wires were removed, the detailed router routes them on the routed database, and fill and extraction follow with the update's rules, as in the kit-update ECO.
 
-``scripts/feco_check.py`` (``make feco-check``) counts the changes against the kit-update database and fails when a removed cell is not one that the patch swept, when an unchanged cell moved, when a cell of the patch is missing, or when a repair change reaches no patched cone through a net. ``make feco-frozen`` writes the level's ``[frozen]`` exceptions, the start cells that the patch removed or that moved.
+``scripts/feco_check.py`` (``make feco-check``) counts the changes against the kit-update database. It does not take the swept cells from the flow's own list. It works them out again from the kit-update database's netlist and the patch's drive lines, as the combinational cells, buffers and repair cells among them, that drive nothing live once the changed registers leave their old inputs. The check fails when a removed cell is not among them or one of them is still in the final database. It also fails when an unchanged cell moved, when a resized cell moved more than 40.8 um (the bound of the kit-update level), when the final database holds an instance of a banned master, when a cell of the patch is missing, when a repair change reaches no patched cone through a net, or when either netlist does not hold the cells of its database. ``make feco-frozen`` writes the level's ``[frozen]`` exceptions, which are the removed cells of the swept cones and the resized cells that moved within the bound. A cell removed outside the cones, a cell that moved with its master and a resized cell past the bound are left out, so that the frozen check of the sign-off fails on them as well, and the script exits with an error. ``make feco-check-selftest`` and ``make feco-frozen-selftest`` show both failing on such edits of the real databases.

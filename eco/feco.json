@@ -1,6 +1,9 @@
 {
   "patches": [
-    {"file": "rtl/capture.sv", "patch": "eco/period_lower.patch"}
+    {"file": "rtl/capture.sv", "patch": "eco/period_lower.patch"},
+    {"file": "rtl/cfg.sv", "patch": "eco/align_period.patch"},
+    {"file": "rtl/tds_sync.sv", "patch": "eco/align_period.patch"},
+    {"file": "rtl/capture.sv", "patch": "eco/align_period.patch"}
   ],
   "plusargs": [
     "+case=workload",
@@ -13,7 +16,7 @@
     "+case=early",
     "+case=phase",
     "+case=code_rewrite",
-    "+case=align",
+    "+case=align_commit",
     "+case=commit_period"
   ]
 }

@@ -675,7 +675,7 @@ def case_code_rewrite():
     return build("code_rewrite", 20, 4, 6700, script, transmitters=transmitters)
 
 
-def case_align():
+def alignment():
     def transmitters(rng, values, numbers):
         serving = Transmitter(numbers[0], anchor(values, 100), random_paths(rng, [16 + 2, 16 + 20], [0.7, 0.3]))
         neighbour = Transmitter(numbers[1], anchor(values, 105), random_paths(rng, [16], [1.0]), 0.5)
@@ -694,7 +694,45 @@ def case_align():
         run.require(run.model.abandon_count == 1, "region abandoned")
         yield run.after_window(3, AFTER)
         run.send(status_request(), "status")
-    return build("align", 21, 2, 8700, script, transmitters=transmitters)
+    return Scenario(21, 2, 8700, script, transmitters=transmitters)
+
+
+def align_behind_commit():
+    # the commit raises PERIOD to 65535 at once, and the ALIGN of -222 right behind it numbers the next chip 65316
+    def script(run, settings):
+        run.ready("jd", ("high",))
+        run.ready("out", ("high",))
+        run.send(configuration(settings), "configuration")
+        yield run.at(19)
+        run.send(commit() + align(-222), "commit that raises the period, and a negative ALIGN right behind it")
+        aligned = len(run.model.chip_numbers)
+        yield run.at(40)
+        run.send(status_request(), "status")
+        number = run.model.chip_numbers[aligned][1]
+        run.require(number == 65316, f"first chip after the ALIGN numbered {number}")
+    return Scenario(25, 1, 400, script, PERIOD=65535)
+
+
+def align_lower_commit():
+    # The commit lowers PERIOD to 4000 at once, and the ALIGN of -3000 right behind it numbers the next chip 1003.
+    # PERIOD 4000 does not divide 6400, which puts an offset wrapped by the old PERIOD 2400 chips off. That count stays
+    # under 4000 and needs no reduction, which keeps the fault of period_lower out of this case.
+    def script(run, settings):
+        run.ready("jd", ("high",))
+        run.ready("out", ("high",))
+        run.send(configuration(settings), "configuration")
+        yield run.at(19)
+        run.send(commit() + align(-3000), "commit that lowers the period, and a negative ALIGN right behind it")
+        aligned = len(run.model.chip_numbers)
+        yield run.at(40)
+        run.send(status_request(), "status")
+        number = run.model.chip_numbers[aligned][1]
+        run.require(number == 1003, f"first chip after the ALIGN numbered {number}")
+    return Scenario(26, 1, 400, script, PERIOD=4000)
+
+
+def case_align():
+    return alignment().build("align")
 
 
 def unaligned_commit():
@@ -835,16 +873,14 @@ def case_period_range():
     return period_range().build("period_range")
 
 
-def case_commit_period():
-    # Each scenario runs with its own case's stimulus and commands. The second and third start behind a reset of both
-    # domains, which stands in for the power-on reset, and the reset waits until the scenario before has run its
+def combined(name, scenarios):
+    # Each scenario runs with its own case's stimulus and commands. Every one after the first starts behind a reset of
+    # both domains, which stands in for the power-on reset, and the reset waits until the scenario before has run its
     # case's length and END cycles, so that each word that its case expects is compared before the reset.
-    scenarios = [("unaligned_commit", unaligned_commit()), ("period_lower", period_lower()),
-                 ("period_range", period_range())]
     settle = END_CYCLES // CYCLES_PER_WORD
 
     def script(run):
-        for index, (name, scenario) in enumerate(scenarios):
+        for index, (label, scenario) in enumerate(scenarios):
             # reset of both domains, with room for it
             if index:
                 end = run.length
@@ -859,25 +895,29 @@ def case_commit_period():
             settings, words = scenario.stimulus()
             run.words = run.words[:start] + [0] * (start - len(run.words)) + words
             run.length = start + scenario.length
-            yield from scenario.script(Segment(run, name, start), settings)
+            yield from scenario.script(Segment(run, label, start), settings)
 
-    run = Run("commit_period", [], 0)
+    run = Run(name, [], 0)
     run.execute(script)
     return run
 
 
+def case_commit_period():
+    return combined("commit_period", [("unaligned_commit", unaligned_commit()), ("period_lower", period_lower()),
+                                      ("period_range", period_range())])
+
+
 def case_align_behind_commit():
-    # the commit raises PERIOD to 65535 at once, and the ALIGN of -222 right behind it numbers the next chip 65316
-    def script(run, settings):
-        run.ready("jd", ("high",))
-        run.ready("out", ("high",))
-        run.send(configuration(settings), "configuration")
-        yield run.at(19)
-        run.send(commit() + align(-222), "commit that raises the period, and a negative ALIGN right behind it")
-        yield run.at(40)
-        run.send(status_request(), "status")
-        run.require(run.model.chip_numbers[3][1] == 65316, f"chip 3 numbered {run.model.chip_numbers[3][1]}")
-    return build("align_behind_commit", 25, 1, 400, script, PERIOD=65535)
+    return align_behind_commit().build("align_behind_commit")
+
+
+def case_align_lower_commit():
+    return align_lower_commit().build("align_lower_commit")
+
+
+def case_align_commit():
+    return combined("align_commit", [("align", alignment()), ("align_behind_commit", align_behind_commit()),
+                                     ("align_lower_commit", align_lower_commit())])
 
 
 CASES = {
@@ -896,7 +936,9 @@ CASES = {
     "period_lower": case_period_lower,
     "period_range": case_period_range,
     "align_behind_commit": case_align_behind_commit,
+    "align_lower_commit": case_align_lower_commit,
     "commit_period": case_commit_period,
+    "align_commit": case_align_commit,
 }
 
 

@@ -4,6 +4,8 @@ with those copies and the ECO's bench runs."""
 import argparse
 import json
 import os
+import re
+import shutil
 import subprocess
 import sys
 
@@ -20,7 +22,7 @@ def main():
     with open(arguments.design) as channel:
         design = json.load(channel)
 
-    # patched copies, refused on any offset, fuzz or reject
+    # fresh copies of the released files
     replaced = {}
     for entry in changes["patches"]:
         source = entry["file"]
@@ -28,11 +30,21 @@ def main():
             sys.exit(f"feco design: {source} is not an RTL file of {arguments.design}")
         target = os.path.join(arguments.out, source)
         os.makedirs(os.path.dirname(target), exist_ok=True)
-        result = subprocess.run(["patch", "--batch", "--fuzz=0", "--reject-file=-", "--output", os.path.realpath(target), source,
-                                 entry["patch"]], capture_output=True, text=True)
-        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-            sys.exit(f"feco design: {entry['patch']} does not apply exactly to {source}\n{result.stdout}{result.stderr}")
+        shutil.copyfile(source, target)
         replaced[source] = target
+
+    # Patches apply to the copies in the order of their first entries, so a later patch of a file is written against the
+    # file as the earlier ones leave it. A patch is refused on any offset, fuzz or reject, or when the files it changes
+    # differ from those listed with it.
+    for patch in dict.fromkeys(entry["patch"] for entry in changes["patches"]):
+        listed = {entry["file"] for entry in changes["patches"] if entry["patch"] == patch}
+        result = subprocess.run(["patch", "--batch", "--fuzz=0", "--reject-file=-", "--no-backup-if-mismatch", "-p1",
+                                 "-d", os.path.realpath(arguments.out), "-i", os.path.realpath(patch)],
+                                capture_output=True, text=True)
+        patched = set(re.findall(r"^patching file (\S+)", result.stdout, re.M))
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout or patched != listed:
+            sys.exit(f"feco design: {patch} does not apply exactly to {', '.join(sorted(listed))}\n"
+                     f"{result.stdout}{result.stderr}")
 
     design["files"] = [replaced.get(name, name) for name in design["files"]]
     design["bench"]["plusargs"] = changes["plusargs"]

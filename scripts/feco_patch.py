@@ -2,6 +2,7 @@
 """Derives the functional ECO's patch from the corrected RTL: the registers whose next state differs, their new cones
 from the corrected synthesis, and the connections of those cones to the released database."""
 import argparse
+import copy
 import json
 import os
 import re
@@ -89,7 +90,7 @@ def state_key(graph, cell):
     return cell if graph.netlist.cells[cell][0] in graph.model.macros else register_name(cell)
 
 
-def write_cut(graph, module, prefix, path, states=None):
+def write_cut(graph, module, prefix, path, states=None, extra_inputs=(), outputs_kept=None):
     """The logic between the state cells as one combinational module. Ports, state outputs (q:) and state inputs (d:)
     become its ports, and every other net and cell takes the prefix, so that only those ports pair. With a set of
     state names, only those states' inputs and their cones are written, and no output port."""
@@ -142,26 +143,32 @@ def write_cut(graph, module, prefix, path, states=None):
                 outputs.append(identifier(f"out:{bit}"))
                 assigns.append((outputs[-1], bit))
 
+    written = {name.strip().lstrip("\\") for name in outputs}
+    if outputs_kept is not None:
+        assigns = [(name, bit) for name, bit in assigns if name.strip().lstrip("\\") in outputs_kept]
+        outputs = [name for name in outputs if name.strip().lstrip("\\") in outputs_kept]
+    assigns = [f"  assign {name} = {net(bit)};" for name, bit in assigns]
+    inputs |= {identifier(name) for name in extra_inputs}
     lines = [f"module {module} ({', '.join(sorted(inputs) + outputs)});"]
     lines += [f"  input {name};" for name in sorted(inputs)]
     lines += [f"  output {name};" for name in outputs]
     lines += [f"  wire {name};" for name in wires]
-    lines += [f"  assign {name} = {net(bit)};" for name, bit in assigns]
-    lines += cells + ["endmodule", ""]
+    lines += assigns + cells + ["endmodule", ""]
     Path(path).write_text("\n".join(lines))
-    return {name.strip().lstrip("\\") for name in inputs}, {name.strip().lstrip("\\") for name in outputs}
+    return {name.strip().lstrip("\\") for name in inputs}, written
 
 
 def proven_differences(old, new, folder, liberty, states=None):
     """State inputs and outputs whose function differs, or could not be shown equal, between two netlists whose state
-    cells carry the same names. Yosys's equiv_simple proves each pair with the other pairs as cut points, so a pair
-    left unproven is taken out of the pairing and the rest proven again, until every pair that stays is proven."""
+    cells carry the same names, and those that stand in one netlist only. Yosys's equiv_simple proves each pair with
+    the other pairs as cut points, so a pair left unproven is taken out of the pairing and the rest proven again, until
+    every pair that stays is proven."""
     folder.mkdir(parents=True, exist_ok=True)
     old_inputs, old_outputs = write_cut(old, "gold", "old", folder / "gold.v", states)
     new_inputs, new_outputs = write_cut(new, "gate", "new", folder / "gate.v", states)
-    if old_outputs != new_outputs:
-        difference = sorted(old_outputs ^ new_outputs)
-        raise PatchError(f"{len(difference)} state pins or outputs stand in one netlist only, such as {difference[0]}")
+    common = old_outputs & new_outputs
+    write_cut(old, "gold", "old", folder / "gold.v", states, old_inputs | new_inputs, common)
+    write_cut(new, "gate", "new", folder / "gate.v", states, old_inputs | new_inputs, common)
     unpaired = set()
     for attempt in range(20):
         (folder / "unpaired.txt").write_text("".join(f"{name}\n" for name in sorted(unpaired)))
@@ -179,20 +186,20 @@ def proven_differences(old, new, folder, liberty, states=None):
         total = re.search(r"Found (\d+) \$equiv cells in equiv", text)
         if result.returncode != 0 or not total:
             raise PatchError(f"the equivalence proof did not run, see {log}")
-        if int(total.group(1)) != len(old_outputs) - len(unpaired):
-            raise PatchError(f"the proof paired {total.group(1)} of {len(old_outputs) - len(unpaired)} outputs, see {log}")
+        if int(total.group(1)) != len(common - unpaired):
+            raise PatchError(f"the proof paired {total.group(1)} of {len(common - unpaired)} outputs, see {log}")
         found = set(re.findall(r"Unproven \$equiv \S+: \\(\S+)_gold ", text))
         counted = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
         if (counted and int(counted.group(2)) != len(found)) or (not counted and found):
             raise PatchError(f"the list of unproven pairs in {log} cannot be read")
         if not found - unpaired:
-            return unpaired
+            return unpaired, old_outputs - new_outputs, new_outputs - old_outputs
         unpaired |= found
     raise PatchError(f"the proof did not settle in 20 rounds, see {folder}")
 
 
 def unit_instances(design, changes):
-    """Modules of the patched files, with their instance and port connections in the top module."""
+    """Modules of the patched files below the top, with their instance and port connections in the top module."""
     modules = []
     for entry in changes["patches"]:
         text = Path(entry["file"]).read_text()
@@ -206,6 +213,8 @@ def unit_instances(design, changes):
         raise PatchError(f"no RTL file holds the top module {design['top']}")
     units = {}
     for module in modules:
+        if module == design["top"]:
+            continue
         found = re.findall(rf"^\s*{module}\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\((.*?)\);", top_text, re.M | re.S)
         if len(found) != 1:
             raise PatchError(f"module {module} has {len(found)} instances in the top module, and the patch needs one")
@@ -250,16 +259,57 @@ def replacement_table(path):
 
 
 def synthesize_unit(module, design_path, folder):
+    """One unit alone, or with module None the top's own logic with every unit below it a black box."""
     folder.mkdir(parents=True, exist_ok=True)
     setup = folder / "setup.tcl"
     setup.write_text(f"set build_dir {folder}\nset report_dir $build_dir/reports\n")
-    environment = dict(os.environ, SYNTH_TOP=module, DESIGN_JSON=str(design_path), KIT_OVERRIDE=str(setup))
+    environment = dict(os.environ, DESIGN_JSON=str(design_path), KIT_OVERRIDE=str(setup))
+    environment.update({"SYNTH_TOP": module} if module else {"SYNTH_BLACKBOX": "1"})
     with open(folder / "synth.log", "w") as log:
         result = subprocess.run(["yosys", "-c", "flow/lib/synth.tcl"], stdout=log, stderr=subprocess.STDOUT,
                                 env=environment)
     if result.returncode != 0 or not (folder / "1_synth.v").exists():
-        raise PatchError(f"synthesis of {module} alone failed, see {folder}/synth.log")
+        raise PatchError(f"synthesis of {module or 'the top'} alone failed, see {folder}/synth.log")
     return folder / "1_synth.v"
+
+
+def blackbox_model(model, path):
+    """The kit's model with the black boxes of a top's synthesis added as cells that cut the logic."""
+    top = copy.copy(model)
+    top.directions = dict(model.directions)
+    module = None
+    for line in Path(path).read_text().splitlines():
+        if match := re.match(r"^module\s+(\S+)\s*\(", line):
+            module = match.group(1)
+            top.directions[module] = {}
+        elif module and (match := re.match(r"^\s+(input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\S+);", line)):
+            top.directions[module][match.group(2).lstrip("\\")] = match.group(1)
+    boxes = {name for name in top.directions if name not in model.directions}
+    if not boxes:
+        raise PatchError(f"no black box in {path}")
+    top.sequential = model.sequential | boxes
+    top.macros = model.macros | boxes
+    return top
+
+
+def top_changes(model, design_path, corrected_path, work, liberty, new_ports):
+    """Registers of the top's own logic whose D pins differ. The top may connect the units' new ports and nothing else
+    may differ."""
+    graphs = []
+    for side, path in (("old", design_path), ("new", corrected_path)):
+        netlist = synthesize_unit(None, path, work / f"top_{side}")
+        graphs.append(Graph(Netlist(netlist), blackbox_model(model, netlist.with_name("1_synth_blackboxes.v"))))
+    old, new = graphs
+    differences, only_old, only_new = proven_differences(old, new, work / "top_proof", liberty)
+
+    def unit_of(instance):
+        return new.netlist.cells[instance][0].lstrip("\\").split("$")[0] if instance in new.netlist.cells else None
+
+    stray = sorted(name for name in only_new if not (
+        name.startswith("d:") and name[2:].rsplit("/", 2)[1] in new_ports.get(unit_of(name[2:].rsplit("/", 2)[0]), ())))
+    if only_old or stray:
+        raise PatchError(f"the top's connections differ beyond the new unit ports, such as {sorted(only_old) + stray}"[:300])
+    return changed_registers("the top", old, new, differences), only_new
 
 
 def identifier(name):
@@ -317,11 +367,11 @@ def selftest(model, liberty, folder):
         ("an SRAM input", altered(macro_inputs, pins_of("D") + outputs), "outputs or state pins other than D differ"),
     ]
     failures = 0
-    if proven_differences(old, old, folder / "selftest_same", liberty):
+    if any(proven_differences(old, old, folder / "selftest_same", liberty)):
         print("feco patch selftest: FAIL, a netlist differs from itself")
         failures += 1
     for label, (copy, cell), expected in cases:
-        differences = proven_differences(old, copy, folder / f"selftest_{label.replace(' ', '_')}", liberty)
+        differences = proven_differences(old, copy, folder / f"selftest_{label.replace(' ', '_')}", liberty)[0]
         try:
             changed = changed_registers("capture", old, copy, differences)
             outcome = f"accepted, {len(changed)} registers changed"
@@ -372,6 +422,7 @@ def main():
 
         # changed registers, from each patched unit synthesized alone before and after and compared by proof
         changed_full = []
+        new_ports = {}
         for module, (instance, connections) in unit_instances(design, changes).items():
             unit_old = Graph(Netlist(synthesize_unit(module, arguments.design, work / f"{module}_old")), model)
             unit_new = Graph(Netlist(synthesize_unit(module, arguments.corrected_design, work / f"{module}_new")), model)
@@ -380,17 +431,42 @@ def main():
             if added or removed:
                 raise PatchError(f"{module}: {len(added)} registers added and {len(removed)} removed (such as "
                                  f"{(added + removed)[0]}); the patch handles changed registers only")
-            differences = proven_differences(unit_old, unit_new, work / f"{module}_proof", arguments.liberty)
+            lost = sorted(set(unit_old.netlist.ports) - set(unit_new.netlist.ports))
+            if lost:
+                raise PatchError(f"{module}: port {lost[0]} is removed; the patch adds ports only")
+            new_ports[module] = set(unit_new.netlist.ports) - set(unit_old.netlist.ports)
+            differences, only_old, only_new = proven_differences(unit_old, unit_new, work / f"{module}_proof",
+                                                                 arguments.liberty)
+            stray = sorted(only_old | {name for name in only_new
+                                       if not (name.startswith("out:") and name[4:].split("[")[0] in new_ports[module])})
+            if stray:
+                raise PatchError(f"{module}: {len(stray)} state pins stand in one netlist only, such as {stray[0]}")
             changed = changed_registers(module, unit_old, unit_new, differences)
             report.append(f"unit {module} ({instance}): {len(unit_old.netlist.cells)} cells before, "
                           f"{len(unit_new.netlist.cells)} after, {len(unit_old.flops)} registers, "
-                          f"{len(changed)} with a changed next state; outputs and other state pins proven equal")
+                          f"{len(changed)} with a changed next state, new ports {sorted(new_ports[module]) or 'none'}; "
+                          f"outputs and other state pins proven equal")
             for name in changed:
                 full = full_name(name, instance, connections, unit_new, new.flops)
                 if full not in old.flops:
                     raise PatchError(f"register {full} is not in the released netlist")
                 changed_full.append(full)
                 report.append(f"changed {full}")
+
+        # the top's own logic, where a patch of the top or a new port can change it
+        patched_files = {entry["file"] for entry in changes["patches"]}
+        top_file = [path for path in design["files"]
+                    if re.search(rf"^module\s+{design['top']}\b", Path(path).read_text(), re.M)]
+        if set(top_file) & patched_files or any(new_ports.values()):
+            changed, joined = top_changes(model, arguments.design, arguments.corrected_design, work, arguments.liberty,
+                                          new_ports)
+            report.append(f"top: {len(changed)} registers of its own logic changed, {len(joined)} new unit pins "
+                          f"connected; every other connection proven equal")
+            for name in changed:
+                if name not in old.flops:
+                    raise PatchError(f"register {name} is not in the released netlist")
+                changed_full.append(name)
+                report.append(f"changed {name}")
         if not changed_full:
             raise PatchError("no register of the patched units changes its next state")
 
@@ -420,9 +496,9 @@ def main():
         # in the whole synthesis, the leaf registers keep their next state and the changed ones change D alone
         expected = {f"d:{name}/D/{index}" for name in changed_full
                     for index in range(len(old.netlist.cells[old.flops[name]][1]["D"]))}
-        differences = proven_differences(old, new, work / "design_proof", arguments.liberty,
-                                         leaf_registers | set(changed_full))
-        beyond = sorted(differences - expected)
+        differences, only_old, only_new = proven_differences(old, new, work / "design_proof", arguments.liberty,
+                                                             leaf_registers | set(changed_full))
+        beyond = sorted((differences - expected) | only_old | only_new)
         if beyond:
             raise PatchError(f"{len(beyond)} pins of the cones' registers differ in the whole synthesis beyond the "
                              f"changed registers' D pins, such as {beyond[0]}")

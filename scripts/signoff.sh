@@ -243,6 +243,7 @@ step kit_margin make kit-margin
 step eco_check make eco-check
 step feco_check make feco-check
 step bench_misses make bench-misses
+step bench_misses_feco make bench-misses-feco
 
 # an own check that fails under its row in signoff/pending is open, as the command's OPEN
 open=()

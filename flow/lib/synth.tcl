@@ -36,6 +36,11 @@ read_liberty -lib $sram_lib
 read_slang {*}$slang_args {*}[dict get $manifest files]
 hierarchy -check -top $top
 
+# the top's own logic alone, with every unit below it a black box, for the functional ECO's comparison
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  blackbox =* =$top %d
+}
+
 # synchronizer flops, by their wrapper modules, before the hierarchy goes
 setattr -set tds_sync_synchronizer 1 sync_2ff*/t:*dff* reset_sync*/t:*dff*
 
@@ -123,3 +128,6 @@ puts $channel "macros $count(macros)"
 close $channel
 tee -q -o $build_dir/1_synth.synchronizers select -list a:tds_sync_synchronizer
 write_verilog -noattr -noexpr -nohex -nodec $output
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  write_verilog -blackboxes -noattr [file rootname $output]_blackboxes.v
+}
