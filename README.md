@@ -59,7 +59,7 @@ make signoff
 
 rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the stage on the routed database that resizes clock and SRAM input drivers and repairs hold in `func` and then hold and removal in `shift` with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, into `build/kit_update/`), the kit-update ECO (`make eco`, in `build/tds_sync_eco/`) and the functional ECO on the kit-update database (`make feco`, in `build/tds_sync_feco/`). It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) while the kit-update ECO is built, on the cores that the build leaves, then writes that level's `[frozen]` exceptions (`make eco-frozen`) and runs the kit-update level (`signoff/tds_sync_eco.toml`) while the functional ECO is built, then writes its exceptions (`make feco-frozen`) and runs the functional ECO level (`signoff/tds_sync_feco.toml`) alone. A level's exceptions that differ from the committed ones after they are written fail the run. A level's sign-off run is not repeated while the content of its inputs is unchanged (the tracked sources, the build files that its configuration names and the command's version), so a `make signoff` cut short resumes where it stopped. Then come the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the closed and of the functional ECO's netlist (`make scan-shift`), the four-state reset run of the released and of the corrected RTL (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final databases (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`), recovery and removal in `shift` at every clear and set pin (`make reset-timing`), the minimum reset pulse width at the ports against the integration notes (`make reset-pulse`), each of these three at all three levels, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench cases that the RTL fails (`make bench-misses`, listed in `signoff/pending`), the kit-update ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`) and the functional ECO's change count (`make feco-check`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. `RECORD=1` renews `runs/signoff.csv`.
 
-The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes alone (largest process 14.0 GB) and the own checks 29 minutes. The functional ECO adds about an hour of build beside the kit-update level's sign-off and a third sign-off run, so `make signoff` with three levels takes about seven hours and is expected to finish in a second session, where it resumes.
+The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes after it, with up to twelve threads of other work beside it for about an hour (largest process 14.0 GB) and the own checks 29 minutes. The functional ECO adds about an hour of build beside the kit-update level's sign-off and a third sign-off run, so `make signoff` with three levels takes about seven hours and is expected to finish in a second session, where it resumes.
 
 Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO levels' `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved; `make feco-frozen`: the start cells that the patch removed or moved), which `make signoff` writes before each level's run.
 
