@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), and FX-01 is the functional change that follows release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), RR-15 to RR-19 from a review of release 1.1 before its release run (run r15), and FX-01 and FX-02 are the functional changes that follow release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +281,44 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - FX-01
      - medium
      - Case ``period_lower`` (RR-04): after a ``COMMIT`` that lowers ``PERIOD`` from 6400 to 400 while alignment is lost, with the sample counter at 1299, the released RTL numbers the next chip 900 where the specification gives 100. Case ``period_range`` shows the same at the ends of the range (65535 lowered to 256 at count 65534, status 9434 where 218 is specified).
-     - The corrected RTL (eco/period_lower.patch on ``capture``) reduces the sum of a chip by the largest ``PERIOD`` times a power of two that it holds, one step a cycle and at most eight, before the chip is numbered. The fix reaches the layout as a functional ECO on the kit-update database in level ``tds_sync_feco``, whose patch ``scripts/feco_patch.py`` derives from the corrected RTL's synthesis. The closed and kit-update levels keep the released RTL with these cases as listed misses. Case ``align_behind_commit`` (an ``ALIGN`` directly behind a ``COMMIT`` that changes ``PERIOD``) still departs on the corrected RTL and is listed in ``signoff/pending``.
+     - The corrected RTL (eco/period_lower.patch on ``capture``) reduces the sum of a chip by the largest ``PERIOD`` times a power of two that it holds, one step a cycle and at most eight, before the chip is numbered. The fix reaches the layout as a functional ECO on the kit-update database in level ``tds_sync_feco``, whose patch ``scripts/feco_patch.py`` derives from the corrected RTL's synthesis. The closed and kit-update levels keep the released RTL with these cases as listed misses. Case ``align_behind_commit`` (an ``ALIGN`` directly behind a ``COMMIT`` that changes ``PERIOD``) departed on that corrected RTL too, and FX-02 corrects it.
      - bench run ``commit_period`` on the corrected RTL (passes, with the other eleven runs, coverage 98.34% of lines and 97.50% of branches, mutants 29 of 30 and 19 of 20); the gate-level runs of the ``tds_sync_feco`` level in the release run of 1.1
      - open
+   * - FX-02
+     - medium
+     - Case ``align_behind_commit``: an ``ALIGN`` directly behind a ``COMMIT`` that applies at once and raises ``PERIOD`` from 6400 to 65535 is reduced modulo the old ``PERIOD``, so the status reads 6186 where 65321 is specified, on the released RTL and on the corrected RTL of FX-01. Case ``align_lower_commit`` shows the same for a lowering ``COMMIT`` (3408 where 1008 is specified). ``PERIOD`` changes at the end of the cycle in which the commit is applied, after the parser's range check and ``capture``'s reduction of the offset.
+     - eco/align_period.patch gives ``cfg`` an output ``period_next``, the shadow ``PERIOD`` in the cycle before a commit is applied and in the cycle of the commit, which the range check and the reduction read. No register is added. The closed and kit-update levels keep the released RTL with both cases as listed misses.
+     - bench run ``align_commit`` (``align``, ``align_behind_commit`` and ``align_lower_commit``) on the corrected RTL and ``make bench-misses-feco``, both passing; the gate-level runs of the ``tds_sync_feco`` level in the release run of 1.1
+     - open
+   * - RR-15
+     - high
+     - The functional ECO level's ``equiv`` compared the layout with a netlist that the patch script wrote from the same register list and cones as the patch, so it showed only that the database edit matched the script. The script found changed registers with 12,800 random patterns, which miss a change that acts at one mid-range count about nine times in ten, compared only the unit's registers, and patched ``D`` alone while flagging other pins as changes.
+     - ``equiv`` compares the layout with the corrected RTL's own synthesis. The synthesis script runs the memory passes without widening, so the released and corrected syntheses give every register the same name (both hold the same 9,490 names, where run r15 split ``current_estimate`` of ``tf_unit`` otherwise). The script proves the change with Yosys on netlists cut at their state cells, repeating the proof with each unproven pair unpaired until every pair left is proven, compares the units' outputs and SRAM inputs, and stops on any changed pin but ``D`` or a changed cell of a changed register.
+     - the level's ``[[fault]]`` ``dropped_patch_driver`` (one patch driver disconnected must fail ``equiv``); ``make feco-patch-selftest`` (no change found in a netlist against itself, a changed cell accepted in a ``D`` cone and refused in an output's and an SRAM input's cone); the whole sign-off of the level in the release run of 1.1
+     - open
+   * - RR-16
+     - high
+     - The committed ``[frozen]`` exceptions of the kit-update level (run r13) and of the functional ECO level (run r15) came from databases that the release commit's stages no longer build, so the ``frozen_list`` steps of a clean ``make signoff`` would fail, and no run had built any level with those stages.
+     - A work build of the release candidate through the closed flow, the kit-update ECO and the functional ECO (run r16), with both lists regenerated and committed before the release commit is cloned. Release 1.1 rebuilds the closed and kit-update levels with the 1.1 stages, so their databases differ from release 1.0.1's.
+     - the ``frozen_list`` and ``frozen_list_feco`` steps of the release run of 1.1
+     - open
+   * - RR-17
+     - medium
+     - ``scripts/feco_frozen.py`` listed every removed or moved start cell, so the level's placement check could not fail. ``scripts/feco_check.py`` let resized cells move any distance, read the swept cells from a list that the flow writes, and counted no banned instance.
+     - The list holds only cells of the swept cones and resized cells within the kit-update level's 40.8 um, and the script fails on any other change. The check works the sweep out again from the kit-update netlist and the patch's drive lines, holds the bound and counts banned masters in the final database.
+     - ``make feco-check-selftest`` (11 bad inputs fail, a resized cell moved 100 um and a banned master among them) and ``make feco-frozen-selftest`` (4 cases), both on the databases of run r15
+     - met
+   * - RR-18
+     - medium
+     - The resume rule of ``make signoff`` keyed a level on the index, left out the lock, ``RECORD`` and the tool, kit and flow versions, and wrote into the command's default folder, which a hand run empties, so a later session could report an old verdict.
+     - The key is made from file content and holds the lock, ``RECORD`` and the versions of the command, the tools, the kit and the flow. Each level signs off into ``build/signoff_run/NAME``, and its stamp holds the hash and verdict of ``report.json``, both checked before a level is skipped. The line of a skipped level names that hash.
+     - ``make signoff-resume-selftest`` (16 cases with a stub command, failing on each of seven broken copies of the rule); the second session of the release run of 1.1
+     - open
+   * - RR-19
+     - medium
+     - Nothing ran ``align_behind_commit`` on the corrected RTL, the ``clock_skew_feco`` row said that the functional ECO keeps the closed tree, the verification plan still named two configurations, the README said that the kit-update level's sign-off of run r14 ran alone, and no record showed the RR-10, RR-11 and RR-14 self-tests failing.
+     - FX-02 with its cases in the corrected RTL's runs, the three texts corrected, and the self-tests' failing output recorded in run r16.
+     - ``make function`` on the corrected RTL; the record of run r16
+     - met
 
 Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.
