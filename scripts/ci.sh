@@ -28,6 +28,8 @@ cases_current() {
 step model cases_current
 step frozen_rtl make frozen-rtl
 step function make function
+step bench_misses_feco make bench-misses-feco
+step resume make signoff-resume-selftest
 step four_state make four-state
 step place make place
 step floorplan make check-floorplan
