@@ -499,7 +499,7 @@ That database still holds 6,356 instances of banned cells among the 82,263 of it
 Functional ECO
 --------------
 
-A change of function after release is made on the kit-update database, under the updated kit, in the level ``tds_sync_feco``. The closed and kit-update levels keep the released RTL in ``rtl/``, which ``make frozen-rtl`` holds to the release commit of 1.0.1. The corrected RTL is that RTL with the patches that eco/feco.json lists applied to copies in ``build/tds_sync_feco/rtl/`` (``scripts/feco_design.py``, which refuses a patch that needs an offset or fuzz), and ``build/tds_sync_feco/design.json`` names those copies and the level's bench runs.
+A change of function after release is made on the kit-update database, under the updated kit, in the level ``tds_sync_feco``. Release 1.1 builds all three levels again with its own stages, so that the closed and kit-update databases of 1.1 differ from those of 1.0.1 while their RTL stays the released one. The closed and kit-update levels keep the released RTL in ``rtl/``, which ``make frozen-rtl`` holds to the release commit of 1.0.1. The corrected RTL is that RTL with the patches that eco/feco.json lists applied to copies in ``build/tds_sync_feco/rtl/`` (``scripts/feco_design.py``, which refuses a patch that needs an offset or fuzz), and ``build/tds_sync_feco/design.json`` names those copies and the level's bench runs.
 
 The first such change corrects the sample counter (section Sample counter and capture). After a ``COMMIT`` that lowers ``PERIOD``, the sum of the counter, the pending ``ALIGN`` offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until a single subtraction brings it into range. ``PERIOD`` is at least 256, so the sum, below 2^17, needs at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips.
 
