@@ -3,6 +3,42 @@ source flow/lib/checks.tcl
 source flow/lib/summary.tcl
 source flow/lib/eco.tcl
 set stage $::env(ECO_STAGE)
+
+# The repair numbers its diodes on from the count of diodes in the block, so after the functional ECO's sweep has
+# removed some, a new name can equal an old one, and the command then crashes in setDiodeLoc. Where the numbers have
+# gaps, the old diodes stand under other names during the repair, and new ones that take an old name are renamed.
+proc repair_antennas_numbered {} {
+  set block [ord::get_db_block]
+  set diodes {}
+  set highest 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      lappend diodes $inst
+      set highest [expr {max($highest, $number)}]
+    }
+  }
+  if {$highest <= [llength $diodes]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    return
+  }
+  set names {}
+  foreach inst $diodes {
+    dict set names [$inst getName] $inst
+    $inst rename "held_[$inst getName]"
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} {
+      $inst rename "[$inst getName]_eco"
+      incr renamed
+    }
+  }
+  dict for {name inst} $names {
+    $inst rename $name
+  }
+  puts "eco: diode numbers had gaps below $highest, $renamed new diodes renamed"
+}
 file mkdir $report_dir
 
 # The closed database is extracted with the updated rules, fill included as at sign-off, in a session of its own
@@ -181,7 +217,7 @@ if {$stage eq "route"} {
 
   # diodes added after routing need the router again
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas_numbered
     detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   }
   check_antennas -report_file $report_dir/route_antennas.txt
