@@ -215,8 +215,9 @@ if {$stage eq "route"} {
   detailed_route_eco $report_dir/route_drc.rpt
   puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
 
-  # diodes added after routing need the router again
-  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  # diodes added after routing need the router again; a patch of thousands of cells reroutes long nets, which can
+  # break the rule again after a repair, so up to three rounds
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas_numbered
     detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   }
