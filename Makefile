@@ -254,13 +254,14 @@ reset-pulse-selftest:
 	@grep -q "states the minimum reset pulse width 0 times" $(BUILD)/selftest/reset_pulse_unstated.log
 	@echo "reset pulse failed on a short stated width and on notes without it, as it must"
 
-# The clock-slew stage must fail while a clock pin stays over its target, the SRAM stage while an input stays over
+# The clock-slew stage must fail while a clock pin stays over its target and over the bound for pins behind the
+# largest drive (both 100 ps here), the SRAM stage while an input stays over
 # its target with a larger drive left, and the tt check on a limit below the layout's worst pin and without its
 # parasitics. Both read the routed database and the typical parasitics of the
 # closed flow's last stage.
 clock-slew-selftest:
 	@mkdir -p $(BUILD)/selftest
-	@if SLEW_PINS=clock SLEW_TARGET=0.100 SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef \
+	@if SLEW_PINS=clock SLEW_TARGET=0.100 SLEW_LISTED_LIMIT=0.100 SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef \
 	  SLEW_RESIZE=$(BUILD)/selftest/clock_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl > $(BUILD)/selftest/pin_slew_target.log 2>&1; \
 	  then echo "the clock slew stage passed pins over a 100 ps target"; exit 1; fi
 	@grep "clock pins over 100 ps after round" $(BUILD)/selftest/pin_slew_target.log
