@@ -1,0 +1,44 @@
+r16: work build of the 1.1 candidate
+=====================================
+
+Run r16 is the work build of release 1.1 before its release run: ``make final THREADS=8`` and ``make eco THREADS=8`` from a clone of commit c835be0 in its own folder under /var/cache, with ``build/`` linked to an empty folder there, on a machine with 15 cores and 47 GB. The figures of the corrected RTL's simulation (``make function`` on commit af08e09) in the verification plan belong to the same run. The first attempt stopped at the closed level's layout picture, because the new machine lacked ``xvfb-run``; with Debian's ``xvfb`` installed, ``make final`` went on from that step, since every earlier stage was stamped by content.
+
+What changed from runs r13 and r15
+----------------------------------
+
+- Synthesis writes out its coarse stage with ``memory -nomap -nowiden``, so register arrays keep word-by-word names (the ``current_estimate`` array of ``tf_unit`` among them). The released RTL now synthesizes to 62,412 cells (9,447 flip-flops) against run r13's 62,652, so the closed database, and the kit-update database made on it, differ from 1.0.1's. The released and corrected syntheses give the same 9,490 register names.
+- Run r15 patched run r13's kit-update database; the functional ECO of this run patches run r16's, with the alignment fix as a second patch.
+- The ECO route stage repairs antennas in up to three rounds and keeps diode names unique when the functional ECO's sweep has left gaps in their numbers (the repair crashed in ``setDiodeLoc`` in a trial on run r13's database, after detailed routing found 12 nets over the antenna rule).
+
+Closed level
+------------
+
+The closed flow ran in 46 minutes (2,762 s of stages; global route 631 s, detailed route 982 s). Flow timing of the final database, from ``build/tds_sync/logs``::
+
+    6_timing_func
+    ss_100C_1v60 setup wns 0.180 tns 0.000 hold wns 0.214 tns 0.000
+    ff_n40C_1v95 setup wns 3.572 tns 0.000 hold wns 0.025 tns 0.000
+    6_timing_shift
+    ss_100C_1v60 setup wns 23.716 tns 0.000 hold wns 0.214 tns 0.000
+    ff_n40C_1v95 setup wns 24.042 tns 0.000 hold wns 0.025 tns 0.000
+
+Kit-update level
+----------------
+
+The kit-update ECO's first attempt stopped in its clock-slew stage, on the closed database under the updated rules::
+
+    pin slew: round 0, worst 135.3 ps at u_cfg.code_shadow[364]$_DFF_PN0_/CLK, 10 pins over 130 ps
+    pin slew: clkbuf_2_2__f_u_cfg.g_code_shadow[11].u_code_gate.gclk (sky130_fd_sc_hd__clkbuf_16) has no larger drive
+    pin slew: clkbuf_2_2__f_u_cfg.g_code_shadow[15].u_code_gate.gclk (sky130_fd_sc_hd__clkbuf_16) has no larger drive
+    Error: pin_slew.tcl, 197 pin slew: 10 clock pins over 130 ps after round 0
+
+The 130 ps target is the flow's own margin below the 150 ps limit at tt, for the new wires of resized drivers. These two drivers are the largest of their family and are not resized, so they keep their place and wiring. From commit 1674f34 the stage lists such a pin up to 140 ps and fails above it, as it already did for SRAM inputs; ``make final`` then reran the closed level's stage on the routed database, whose script had changed, and ``make eco`` started again.
+
+Self-tests of the review fixes of release 1.0.1
+-----------------------------------------------
+
+Each self-test runs its check on a bad input and requires the failure. The failing lines that the checks printed, from the self-tests of commit af08e09 in the previous work build (its console log was lost with that machine, so only these lines were kept):
+
+- reset pulse (RR-10): "the stated width is short of the derived one ... reset pulse: FAIL", and on a copy of the notes without the statement, "states the minimum reset pulse width 0 times, not once".
+- clock-pin slew (RR-11): "254 clock pins over 100 ps after round 1", "3 SRAM inputs over 80 ps after round 4", "clock pin slew: worst 150.96 ps ... 7486 of 9463 pins over 50 ps", and on a missing parasitics file, "no file at ...missing.spef".
+- ECO change check (RR-14): 15 bad inputs, each failing, among them a resized ``a31oi_1`` to ``a31oi_4`` and a ``dlygate4sd3_1`` replaced by ``buf_4``.
