@@ -22,6 +22,10 @@ The closed flow ran in 46 minutes (2,762 s of stages; global route 631 s, detail
     ss_100C_1v60 setup wns 23.716 tns 0.000 hold wns 0.214 tns 0.000
     ff_n40C_1v95 setup wns 24.042 tns 0.000 hold wns 0.025 tns 0.000
 
+The rerun of the closed level's stage on the routed database after commit 1674f34 gave a DEF byte for byte that of the first attempt (md5 f70eb8f7f460fe52d81ef27a1c2d9be9), since no clock pin of the closed database was over its target.
+
+The ``tool:`` row of the closed level was tried again with signoff 1.6d (``signoff run signoff/tds_sync.toml --only sdc``, own output folder, 4 jobs, 327 s): 21 of 23 items passed, and the two SRAM hold-check derate items failed as before, "the derate helps, by 10%", so the row stays and ``make sram-derate`` still stands in.
+
 Kit-update level
 ----------------
 
