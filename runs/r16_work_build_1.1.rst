@@ -38,6 +38,14 @@ The kit-update ECO's first attempt stopped in its clock-slew stage, on the close
 
 The 130 ps target is the flow's own margin below the 150 ps limit at tt, for the new wires of resized drivers. These two drivers are the largest of their family and are not resized, so they keep their place and wiring. From commit 1674f34 the stage lists such a pin up to 140 ps and fails above it, as it already did for SRAM inputs; ``make final`` then reran the closed level's stage on the routed database, whose script had changed, and ``make eco`` started again.
 
+The second attempt stopped at the recheck of the function mode after global routing::
+
+    repair_timing:  0* ... -0.062 ... pkt_out_data[1]   ->   final ... 0.061 ... pkt_out_data[6]
+    check: func ss_100C_1v60 setup: worst slack -0.004 ns at pkt_out_data[1]$_DFFE_PN0P_/D, floor 0.000 ns FAIL
+    check: func ff_n40C_1v95 hold: worst slack 0.050 ns at u_corr_ctrl.u_ring.position[118]$_DFFE_PP_/D, floor 0.015 ns
+
+The path runs from ``pkt_out_valid`` through 31 cells, six of them wire buffers, to ``pkt_out_data[1]``. Legalisation, the hold repair of both modes and global routing took 65 ps from what the setup repair had reached with its 0.05 ns margin, so from commit 647323f the kit-update ECO repairs setup with a 0.15 ns margin.
+
 Self-tests of the review fixes of release 1.0.1
 -----------------------------------------------
 
