@@ -197,7 +197,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - RR-01
      - high
      - One clock pin, ``u_corr_ctrl.u_array.lane[25].u_lane.chain_in[18]``, had 151.15 ps at tt (run r12) and 153.08 ps after the ECO (run r12e), against 150 ps, behind a ``clkbuf_4`` leaf buffer of two sinks. The leaf-buffer step of the clock stage had grouped the tree builder's dummy load ``clkload883`` (a ``clkinv_16``, 35 to 40 fF of input) with one register and sized the buffer by its count of two. The buffer drove 42 to 48 fF from a 179 ps input slew at the far end of a branch net of 12 loads and 85 fF of wire (run r13, routed, tt).
-     - The routed-database ECO stage of each level extracts tt and gives every clock driver whose sinks exceed 130 ps the next drive of its family, and the driver ahead of it while that one's input exceeds 130 ps too (``flow/lib/pin_slew.tcl``). In runs r13 and r14 this took that leaf buffer to ``clkbuf_8`` (estimated worst pin 120.8 ps), and at the ECO level no cell was over the target (129.6 ps under the updated rules). The clock stage still counts dummy loads as sinks, which the tree rework of RR-08 replaces.
+     - The routed-database ECO stage of each level extracts tt and gives every clock driver whose sinks exceed 130 ps the next drive of its family, and the driver ahead of it while that one's input exceeds 130 ps too (``flow/lib/pin_slew.tcl``). In runs r13 and r14 this took that leaf buffer to ``clkbuf_8`` (estimated worst pin 120.8 ps), and at the ECO level no cell was over the target (129.6 ps under the updated rules). On the 1.1 closed database of run r16, ten pins behind two ``clkbuf_16`` leaves reached 135.3 ps under the updated rules; since 1.1 the stage lists a pin up to 140 ps whose driver has no larger drive and fails above that. The clock stage still counts dummy loads as sinks, which the tree rework of RR-08 replaces.
      - sign-off ``clocks``: worst clock pin 115.92 ps at tt at the closed level and 121.13 ps at the ECO level, against 150 ps (runs r13 and r14)
      - met
    * - RR-02

@@ -81,7 +81,7 @@ Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed ne
 
 Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt (run r13). The mean insertion of ``clk_core`` is 4.471 ns at ss and 1.660 ns at ff, and the spread 0.885 ns at ss and 0.335 ns at ff. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. In ``shift`` every register is a port register of ``clk_test``, and the worst lies 0.557 ns from the mean at ss against a limit of 1.5 ns.
 
-Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. The leaf-buffer step counts the tree builder's dummy loads (``clkload*``, up to 40 fF of input) as sinks, so a leaf buffer sized by its count can drive far more than its registers. The stage on the routed database therefore times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family (one leaf buffer in run r13). The worst clock pin has 115.92 ps at tt against 150 ps (run r13, sign-off).
+Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. The leaf-buffer step counts the tree builder's dummy loads (``clkload*``, up to 40 fF of input) as sinks, so a leaf buffer sized by its count can drive far more than its registers. The stage on the routed database therefore times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family (one leaf buffer in run r13). A pin up to 140 ps whose driver is already the largest of its family (``clkbuf_16``) is listed, not resized, and one over 140 ps stops the stage; under the updated kit's rules, ten registers behind two ``code_shadow`` clock gate leaves reach 135.3 ps in the kit-update stage of run r16. The worst clock pin has 115.92 ps at tt against 150 ps (run r13, sign-off).
 
 The timing models count every arc from the clock pin, so each clock-to-output arc and each setup and hold arc at an input contains the block's insertion delay. The top therefore treats the clock pin as a sink whose latency is already in the model, and balances its own registers against the model's arcs, not against the clock pin. A top that clocks its registers at the block's clock pin time gains the insertion delay on paths into the block and loses it on paths out.
 

@@ -44,7 +44,12 @@ The second attempt stopped at the recheck of the function mode after global rout
     check: func ss_100C_1v60 setup: worst slack -0.004 ns at pkt_out_data[1]$_DFFE_PN0P_/D, floor 0.000 ns FAIL
     check: func ff_n40C_1v95 hold: worst slack 0.050 ns at u_corr_ctrl.u_ring.position[118]$_DFFE_PP_/D, floor 0.015 ns
 
-The path runs from ``pkt_out_valid`` through 31 cells, six of them wire buffers, to ``pkt_out_data[1]``. Legalisation, the hold repair of both modes and global routing took 65 ps from what the setup repair had reached with its 0.05 ns margin, so from commit 647323f the kit-update ECO repairs setup with a 0.15 ns margin.
+The path runs from ``pkt_out_valid`` through 31 cells, six of them wire buffers, to ``pkt_out_data[1]``. Legalisation, the hold repair of both modes and global routing took 65 ps from what the setup repair had reached with its 0.05 ns margin, so commit 647323f gave the kit-update ECO's setup repair a 0.15 ns margin. The third attempt disproved the reason::
+
+    repair_timing: final ... 0.172 ... pkt_out_data[8]   (5 resized, 3 buffers inserted)
+    check: func ss_100C_1v60 setup: worst slack -0.171 ns at pkt_out_data[1]$_DFFE_PN0P_/D, floor 0.000 ns FAIL
+
+The repair's own figure and the recheck's now differ by 343 ps, against 65 ps with two resized cells and no buffer. The recheck reads the closed database's extracted parasitics over the placement estimate of every net, so a net that the repair split with a buffer keeps the wire of the whole net (the STA-1651 warnings, "not connected to net", name such pins). Commit 32baa09 returns the margin to 0.05 ns. The fix is a recheck that keeps the placement estimate on every net whose pins the repair changed; it has not been written, so the kit-update ECO, the functional ECO and their ``[frozen]`` lists of this work build are not yet made.
 
 Self-tests of the review fixes of release 1.0.1
 -----------------------------------------------
