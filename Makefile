@@ -448,7 +448,7 @@ $(ECO_BUILD)/%: REPORTS = $(ECO_BUILD)/reports
 
 eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(CLOSED)/reports/final_func.txt $(CLOSED)/reports/final_shift.txt
 
-$(ECO_BUILD)/5_1_global_route.stamp: flow/tds_sync/eco.tcl flow/lib/eco.tcl flow/lib/pin_slew.tcl flow/lib/summary.tcl $(KIT_UPDATE)/kit.tcl $(SDC) $(ECO_VIEWS) FORCE
+$(ECO_BUILD)/5_1_global_route.stamp: flow/tds_sync/eco.tcl flow/lib/eco.tcl flow/lib/spef_keep.tcl scripts/spef_keep.py flow/lib/pin_slew.tcl flow/lib/summary.tcl $(KIT_UPDATE)/kit.tcl $(SDC) $(ECO_VIEWS) FORCE
 	@test -f $(BUILD)/6_final.odb || { echo "no closed database at $(BUILD)/6_final.odb"; exit 1; }
 	$(call stamp,$$(sha256sum $(BUILD)/6_final.odb $(KIT_UPDATE)/*.txt $(KIT_UPDATE)/*.tcl $(KIT_UPDATE)/*.calibre))
 
@@ -558,7 +558,7 @@ $(FECO_BUILD)/patch/patch.txt: $(FECO_BUILD)/patch/patch.stamp
 feco-patch-selftest: $(FECO_BUILD)/patch/patch.txt
 	python3 scripts/feco_patch.py --selftest --work $(FECO_BUILD)/patch
 
-$(FECO_BUILD)/5_1_global_route.stamp: $(FECO_BUILD)/patch/patch.txt flow/tds_sync/feco.tcl flow/lib/eco.tcl flow/lib/summary.tcl $(SDC) $(FECO_VIEWS) FORCE
+$(FECO_BUILD)/5_1_global_route.stamp: $(FECO_BUILD)/patch/patch.txt flow/tds_sync/feco.tcl flow/lib/eco.tcl flow/lib/spef_keep.tcl scripts/spef_keep.py flow/lib/summary.tcl $(SDC) $(FECO_VIEWS) FORCE
 	@test -f $(ECO_BUILD)/6_final.odb || { echo "no kit-update database at $(ECO_BUILD)/6_final.odb"; exit 1; }
 	$(call stamp,$$(sha256sum $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_*.spef))
 

@@ -2,6 +2,7 @@ source flow/lib/views.tcl
 source flow/lib/checks.tcl
 source flow/lib/summary.tcl
 source flow/lib/eco.tcl
+source flow/lib/spef_keep.tcl
 set stage $::env(ECO_STAGE)
 
 # The repair numbers its diodes on from the count of diodes in the block, so after the functional ECO's sweep has
@@ -194,7 +195,7 @@ if {$stage eq "repair"} {
 # The timer holds one mode a session, so hold in the shift mode is repaired in a session of its own after the function
 # mode's, and the function mode is checked again in a third.
 if {$stage in {shift recheck}} {
-  read_routed_db $build_dir/5_1_global_route.odb $build_dir/closed/6_final
+  read_routed_db_kept $build_dir/5_1_global_route.odb $build_dir/closed/6_final $build_dir/spef_kept
 }
 
 if {$stage eq "shift"} {

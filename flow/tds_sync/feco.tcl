@@ -2,6 +2,7 @@ source flow/lib/views.tcl
 source flow/lib/checks.tcl
 source flow/lib/summary.tcl
 source flow/lib/eco.tcl
+source flow/lib/spef_keep.tcl
 set stage $::env(ECO_STAGE)
 file mkdir $report_dir
 
@@ -310,7 +311,7 @@ if {$stage eq "patch"} {
 # The timer holds one mode a session, so hold and removal in the shift mode are repaired in a session of their own
 # after the function mode's, and the function mode is checked again in a third.
 if {$stage in {shift recheck}} {
-  read_routed_db $build_dir/5_1_global_route.odb $start_dir/6_final
+  read_routed_db_kept $build_dir/5_1_global_route.odb $start_dir/6_final $build_dir/spef_kept
 }
 
 if {$stage eq "shift"} {
