@@ -49,7 +49,13 @@ The path runs from ``pkt_out_valid`` through 31 cells, six of them wire buffers,
     repair_timing: final ... 0.172 ... pkt_out_data[8]   (5 resized, 3 buffers inserted)
     check: func ss_100C_1v60 setup: worst slack -0.171 ns at pkt_out_data[1]$_DFFE_PN0P_/D, floor 0.000 ns FAIL
 
-The repair's own figure and the recheck's now differ by 343 ps, against 65 ps with two resized cells and no buffer. The recheck reads the closed database's extracted parasitics over the placement estimate of every net, so a net that the repair split with a buffer keeps the wire of the whole net (the STA-1651 warnings, "not connected to net", name such pins). Commit 32baa09 returns the margin to 0.05 ns. The fix is a recheck that keeps the placement estimate on every net whose pins the repair changed; it has not been written, so the kit-update ECO, the functional ECO and their ``[frozen]`` lists of this work build are not yet made.
+The repair's own figure and the recheck's now differ by 343 ps, against 65 ps with two resized cells and no buffer. The recheck reads the closed database's extracted parasitics over the placement estimate of every net, so a net that the repair split with a buffer keeps the wire of the whole net (the STA-1651 warnings, "not connected to net", name such pins). Commit 32baa09 returned the margin to 0.05 ns, and commit fde46fe made the shift and recheck stages read the extraction only on nets whose pins are unchanged (``scripts/spef_keep.py``: 92 of 82,548 nets dropped, no STA-1651 warning left). With both, the recheck again gave -0.004 ns at ``pkt_out_data[1]`` against the repair's +0.061 ns, so those 65 ps go to legalisation, the hold repair (22 hold buffers) and global routing, and the 343 ps of the third attempt were the stale parasitics of the three nets that the repair had split. With the margin at 0.15 ns again (commit 861d157), the fifth attempt passed the recheck::
+
+    repair_timing: final ... 0.172 ... pkt_out_data[8]   (5 resized, 3 buffers inserted)
+    check: func ss_100C_1v60 setup: worst slack 0.166 ns at u_profile.noise_sum[28]$_DFFE_PN0P_/D, floor 0.000 ns
+    check: func ss_100C_1v60 hold: worst slack 0.251 ns at u_cfg.period_shadow[8]$_DFF_PN1_/SCD, floor 0.015 ns
+    check: func ff_n40C_1v95 setup: worst slack 3.625 ns at pkt_out_data[22]$_DFFE_PN0P_/D, floor 0.000 ns
+    check: func ff_n40C_1v95 hold: worst slack 0.050 ns at u_corr_ctrl.u_ring.position[118]$_DFFE_PP_/D, floor 0.015 ns
 
 Self-tests of the review fixes of release 1.0.1
 -----------------------------------------------
