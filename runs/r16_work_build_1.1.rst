@@ -65,3 +65,21 @@ Each self-test runs its check on a bad input and requires the failure. The faili
 - reset pulse (RR-10): "the stated width is short of the derived one ... reset pulse: FAIL", and on a copy of the notes without the statement, "states the minimum reset pulse width 0 times, not once".
 - clock-pin slew (RR-11): "254 clock pins over 100 ps after round 1", "3 SRAM inputs over 80 ps after round 4", "clock pin slew: worst 150.96 ps ... 7486 of 9463 pins over 50 ps", and on a missing parasitics file, "no file at ...missing.spef".
 - ECO change check (RR-14): 15 bad inputs, each failing, among them a resized ``a31oi_1`` to ``a31oi_4`` and a ``dlygate4sd3_1`` replaced by ``buf_4``.
+
+Kit-update ECO result
+~~~~~~~~~~~~~~~~~~~~~
+
+The fifth attempt ran to a GDS (``make eco`` of commit 861d157; route stage 644 s, detailed route 390 s), but its flow timing of the final database, with extraction under the updated rules, misses setup at ss in ``func``::
+
+    6_timing_func
+    ss_100C_1v60 setup wns -0.105 tns -0.145 hold wns 0.249 tns 0.000
+    ff_n40C_1v95 setup wns 3.640 tns 0.000 hold wns 0.039 tns 0.000
+    6_timing_shift
+    ss_100C_1v60 setup wns 23.750 tns 0.000 hold wns 0.249 tns 0.000
+    ff_n40C_1v95 setup wns 24.053 tns 0.000 hold wns 0.039 tns 0.000
+    closed database under the updated rules, before the ECO (func)
+    ss_100C_1v60 setup wns -0.177 tns -0.662 hold wns 0.251 tns 0.000
+
+Two endpoints fail, both from ``pkt_out_valid``: ``pkt_out_data[22]`` (-0.10 ns) and ``pkt_out_data[0]`` (-0.04 ns). The recheck after global routing gave +0.166 ns, so about 0.27 ns lies between the placement estimate of the repaired nets and their extraction after detailed routing. Two more findings of this attempt are unexamined: the repair stage moved ``u_sym_pipe.stage1_data`` registers up to 56.08 um, beyond the 40.8 um bound of the kit-update level's change rules, and the worst clock pin at tt is 135.41 ps (``u_cfg.code_shadow[364]``, 0 of 9,463 pins over 150 ps). At the closed level the clock-slew stage resized two drivers (worst 152.5 ps before, 125.4 ps after).
+
+So the kit-update level of this work build is not yet fit for sign-off, its ``[frozen]`` list and the functional ECO were not made, and the release run has not started. The next step is a repair of the ``pkt_out_valid`` to ``pkt_out_data`` paths that holds after detailed routing (a scripted ECO on the routed database, timed with its own extraction), and a look at the register moves.
