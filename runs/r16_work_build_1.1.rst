@@ -80,6 +80,10 @@ The fifth attempt ran to a GDS (``make eco`` of commit 861d157; route stage 644 
     closed database under the updated rules, before the ECO (func)
     ss_100C_1v60 setup wns -0.177 tns -0.662 hold wns 0.251 tns 0.000
 
-Two endpoints fail, both from ``pkt_out_valid``: ``pkt_out_data[22]`` (-0.10 ns) and ``pkt_out_data[0]`` (-0.04 ns). The recheck after global routing gave +0.166 ns, so about 0.27 ns lies between the placement estimate of the repaired nets and their extraction after detailed routing. Two more findings of this attempt are unexamined: the repair stage moved ``u_sym_pipe.stage1_data`` registers up to 56.08 um, beyond the 40.8 um bound of the kit-update level's change rules, and the worst clock pin at tt is 135.41 ps (``u_cfg.code_shadow[364]``, 0 of 9,463 pins over 150 ps). At the closed level the clock-slew stage resized two drivers (worst 152.5 ps before, 125.4 ps after).
+Two endpoints fail, both from ``pkt_out_valid``: ``pkt_out_data[22]`` (-0.10 ns) and ``pkt_out_data[0]`` (-0.04 ns). The recheck after global routing gave +0.166 ns, so about 0.27 ns lies between the placement estimate of the repaired nets and their extraction after detailed routing. ``make eco-check`` on this database fails on the same register moves::
+
+    ECO CHECK FAIL: 0 banned instances, 996 of 83416 standard cells changed (1.19%, limit 8%), 6749 replaced one for one, 4224 moved (farthest 56.08 um with a new master, bound 40.8 um), 22102 nets rerouted, 5 cells of a new master moved more than 40.8 um
+
+The five are ``u_sym_pipe.stage1_data`` registers that the repair took from ``sdfxtp_1`` to ``sdfxtp_2`` (41.36 to 56.08 um moved); why legalisation found no place nearer has not been examined. Further, the worst clock pin at tt is 135.41 ps (``u_cfg.code_shadow[364]``, 0 of 9,463 pins over 150 ps). At the closed level the clock-slew stage resized two drivers (worst 152.5 ps before, 125.4 ps after).
 
 So the kit-update level of this work build is not yet fit for sign-off, its ``[frozen]`` list and the functional ECO were not made, and the release run has not started. The next step is a repair of the ``pkt_out_valid`` to ``pkt_out_data`` paths that holds after detailed routing (a scripted ECO on the routed database, timed with its own extraction), and a look at the register moves.
