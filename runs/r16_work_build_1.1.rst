@@ -87,3 +87,11 @@ Two endpoints fail, both from ``pkt_out_valid``: ``pkt_out_data[22]`` (-0.10 ns)
 The five are ``u_sym_pipe.stage1_data`` registers that the repair took from ``sdfxtp_1`` to ``sdfxtp_2`` (41.36 to 56.08 um moved); why legalisation found no place nearer has not been examined. Further, the worst clock pin at tt is 135.41 ps (``u_cfg.code_shadow[364]``, 0 of 9,463 pins over 150 ps). At the closed level the clock-slew stage resized two drivers (worst 152.5 ps before, 125.4 ps after).
 
 So the kit-update level of this work build is not yet fit for sign-off, its ``[frozen]`` list and the functional ECO were not made, and the release run has not started. The next step is a repair of the ``pkt_out_valid`` to ``pkt_out_data`` paths that holds after detailed routing (a scripted ECO on the routed database, timed with its own extraction), and a look at the register moves.
+
+After the clock-slew stage's new rule, ``make clock-slew-selftest`` on the closed database of this run (commit 2677ef7) failed on all four bad inputs, as it must::
+
+    Error: pin_slew.tcl, 211 pin slew: 206 clock pins over 100 ps after round 1 with a larger drive left, no clock driver, or over 100 ps
+    Error: pin_slew.tcl, 233 pin slew: 3 SRAM inputs over 80 ps after round 4 with a larger drive left, or over 200 ps
+    clock pin slew: worst 152.53 ps at u_corr_ctrl.u_array.lane[26].u_lane.accumulator_q[6]$_DFF_P_/CLK, 7460 of 9463 pins over 50 ps
+
+The self-test sets the listed pins' bound to its 100 ps target, so pins behind ``clkbuf_16`` leaves at 119 ps fail there (``FAIL`` on each line); the run does not show a case between the 130 ps target and the 140 ps bound that passes with a listed pin, except the kit-update stage above.
