@@ -727,7 +727,7 @@ tools:
 # The whole sign-off run and the project's own checks. The ECO is built while the closed level is signed off, and the
 # ECO level is signed off alone afterwards, since both sign-off runs at once did not fit in 47 GB.
 signoff: tools $(BUILD)/6_final.gds $(REPORTS)/6_final.png $(KIT_UPDATE)/kit.tcl
-	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh
 
 # The resume rule of make signoff, with a stub sign-off command. A level must run again on a changed report.json,
 # record option, lock, tracked file or tool version, and a failed version query must fail its key.
