@@ -3,6 +3,9 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 LANES ?=
+# centre: release 2.0's clock distribution from the centre of the sinks (flow/tds_sync/clock_centre.tcl)
+CLOCK_DISTRIBUTION ?=
+export CLOCK_DISTRIBUTION
 KIT_OVERRIDE ?=
 RECORD ?= 0
 export THREADS LANES KIT_OVERRIDE
@@ -21,7 +24,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-frozen-selftest feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses bench-misses-feco sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: clock-image views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-frozen-selftest feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses bench-misses-feco sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -76,14 +79,20 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_p
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
-	$(call stamp)
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/tds_sync/clock_centre.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+	$(call stamp,CLOCK_DISTRIBUTION=$(CLOCK_DISTRIBUTION))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call run,$(OPENROAD) flow/lib/cts.tcl,4_cts)
 	@grep -E "^(ss|ff)_" $(REPORTS)/cts_timing.txt
 	$(call run,$(OPENROAD) flow/lib/hold_shift.tcl,4_cts_shift)
 	@grep -E "^(ss|ff)_" $(REPORTS)/cts_shift_timing.txt
+
+# the clock nets after the tree, by stage
+$(REPORTS)/4_cts_clock.png: $(BUILD)/4_cts.odb flow/lib/clock_image.tcl
+	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/clock_image.tcl,4_cts_clock_image)
+
+clock-image: $(REPORTS)/4_cts_clock.png
 
 $(BUILD)/5_1_global_route.stamp: $(BUILD)/4_cts.odb flow/lib/grt.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)

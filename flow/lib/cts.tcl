@@ -7,8 +7,11 @@ source $layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/tds_sync_func.sdc
 
+# CLOCK_DISTRIBUTION=centre builds release 2.0's distribution from the centre of the sinks; otherwise the tree builder
+# builds the tree of release 1.1, and its balance step follows
+set centre [expr {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION) eq "centre"}]
 set start [clock seconds]
-source flow/tds_sync/clock.tcl
+source [expr {$centre ? "flow/tds_sync/clock_centre.tcl" : "flow/tds_sync/clock.tcl"}]
 puts "clock: trees built in [expr {[clock seconds] - $start}] s"
 
 # port delays now count from the mean clock arrival of the registers
@@ -16,7 +19,9 @@ set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
-source flow/tds_sync/clock_balance.tcl
+if {!$centre} {
+  source flow/tds_sync/clock_balance.tcl
+}
 
 set report $report_dir/cts_timing.txt
 report_clock_skew -digits 3 > $report
@@ -25,13 +30,44 @@ report_clock_latency -digits 3 >> $report
 # SRAM clock pins against the mean arrival of the clk_core registers
 set means [lindex [::clock_arrival::measure clk_core] 2]
 set channel [open $report a]
-foreach name [dict keys $sram_clock] {
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
   set pin [get_pins $name/clk0]
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     dict for {corner time} $corners {
       puts $channel [format "%s/clk0 %s %s arrival %.3f ns, register mean %.3f ns" $name $clock $corner \
         [sta::time_sta_ui $time] [sta::time_sta_ui [dict get $means $corner]]]
     }
+  }
+}
+
+# each clock's mean insertion and spread over its register and SRAM clock pins, at each corner, as built
+foreach clock {clk_core clk_fe} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    dict for {found corners} [::clock_arrival::at_vertex $vertex $edge] {
+      if {$found ne $clock} continue
+      dict for {corner time} $corners {
+        dict lappend arrivals $corner [sta::time_sta_ui $time]
+      }
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no clock pin of $clock has an arrival"
+  }
+  dict for {corner times} $arrivals {
+    set line [format "clock %s %s: %d pins, mean insertion %.3f ns, spread %.3f ns (%.3f to %.3f), placement estimate" \
+      $clock $corner [llength $times] [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    puts $line
+    puts $channel $line
   }
 }
 close $channel

@@ -1,0 +1,353 @@
+# Clock distribution from the centre of the clock sinks, for release 2.0 (specification, section Clocks, resets and
+# scan). The flow uses it with CLOCK_DISTRIBUTION=centre; without it, the tree builder's tree of release 1.1 stands.
+#
+# Each clock is built by this script, without the tree builder, in five stages of cells below its port:
+#   1. a root inverter at the port pin drives the trunk to the centre of the clock's sinks;
+#   2. there, one inverter for each half of a quadrant of the sinks' frame drives the wire to the quadrant's centre and
+#      on to the centres of the half's two sub-quadrants (the frame has 4 quadrants of 4 sub-quadrants);
+#   3. at each sub-quadrant's centre, branch buffers each drive a compact group of at most branch_fanout taps;
+#   4. a tap buffer, at the centre of its group, drives a compact group of at most tap_fanout leaf cells;
+#   5. a leaf cell drives a cluster of sinks of one class: free registers get a clock buffer, registers behind a clock
+#      gate get a copy of their gate (the gate itself for the first cluster), on the gate's enable and scan test
+#      enable, and each SRAM clock pin gets a leaf cell of its own beside the macro.
+# The two inverters keep the clock's sense, and gated and free registers are the same five cells below the port, with
+# no delay cell. A leaf cell is sized by the estimated load of its cluster, so that light clusters are not early.
+# The sinks are found from the clock port by query: the cells on the port's net, and behind each clock gate the cells
+# on its gated net.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+namespace eval clock_distribution {
+  # leaf clusters: registers per leaf cell and their reach (half perimeter, um); a clock gate drives fewer
+  variable gated_size 8
+  variable gated_reach 80
+  variable free_size 16
+  variable free_reach 150
+  # leaf cells per tap, and taps per branch buffer
+  variable tap_fanout 16
+  variable branch_fanout 4
+  variable inverter_master sky130_fd_sc_hd__clkinv_16
+  variable buffer_master sky130_fd_sc_hd__clkbuf_16
+  variable gate_pattern sky130_fd_sc_hd__sdlclkp_*
+
+  proc db_block {} { return [ord::get_db_block] }
+  proc dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
+  proc master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+      error "clock distribution: no master $name"
+    }
+    return $found
+  }
+
+  proc is_gate {inst} {
+    variable gate_pattern
+    return [string match $gate_pattern [[$inst getMaster] getName]]
+  }
+
+  # the clock pins on a net, as {iterm class} pairs: class "" for a free sink, else the clock gate that drives it
+  proc sinks {port} {
+    set net [[db_block] findBTerm $port]
+    if {$net eq "NULL"} {
+      error "clock distribution: no port $port"
+    }
+    set net [$net getNet]
+    set found {}
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          error "clock distribution: $port reaches [$inst getName] on [[$iterm getMTerm] getName], not CLK"
+        }
+        incr gates
+        foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {![$gated isInputSignal]} continue
+          if {[is_gate [$gated getInst]]} {
+            error "clock distribution: clock gate [[$gated getInst] getName] behind [$inst getName]"
+          }
+          lappend found [list $gated $inst]
+        }
+      } else {
+        lappend found [list $iterm ""]
+      }
+    }
+    return [list $found $gates]
+  }
+
+  proc location {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+  }
+
+  # split points ({x y payload} each) at the median of their longer side until each part has at most `size` points
+  # within `reach` um (half perimeter)
+  proc bisect {points size reach} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && $width + $height <= $reach * [dbu] || [llength $points] == 1} {
+      return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+      [bisect [lrange $sorted $half end] $size $reach]]
+  }
+
+  proc centroid {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+
+  # a point outside every macro (with a 5 um margin) and inside the core, nearest to x y
+  proc free_spot {x y} {
+    set margin [expr {5 * [dbu]}]
+    set core [[db_block] getCoreArea]
+    set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
+    set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
+    variable macro_boxes
+    if {![info exists macro_boxes]} {
+      set macro_boxes [lmap inst [[db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    }
+    foreach box $macro_boxes {
+      set x0 [expr {[$box xMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      set moves [lsort -integer -index 0 [lmap move $moves {
+        lassign $move distance mx my
+        if {$mx < [$core xMin] || $mx > [$core xMax] || $my < [$core yMin] || $my > [$core yMax]} continue
+        set move
+      }]]
+      lassign [lindex $moves 0] distance x y
+    }
+    return [list $x $y]
+  }
+
+  proc place {inst x y} {
+    lassign [free_spot $x $y] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # a cell of `master` driving a new clock net, placed at x y
+  proc driver {master name x y {net_name ""}} {
+    set inst [odb::dbInst_create [db_block] [master $master] $name]
+    set net [odb::dbNet_create [db_block] [expr {$net_name eq "" ? $name : $net_name}]]
+    $net setSigType CLOCK
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
+    place $inst $x $y
+    return [list $inst $net]
+  }
+
+  proc attach {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # the frame around the sinks' centroid: {cx cy half_x half_y}
+  proc frame {points} {
+    lassign [centroid $points] cx cy
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set half_x [expr {max($cx - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$xs] - $cx) + 1}]
+    set half_y [expr {max($cy - [tcl::mathfunc::min {*}$ys], [tcl::mathfunc::max {*}$ys] - $cy) + 1}]
+    return [list $cx $cy $half_x $half_y]
+  }
+
+  # the sub-quadrant {column row} (0 to 3 each) of a point in the frame
+  proc subquadrant {frame x y} {
+    lassign $frame cx cy half_x half_y
+    set column [expr {max(0, min(3, int(floor(($x - $cx + $half_x) / ($half_x / 2.0)))))}]
+    set row [expr {max(0, min(3, int(floor(($y - $cy + $half_y) / ($half_y / 2.0)))))}]
+    return [list $column $row]
+  }
+
+  # the centre of a sub-quadrant, or of the quadrant {column row} (0 to 1 each) with span 2
+  proc region_centre {frame column row span} {
+    lassign $frame cx cy half_x half_y
+    return [list [expr {round($cx - $half_x + ($column + 0.5) * $half_x * 2.0 / (4 / $span))}] \
+      [expr {round($cy - $half_y + ($row + 0.5) * $half_y * 2.0 / (4 / $span))}]]
+  }
+
+  # estimated load of a cluster: its pins and a wire of its half perimeter (um) times the clock wire's capacitance
+  proc cluster_load {points pin_cap} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([dbu])}]
+    return [expr {[llength $points] * $pin_cap + $wire * 0.215e-3 * (1 + 0.15 * max(0, [llength $points] - 2))}]
+  }
+
+  # Builds the distribution of `port` and returns a summary line.
+  proc build {port} {
+    variable gated_size
+    variable gated_reach
+    variable free_size
+    variable free_reach
+    variable tap_fanout
+    variable branch_fanout
+    variable inverter_master
+    variable buffer_master
+    set block [db_block]
+    lassign [sinks $port] found gate_count
+    if {[llength $found] == 0} {
+      error "clock distribution: $port has no sinks"
+    }
+    set points [lmap entry $found {concat [location [lindex $entry 0]] [list $entry]}]
+    set frame [frame $points]
+
+    # sinks by class: free or behind one clock gate, with each SRAM a class of its own
+    set classes {}
+    set class_gate {}
+    foreach point $points {
+      lassign $point x y entry
+      lassign $entry iterm gate
+      set inst [$iterm getInst]
+      set class [expr {[[$inst getMaster] isBlock] ? "macro [$inst getName]" : ($gate eq "" ? "free" : "gate [$gate getName]")}]
+      dict lappend classes $class [list $x $y $iterm]
+      dict set class_gate $class $gate
+    }
+
+    # leaf cells: for each cluster of one class, a clock buffer, or a copy of the class's clock gate (the gate itself
+    # for its first cluster), sized by the cluster's load
+    set leaves {}
+    set leaf_count 0
+    set copies 0
+    set kept {}
+    foreach class [lsort [dict keys $classes]] {
+      set gate [dict get $class_gate $class]
+      set size [expr {$gate ne "" ? $gated_size : $free_size}]
+      set reach [expr {$gate ne "" ? $gated_reach : $free_reach}]
+      foreach cluster [bisect [dict get $classes $class] $size $reach] {
+        lassign [centroid $cluster] x y
+        set load [cluster_load $cluster 0.0018]
+        if {$gate ne "" && ![dict exists $kept [$gate getName]]} {
+          dict set kept [$gate getName] 1
+          set inst $gate
+          set net [[$gate findITerm GCLK] getNet]
+          [$gate findITerm CLK] disconnect
+        } elseif {$gate ne ""} {
+          set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+          set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$copies]
+          $net setSigType CLOCK
+          foreach pin {GATE SCE} {
+            [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          [$inst findITerm GCLK] connect $net
+          incr copies
+        } else {
+          lassign [driver sky130_fd_sc_hd__clkbuf_8 ${port}_leaf_$leaf_count $x $y] inst net
+        }
+        place $inst $x $y
+        # light clusters get the smaller size, so that every leaf cell has about the same delay
+        if {[is_gate $inst]} {
+          $inst swapMaster [master [expr {$load < 0.015 ? "sky130_fd_sc_hd__sdlclkp_2" : "sky130_fd_sc_hd__sdlclkp_4"}]]
+        } else {
+          $inst swapMaster [master [expr {$load < 0.012 ? "sky130_fd_sc_hd__clkbuf_2" : ($load < 0.03 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8")}]]
+        }
+        foreach point $cluster {
+          set iterm [lindex $point 2]
+          if {[$iterm getNet] ne $net} {
+            attach $iterm $net
+          }
+        }
+        set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+        dict lappend leaves [subquadrant $frame $x $y] [list $x $y $input]
+        incr leaf_count
+      }
+    }
+
+    # taps: the leaf cells of a sub-quadrant in compact groups of at most tap_fanout, a buffer at each group's centre
+    set taps {}
+    set tap_count 0
+    dict for {subquadrant inputs} $leaves {
+      set parts [expr {int(ceil([llength $inputs] / double($tap_fanout)))}]
+      foreach group [bisect $inputs [expr {int(ceil([llength $inputs] / double($parts)))}] 1e9] {
+        lassign [centroid $group] x y
+        lassign [driver $buffer_master ${port}_tap_$tap_count $x $y] inst net
+        foreach point $group {
+          [lindex $point 2] connect $net
+        }
+        dict lappend taps $subquadrant [list $x $y [$inst findITerm A]]
+        incr tap_count
+      }
+    }
+
+    # branch buffers at each sub-quadrant's centre, each for a compact group of at most branch_fanout of its taps
+    set branches {}
+    set branch_count 0
+    dict for {subquadrant inputs} $taps {
+      lassign [region_centre $frame {*}$subquadrant 1] x y
+      set parts [expr {int(ceil([llength $inputs] / double($branch_fanout)))}]
+      foreach group [bisect $inputs [expr {int(ceil([llength $inputs] / double($parts)))}] 1e9] {
+        lassign [driver $buffer_master ${port}_branch_$branch_count $x $y] inst net
+        foreach point $group {
+          [lindex $point 2] connect $net
+        }
+        lassign $subquadrant column row
+        # the half of its quadrant: the quadrant and the sub-quadrant's row within it
+        dict lappend branches [list [expr {$column / 2}] [expr {$row / 2}] [expr {$row % 2}]] [$inst findITerm A]
+        incr branch_count
+      }
+    }
+
+    # at the centre, one inverter for each half of a quadrant: its wire runs to the quadrant's centre and on to the
+    # centres of the half's two sub-quadrants
+    lassign $frame cx cy
+    set half_inputs {}
+    dict for {half inputs} $branches {
+      lassign [driver $inverter_master ${port}_half_[join $half _] $cx $cy] inst net
+      foreach iterm $inputs {
+        $iterm connect $net
+      }
+      lappend half_inputs [$inst findITerm A]
+    }
+
+    # the root inverter at the port pin drives the trunk to the centre
+    set port_net [[$block findBTerm $port] getNet]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set row_height [expr {round(2.72 * [dbu])}]
+    set py [expr {[$pin_box yMin] > [$core yMax] ? [$core yMax] - 2 * $row_height : [$core yMin] + 2 * $row_height}]
+    lassign [driver $inverter_master ${port}_root $px $py ${port}_trunk] root trunk
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "clock distribution: [[$iterm getInst] getName] is still on the $port port net"
+      }
+    }
+    [$root findITerm A] connect $port_net
+    foreach iterm $half_inputs {
+      $iterm connect $trunk
+    }
+
+    lassign $frame cx cy half_x half_y
+    set line [format "clock distribution: %s, %d sinks (%d behind %d gates), centre %.1f %.1f um, frame %.1f x %.1f um, %d half-quadrant inverters, %d branch buffers, %d taps, %d leaf cells (%d gate copies)" \
+      $port [llength $found] [llength [lsearch -all -not -index 1 $found ""]] $gate_count \
+      [expr {$cx / double([dbu])}] [expr {$cy / double([dbu])}] [expr {2.0 * $half_x / [dbu]}] [expr {2.0 * $half_y / [dbu]}] \
+      [llength $half_inputs] $branch_count $tap_count $leaf_count $copies]
+    puts $line
+    return $line
+  }
+}
+
+clock_distribution::build clk_core
+clock_distribution::build clk_fe
