@@ -236,3 +236,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 
      - 0 (router)
      - 2913.18 x 2080.80 um (kit-update: 1.17% of cells changed)
+   * - r19
+     - fd3aa8a (work build, ``CLOCK_DISTRIBUTION=centre``)
+     - 32
+     - release 2.0's clock distribution from the centre (structure E of five) on run r17's placement, through global route; ``clk_core`` 2.676 ns mean insertion and 0.746 ns spread at ss in the placement estimate
+     - -0.411 ``func`` at global route (run r17: -0.453)
+     - -1.718
+     - +0.041 ff (168 hold buffers to global route, run r17: 837)
+     - 0
+     - 
+     - 2913.18 x 2080.80 um
