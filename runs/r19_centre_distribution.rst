@@ -1,7 +1,7 @@
 r19: first structures of the clock distribution from the centre (release 2.0)
 ============================================================================
 
-Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. The last one, E, is ``flow/tds_sync/clock_centre.tcl`` as committed (``make ... CLOCK_DISTRIBUTION=centre``); A to D were earlier states of that script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
+Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, and structure F that script as committed after it (``make ... CLOCK_DISTRIBUTION=centre``); A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
 
 What the cells allow
 --------------------
@@ -45,9 +45,15 @@ Structures
      - 1.104, 0.289
      - The committed script. The half stage takes 0.65 to 0.8 ns; branch outputs range over 0.32 ns and tap outputs over 0.48 ns, since the taps' loads follow the sink density.
 
+   * - F: E with leaf clusters of at most 4 gated registers within 60 um and 8 free ones within 100 um, and a sizing pass after the tree: each stage's cells off the stage's median delay by more than 0.03 ns try the next size of their family and keep it only where it brought their delay nearer (three rounds a stage, the wire estimate unchanged by a size)
+     - 8 half-quadrant inverters, 66 branches, 252 taps, 3,133 leaf cells (2,485 gate copies)
+     - 2.665, 0.464
+     - 1.096, 0.185
+     - The committed script. 1% to 99% of the pins lie within 2.508 to 2.826 ns; the earliest are single registers and SRAM pins on light leaf cells at their smallest size, the latest gate copies at their largest size under late taps in the dense centre.
+
 ``clk_fe`` in E: 308 sinks, mean insertion 1.789 ns and spread 0.298 ns at ss (0.731 and 0.134 ns at ff), the same five stages with lighter loads, so it arrives 0.89 ns before ``clk_core`` at ss.
 
-Two balancing passes were tried on E and not kept. Resizing each stage's cells towards the stage's median delay (a round at a time, three rounds each) gave 2.788 ns and 0.608 ns, and the half-quadrant inverters changed size in every round without settling. Moving leaf cells between taps within 250 um so that a fast leaf cell hangs on a late tap (one move out of and one into each tap a round, 12 rounds) gave 2.802 ns and 0.752 ns: the mean rose by 0.13 ns and the extremes stayed. An unrestricted version of that pass moved about 1,000 cells a round and ended at 3.074 ns and 1.292 ns.
+Two balancing passes were tried on E. Resizing each stage's cells towards the stage's median delay (a round at a time, three rounds each, every step kept) gave 2.788 ns and 0.608 ns, and the half-quadrant inverters changed size in every round without settling; keeping only the steps that help became F's pass. Moving leaf cells between taps within 250 um so that a fast leaf cell hangs on a late tap (one move out of and one into each tap a round, 12 rounds) gave 2.802 ns and 0.752 ns: the mean rose by 0.13 ns and the extremes stayed. An unrestricted version of that pass moved about 1,000 cells a round and ended at 3.074 ns and 1.292 ns.
 
 Structure E through global route
 --------------------------------
@@ -84,12 +90,28 @@ E was taken through the closed flow's repair after the tree (``flow/lib/cts.tcl`
 
 The 117 ``shift`` hold buffers stand on the paths between the two clocks, which arrive 0.89 ns apart; they are hold delay cells all the same, and the aim is to match the two clocks instead (below). Both runs end global route with the same worst path, which the stage on the routed database repairs in the closed flow.
 
-The picture of the clock nets after the tree (``flow/lib/clock_image.tcl``, flight lines from each driver to its loads; green the trunks, yellow the half-quadrant nets, cyan the branch nets, magenta the tap nets, red the leaf nets) is ``runs/r19_clock_small.png``.
+Structure E was then routed in detail (``flow/lib/drt.tcl``, six threads, 3,467 s, 0 violations, one antenna net left for the later stages) and extracted (``ECO_STAGE=extract flow/lib/eco_fix.tcl``), and ``scripts/clock_skew.tcl`` read both clocks at that stage (``STAGE=5_route``), as it did on run r17's database at the same stage::
+
+    clock     corner          pins      mean       min        5%       95%       max    spread  latest pin
+    run r19, structure E
+    clk_core  ff_n40C_1v95    9147     0.746     0.619     0.701     0.781     0.807     0.188  u_cfg.region_start_shadow[12]$_DFF_PN0_/CLK
+    clk_core  ss_100C_1v60    9147     1.930     1.612     1.777     2.035     2.095     0.483  u_cfg.region_start_shadow[12]$_DFF_PN0_/CLK
+    clk_fe    ff_n40C_1v95     308     0.559     0.504     0.539     0.571     0.571     0.067  u_sample_fifo.storage[86]$_DFFE_PP_/CLK
+    clk_fe    ss_100C_1v60     308     1.413     1.290     1.370     1.432     1.438     0.147  u_sample_fifo.wr_pointer[2]$_DFFE_PN0P_/CLK
+    run r17, release 1.1's tree
+    clk_core  ff_n40C_1v95    9147     1.654     1.514     1.572     1.765     1.882     0.368  u_cfg.early_margin_shadow[2]$_DFF_PN0_/CLK
+    clk_core  ss_100C_1v60    9147     4.456     4.120     4.261     4.725     5.077     0.957  u_cfg.early_margin_shadow[2]$_DFF_PN0_/CLK
+    clk_fe    ff_n40C_1v95     308     1.719     1.650     1.658     1.785     1.787     0.137  u_reset_core_in_fe.stage1$_DFF_PN0_/CLK
+    clk_fe    ss_100C_1v60     308     4.577     4.388     4.410     4.778     4.780     0.391  u_reset_core_in_fe.stage1$_DFF_PN0_/CLK
+
+With extracted wires, structure E meets the insertion aim at this stage (1.930 ns against at most 2.5 ns) and misses the spread aim (0.483 ns against 0.3 ns; 0.258 ns between the 5th and 95th percentiles). The extraction reads 28% under the placement estimate here, against 4.5% for release 1.1's tree, whose delay is more in cells (its delay buffers) and less in long wires, which the estimate takes all on met3. The earliest ``clk_core`` pins are the SRAM clock pins (1.61 ns at ss), each behind a leaf cell that drives only the macro's pin, and the latest are ``u_cfg`` shadow registers behind gate copies in the dense centre (2.09 ns). ``clk_fe`` arrives 0.52 ns before ``clk_core`` at ss. These figures are at detailed route, before the closed flow's stages on the routed database, which resize clock drivers.
+
+The picture of the clock nets after the tree (``flow/lib/clock_image.tcl``, flight lines from each driver to its loads; green the trunks, yellow the half-quadrant nets, cyan the branch nets, magenta the tap nets, red the leaf nets) is ``runs/r19_clock_small.png``, and of the routed clock nets at detailed route ``runs/r19_clock_route_small.png``.
 
 What follows
 ------------
 
-- E misses both aims in the estimate: 2.676 ns of mean insertion against 2.5, and 0.746 ns of spread against 0.3. The insertion lies near what five stages below the port allow with met3 wires (above). The same report on release 1.1's tree, built by the same ``flow/lib/cts.tcl`` on the same placement (the default, without ``CLOCK_DISTRIBUTION``), reads 4.665 ns and 1.016 ns at ss (1.844 and 0.397 ns at ff), where run r14's extraction of that tree read 4.471 and 0.885 ns; by that ratio E would read about 2.56 and 0.65 ns extracted, which its detailed route and extraction will show.
-- The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from leaf cells of one to 16 registers. Neither balancing pass that keeps the cells' number and places reduced it. The next structure balances by construction: taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs, so that every tap and branch drives about the same load.
+- In the placement estimate E misses both aims (2.676 ns and 0.746 ns), and release 1.1's tree, built by the same ``flow/lib/cts.tcl`` on the same placement (the default, without ``CLOCK_DISTRIBUTION``), reads 4.665 ns and 1.016 ns at ss (1.844 and 0.397 ns at ff). Extracted after detailed route (above), E meets the insertion aim and misses the spread aim.
+- The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from the leaf cells' loads. F narrows both (0.464 ns against E's 0.746 ns in the estimate, 18 hold buffers after the tree against E's 50); its detailed route and extraction decide whether it replaces E. A structure that balances by construction (taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs) is the next one to try if F misses the spread aim extracted.
 - ``clk_fe`` is not yet matched to ``clk_core`` in ``shift``: either the same stages with the same loads (by structure), or a latency stated at its root for the tester, which the integration notes would give.
 - Clock power and the hold cells of the whole flow are compared on release 1.1's release build, once it has ended.

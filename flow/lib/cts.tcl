@@ -19,7 +19,12 @@ set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
-if {!$centre} {
+if {$centre} {
+  ::clock_arrival::measure clk_core
+  foreach clock {clk_core clk_fe} {
+    clock_distribution::balance $clock $slow_corner 0.03 3
+  }
+} else {
   source flow/tds_sync/clock_balance.tcl
 }
 

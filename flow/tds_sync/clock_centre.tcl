@@ -11,18 +11,20 @@
 #      gate get a copy of their gate (the gate itself for the first cluster), on the gate's enable and scan test
 #      enable, and each SRAM clock pin gets a leaf cell of its own beside the macro.
 # The two inverters keep the clock's sense, and gated and free registers are the same five cells below the port, with
-# no delay cell. A leaf cell is sized by the estimated load of its cluster, so that light clusters are not early.
+# no delay cell. A leaf cell is sized by the estimated load of its cluster, so that light clusters are not early, and
+# once the timer has the tree, clock_distribution::balance sizes each stage's cells towards the stage's median delay.
 # The sinks are found from the clock port by query: the cells on the port's net, and behind each clock gate the cells
 # on its gated net.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 namespace eval clock_distribution {
-  # leaf clusters: registers per leaf cell and their reach (half perimeter, um); a clock gate drives fewer
-  variable gated_size 8
-  variable gated_reach 80
-  variable free_size 16
-  variable free_reach 150
+  # leaf clusters: registers per leaf cell and their reach (half perimeter, um); a clock gate drives fewer. Clusters
+  # of up to 8 and 16 (run r19, structure E) left the leaf cells' delays between 0.21 and 0.51 ns at ss.
+  variable gated_size 4
+  variable gated_reach 60
+  variable free_size 8
+  variable free_reach 100
   # leaf cells per tap, and taps per branch buffer
   variable tap_fanout 16
   variable branch_fanout 4
@@ -346,6 +348,139 @@ namespace eval clock_distribution {
       [llength $half_inputs] $branch_count $tap_count $leaf_count $copies]
     puts $line
     return $line
+  }
+}
+
+# Balancing by drive strength, once the timer has the tree and its estimated wires. Stage by stage from the top,
+# each cell's own delay at the slow corner (from its input to its output, on the edges that reach the registers'
+# rising clock) is brought towards the stage's median: every cell off it by more than the window gets the next weaker
+# or stronger size of its family, and keeps it only where that brought its delay nearer. A size changes no wire, so
+# the estimate of the wires stands between rounds. No cell is added or moved.
+namespace eval clock_distribution {
+  variable families {
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  }
+
+  proc resize {inst step} {
+    variable families
+    set name [[$inst getMaster] getName]
+    foreach family $families {
+      set index [lsearch -exact $family $name]
+      if {$index < 0} continue
+      set index [expr {$index + $step}]
+      if {$index < 0 || $index >= [llength $family]} {
+        return 0
+      }
+      $inst swapMaster [master [lindex $family $index]]
+      return 1
+    }
+    return 0
+  }
+
+  proc arrival {pin edge corner clock} {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] $edge]
+    return [expr {[dict exists $found $clock $corner] ? [sta::time_sta_ui [dict get $found $clock $corner]] : ""}]
+  }
+
+  # a clock cell's delay on the edges that reach the registers' rising clock (output_edge at its output; an inverter's
+  # input has the other edge)
+  proc stage_delay {inst corner clock output_edge} {
+    set name [$inst getName]
+    if {[is_gate $inst]} {
+      set in CLK
+      set out GCLK
+    } elseif {[$inst findITerm X] ne "NULL"} {
+      set in A
+      set out X
+    } else {
+      set in A
+      set out Y
+    }
+    set input_edge [expr {$out eq "Y" ? ($output_edge eq "rise" ? "fall" : "rise") : $output_edge}]
+    set to [arrival $name/$out $output_edge $corner $clock]
+    set from [arrival $name/$in $input_edge $corner $clock]
+    return [expr {$to eq "" || $from eq "" ? "" : $to - $from}]
+  }
+
+  proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+
+  # stages of `port` as {prefix cells} from the top: the half-quadrant inverters, the branch buffers, the taps, and the
+  # leaf cells (clock buffers, and the clock gates and their copies on tap nets)
+  proc stages {port} {
+    set block [db_block]
+    set by_prefix {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach prefix {half branch tap leaf} {
+        if {[string match ${port}_${prefix}_* $name]} {
+          dict lappend by_prefix $prefix $inst
+        }
+      }
+      if {[is_gate $inst]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [string match ${port}_tap_* [$net getName]]} {
+          dict lappend by_prefix leaf $inst
+        }
+      }
+    }
+    set found {}
+    foreach prefix {half branch tap leaf} {
+      if {[dict exists $by_prefix $prefix]} {
+        lappend found [list $prefix [dict get $by_prefix $prefix]]
+      }
+    }
+    return $found
+  }
+
+  proc balance {port corner window rounds} {
+    set resized 0
+    foreach stage [stages $port] {
+      lassign $stage prefix cells
+      for {set round 0} {$round < $rounds} {incr round} {
+        sta::worst_slack_cmd max
+        set delays {}
+        foreach inst $cells {
+          dict set delays [$inst getName] [stage_delay $inst $corner $port rise]
+        }
+        set known [lsearch -all -inline -not -exact [dict values $delays] ""]
+        if {[llength $known] == 0} {
+          error "clock balance: no delay of $port's $prefix cells at $corner"
+        }
+        set target [median $known]
+        # try one size step on every cell off the target, then keep only the steps that brought it nearer
+        set tried {}
+        foreach inst $cells {
+          set delay [dict get $delays [$inst getName]]
+          if {$delay eq ""} continue
+          set step [expr {$delay < $target - $window ? -1 : ($delay > $target + $window ? 1 : 0)}]
+          if {$step != 0 && [resize $inst $step]} {
+            lappend tried [list $inst $step $delay]
+          }
+        }
+        sta::worst_slack_cmd max
+        set kept 0
+        foreach entry $tried {
+          lassign $entry inst step delay
+          set new [stage_delay $inst $corner $port rise]
+          if {$new eq "" || abs($new - $target) >= abs($delay - $target)} {
+            resize $inst [expr {-$step}]
+          } else {
+            incr kept
+          }
+        }
+        puts [format "clock balance: %s %s cells, round %d, median delay %.3f ns at %s (%.3f to %.3f), %d of %d tried, %d kept" \
+          $port $prefix $round $target $corner [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $tried] [llength $cells] $kept]
+        incr resized $kept
+        if {$kept == 0} break
+      }
+    }
+    estimate_parasitics -placement
+    return $resized
   }
 }
 
