@@ -1,7 +1,7 @@
 r19: first structures of the clock distribution from the centre (release 2.0)
 ============================================================================
 
-Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, and structure F that script as committed after it (``make ... CLOCK_DISTRIBUTION=centre``); A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
+Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, F that of commit 047d174, and G the script as committed after them (``make ... CLOCK_DISTRIBUTION=centre``); A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
 
 What the cells allow
 --------------------
@@ -49,7 +49,13 @@ Structures
      - 8 half-quadrant inverters, 66 branches, 252 taps, 3,133 leaf cells (2,485 gate copies)
      - 2.665, 0.464
      - 1.096, 0.185
-     - The committed script. 1% to 99% of the pins lie within 2.508 to 2.826 ns; the earliest are single registers and SRAM pins on light leaf cells at their smallest size, the latest gate copies at their largest size under late taps in the dense centre.
+     - Commit 047d174. 1% to 99% of the pins lie within 2.508 to 2.826 ns; the earliest are single registers and SRAM pins on light leaf cells at their smallest size, the latest gate copies at their largest size under late taps in the dense centre. 18 hold buffers after the tree, 112 in the ``shift`` step. Global route then failed (GRT-0116): overflow 2 on met3, at single spots where the enable and scan test enable nets of the 2,485 gate copies crowd (``reports/congestion.rpt``). Its sizing pass also read delays without estimating the wires again after a size change, and a new master drops the estimate of its nets (EST-0104 in a later run), so its choices rested on incomplete wires; its figures were read after a new estimate.
+
+   * - G: E's clusters with F's sizing pass, the wires estimated again before each reading; ``clk_fe``'s stages sized towards ``clk_core``'s stage medians instead of their own
+     - as E
+     - 2.716, 0.588
+     - 1.116, 0.221
+     - The committed script. ``clk_fe`` 2.041 ns at ss (E: 1.789 ns), 0.675 ns before ``clk_core``; its half-quadrant inverters reach the smallest size of their family (``clkinv_4``) short of the target. 36 hold buffers after the tree; the tree step took 21 minutes at four threads, most of it in the pass's 50-odd estimates of the wires.
 
 ``clk_fe`` in E: 308 sinks, mean insertion 1.789 ns and spread 0.298 ns at ss (0.731 and 0.134 ns at ff), the same five stages with lighter loads, so it arrives 0.89 ns before ``clk_core`` at ss.
 
@@ -112,6 +118,6 @@ What follows
 ------------
 
 - In the placement estimate E misses both aims (2.676 ns and 0.746 ns), and release 1.1's tree, built by the same ``flow/lib/cts.tcl`` on the same placement (the default, without ``CLOCK_DISTRIBUTION``), reads 4.665 ns and 1.016 ns at ss (1.844 and 0.397 ns at ff). Extracted after detailed route (above), E meets the insertion aim and misses the spread aim.
-- The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from the leaf cells' loads. F narrows both (0.464 ns against E's 0.746 ns in the estimate, 18 hold buffers after the tree against E's 50); its detailed route and extraction decide whether it replaces E. A structure that balances by construction (taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs) is the next one to try if F misses the spread aim extracted.
-- ``clk_fe`` is not yet matched to ``clk_core`` in ``shift``: either the same stages with the same loads (by structure), or a latency stated at its root for the tester, which the integration notes would give.
+- The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from the leaf cells' loads. F narrowed both in the estimate (0.464 ns against E's 0.746 ns) but did not pass global route, so the script went back to E's clusters and keeps F's sizing pass, now with the wires estimated again before each reading, and uses it to match ``clk_fe`` to ``clk_core`` (below). A structure that balances by construction (taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs) is the next one to try if that misses the spread aim extracted.
+- ``clk_fe`` is not yet matched to ``clk_core`` in ``shift``. G gives it the same stages with ``clk_core``'s stage delays as far as its cells' sizes reach, which narrows the gap from 0.887 to 0.675 ns in the estimate; what is left needs either heavier stages by structure or a latency stated at its root for the tester, which the integration notes would give.
 - Clock power and the hold cells of the whole flow are compared on release 1.1's release build, once it has ended.

@@ -21,9 +21,10 @@ set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
 if {$centre} {
   ::clock_arrival::measure clk_core
-  foreach clock {clk_core clk_fe} {
-    clock_distribution::balance $clock $slow_corner 0.03 3
-  }
+  # clk_core's stages go towards their own medians; clk_fe's towards clk_core's, so that in scan shift, where one test
+  # clock drives both ports, the front-end tree arrives with the core tree by the same stages and delays
+  set medians [clock_distribution::balance clk_core $slow_corner 0.03 3]
+  clock_distribution::balance clk_fe $slow_corner 0.03 4 $medians
 } else {
   source flow/tds_sync/clock_balance.tcl
 }

@@ -20,11 +20,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 namespace eval clock_distribution {
   # leaf clusters: registers per leaf cell and their reach (half perimeter, um); a clock gate drives fewer. Clusters
-  # of up to 8 and 16 (run r19, structure E) left the leaf cells' delays between 0.21 and 0.51 ns at ss.
-  variable gated_size 4
-  variable gated_reach 60
-  variable free_size 8
-  variable free_reach 100
+  # of up to 4 and 8 (run r19, structure F) made 2,485 gate copies, whose enable and scan test enable nets left
+  # global route with overflow.
+  variable gated_size 8
+  variable gated_reach 80
+  variable free_size 16
+  variable free_reach 150
   # leaf cells per tap, and taps per branch buffer
   variable tap_fanout 16
   variable branch_fanout 4
@@ -354,8 +355,8 @@ namespace eval clock_distribution {
 # Balancing by drive strength, once the timer has the tree and its estimated wires. Stage by stage from the top,
 # each cell's own delay at the slow corner (from its input to its output, on the edges that reach the registers'
 # rising clock) is brought towards the stage's median: every cell off it by more than the window gets the next weaker
-# or stronger size of its family, and keeps it only where that brought its delay nearer. A size changes no wire, so
-# the estimate of the wires stands between rounds. No cell is added or moved.
+# or stronger size of its family, and keeps it only where that brought its delay nearer. A new master drops the
+# estimate of its nets, so the wires are estimated again before each reading. No cell is added or moved.
 namespace eval clock_distribution {
   variable families {
     {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
@@ -437,11 +438,15 @@ namespace eval clock_distribution {
     return $found
   }
 
-  proc balance {port corner window rounds} {
+  # Each stage's cells go towards the stage's median delay, or towards the delay that `targets` gives for the
+  # stage's prefix. Returns the stages' final medians as {prefix delay}.
+  proc balance {port corner window rounds {targets {}}} {
     set resized 0
+    set medians {}
     foreach stage [stages $port] {
       lassign $stage prefix cells
       for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
         sta::worst_slack_cmd max
         set delays {}
         foreach inst $cells {
@@ -451,7 +456,8 @@ namespace eval clock_distribution {
         if {[llength $known] == 0} {
           error "clock balance: no delay of $port's $prefix cells at $corner"
         }
-        set target [median $known]
+        set target [expr {[dict exists $targets $prefix] ? [dict get $targets $prefix] : [median $known]}]
+        dict set medians $prefix [median $known]
         # try one size step on every cell off the target, then keep only the steps that brought it nearer
         set tried {}
         foreach inst $cells {
@@ -462,6 +468,7 @@ namespace eval clock_distribution {
             lappend tried [list $inst $step $delay]
           }
         }
+        estimate_parasitics -placement
         sta::worst_slack_cmd max
         set kept 0
         foreach entry $tried {
@@ -473,14 +480,21 @@ namespace eval clock_distribution {
             incr kept
           }
         }
-        puts [format "clock balance: %s %s cells, round %d, median delay %.3f ns at %s (%.3f to %.3f), %d of %d tried, %d kept" \
-          $port $prefix $round $target $corner [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $tried] [llength $cells] $kept]
+        puts [format "clock balance: %s %s cells, round %d, target %.3f ns, median %.3f ns at %s (%.3f to %.3f), %d of %d tried, %d kept" \
+          $port $prefix $round $target [median $known] $corner [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $tried] [llength $cells] $kept]
         incr resized $kept
         if {$kept == 0} break
       }
     }
     estimate_parasitics -placement
-    return $resized
+    sta::worst_slack_cmd max
+    foreach stage [stages $port] {
+      lassign $stage prefix cells
+      set known [lsearch -all -inline -not -exact [lmap inst $cells {stage_delay $inst $corner $port rise}] ""]
+      dict set medians $prefix [median $known]
+    }
+    puts "clock balance: $port, $resized cells resized, stage medians at $corner: $medians"
+    return $medians
   }
 }
 
