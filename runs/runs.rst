@@ -239,10 +239,10 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
    * - r19
      - fd3aa8a (work build, ``CLOCK_DISTRIBUTION=centre``)
      - 32
-     - release 2.0's clock distribution from the centre (structure E of five) on run r17's placement, through global route; ``clk_core`` 2.676 ns mean insertion and 0.746 ns spread at ss in the placement estimate
+     - release 2.0's clock distribution from the centre (structure E of seven) on run r17's placement, through detailed route and extraction; ``clk_core`` 1.930 ns mean insertion and 0.483 ns spread at ss extracted (run r17's tree: 4.456 and 0.957 ns)
      - -0.411 ``func`` at global route (run r17: -0.453)
      - -1.718
      - +0.041 ff (168 hold buffers to global route, run r17: 837)
      - 0
-     - 
+     - 0 (router), one antenna net before the routed-database stage
      - 2913.18 x 2080.80 um
