@@ -25,6 +25,13 @@ cases_current() {
   make cases && git diff --exit-code --stat -- tests/cases && test -z "$(git status --porcelain -- tests/cases)"
 }
 
+# The committed power source points are what the generator writes from this grid. The points of release 1.0.1 lay
+# 3 um beyond the 1.1 die's east edge, which only the IR check of the release run found.
+power_sources_current() {
+  openroad -no_init -no_splash -exit scripts/power_sources.tcl && \
+    git diff --exit-code --stat -- signoff/tds_sync.toml signoff/tds_sync_eco.toml signoff/tds_sync_feco.toml
+}
+
 step model cases_current
 step frozen_rtl make frozen-rtl
 step function make function
@@ -32,6 +39,7 @@ step bench_misses_feco make bench-misses-feco
 step resume make signoff-resume-selftest
 step four_state make four-state
 step place make place
+step power_sources power_sources_current
 step floorplan make check-floorplan
 step early make early
 step early_eco make early-eco

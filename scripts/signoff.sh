@@ -188,6 +188,11 @@ if [ "${BASH_SOURCE[0]}" != "$0" ]; then
   return 0
 fi
 
+# The power source points follow the grid. A configuration that differs from the committed one after they are written
+# fails its step, and the levels are signed off with the points written all the same.
+step power_sources openroad -no_init -no_splash -exit scripts/power_sources.tcl
+step power_sources_list git diff --exit-code HEAD -- signoff/tds_sync.toml signoff/tds_sync_eco.toml signoff/tds_sync_feco.toml
+
 # Each ECO is built while the level before it is signed off, on the cores that the build leaves, and the functional
 # ECO level afterwards with all threads. Each step's peak memory is logged.
 cores=$(nproc)

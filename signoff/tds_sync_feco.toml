@@ -1327,161 +1327,160 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, the end of its 
 [power]
 workload = "case=workload"
 sources.VDD = [
-  ["met5", 0.800, 35.360], ["met5", 2935.380, 35.360],
-  ["met5", 0.800, 62.560], ["met5", 2935.380, 62.560],
-  ["met5", 0.800, 89.760], ["met5", 2935.380, 89.760],
-  ["met5", 0.800, 116.960], ["met5", 2935.380, 116.960],
-  ["met5", 0.800, 144.160], ["met5", 2935.380, 144.160],
-  ["met5", 0.800, 171.360], ["met5", 2935.380, 171.360],
-  ["met5", 0.800, 198.560], ["met5", 2935.380, 198.560],
-  ["met5", 0.800, 225.760], ["met5", 2935.380, 225.760],
-  ["met5", 0.800, 252.960], ["met5", 2935.380, 252.960],
-  ["met5", 0.800, 280.160], ["met5", 2935.380, 280.160],
-  ["met5", 0.800, 307.360], ["met5", 2935.380, 307.360],
-  ["met5", 0.800, 334.560], ["met5", 2935.380, 334.560],
-  ["met5", 0.800, 361.760], ["met5", 2935.380, 361.760],
-  ["met5", 0.800, 388.960], ["met5", 2935.380, 388.960],
-  ["met5", 0.800, 416.160], ["met5", 2935.380, 416.160],
-  ["met5", 0.800, 443.360], ["met5", 2935.380, 443.360],
-  ["met5", 0.800, 470.560], ["met5", 2935.380, 470.560],
-  ["met5", 0.800, 497.760], ["met5", 2935.380, 497.760],
-  ["met5", 0.800, 524.960], ["met5", 2935.380, 524.960],
-  ["met5", 0.800, 552.160], ["met5", 2935.380, 552.160],
-  ["met5", 0.800, 579.360], ["met5", 2935.380, 579.360],
-  ["met5", 0.800, 606.560], ["met5", 2935.380, 606.560],
-  ["met5", 0.800, 633.760], ["met5", 2935.380, 633.760],
-  ["met5", 0.800, 660.960], ["met5", 2935.380, 660.960],
-  ["met5", 0.800, 688.160], ["met5", 2935.380, 688.160],
-  ["met5", 0.800, 715.360], ["met5", 2935.380, 715.360],
-  ["met5", 0.800, 742.560], ["met5", 2935.380, 742.560],
-  ["met5", 0.800, 769.760], ["met5", 2935.380, 769.760],
-  ["met5", 0.800, 796.960], ["met5", 2935.380, 796.960],
-  ["met5", 0.800, 824.160], ["met5", 2935.380, 824.160],
-  ["met5", 0.800, 851.360], ["met5", 2935.380, 851.360],
-  ["met5", 0.800, 878.560], ["met5", 2935.380, 878.560],
-  ["met5", 0.800, 905.760], ["met5", 2935.380, 905.760],
-  ["met5", 0.800, 932.960], ["met5", 2935.380, 932.960],
-  ["met5", 0.800, 960.160], ["met5", 2935.380, 960.160],
-  ["met5", 0.800, 987.360], ["met5", 2935.380, 987.360],
-  ["met5", 0.800, 1014.560], ["met5", 2935.380, 1014.560],
-  ["met5", 0.800, 1041.760], ["met5", 2935.380, 1041.760],
-  ["met5", 0.800, 1068.960], ["met5", 2935.380, 1068.960],
-  ["met5", 0.800, 1096.160], ["met5", 2935.380, 1096.160],
-  ["met5", 0.800, 1123.360], ["met5", 2935.380, 1123.360],
-  ["met5", 0.800, 1150.560], ["met5", 2935.380, 1150.560],
-  ["met5", 0.800, 1177.760], ["met5", 2935.380, 1177.760],
-  ["met5", 0.800, 1204.960], ["met5", 2935.380, 1204.960],
-  ["met5", 0.800, 1232.160], ["met5", 2935.380, 1232.160],
-  ["met5", 0.800, 1259.360], ["met5", 2935.380, 1259.360],
-  ["met5", 0.800, 1286.560], ["met5", 2935.380, 1286.560],
-  ["met5", 0.800, 1313.760], ["met5", 2935.380, 1313.760],
-  ["met5", 0.800, 1340.960], ["met5", 2935.380, 1340.960],
-  ["met5", 0.800, 1368.160], ["met5", 2935.380, 1368.160],
-  ["met5", 0.800, 1395.360], ["met5", 2935.380, 1395.360],
-  ["met5", 0.800, 1422.560], ["met5", 2935.380, 1422.560],
-  ["met5", 0.800, 1449.760], ["met5", 2935.380, 1449.760],
-  ["met5", 0.800, 1476.960], ["met5", 2935.380, 1476.960],
-  ["met5", 0.800, 1504.160], ["met5", 2935.380, 1504.160],
-  ["met5", 0.800, 1531.360], ["met5", 2935.380, 1531.360],
-  ["met5", 0.800, 1558.560], ["met5", 2935.380, 1558.560],
-  ["met5", 0.800, 1585.760], ["met5", 2935.380, 1585.760],
-  ["met5", 0.800, 1612.960], ["met5", 2935.380, 1612.960],
-  ["met5", 0.800, 1640.160], ["met5", 2935.380, 1640.160],
-  ["met5", 0.800, 1667.360], ["met5", 2935.380, 1667.360],
-  ["met5", 0.800, 1694.560], ["met5", 2935.380, 1694.560],
-  ["met5", 0.800, 1721.760], ["met5", 2935.380, 1721.760],
-  ["met5", 0.800, 1748.960], ["met5", 2935.380, 1748.960],
-  ["met5", 0.800, 1776.160], ["met5", 2935.380, 1776.160],
-  ["met5", 0.800, 1803.360], ["met5", 2935.380, 1803.360],
-  ["met5", 0.800, 1830.560], ["met5", 2935.380, 1830.560],
-  ["met5", 0.800, 1857.760], ["met5", 2935.380, 1857.760],
-  ["met5", 0.800, 1884.960], ["met5", 2935.380, 1884.960],
-  ["met5", 0.800, 1912.160], ["met5", 2935.380, 1912.160],
-  ["met5", 0.800, 1939.360], ["met5", 2935.380, 1939.360],
-  ["met5", 0.800, 1966.560], ["met5", 2935.380, 1966.560],
-  ["met5", 0.800, 1993.760], ["met5", 2935.380, 1993.760],
-  ["met5", 0.800, 2020.960], ["met5", 2935.380, 2020.960],
-  ["met5", 0.800, 2048.160], ["met5", 2935.380, 2048.160],
-  ["met5", 0.800, 2075.360], ["met5", 2935.380, 2075.360],
+  ["met5", 0.800, 35.360], ["met5", 2931.700, 35.360],
+  ["met5", 0.800, 62.560], ["met5", 2931.700, 62.560],
+  ["met5", 0.800, 89.760], ["met5", 2931.700, 89.760],
+  ["met5", 0.800, 116.960], ["met5", 2931.700, 116.960],
+  ["met5", 0.800, 144.160], ["met5", 2931.700, 144.160],
+  ["met5", 0.800, 171.360], ["met5", 2931.700, 171.360],
+  ["met5", 0.800, 198.560], ["met5", 2931.700, 198.560],
+  ["met5", 0.800, 225.760], ["met5", 2931.700, 225.760],
+  ["met5", 0.800, 252.960], ["met5", 2931.700, 252.960],
+  ["met5", 0.800, 280.160], ["met5", 2931.700, 280.160],
+  ["met5", 0.800, 307.360], ["met5", 2931.700, 307.360],
+  ["met5", 0.800, 334.560], ["met5", 2931.700, 334.560],
+  ["met5", 0.800, 361.760], ["met5", 2931.700, 361.760],
+  ["met5", 0.800, 388.960], ["met5", 2931.700, 388.960],
+  ["met5", 0.800, 416.160], ["met5", 2931.700, 416.160],
+  ["met5", 0.800, 443.360], ["met5", 2931.700, 443.360],
+  ["met5", 0.800, 470.560], ["met5", 2931.700, 470.560],
+  ["met5", 0.800, 497.760], ["met5", 2931.700, 497.760],
+  ["met5", 0.800, 524.960], ["met5", 2931.700, 524.960],
+  ["met5", 0.800, 552.160], ["met5", 2931.700, 552.160],
+  ["met5", 0.800, 579.360], ["met5", 2931.700, 579.360],
+  ["met5", 0.800, 606.560], ["met5", 2931.700, 606.560],
+  ["met5", 0.800, 633.760], ["met5", 2931.700, 633.760],
+  ["met5", 0.800, 660.960], ["met5", 2931.700, 660.960],
+  ["met5", 0.800, 688.160], ["met5", 2931.700, 688.160],
+  ["met5", 0.800, 715.360], ["met5", 2931.700, 715.360],
+  ["met5", 0.800, 742.560], ["met5", 2931.700, 742.560],
+  ["met5", 0.800, 769.760], ["met5", 2931.700, 769.760],
+  ["met5", 0.800, 796.960], ["met5", 2931.700, 796.960],
+  ["met5", 0.800, 824.160], ["met5", 2931.700, 824.160],
+  ["met5", 0.800, 851.360], ["met5", 2931.700, 851.360],
+  ["met5", 0.800, 878.560], ["met5", 2931.700, 878.560],
+  ["met5", 0.800, 905.760], ["met5", 2931.700, 905.760],
+  ["met5", 0.800, 932.960], ["met5", 2931.700, 932.960],
+  ["met5", 0.800, 960.160], ["met5", 2931.700, 960.160],
+  ["met5", 0.800, 987.360], ["met5", 2931.700, 987.360],
+  ["met5", 0.800, 1014.560], ["met5", 2931.700, 1014.560],
+  ["met5", 0.800, 1041.760], ["met5", 2931.700, 1041.760],
+  ["met5", 0.800, 1068.960], ["met5", 2931.700, 1068.960],
+  ["met5", 0.800, 1096.160], ["met5", 2931.700, 1096.160],
+  ["met5", 0.800, 1123.360], ["met5", 2931.700, 1123.360],
+  ["met5", 0.800, 1150.560], ["met5", 2931.700, 1150.560],
+  ["met5", 0.800, 1177.760], ["met5", 2931.700, 1177.760],
+  ["met5", 0.800, 1204.960], ["met5", 2931.700, 1204.960],
+  ["met5", 0.800, 1232.160], ["met5", 2931.700, 1232.160],
+  ["met5", 0.800, 1259.360], ["met5", 2931.700, 1259.360],
+  ["met5", 0.800, 1286.560], ["met5", 2931.700, 1286.560],
+  ["met5", 0.800, 1313.760], ["met5", 2931.700, 1313.760],
+  ["met5", 0.800, 1340.960], ["met5", 2931.700, 1340.960],
+  ["met5", 0.800, 1368.160], ["met5", 2931.700, 1368.160],
+  ["met5", 0.800, 1395.360], ["met5", 2931.700, 1395.360],
+  ["met5", 0.800, 1422.560], ["met5", 2931.700, 1422.560],
+  ["met5", 0.800, 1449.760], ["met5", 2931.700, 1449.760],
+  ["met5", 0.800, 1476.960], ["met5", 2931.700, 1476.960],
+  ["met5", 0.800, 1504.160], ["met5", 2931.700, 1504.160],
+  ["met5", 0.800, 1531.360], ["met5", 2931.700, 1531.360],
+  ["met5", 0.800, 1558.560], ["met5", 2931.700, 1558.560],
+  ["met5", 0.800, 1585.760], ["met5", 2931.700, 1585.760],
+  ["met5", 0.800, 1612.960], ["met5", 2931.700, 1612.960],
+  ["met5", 0.800, 1640.160], ["met5", 2931.700, 1640.160],
+  ["met5", 0.800, 1667.360], ["met5", 2931.700, 1667.360],
+  ["met5", 0.800, 1694.560], ["met5", 2931.700, 1694.560],
+  ["met5", 0.800, 1721.760], ["met5", 2931.700, 1721.760],
+  ["met5", 0.800, 1748.960], ["met5", 2931.700, 1748.960],
+  ["met5", 0.800, 1776.160], ["met5", 2931.700, 1776.160],
+  ["met5", 0.800, 1803.360], ["met5", 2931.700, 1803.360],
+  ["met5", 0.800, 1830.560], ["met5", 2931.700, 1830.560],
+  ["met5", 0.800, 1857.760], ["met5", 2931.700, 1857.760],
+  ["met5", 0.800, 1884.960], ["met5", 2931.700, 1884.960],
+  ["met5", 0.800, 1912.160], ["met5", 2931.700, 1912.160],
+  ["met5", 0.800, 1939.360], ["met5", 2931.700, 1939.360],
+  ["met5", 0.800, 1966.560], ["met5", 2931.700, 1966.560],
+  ["met5", 0.800, 1993.760], ["met5", 2931.700, 1993.760],
+  ["met5", 0.800, 2020.960], ["met5", 2931.700, 2020.960],
+  ["met5", 0.800, 2048.160], ["met5", 2931.700, 2048.160],
+  ["met5", 0.800, 2075.360], ["met5", 2931.700, 2075.360],
 ]
 sources.VSS = [
-  ["met5", 0.800, 21.760], ["met5", 2935.380, 21.760],
-  ["met5", 0.800, 48.960], ["met5", 2935.380, 48.960],
-  ["met5", 0.800, 76.160], ["met5", 2935.380, 76.160],
-  ["met5", 0.800, 103.360], ["met5", 2935.380, 103.360],
-  ["met5", 0.800, 130.560], ["met5", 2935.380, 130.560],
-  ["met5", 0.800, 157.760], ["met5", 2935.380, 157.760],
-  ["met5", 0.800, 184.960], ["met5", 2935.380, 184.960],
-  ["met5", 0.800, 212.160], ["met5", 2935.380, 212.160],
-  ["met5", 0.800, 239.360], ["met5", 2935.380, 239.360],
-  ["met5", 0.800, 266.560], ["met5", 2935.380, 266.560],
-  ["met5", 0.800, 293.760], ["met5", 2935.380, 293.760],
-  ["met5", 0.800, 320.960], ["met5", 2935.380, 320.960],
-  ["met5", 0.800, 348.160], ["met5", 2935.380, 348.160],
-  ["met5", 0.800, 375.360], ["met5", 2935.380, 375.360],
-  ["met5", 0.800, 402.560], ["met5", 2935.380, 402.560],
-  ["met5", 0.800, 429.760], ["met5", 2935.380, 429.760],
-  ["met5", 0.800, 456.960], ["met5", 2935.380, 456.960],
-  ["met5", 0.800, 484.160], ["met5", 2935.380, 484.160],
-  ["met5", 0.800, 511.360], ["met5", 2935.380, 511.360],
-  ["met5", 0.800, 538.560], ["met5", 2935.380, 538.560],
-  ["met5", 0.800, 565.760], ["met5", 2935.380, 565.760],
-  ["met5", 0.800, 592.960], ["met5", 2935.380, 592.960],
-  ["met5", 0.800, 620.160], ["met5", 2935.380, 620.160],
-  ["met5", 0.800, 647.360], ["met5", 2935.380, 647.360],
-  ["met5", 0.800, 674.560], ["met5", 2935.380, 674.560],
-  ["met5", 0.800, 701.760], ["met5", 2935.380, 701.760],
-  ["met5", 0.800, 728.960], ["met5", 2935.380, 728.960],
-  ["met5", 0.800, 756.160], ["met5", 2935.380, 756.160],
-  ["met5", 0.800, 783.360], ["met5", 2935.380, 783.360],
-  ["met5", 0.800, 810.560], ["met5", 2935.380, 810.560],
-  ["met5", 0.800, 837.760], ["met5", 2935.380, 837.760],
-  ["met5", 0.800, 864.960], ["met5", 2935.380, 864.960],
-  ["met5", 0.800, 892.160], ["met5", 2935.380, 892.160],
-  ["met5", 0.800, 919.360], ["met5", 2935.380, 919.360],
-  ["met5", 0.800, 946.560], ["met5", 2935.380, 946.560],
-  ["met5", 0.800, 973.760], ["met5", 2935.380, 973.760],
-  ["met5", 0.800, 1000.960], ["met5", 2935.380, 1000.960],
-  ["met5", 0.800, 1028.160], ["met5", 2935.380, 1028.160],
-  ["met5", 0.800, 1055.360], ["met5", 2935.380, 1055.360],
-  ["met5", 0.800, 1082.560], ["met5", 2935.380, 1082.560],
-  ["met5", 0.800, 1109.760], ["met5", 2935.380, 1109.760],
-  ["met5", 0.800, 1136.960], ["met5", 2935.380, 1136.960],
-  ["met5", 0.800, 1164.160], ["met5", 2935.380, 1164.160],
-  ["met5", 0.800, 1191.360], ["met5", 2935.380, 1191.360],
-  ["met5", 0.800, 1218.560], ["met5", 2935.380, 1218.560],
-  ["met5", 0.800, 1245.760], ["met5", 2935.380, 1245.760],
-  ["met5", 0.800, 1272.960], ["met5", 2935.380, 1272.960],
-  ["met5", 0.800, 1300.160], ["met5", 2935.380, 1300.160],
-  ["met5", 0.800, 1327.360], ["met5", 2935.380, 1327.360],
-  ["met5", 0.800, 1354.560], ["met5", 2935.380, 1354.560],
-  ["met5", 0.800, 1381.760], ["met5", 2935.380, 1381.760],
-  ["met5", 0.800, 1408.960], ["met5", 2935.380, 1408.960],
-  ["met5", 0.800, 1436.160], ["met5", 2935.380, 1436.160],
-  ["met5", 0.800, 1463.360], ["met5", 2935.380, 1463.360],
-  ["met5", 0.800, 1490.560], ["met5", 2935.380, 1490.560],
-  ["met5", 0.800, 1517.760], ["met5", 2935.380, 1517.760],
-  ["met5", 0.800, 1544.960], ["met5", 2935.380, 1544.960],
-  ["met5", 0.800, 1572.160], ["met5", 2935.380, 1572.160],
-  ["met5", 0.800, 1599.360], ["met5", 2935.380, 1599.360],
-  ["met5", 0.800, 1626.560], ["met5", 2935.380, 1626.560],
-  ["met5", 0.800, 1653.760], ["met5", 2935.380, 1653.760],
-  ["met5", 0.800, 1680.960], ["met5", 2935.380, 1680.960],
-  ["met5", 0.800, 1708.160], ["met5", 2935.380, 1708.160],
-  ["met5", 0.800, 1735.360], ["met5", 2935.380, 1735.360],
-  ["met5", 0.800, 1762.560], ["met5", 2935.380, 1762.560],
-  ["met5", 0.800, 1789.760], ["met5", 2935.380, 1789.760],
-  ["met5", 0.800, 1816.960], ["met5", 2935.380, 1816.960],
-  ["met5", 0.800, 1844.160], ["met5", 2935.380, 1844.160],
-  ["met5", 0.800, 1871.360], ["met5", 2935.380, 1871.360],
-  ["met5", 0.800, 1898.560], ["met5", 2935.380, 1898.560],
-  ["met5", 0.800, 1925.760], ["met5", 2935.380, 1925.760],
-  ["met5", 0.800, 1952.960], ["met5", 2935.380, 1952.960],
-  ["met5", 0.800, 1980.160], ["met5", 2935.380, 1980.160],
-  ["met5", 0.800, 2007.360], ["met5", 2935.380, 2007.360],
-  ["met5", 0.800, 2034.560], ["met5", 2935.380, 2034.560],
-  ["met5", 0.800, 2061.760], ["met5", 2935.380, 2061.760],
-  ["met5", 0.800, 2088.960], ["met5", 2935.380, 2088.960],
+  ["met5", 0.800, 21.760], ["met5", 2931.700, 21.760],
+  ["met5", 0.800, 48.960], ["met5", 2931.700, 48.960],
+  ["met5", 0.800, 76.160], ["met5", 2931.700, 76.160],
+  ["met5", 0.800, 103.360], ["met5", 2931.700, 103.360],
+  ["met5", 0.800, 130.560], ["met5", 2931.700, 130.560],
+  ["met5", 0.800, 157.760], ["met5", 2931.700, 157.760],
+  ["met5", 0.800, 184.960], ["met5", 2931.700, 184.960],
+  ["met5", 0.800, 212.160], ["met5", 2931.700, 212.160],
+  ["met5", 0.800, 239.360], ["met5", 2931.700, 239.360],
+  ["met5", 0.800, 266.560], ["met5", 2931.700, 266.560],
+  ["met5", 0.800, 293.760], ["met5", 2931.700, 293.760],
+  ["met5", 0.800, 320.960], ["met5", 2931.700, 320.960],
+  ["met5", 0.800, 348.160], ["met5", 2931.700, 348.160],
+  ["met5", 0.800, 375.360], ["met5", 2931.700, 375.360],
+  ["met5", 0.800, 402.560], ["met5", 2931.700, 402.560],
+  ["met5", 0.800, 429.760], ["met5", 2931.700, 429.760],
+  ["met5", 0.800, 456.960], ["met5", 2931.700, 456.960],
+  ["met5", 0.800, 484.160], ["met5", 2931.700, 484.160],
+  ["met5", 0.800, 511.360], ["met5", 2931.700, 511.360],
+  ["met5", 0.800, 538.560], ["met5", 2931.700, 538.560],
+  ["met5", 0.800, 565.760], ["met5", 2931.700, 565.760],
+  ["met5", 0.800, 592.960], ["met5", 2931.700, 592.960],
+  ["met5", 0.800, 620.160], ["met5", 2931.700, 620.160],
+  ["met5", 0.800, 647.360], ["met5", 2931.700, 647.360],
+  ["met5", 0.800, 674.560], ["met5", 2931.700, 674.560],
+  ["met5", 0.800, 701.760], ["met5", 2931.700, 701.760],
+  ["met5", 0.800, 728.960], ["met5", 2931.700, 728.960],
+  ["met5", 0.800, 756.160], ["met5", 2931.700, 756.160],
+  ["met5", 0.800, 783.360], ["met5", 2931.700, 783.360],
+  ["met5", 0.800, 810.560], ["met5", 2931.700, 810.560],
+  ["met5", 0.800, 837.760], ["met5", 2931.700, 837.760],
+  ["met5", 0.800, 864.960], ["met5", 2931.700, 864.960],
+  ["met5", 0.800, 892.160], ["met5", 2931.700, 892.160],
+  ["met5", 0.800, 919.360], ["met5", 2931.700, 919.360],
+  ["met5", 0.800, 946.560], ["met5", 2931.700, 946.560],
+  ["met5", 0.800, 973.760], ["met5", 2931.700, 973.760],
+  ["met5", 0.800, 1000.960], ["met5", 2931.700, 1000.960],
+  ["met5", 0.800, 1028.160], ["met5", 2931.700, 1028.160],
+  ["met5", 0.800, 1055.360], ["met5", 2931.700, 1055.360],
+  ["met5", 0.800, 1082.560], ["met5", 2931.700, 1082.560],
+  ["met5", 0.800, 1109.760], ["met5", 2931.700, 1109.760],
+  ["met5", 0.800, 1136.960], ["met5", 2931.700, 1136.960],
+  ["met5", 0.800, 1164.160], ["met5", 2931.700, 1164.160],
+  ["met5", 0.800, 1191.360], ["met5", 2931.700, 1191.360],
+  ["met5", 0.800, 1218.560], ["met5", 2931.700, 1218.560],
+  ["met5", 0.800, 1245.760], ["met5", 2931.700, 1245.760],
+  ["met5", 0.800, 1272.960], ["met5", 2931.700, 1272.960],
+  ["met5", 0.800, 1300.160], ["met5", 2931.700, 1300.160],
+  ["met5", 0.800, 1327.360], ["met5", 2931.700, 1327.360],
+  ["met5", 0.800, 1354.560], ["met5", 2931.700, 1354.560],
+  ["met5", 0.800, 1381.760], ["met5", 2931.700, 1381.760],
+  ["met5", 0.800, 1408.960], ["met5", 2931.700, 1408.960],
+  ["met5", 0.800, 1436.160], ["met5", 2931.700, 1436.160],
+  ["met5", 0.800, 1463.360], ["met5", 2931.700, 1463.360],
+  ["met5", 0.800, 1490.560], ["met5", 2931.700, 1490.560],
+  ["met5", 0.800, 1517.760], ["met5", 2931.700, 1517.760],
+  ["met5", 0.800, 1544.960], ["met5", 2931.700, 1544.960],
+  ["met5", 0.800, 1572.160], ["met5", 2931.700, 1572.160],
+  ["met5", 0.800, 1599.360], ["met5", 2931.700, 1599.360],
+  ["met5", 0.800, 1626.560], ["met5", 2931.700, 1626.560],
+  ["met5", 0.800, 1653.760], ["met5", 2931.700, 1653.760],
+  ["met5", 0.800, 1680.960], ["met5", 2931.700, 1680.960],
+  ["met5", 0.800, 1708.160], ["met5", 2931.700, 1708.160],
+  ["met5", 0.800, 1735.360], ["met5", 2931.700, 1735.360],
+  ["met5", 0.800, 1762.560], ["met5", 2931.700, 1762.560],
+  ["met5", 0.800, 1789.760], ["met5", 2931.700, 1789.760],
+  ["met5", 0.800, 1816.960], ["met5", 2931.700, 1816.960],
+  ["met5", 0.800, 1844.160], ["met5", 2931.700, 1844.160],
+  ["met5", 0.800, 1871.360], ["met5", 2931.700, 1871.360],
+  ["met5", 0.800, 1898.560], ["met5", 2931.700, 1898.560],
+  ["met5", 0.800, 1925.760], ["met5", 2931.700, 1925.760],
+  ["met5", 0.800, 1952.960], ["met5", 2931.700, 1952.960],
+  ["met5", 0.800, 1980.160], ["met5", 2931.700, 1980.160],
+  ["met5", 0.800, 2007.360], ["met5", 2931.700, 2007.360],
+  ["met5", 0.800, 2034.560], ["met5", 2931.700, 2034.560],
+  ["met5", 0.800, 2061.760], ["met5", 2931.700, 2061.760],
 ]
 
 # a layout that lacks one driver of the patch must fail equiv
