@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), RR-15 to RR-19 from a review of release 1.1 before its release run (run r15), and FX-01 and FX-02 are the functional changes that follow release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), RR-15 to RR-19 from a review of release 1.1 before its release run (run r15), RR-20 and RR-21 from the release runs of 1.1 (run r20), and FX-01 and FX-02 are the functional changes that follow release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -320,5 +320,18 @@ The plan was reviewed before design work by working concrete cases through it: a
      - FX-02 with its cases in the corrected RTL's runs, the three texts corrected, and the self-tests' failing output recorded in run r16.
      - ``make function`` on the corrected RTL; the record of run r16
      - met
+
+   * - RR-20
+     - high
+     - ``make signoff`` stopped at its first command with "Permission denied" in the release run of commit 84539b8, after the closed flow: ``scripts/signoff.sh`` was committed with mode 100644 when it was rewritten for the resume rule, and its self-test sources it, so nothing had run it through ``make``.
+     - The script has mode 100755, and ``make signoff`` runs it through ``bash`` (commit 6595d62).
+     - the release run of 1.1 (run r20, from its second attempt on)
+     - met
+   * - RR-21
+     - high
+     - The closed level's IR check failed in the release run of commit 6595d62 ("power.sources: ['met5', 2935.38, 35.36] lies on no wire of VDD"): the configurations kept release 1.0.1's feed points, and 1.1's smaller netlist gave a die 3.7 um narrower and a grid of 76 straps a supply where it had 77. The points are written by a script only when it is run, that script left out the functional ECO level's configuration, and no step compared them with the grid.
+     - The points written from the 1.1 grid into all three configurations by ``scripts/power_sources.tcl``, which now writes the functional ECO level's too; a CI step compares the committed points with what the script writes from the grid that CI builds, and ``make signoff`` writes and compares them before the first level (commit 39402ba).
+     - CI step ``power_sources`` (fails on the configurations of commit 6595d62); the ``ir`` check of each level in the release run of 1.1
+     - open
 
 Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.
