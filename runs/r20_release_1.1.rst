@@ -24,7 +24,7 @@ Started at 04:36 UTC from a clean clone. The closed flow took 1 h 49 min (synthe
             error drop/VSS: power.sources: ['met5', 2935.38, 21.76] lies on no wire of VSS
     SIGNOFF FAIL tds_sync (not signed off): 27 passed; failed: ir; open: sdc; not applicable: frozen, rebuilt, levels, faults, record
 
-The power source points in the configurations were those of release 1.0.1's grid. Release 1.1's synthesis keeps register arrays word by word, its netlist is smaller (62,412 cells against 62,652), and the floorplan, which sizes the die from the cell area, made the die 2,932.50 x 2,094.40 um against 2,936.18 x 2,097.12 um, so the east feed points at x 2,935.38 um lay beyond its edge and the grid has 76 straps of each supply where it had 77. ``scripts/power_sources.tcl`` writes the points of the grid only when it is run, and no step compared them with the grid. Commit 39402ba writes them from the 1.1 grid into all three configurations (the script now writes the functional ECO level's too), adds a CI step that compares the committed points with what the script writes from the grid that CI builds (it fails on the configurations of commit 6595d62: 305 lines differ in each of the two that the old script wrote), and makes ``make signoff`` write and compare them before the first level. With the new points, ``signoff run signoff/tds_sync.toml --only ir`` (own output folder, 3 jobs) on the closed database of work build r17, which the flow builds byte for byte as the release runs do, passed: 0.242% (4.36 mV) on VDD and 0.2435% (4.38 mV) on VSS, both at the ``clk_core`` root buffer, against at most 2%.
+The power source points in the configurations were those of release 1.0.1's grid. Release 1.1's synthesis keeps register arrays word by word, its netlist is smaller (62,412 cells against 62,652), and the floorplan, which sizes the die from the cell area, made the die 2,932.50 x 2,094.40 um against 2,936.18 x 2,097.12 um, so the east feed points at x 2,935.38 um lay beyond its edge and the grid has 76 straps of each supply where it had 77. ``scripts/power_sources.tcl`` writes the points of the grid only when it is run, and no step compared them with the grid. Commit 39402ba writes them from the 1.1 grid into all three configurations (the script now writes the functional ECO level's too), adds a CI step that compares the committed points with what the script writes from the grid that CI builds (it fails on the configurations of commit 6595d62: 305 lines differ in each of the two that the old script wrote), and makes ``make signoff`` write and compare them before the first level. With the new points, ``signoff run signoff/tds_sync.toml --only ir`` (own output folder, 3 jobs) on the closed database of work build r17, whose DEF is byte for byte that of both attempts (md5 4d5cefd8e059ed57b72f0d6312785c6e in all three), passed: 0.242% (4.36 mV) on VDD and 0.2435% (4.38 mV) on VSS, both at the ``clk_core`` root buffer, against at most 2%.
 
 Every other check of the closed level passed, with the ``sdc`` items of the SRAM hold-check derate open under their ``tool:`` row. Its figures, which a release run of the same flow inputs repeats: ``func`` setup slack +0.176 ns and hold slack +0.024 ns over the sign-off corners, 131.47 mW on the workload (clock group 22.28 mW, SRAMs 79.12 mW, an estimate), worst clock pin 125.4 ps at tt (at most 142), ``clk_core`` port skew 0.347 ns at ss (at most 0.5), 837 hold cells (834 ``dlygate4sd3_1`` and 3 ``buf_2``, all named ``hold*``), two surviving mutants of 50 listed as notes. The kit-update ECO was built beside it in 4,054 s, and ``make eco-frozen`` wrote the committed ``[frozen]`` list of run r17 unchanged (``frozen_list`` passed). With every level bound to fail the same IR items, the run was stopped at 07:36 UTC during the kit-update level's sign-off and the functional ECO's build; its build stays as a dry run, in which the functional ECO level is built and signed off at six threads with the corrected points, beside the third attempt.
 
