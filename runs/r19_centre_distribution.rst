@@ -118,7 +118,7 @@ What follows
 ------------
 
 - In the placement estimate E misses both aims (2.676 ns and 0.746 ns), and release 1.1's tree, built by the same ``flow/lib/cts.tcl`` on the same placement (the default, without ``CLOCK_DISTRIBUTION``), reads 4.665 ns and 1.016 ns at ss (1.844 and 0.397 ns at ff). Extracted after detailed route (above), E meets the insertion aim and misses the spread aim.
-- Routability: E passed global route only after the router's extra iterations to remove overflow, F ended it with overflow and G's repair after it stopped on congestion, while release 1.1's tree passes on the same placement. The distribution adds about 1,600 to 2,500 gate copies, whose enable and scan test enable nets took 574 to 629 repair buffers after the tree, and stacks its half-quadrant, branch and tap cells at a few points; the spots that F's report names lie on those nets. Fewer copies on the enable nets, or the copies' enables taken from one buffered net per region, and the stacked cells spread, come before the next structure is judged.
+- Routability: E passed global route only after the router's extra iterations to remove overflow, F ended it with overflow and G's repair after it stopped on congestion, while release 1.1's tree passes on the same placement. The distribution adds about 1,600 to 2,500 gate copies, whose enable and scan test enable nets took 574 to 629 repair buffers after the tree, and stacks its half-quadrant, branch and tap cells at a few points; the spots that F's report names lie on those nets. Fewer copies on the enable nets, or the copies' enables taken from one buffered net per region, and the stacked cells spread, come before the next structure is judged. Since E's extraction read 28% under its estimate and met the insertion aim with 0.57 ns to spare, a structure one stage deeper fits the aim: D's gate-level stage (about 330 gate copies above leaf buffers of one class, against E's 1,607 copies at the leaves), with its fault fixed and G's sizing pass, is the candidate for fewer copies.
 - The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from the leaf cells' loads. F narrowed both in the estimate (0.464 ns against E's 0.746 ns) but did not pass global route, so the script went back to E's clusters and keeps F's sizing pass, now with the wires estimated again before each reading, and uses it to match ``clk_fe`` to ``clk_core`` (below). A structure that balances by construction (taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs) is the next one to try if that misses the spread aim extracted.
 - ``clk_fe`` is not yet matched to ``clk_core`` in ``shift``. G gives it the same stages with ``clk_core``'s stage delays as far as its cells' sizes reach, which narrows the gap from 0.887 to 0.675 ns in the estimate; what is left needs either heavier stages by structure or a latency stated at its root for the tester, which the integration notes would give.
 - Clock power and the hold cells of the whole flow are compared on release 1.1's release build. The closed level of its second attempt (run r20, the same flow inputs as the release commit) gives the baseline: 22.28 mW in the clock group of the sign-off power check on the workload (131.47 mW in all, 79.12 mW of it the SRAMs, an estimate) and 837 hold cells in the final database (834 ``dlygate4sd3_1`` and 3 ``buf_2``), besides 17 other delay cells (3 ``clkdlybuf4s50_2`` at the ``clk_fe`` port, 3 ``dlymetal6s6s_1`` at the reset ports, 3 ``dlymetal6s2s_1`` and 8 ``clkdlybuf4s18``, whose origin was not traced) and the tree's 10 ``clkbuf_1`` balance cells in front of clock gates.
