@@ -5,7 +5,9 @@ THREADS ?= 8
 LANES ?=
 # centre: release 2.0's clock distribution from the centre of the sinks (flow/tds_sync/clock_centre.tcl)
 CLOCK_DISTRIBUTION ?=
-export CLOCK_DISTRIBUTION
+# with the centre distribution, 1 puts the clock gates at a stage above the leaf buffers
+CLOCK_GATE_LEVEL ?=
+export CLOCK_DISTRIBUTION CLOCK_GATE_LEVEL
 KIT_OVERRIDE ?=
 RECORD ?= 0
 export THREADS LANES KIT_OVERRIDE
@@ -80,7 +82,7 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_p
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/tds_sync/clock_centre.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
-	$(call stamp,CLOCK_DISTRIBUTION=$(CLOCK_DISTRIBUTION))
+	$(call stamp,CLOCK_DISTRIBUTION=$(CLOCK_DISTRIBUTION) CLOCK_GATE_LEVEL=$(CLOCK_GATE_LEVEL))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call run,$(OPENROAD) flow/lib/cts.tcl,4_cts)

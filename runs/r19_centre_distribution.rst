@@ -1,7 +1,7 @@
 r19: first structures of the clock distribution from the centre (release 2.0)
 ============================================================================
 
-Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, F that of commit 047d174, and G the script as committed after them (``make ... CLOCK_DISTRIBUTION=centre``); A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
+Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, F that of commit 047d174, G the script as committed after them (``make ... CLOCK_DISTRIBUTION=centre``), and H the same script with ``CLOCK_GATE_LEVEL=1``; A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
 
 What the cells allow
 --------------------
@@ -56,6 +56,12 @@ Structures
      - 2.716, 0.588
      - 1.116, 0.221
      - The committed script. ``clk_fe`` 2.041 ns at ss (E: 1.789 ns), 0.675 ns before ``clk_core``; its half-quadrant inverters reach the smallest size of their family (``clkinv_4``) short of the target. 36 hold buffers after the tree; the tree step took 21 minutes at four threads, most of it in the pass's 50-odd estimates of the wires. Global route itself ended without overflow, but the repair after it stopped in its incremental route with GRT-0232 ("Routing congestion too high"). OpenROAD's issue 7603 and issue 10254 show the same error from the repair's incremental route on designs that route, the latter from resources restored wrongly during the repair. With ``-allow_congestion`` on that incremental route, in the trial's copy of ``flow/lib/grt.tcl`` only, the repair ended (38 hold buffers) and the final route had no overflow, at ``func`` setup -0.511 ns (TNS -2.199) at ss, and ``flow/lib/drt.tcl`` refused to start on hold -0.021 ns at ff.
+
+   * - H: G with D's gate-level stage (``CLOCK_GATE_LEVEL=1``): leaf ``clkbuf_8`` for up to 16 registers of one class within 150 um, below a gate copy or a ``clkbuf_4`` for up to 3 leaf buffers of the class within 200 um
+     - 19 branches, 52 taps, 533 gate-level cells (330 gate copies), 1,214 leaf buffers
+     - 3.207, 1.228
+     - 1.296, 0.459
+     - 86 hold buffers after the tree, 463 repair buffers. One stage more costs 0.5 ns in the estimate, and the spread doubles: the gate-level cells' delays spread with the distances of their one to three leaf buffers, which the sizing pass does not even out (stage median 0.450 ns). Not taken further.
 
 ``clk_fe`` in E: 308 sinks, mean insertion 1.789 ns and spread 0.298 ns at ss (0.731 and 0.134 ns at ff), the same five stages with lighter loads, so it arrives 0.89 ns before ``clk_core`` at ss.
 
@@ -118,7 +124,7 @@ What follows
 ------------
 
 - In the placement estimate E misses both aims (2.676 ns and 0.746 ns), and release 1.1's tree, built by the same ``flow/lib/cts.tcl`` on the same placement (the default, without ``CLOCK_DISTRIBUTION``), reads 4.665 ns and 1.016 ns at ss (1.844 and 0.397 ns at ff). Extracted after detailed route (above), E meets the insertion aim and misses the spread aim.
-- Routability: E passed global route only after the router's extra iterations to remove overflow, F ended it with overflow and G's repair after it stopped on congestion, while release 1.1's tree passes on the same placement. The distribution adds about 1,600 to 2,500 gate copies, whose enable and scan test enable nets took 574 to 629 repair buffers after the tree, and stacks its half-quadrant, branch and tap cells at a few points; the spots that F's report names lie on those nets. Fewer copies on the enable nets, or the copies' enables taken from one buffered net per region, and the stacked cells spread, come before the next structure is judged. Since E's extraction read 28% under its estimate and met the insertion aim with 0.57 ns to spare, a structure one stage deeper fits the aim: D's gate-level stage (about 330 gate copies above leaf buffers of one class, against E's 1,607 copies at the leaves), with its fault fixed and G's sizing pass, is the candidate for fewer copies.
+- Routability: E passed global route only after the router's extra iterations to remove overflow, F ended it with overflow and G's repair after it stopped on congestion, while release 1.1's tree passes on the same placement. The distribution adds about 1,600 to 2,500 gate copies, whose enable and scan test enable nets took 574 to 629 repair buffers after the tree, and stacks its half-quadrant, branch and tap cells at a few points; the spots that F's report names lie on those nets. Fewer copies on the enable nets, or the copies' enables taken from one buffered net per region, and the stacked cells spread, come before the next structure is judged. Since E's extraction read 28% under its estimate and met the insertion aim with 0.57 ns to spare, a structure one stage deeper could fit the aim, but H, which puts the gates one stage above the leaves (330 copies against E's 1,607), doubled the spread in the estimate; its gate stage would need groups of equal reach first.
 - The spread comes from the taps' and branches' loads, which follow the density of the sinks, and from the leaf cells' loads. F narrowed both in the estimate (0.464 ns against E's 0.746 ns) but did not pass global route, so the script went back to E's clusters and keeps F's sizing pass, now with the wires estimated again before each reading, and uses it to match ``clk_fe`` to ``clk_core`` (below). A structure that balances by construction (taps at the centres of equal tiles of the H, each tile's leaf cells below as many taps as its load needs) is the next one to try if that misses the spread aim extracted.
 - ``clk_fe`` is not yet matched to ``clk_core`` in ``shift``. G gives it the same stages with ``clk_core``'s stage delays as far as its cells' sizes reach, which narrows the gap from 0.887 to 0.675 ns in the estimate; what is left needs either heavier stages by structure or a latency stated at its root for the tester, which the integration notes would give.
 - Clock power and the hold cells of the whole flow are compared on release 1.1's release build. The closed level of its second attempt (run r20, the same flow inputs as the release commit) gives the baseline: 22.28 mW in the clock group of the sign-off power check on the workload (131.47 mW in all, 79.12 mW of it the SRAMs, an estimate) and 837 hold cells in the final database (834 ``dlygate4sd3_1`` and 3 ``buf_2``), besides 17 other delay cells (3 ``clkdlybuf4s50_2`` at the ``clk_fe`` port, 3 ``dlymetal6s6s_1`` at the reset ports, 3 ``dlymetal6s2s_1`` and 8 ``clkdlybuf4s18``, whose origin was not traced) and the tree's 10 ``clkbuf_1`` balance cells in front of clock gates.

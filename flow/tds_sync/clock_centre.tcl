@@ -26,6 +26,14 @@ namespace eval clock_distribution {
   variable gated_reach 80
   variable free_size 16
   variable free_reach 150
+  # With gate_level_stage 1, each leaf cluster of any class gets a clock buffer, and a stage above the leaves holds the
+  # clock gates: a copy of the gate (or a clock buffer for free registers) drives up to gate_level_size leaf buffers
+  # of its class within gate_level_reach um. That is one stage more and far fewer gate copies (run r19, structure D).
+  variable gate_level_stage 0
+  variable gate_level_size 3
+  variable gate_level_reach 200
+  variable leaf_size 16
+  variable leaf_reach 150
   # leaf cells per tap, and taps per branch buffer
   variable tap_fanout 16
   variable branch_fanout 4
@@ -209,6 +217,11 @@ namespace eval clock_distribution {
     variable branch_fanout
     variable inverter_master
     variable buffer_master
+    variable gate_level_stage
+    variable gate_level_size
+    variable gate_level_reach
+    variable leaf_size
+    variable leaf_reach
     set block [db_block]
     lassign [sinks $port] found gate_count
     if {[llength $found] == 0} {
@@ -229,13 +242,65 @@ namespace eval clock_distribution {
       dict set class_gate $class $gate
     }
 
-    # leaf cells: for each cluster of one class, a clock buffer, or a copy of the class's clock gate (the gate itself
-    # for its first cluster), sized by the cluster's load
     set leaves {}
     set leaf_count 0
     set copies 0
     set kept {}
-    foreach class [lsort [dict keys $classes]] {
+    set gate_level_count 0
+    if {$gate_level_stage} {
+      # leaf buffers for clusters of one class, sized by the cluster's load
+      set buffers {}
+      foreach class [lsort [dict keys $classes]] {
+        foreach cluster [bisect [dict get $classes $class] $leaf_size $leaf_reach] {
+          lassign [centroid $cluster] x y
+          set load [cluster_load $cluster 0.0018]
+          lassign [driver sky130_fd_sc_hd__clkbuf_8 ${port}_leaf_$leaf_count $x $y] inst net
+          $inst swapMaster [master [expr {$load < 0.012 ? "sky130_fd_sc_hd__clkbuf_2" : ($load < 0.03 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8")}]]
+          foreach point $cluster {
+            attach [lindex $point 2] $net
+          }
+          dict lappend buffers $class [list $x $y [$inst findITerm A]]
+          incr leaf_count
+        }
+      }
+      # gate-level cells for groups of leaf buffers of one class: the gate itself for its first group, copies of it for
+      # the others, and clock buffers for free registers
+      foreach class [lsort [dict keys $buffers]] {
+        set gate [dict get $class_gate $class]
+        foreach group [bisect [dict get $buffers $class] $gate_level_size $gate_level_reach] {
+          lassign [centroid $group] x y
+          if {$gate ne "" && ![dict exists $kept [$gate getName]]} {
+            dict set kept [$gate getName] 1
+            set inst $gate
+            set net [[$gate findITerm GCLK] getNet]
+            [$gate findITerm CLK] disconnect
+            place $inst $x $y
+          } elseif {$gate ne ""} {
+            set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+            set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$copies]
+            $net setSigType CLOCK
+            foreach pin {GATE SCE} {
+              [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm GCLK] connect $net
+            place $inst $x $y
+            incr copies
+          } else {
+            lassign [driver sky130_fd_sc_hd__clkbuf_4 ${port}_gate_level_$gate_level_count $x $y] inst net
+          }
+          foreach point $group {
+            [lindex $point 2] connect $net
+          }
+          set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+          dict lappend leaves [subquadrant $frame $x $y] [list $x $y $input]
+          incr gate_level_count
+        }
+      }
+    }
+
+    # leaf cells: for each cluster of one class, a clock buffer, or a copy of the class's clock gate (the gate itself
+    # for its first cluster), sized by the cluster's load
+    foreach class [expr {$gate_level_stage ? {} : [lsort [dict keys $classes]]}] {
       set gate [dict get $class_gate $class]
       set size [expr {$gate ne "" ? $gated_size : $free_size}]
       set reach [expr {$gate ne "" ? $gated_reach : $free_reach}]
@@ -343,10 +408,10 @@ namespace eval clock_distribution {
     }
 
     lassign $frame cx cy half_x half_y
-    set line [format "clock distribution: %s, %d sinks (%d behind %d gates), centre %.1f %.1f um, frame %.1f x %.1f um, %d half-quadrant inverters, %d branch buffers, %d taps, %d leaf cells (%d gate copies)" \
+    set line [format "clock distribution: %s, %d sinks (%d behind %d gates), centre %.1f %.1f um, frame %.1f x %.1f um, %d half-quadrant inverters, %d branch buffers, %d taps, %d gate-level cells, %d leaf cells (%d gate copies)" \
       $port [llength $found] [llength [lsearch -all -not -index 1 $found ""]] $gate_count \
       [expr {$cx / double([dbu])}] [expr {$cy / double([dbu])}] [expr {2.0 * $half_x / [dbu]}] [expr {2.0 * $half_y / [dbu]}] \
-      [llength $half_inputs] $branch_count $tap_count $leaf_count $copies]
+      [llength $half_inputs] $branch_count $tap_count $gate_level_count $leaf_count $copies]
     puts $line
     return $line
   }
@@ -410,14 +475,15 @@ namespace eval clock_distribution {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
   }
 
-  # stages of `port` as {prefix cells} from the top: the half-quadrant inverters, the branch buffers, the taps, and the
-  # leaf cells (clock buffers, and the clock gates and their copies on tap nets)
+  # stages of `port` as {prefix cells} from the top: the half-quadrant inverters, the branch buffers, the taps, the
+  # gate-level cells where there are any, and the leaf cells; the clock gates and their copies on tap nets count with
+  # the stage below the taps
   proc stages {port} {
     set block [db_block]
     set by_prefix {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      foreach prefix {half branch tap leaf} {
+      foreach prefix {half branch tap gate_level leaf} {
         if {[string match ${port}_${prefix}_* $name]} {
           dict lappend by_prefix $prefix $inst
         }
@@ -425,12 +491,16 @@ namespace eval clock_distribution {
       if {[is_gate $inst]} {
         set net [[$inst findITerm CLK] getNet]
         if {$net ne "NULL" && [string match ${port}_tap_* [$net getName]]} {
-          dict lappend by_prefix leaf $inst
+          dict lappend by_prefix gates $inst
         }
       }
     }
+    # the clock gates hang on the taps, at the gate-level stage where there is one, else at the leaves
+    if {[dict exists $by_prefix gates]} {
+      dict lappend by_prefix [expr {[dict exists $by_prefix gate_level] ? "gate_level" : "leaf"}] {*}[dict get $by_prefix gates]
+    }
     set found {}
-    foreach prefix {half branch tap leaf} {
+    foreach prefix {half branch tap gate_level leaf} {
       if {[dict exists $by_prefix $prefix]} {
         lappend found [list $prefix [dict get $by_prefix $prefix]]
       }
@@ -498,5 +568,8 @@ namespace eval clock_distribution {
   }
 }
 
+if {[info exists ::env(CLOCK_GATE_LEVEL)] && $::env(CLOCK_GATE_LEVEL) ne ""} {
+  set clock_distribution::gate_level_stage $::env(CLOCK_GATE_LEVEL)
+}
 clock_distribution::build clk_core
 clock_distribution::build clk_fe
