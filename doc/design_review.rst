@@ -239,8 +239,8 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - RR-08
      - medium
      - The clock tree has 4.466 ns of mean insertion and 0.887 ns of spread at ss (run r12), against the plan's aims of about 2.5 ns and 0.3 ns, from a tree builder run below a root at the north edge with delay cells that pad the free registers to the gated branches.
-     - Not in release 1.0.1. A designed distribution from the centre, with the clock gates cloned to the leaves, two test clocks in ``shift`` and no delay padding, is planned as a job of its own.
-     - ``scripts/clock_skew.tcl``: 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r13)
+     - Not in releases 1.0.1 and 1.1. Release 2.0 designs the distribution from the centre of the sinks, with the clock gates copied to the leaves and no delay cell (``flow/tds_sync/clock_centre.tcl``, ``CLOCK_DISTRIBUTION=centre``); run r19 tried eight structures on the 1.1 placement.
+     - ``scripts/clock_skew.tcl``: 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r13); with structure E of run r19 at detailed route, 1.930 ns and 0.483 ns (release 1.1's tree at the same stage: 4.456 and 0.957 ns)
      - open
    * - RR-09
      - high
