@@ -239,7 +239,7 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
    * - r19
      - fd3aa8a (work build, ``CLOCK_DISTRIBUTION=centre``)
      - 32
-     - release 2.0's clock distribution from the centre (structure E of seven) on run r17's placement, through detailed route and extraction; ``clk_core`` 1.930 ns mean insertion and 0.483 ns spread at ss extracted (run r17's tree: 4.456 and 0.957 ns)
+     - release 2.0's clock distribution from the centre (structure E of eight) on run r17's placement, through detailed route and extraction; ``clk_core`` 1.930 ns mean insertion and 0.483 ns spread at ss extracted (run r17's tree: 4.456 and 0.957 ns)
      - -0.411 ``func`` at global route (run r17: -0.453)
      - -1.718
      - +0.041 ff (168 hold buffers to global route, run r17: 837)

@@ -12,7 +12,7 @@ The block is **not signed off**. Run r14, the release run of 1.0.1 (`make signof
 
 Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update database with the sample-counter and alignment fixes patched in (plan, section Functional ECO), and the fixes of the reviews of releases 1.0.1 and 1.1. It rebuilds the closed and kit-update levels with the 1.1 stages (the synthesis script keeps register arrays word by word, and the stages on the routed database repair `shift` hold and removal and hold the clock-pin slew), so their databases differ from those of 1.0.1, while their RTL stays the released one. Run r15 tried the functional ECO on the kit-update database of run r13. Run r16, the first work build of the 1.1 candidate, built the closed level, and its kit-update ECO missed setup at ss by 0.105 ns after extraction and moved five resized registers beyond the change check's 40.8 um. Since then both ECO levels end with the closed flow's repair on the routed database, with their own extraction, and legalisation gives a resized cell that would move beyond the bound its old master back. Run r17, the second work build, built the closed level (flow timing as run r16's) and the kit-update ECO, which meets setup and hold at ss and ff in both modes (`func` +0.111 ns setup at ss, +0.034 ns hold at ff, flow with the updated kit) and passes `make eco-check` (978 of 83,416 cells changed, 1.17%, farthest move 26.78 um); the kit-update level's `[frozen]` exceptions come from it. Its functional ECO meets the same targets in the flow (`func` +0.106 ns setup at ss, +0.035 ns hold at ff) and passes its change check (3,659 of 83,518 cells changed, 4.38%; 0 banned), and the functional ECO level's `[frozen]` exceptions come from it. No sign-off run was made on run r17. The release run of 1.1 (run r20) has stopped twice on faults of its commit: `scripts/signoff.sh` lacked its execute bit (commit 84539b8, fixed in 6595d62), and the power source points of the sign-off configurations lay beyond the 1.1 die's east edge, so the closed level's IR check failed with every other check passing (commit 6595d62, fixed in 39402ba, with a CI step that compares the points with the grid). The release run of commit 39402ba started from a clean clone and has not ended.
 
-Release 2.0 designs the clock distribution from the centre of the sinks (`flow/tds_sync/clock_centre.tcl`, `make ... CLOCK_DISTRIBUTION=centre`; the default flow keeps release 1.1's tree). Run r19 tried seven structures on run r17's placement. Structure E, routed in detail and extracted, gives `clk_core` 1.930 ns of mean insertion and 0.483 ns of spread at ss (`scripts/clock_skew.tcl` at detailed route), against 4.456 and 0.957 ns for release 1.1's tree at the same stage, and needed 168 hold buffers up to global route against 837: the insertion aim (2.5 ns) is met there and the spread aim (0.3 ns) is missed. The committed structure G adds a sizing pass that balances each stage and brings `clk_fe` towards `clk_core`; its repair after global route stopped on congestion (GRT-0232), as structure F's global route ended with overflow, so routability comes first in the next step. No level has been built with the new distribution.
+Release 2.0 designs the clock distribution from the centre of the sinks (`flow/tds_sync/clock_centre.tcl`, `make ... CLOCK_DISTRIBUTION=centre`; the default flow keeps release 1.1's tree). Run r19 tried eight structures on run r17's placement. Structure E, routed in detail and extracted, gives `clk_core` 1.930 ns of mean insertion and 0.483 ns of spread at ss (`scripts/clock_skew.tcl` at detailed route), against 4.456 and 0.957 ns for release 1.1's tree at the same stage, and needed 168 hold buffers up to global route against 837: the insertion aim (2.5 ns) is met there and the spread aim (0.3 ns) is missed. The committed structure G adds a sizing pass that balances each stage and brings `clk_fe` towards `clk_core`; its repair after global route stopped on congestion (GRT-0232), as structure F's global route ended with overflow, so routability comes first in the next step. No level has been built with the new distribution.
 
 ## Releases
 
