@@ -207,6 +207,27 @@ namespace eval clock_distribution {
     return [expr {[llength $points] * $pin_cap + $wire * 0.215e-3 * (1 + 0.15 * max(0, [llength $points] - 2))}]
   }
 
+  # The clock gate's cell for one more group of its registers: the gate itself for the first group, on its own gated
+  # net, and a copy on the same enable and scan test enable for each later one. Returns {inst net}.
+  proc gate_for_group {gate kept_name copies_name} {
+    upvar $kept_name kept $copies_name copies
+    if {![dict exists $kept [$gate getName]]} {
+      dict set kept [$gate getName] 1
+      [$gate findITerm CLK] disconnect
+      return [list $gate [[$gate findITerm GCLK] getNet]]
+    }
+    set block [db_block]
+    set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+    set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$copies]
+    $net setSigType CLOCK
+    foreach pin {GATE SCE} {
+      [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$inst findITerm GCLK] connect $net
+    incr copies
+    return [list $inst $net]
+  }
+
   # Builds the distribution of `port` and returns a summary line.
   proc build {port} {
     variable gated_size
@@ -269,22 +290,9 @@ namespace eval clock_distribution {
         set gate [dict get $class_gate $class]
         foreach group [bisect [dict get $buffers $class] $gate_level_size $gate_level_reach] {
           lassign [centroid $group] x y
-          if {$gate ne "" && ![dict exists $kept [$gate getName]]} {
-            dict set kept [$gate getName] 1
-            set inst $gate
-            set net [[$gate findITerm GCLK] getNet]
-            [$gate findITerm CLK] disconnect
+          if {$gate ne ""} {
+            lassign [gate_for_group $gate kept copies] inst net
             place $inst $x $y
-          } elseif {$gate ne ""} {
-            set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
-            set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$copies]
-            $net setSigType CLOCK
-            foreach pin {GATE SCE} {
-              [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$inst findITerm GCLK] connect $net
-            place $inst $x $y
-            incr copies
           } else {
             lassign [driver sky130_fd_sc_hd__clkbuf_4 ${port}_gate_level_$gate_level_count $x $y] inst net
           }
@@ -307,20 +315,8 @@ namespace eval clock_distribution {
       foreach cluster [bisect [dict get $classes $class] $size $reach] {
         lassign [centroid $cluster] x y
         set load [cluster_load $cluster 0.0018]
-        if {$gate ne "" && ![dict exists $kept [$gate getName]]} {
-          dict set kept [$gate getName] 1
-          set inst $gate
-          set net [[$gate findITerm GCLK] getNet]
-          [$gate findITerm CLK] disconnect
-        } elseif {$gate ne ""} {
-          set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
-          set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$copies]
-          $net setSigType CLOCK
-          foreach pin {GATE SCE} {
-            [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-          }
-          [$inst findITerm GCLK] connect $net
-          incr copies
+        if {$gate ne ""} {
+          lassign [gate_for_group $gate kept copies] inst net
         } else {
           lassign [driver sky130_fd_sc_hd__clkbuf_8 ${port}_leaf_$leaf_count $x $y] inst net
         }
