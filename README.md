@@ -53,7 +53,7 @@ The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines a
 make ci
 ```
 
-runs the model check and compares the regenerated cases with the committed ones, holds the released RTL to the release commit of 1.0.1 (`make frozen-rtl`), runs the sign-off command on the corrected RTL of the functional ECO (`lock`, `design`, `bench`, `coverage`, `mutants`, through `signoff/tds_sync_feco.toml`) and the bench alone on the released RTL, the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed database, and `signoff run --early` on it for each of the three levels. `.ci/run` installs what these use and calls it.
+runs the model check and compares the regenerated cases with the committed ones, holds the released RTL to the release commit of 1.0.1 (`make frozen-rtl`), runs the sign-off command on the corrected RTL of the functional ECO (`lock`, `design`, `bench`, `coverage`, `mutants`, through `signoff/tds_sync_feco.toml`) and the bench alone on the released RTL, the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the power source points of the three sign-off configurations against what `scripts/power_sources.tcl` writes from that grid, the floorplan and scan check on the placed database, and `signoff run --early` on it for each of the three levels. `.ci/run` installs what these use and calls it.
 
 ```
 make signoff
@@ -63,7 +63,7 @@ rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `plac
 
 The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes after it, with up to twelve threads of other work beside it for about an hour (largest process 14.0 GB) and the own checks 29 minutes. The functional ECO adds about an hour of build beside the kit-update level's sign-off and a third sign-off run, so `make signoff` with three levels takes about seven hours and is expected to finish in a second session, where it resumes.
 
-Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, when the grid moves) and the ECO levels' `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved; `make feco-frozen`: the start cells that the patch removed or moved), which `make signoff` writes before each level's run.
+Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, into all three configurations) and the ECO levels' `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved; `make feco-frozen`: the start cells that the patch removed or moved). `make signoff` writes the points before the first level and each level's exceptions before its run, and a list that then differs from the committed one fails its step.
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD (with `sta`), KLayout, Magic, Netgen, Verilator, Icarus Verilog, `xvfb-run` (Debian package `xvfb`, for the layout pictures), `/usr/bin/time` (package `time`), `patch`, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`. `make tools` looks for all of them, and `make signoff` runs it before it builds anything.
 
