@@ -28,9 +28,9 @@ The power source points in the configurations were those of release 1.0.1's grid
 
 Every other check of the closed level passed, with the ``sdc`` items of the SRAM hold-check derate open under their ``tool:`` row. Its figures, which a release run of the same flow inputs repeats: ``func`` setup slack +0.176 ns and hold slack +0.024 ns over the sign-off corners, 131.47 mW on the workload (clock group 22.28 mW, SRAMs 79.12 mW, an estimate), worst clock pin 125.4 ps at tt (at most 142), ``clk_core`` port skew 0.347 ns at ss (at most 0.5), 837 hold cells (834 ``dlygate4sd3_1`` and 3 ``buf_2``, all named ``hold*``), two surviving mutants of 50 listed as notes. The kit-update ECO was built beside it in 4,054 s, and ``make eco-frozen`` wrote the committed ``[frozen]`` list of run r17 unchanged (``frozen_list`` passed). With every level bound to fail the same IR items, the run was stopped at 07:36 UTC during the kit-update level's sign-off and the functional ECO's build; its build stays as a dry run, in which the functional ECO level is built and signed off at six threads with the corrected points, beside the third attempt.
 
-In that dry run the functional ECO was built at six threads (``make feco THREADS=6``, 1 h 7 min, largest process 6.4 GB), with the flow timing of run r17 (``func`` setup +0.106 ns and hold +0.295 ns at ss, +3.629 ns and +0.035 ns at ff, updated kit), and ``make feco-frozen`` wrote the committed ``[frozen]`` list unchanged.
+In that dry run the functional ECO was built at six threads (``make feco THREADS=6``, 1 h 7 min, largest process 6.4 GB), with the flow timing of run r17 (``func`` setup +0.106 ns and hold +0.295 ns at ss, +3.629 ns and +0.035 ns at ff, updated kit), and ``make feco-frozen`` wrote the committed ``[frozen]`` list unchanged. Its sign-off run (``signoff run signoff/tds_sync_feco.toml -j 6``, own output folder, beside the third attempt's kit-update ECO and closed sign-off) passed every check that it reached, ``equiv``, ``frozen``, ``ir``, ``rtl`` and ``lvs`` among them, with the ``sdc`` items of the SRAM hold-check derate open under their ``tool:`` row, and was then killed by the kernel for lack of memory after 64 minutes (largest process 13.7 GB), before ``drc`` and the project checks (``goals``, ``faults``, ``record``) had run. It is no sign-off result: the level is signed off only in the release run. The third attempt's processes were not touched; other work beside a release run in its two-level phase stays under its memory, not only under six threads.
 
 Third attempt: commit 39402ba
 -----------------------------
 
-Started at 07:36 UTC from a clean clone. It had not ended when this was written.
+Started at 07:36 UTC from a clean clone. The closed flow took 1 h 51 min; ``make signoff`` then wrote the power source points and found them as committed (``power_sources`` and ``power_sources_list`` passed), and at 10:24 UTC it was building the kit-update ECO beside the closed level's sign-off. It had not ended when this was written, and it resumes in the same clone.
