@@ -81,7 +81,7 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/lib/image.tcl scripts/shrink_p
 	$(call run,xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,3_place_image)
 	python3 scripts/shrink_png.py $@ $(REPORTS)/3_place_small.png 3
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/tds_sync/clock_centre.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/tds_sync/clock.tcl flow/tds_sync/clock_balance.tcl flow/tds_sync/clock_centre.tcl flow/tds_sync/clock_sizing.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp,CLOCK_DISTRIBUTION=$(CLOCK_DISTRIBUTION) CLOCK_GATE_LEVEL=$(CLOCK_GATE_LEVEL))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
@@ -113,17 +113,21 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(call run,$(OPENROAD) flow/lib/drt.tcl,5_route)
 	@grep -E "^route:" $(LOGS)/5_route.log
 
-# the last hold misses of the routed database, repaired with extracted parasitics and routed again
-$(BUILD)/5_3_eco_route.stamp: $(BUILD)/5_route.odb flow/lib/eco_fix.tcl flow/lib/eco.tcl flow/lib/spef_keep.tcl scripts/spef_keep.py flow/lib/pin_slew.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
+# the last hold misses of the routed database, repaired with extracted parasitics and routed again; with the centre
+# distribution, its cells are first sized again on the extraction (flow/tds_sync/clock_routed.tcl; an empty list
+# without it), and the clock slew step and the repair start from those sizes
+$(BUILD)/5_3_eco_route.stamp: $(BUILD)/5_route.odb flow/lib/eco_fix.tcl flow/lib/eco.tcl flow/lib/spef_keep.tcl scripts/spef_keep.py flow/lib/pin_slew.tcl flow/tds_sync/clock_routed.tcl flow/tds_sync/clock_sizing.tcl flow/lib/summary.tcl $(SDC) $(VIEWS) FORCE
 	$(call stamp)
 
 $(BUILD)/5_3_eco_route.odb: $(BUILD)/5_3_eco_route.stamp
 	$(call run,env ECO_STAGE=extract $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_extract)
-	$(call run,env SLEW_PINS=clock SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef SLEW_RESIZE=$(BUILD)/5_2_clock_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl,5_2_clock_slew)
+	$(call run,env RESIZE=$(BUILD)/5_2_clock_balance.txt REPORT=$(REPORTS)/clock_routed_balance.txt $(OPENROAD) flow/tds_sync/clock_routed.tcl,5_2_clock_balance)
+	@grep "^clock routed balance: \(before\|.*after\|no centre\)" $(LOGS)/5_2_clock_balance.log
+	$(call run,env SLEW_PINS=clock SLEW_APPLY=$(BUILD)/5_2_clock_balance.txt SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_tt_025C_1v80.spef SLEW_RESIZE=$(BUILD)/5_2_clock_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl,5_2_clock_slew)
 	@grep "^pin slew: round" $(LOGS)/5_2_clock_slew.log
 	$(call run,env SLEW_PINS=sram SLEW_DB=$(BUILD)/5_route.odb SLEW_SPEF=$(BUILD)/5_route_ss_100C_1v60.spef SLEW_RESIZE=$(BUILD)/5_2_sram_resize.txt $(OPENROAD) flow/lib/pin_slew.tcl,5_2_sram_slew)
 	@grep "^pin slew: round" $(LOGS)/5_2_sram_slew.log
-	$(call run,env ECO_STAGE=repair $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_repair)
+	$(call run,env ECO_STAGE=repair CLOCK_BALANCE_RESIZE=$(BUILD)/5_2_clock_balance.txt $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_repair)
 	@grep "^eco fix:" $(LOGS)/5_2_eco_repair.log
 	$(call run,env ECO_STAGE=shift $(OPENROAD) flow/lib/eco_fix.tcl,5_2_eco_shift)
 	@grep -E "^(shift hold|check):" $(LOGS)/5_2_eco_shift.log

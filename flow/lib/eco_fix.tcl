@@ -45,6 +45,9 @@ if {$stage eq "repair"} {
 
   set state [design_state]
   global_route -start_incremental
+  if {[info exists ::env(CLOCK_BALANCE_RESIZE)]} {
+    apply_resizes $::env(CLOCK_BALANCE_RESIZE)
+  }
   apply_resizes $build_dir/5_2_clock_resize.txt
   apply_resizes $build_dir/5_2_sram_resize.txt
 

@@ -27,6 +27,12 @@ define_corners $corner
 read_liberty -corner $corner $cell_lib($corner)
 read_liberty -corner $corner $sram_lib
 read_db $::env(SLEW_DB)
+# sizes that an earlier step chose on the same database (the centre distribution's routed balance) come first, so that
+# the slew is judged, and the drives are stepped, from them
+if {[info exists ::env(SLEW_APPLY)]} {
+  source flow/lib/eco.tcl
+  apply_resizes $::env(SLEW_APPLY)
+}
 read_spef $::env(SLEW_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc

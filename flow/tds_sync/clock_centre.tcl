@@ -2,20 +2,25 @@
 # scan). The flow uses it with CLOCK_DISTRIBUTION=centre; without it, the tree builder's tree of release 1.1 stands.
 #
 # Each clock is built by this script, without the tree builder, in five stages of cells below its port:
-#   1. a root inverter at the port pin drives the trunk to the centre of the clock's sinks;
-#   2. there, one inverter for each half of a quadrant of the sinks' frame drives the wire to the quadrant's centre and
+#   1. a root buffer at the port pin drives the trunk to the centre of the clock's sinks;
+#   2. there, one buffer for each half of a quadrant of the sinks' frame drives the wire to the quadrant's centre and
 #      on to the centres of the half's two sub-quadrants (the frame has 4 quadrants of 4 sub-quadrants);
 #   3. at each sub-quadrant's centre, branch buffers each drive a compact group of at most branch_fanout taps;
 #   4. a tap buffer, at the centre of its group, drives a compact group of at most tap_fanout leaf cells;
 #   5. a leaf cell drives a cluster of sinks of one class: free registers get a clock buffer, registers behind a clock
 #      gate get a copy of their gate (the gate itself for the first cluster), on the gate's enable and scan test
 #      enable, and each SRAM clock pin joins a cluster of the free registers beside the macro.
-# The two inverters keep the clock's sense, and gated and free registers are the same five cells below the port, with
-# no delay cell. A leaf cell is sized by the estimated load of its cluster, so that light clusters are not early, and
-# once the timer has the tree, clock_distribution::balance sizes each stage's cells towards the stage's median delay,
-# and then, from the top, towards the stage's median arrival (for the leaf cells, at the pins that they drive).
+# Every stage is a buffer, so that both edges of the clock pass the same transitions at every stage: with inverters at
+# the root and the centre, the registers' rising edge at ss came 0.14 ns after the falling edge at which an SRAM
+# launches its read data on the same leaf net, 0.18 ns of it at the root, whose clkinv_16 input (0.038 pF) the port's
+# modelled driver (buf_2) charges slowly and whose trunk carried eight more clkinv_16 inputs (run r21, structure L, at
+# detailed route). Gated and free registers are the same five cells below the port, with no delay cell. A leaf cell is
+# sized by the estimated load of its cluster, so that light clusters are not early, and once the timer has the tree,
+# clock_distribution::balance (flow/tds_sync/clock_sizing.tcl) sizes each stage's cells towards the stage's median
+# delay, and then, from the top, towards the stage's median arrival (for the leaf cells, at the pins that they drive).
 # The sinks are found from the clock port by query: the cells on the port's net, and behind each clock gate the cells
 # on its gated net.
+source flow/tds_sync/clock_sizing.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -41,24 +46,9 @@ namespace eval clock_distribution {
   # regions kept them late at their largest size (run r21, structures I and K)
   variable tap_fanout 12
   variable branch_fanout 3
-  variable inverter_master sky130_fd_sc_hd__clkinv_16
+  variable centre_master sky130_fd_sc_hd__clkbuf_16
   variable buffer_master sky130_fd_sc_hd__clkbuf_16
-  variable gate_pattern sky130_fd_sc_hd__sdlclkp_*
 
-  proc db_block {} { return [ord::get_db_block] }
-  proc dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
-  proc master {name} {
-    set found [[ord::get_db] findMaster $name]
-    if {$found eq "NULL"} {
-      error "clock distribution: no master $name"
-    }
-    return $found
-  }
-
-  proc is_gate {inst} {
-    variable gate_pattern
-    return [string match $gate_pattern [[$inst getMaster] getName]]
-  }
 
   # the clock pins on a net, as {iterm class} pairs: class "" for a free sink, else the clock gate that drives it
   proc sinks {port} {
@@ -282,7 +272,7 @@ namespace eval clock_distribution {
     variable free_reach
     variable tap_fanout
     variable branch_fanout
-    variable inverter_master
+    variable centre_master
     variable buffer_master
     variable gate_level_stage
     variable gate_level_size
@@ -422,26 +412,26 @@ namespace eval clock_distribution {
       }
     }
 
-    # at the centre, one inverter for each half of a quadrant: its wire runs to the quadrant's centre and on to the
+    # at the centre, one buffer for each half of a quadrant: its wire runs to the quadrant's centre and on to the
     # centres of the half's two sub-quadrants
     lassign $frame cx cy
     set half_inputs {}
     dict for {half inputs} $branches {
-      lassign [driver $inverter_master ${port}_half_[join $half _] $cx $cy] inst net
+      lassign [driver $centre_master ${port}_half_[join $half _] $cx $cy] inst net
       foreach iterm $inputs {
         $iterm connect $net
       }
       lappend half_inputs [$inst findITerm A]
     }
 
-    # the root inverter at the port pin drives the trunk to the centre
+    # the root buffer at the port pin drives the trunk to the centre
     set port_net [[$block findBTerm $port] getNet]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set row_height [expr {round(2.72 * [dbu])}]
     set py [expr {[$pin_box yMin] > [$core yMax] ? [$core yMax] - 2 * $row_height : [$core yMin] + 2 * $row_height}]
-    lassign [driver $inverter_master ${port}_root $px $py ${port}_trunk] root trunk
+    lassign [driver $centre_master ${port}_root $px $py ${port}_trunk] root trunk
     foreach iterm [$port_net getITerms] {
       if {[$iterm isInputSignal]} {
         error "clock distribution: [[$iterm getInst] getName] is still on the $port port net"
@@ -453,220 +443,12 @@ namespace eval clock_distribution {
     }
 
     lassign $frame cx cy half_x half_y
-    set line [format "clock distribution: %s, %d sinks (%d behind %d gates), centre %.1f %.1f um, frame %.1f x %.1f um, %d half-quadrant inverters, %d branch buffers, %d taps, %d gate-level cells, %d leaf cells (%d gate copies)" \
+    set line [format "clock distribution: %s, %d sinks (%d behind %d gates), centre %.1f %.1f um, frame %.1f x %.1f um, %d half-quadrant buffers, %d branch buffers, %d taps, %d gate-level cells, %d leaf cells (%d gate copies)" \
       $port [llength $found] [llength [lsearch -all -not -index 1 $found ""]] $gate_count \
       [expr {$cx / double([dbu])}] [expr {$cy / double([dbu])}] [expr {2.0 * $half_x / [dbu]}] [expr {2.0 * $half_y / [dbu]}] \
       [llength $half_inputs] $branch_count $tap_count $gate_level_count $leaf_count $copies]
     puts $line
     return $line
-  }
-}
-
-# Balancing by drive strength, once the timer has the tree and its estimated wires. Stage by stage from the top,
-# each cell's own delay at the slow corner (from its input to its output, on the edges that reach the registers'
-# rising clock) is brought towards the stage's median: every cell off it by more than the window gets the next weaker
-# or stronger size of its family, and keeps it only where that brought its delay nearer. A new master drops the
-# estimate of its nets, so the wires are estimated again before each reading. No cell is added or moved.
-namespace eval clock_distribution {
-  variable families {
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-  }
-
-  proc resize {inst step} {
-    variable families
-    set name [[$inst getMaster] getName]
-    foreach family $families {
-      set index [lsearch -exact $family $name]
-      if {$index < 0} continue
-      set index [expr {$index + $step}]
-      if {$index < 0 || $index >= [llength $family]} {
-        return 0
-      }
-      $inst swapMaster [master [lindex $family $index]]
-      return 1
-    }
-    return 0
-  }
-
-  proc arrival {pin edge corner clock} {
-    set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] $edge]
-    return [expr {[dict exists $found $clock $corner] ? [sta::time_sta_ui [dict get $found $clock $corner]] : ""}]
-  }
-
-  # a clock cell's delay on the edges that reach the registers' rising clock (output_edge at its output; an inverter's
-  # input has the other edge)
-  proc stage_delay {inst corner clock output_edge} {
-    set name [$inst getName]
-    if {[is_gate $inst]} {
-      set in CLK
-      set out GCLK
-    } elseif {[$inst findITerm X] ne "NULL"} {
-      set in A
-      set out X
-    } else {
-      set in A
-      set out Y
-    }
-    set input_edge [expr {$out eq "Y" ? ($output_edge eq "rise" ? "fall" : "rise") : $output_edge}]
-    set to [arrival $name/$out $output_edge $corner $clock]
-    set from [arrival $name/$in $input_edge $corner $clock]
-    return [expr {$to eq "" || $from eq "" ? "" : $to - $from}]
-  }
-
-  proc median {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
-  }
-
-  # stages of `port` as {prefix cells} from the top: the half-quadrant inverters, the branch buffers, the taps, the
-  # gate-level cells where there are any, and the leaf cells; the clock gates and their copies on tap nets count with
-  # the stage below the taps
-  proc stages {port} {
-    set block [db_block]
-    set by_prefix {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      foreach prefix {half branch tap gate_level leaf} {
-        if {[string match ${port}_${prefix}_* $name]} {
-          dict lappend by_prefix $prefix $inst
-        }
-      }
-      if {[is_gate $inst]} {
-        set net [[$inst findITerm CLK] getNet]
-        if {$net ne "NULL" && [string match ${port}_tap_* [$net getName]]} {
-          dict lappend by_prefix gates $inst
-        }
-      }
-    }
-    # the clock gates hang on the taps, at the gate-level stage where there is one, else at the leaves
-    if {[dict exists $by_prefix gates]} {
-      dict lappend by_prefix [expr {[dict exists $by_prefix gate_level] ? "gate_level" : "leaf"}] {*}[dict get $by_prefix gates]
-    }
-    set found {}
-    foreach prefix {half branch tap gate_level leaf} {
-      if {[dict exists $by_prefix $prefix]} {
-        lappend found [list $prefix [dict get $by_prefix $prefix]]
-      }
-    }
-    return $found
-  }
-
-  # the register and SRAM clock pins of `port`'s distribution by the cell that drives them: {cell name} {sta pins}
-  proc sinks_by_driver {} {
-    set found {}
-    foreach pin [sta::all_registers -clock_pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          dict lappend found [[$other getInst] getName] $pin
-          break
-        }
-      }
-    }
-    return $found
-  }
-
-  # the mean arrival of the rising clock at the register and SRAM clock pins that a leaf cell drives
-  proc sink_arrival {pins corner clock} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {[dict exists $found $clock $corner]} {
-        set sum [expr {$sum + [sta::time_sta_ui [dict get $found $clock $corner]]}]
-        incr count
-      }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-  }
-
-  proc output_pin {inst} {
-    return [$inst getName]/[expr {[is_gate $inst] ? "GCLK" : ([$inst findITerm X] ne "NULL" ? "X" : "Y")}]
-  }
-
-  # What the balance reads of a cell. In mode delay, its own delay; in mode arrival, the arrival at its output, and for
-  # a cell that drives register or SRAM clock pins, the mean arrival at those pins, so that the leaf stage evens out
-  # the whole depth above it as well as its own loads.
-  proc cell_value {inst corner clock mode by_driver} {
-    if {$mode eq "delay"} {
-      return [stage_delay $inst $corner $clock rise]
-    }
-    if {[dict exists $by_driver [$inst getName]]} {
-      return [sink_arrival [dict get $by_driver [$inst getName]] $corner $clock]
-    }
-    return [arrival [output_pin $inst] rise $corner $clock]
-  }
-
-  # A size step is kept only where the slew at the cell's output stays within slew_limit (ns, the slowest corner
-  # loaded), so that a light cluster is not slowed by a weak cell's slew.
-  variable slew_limit 0.25
-
-  # Each stage's cells go towards the stage's median, or towards the value that `targets` gives for the stage's
-  # prefix: their own delays in mode delay, their arrivals in mode arrival (see cell_value). `only` limits the pass to
-  # the stages named. Returns the stages' final medians as {prefix value}.
-  proc balance {port corner window rounds {targets {}} {mode delay} {only {}}} {
-    variable slew_limit
-    set resized 0
-    set medians {}
-    set by_driver [expr {$mode eq "arrival" ? [sinks_by_driver] : {}}]
-    foreach stage [stages $port] {
-      lassign $stage prefix cells
-      if {[llength $only] && $prefix ni $only} continue
-      for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set delays {}
-        foreach inst $cells {
-          dict set delays [$inst getName] [cell_value $inst $corner $port $mode $by_driver]
-        }
-        set known [lsearch -all -inline -not -exact [dict values $delays] ""]
-        if {[llength $known] == 0} {
-          error "clock balance: no delay of $port's $prefix cells at $corner"
-        }
-        set target [expr {[dict exists $targets $prefix] ? [dict get $targets $prefix] : [median $known]}]
-        dict set medians $prefix [median $known]
-        # try one size step on every cell off the target, then keep only the steps that brought it nearer
-        set tried {}
-        foreach inst $cells {
-          set delay [dict get $delays [$inst getName]]
-          if {$delay eq ""} continue
-          set step [expr {$delay < $target - $window ? -1 : ($delay > $target + $window ? 1 : 0)}]
-          if {$step != 0 && [resize $inst $step]} {
-            lappend tried [list $inst $step $delay]
-          }
-        }
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set kept 0
-        foreach entry $tried {
-          lassign $entry inst step delay
-          set new [cell_value $inst $corner $port $mode $by_driver]
-          set slew [get_property [get_pins [output_pin $inst]] slew_max]
-          if {$new eq "" || abs($new - $target) >= abs($delay - $target) || ($step < 0 && $slew > $slew_limit)} {
-            resize $inst [expr {-$step}]
-          } else {
-            incr kept
-          }
-        }
-        puts [format "clock balance: %s %s cells by %s, round %d, target %.3f ns, median %.3f ns at %s (%.3f to %.3f), %d of %d tried, %d kept" \
-          $port $prefix $mode $round $target [median $known] $corner [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $tried] [llength $cells] $kept]
-        incr resized $kept
-        if {$kept == 0} break
-      }
-    }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    foreach stage [stages $port] {
-      lassign $stage prefix cells
-      if {[llength $only] && $prefix ni $only} continue
-      set known [lsearch -all -inline -not -exact [lmap inst $cells {cell_value $inst $corner $port $mode $by_driver}] ""]
-      dict set medians $prefix [median $known]
-    }
-    puts "clock balance: $port by $mode, $resized cells resized, stage medians at $corner: $medians"
-    return $medians
   }
 }
 
