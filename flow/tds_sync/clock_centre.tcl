@@ -30,6 +30,11 @@ namespace eval clock_distribution {
   # global route with overflow.
   variable gated_size 8
   variable gated_reach 80
+  # and an estimated load (cluster_load, pF) that the largest gate, sdlclkp_4, drives within about 115 ps of slew at
+  # tt once routed: in structure L, gates on clusters of 8 registers within 74 to 77 um (about 0.047 pF by this
+  # estimate) gave 123 to 126 ps, and clusters that the merge had stretched to 104 um gave 155 ps, over the closed
+  # level's 142 ps limit at the clock pins (run r22)
+  variable gated_load 0.040
   variable free_size 16
   variable free_reach 150
   # With gate_level_stage 1, each leaf cluster of any class gets a clock buffer, and a stage above the leaves holds the
@@ -91,27 +96,29 @@ namespace eval clock_distribution {
     return [list $x $y]
   }
 
-  # split points ({x y payload} each) at the median of their longer side until each part has at most `size` points
-  # within `reach` um (half perimeter)
-  proc bisect {points size reach} {
+  # split points ({x y iterm} each) at the median of their longer side until each part has at most `size` points
+  # within `reach` um (half perimeter) and, where max_load is given, an estimated load (cluster_load) within it (pF)
+  proc bisect {points size reach {max_load ""}} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $size && $width + $height <= $reach * [dbu] || [llength $points] == 1} {
+    if {[llength $points] <= $size && $width + $height <= $reach * [dbu] &&
+        ($max_load eq "" || [cluster_load $points] <= $max_load) || [llength $points] == 1} {
       return [list $points]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
-      [bisect [lrange $sorted $half end] $size $reach]]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $reach $max_load] \
+      [bisect [lrange $sorted $half end] $size $reach $max_load]]
   }
 
   # Clusters of at most two sinks, which bisection leaves at the edge of a group, join the nearest cluster of their
-  # class whose size and reach (half perimeter, um) they keep within `size` and 1.5 times `reach`: a leaf cell that
-  # drives one register is 0.3 ns earlier than the median even at its smallest size (run r21, structure K).
-  proc merge_small {clusters size reach} {
+  # class whose size and reach (half perimeter, um) they keep within `size` and 1.5 times `reach`, and within max_load
+  # where it is given: a leaf cell that drives one register is 0.3 ns earlier than the median even at its smallest size
+  # (run r21, structure K).
+  proc merge_small {clusters size reach {max_load ""}} {
     set limit [expr {1.5 * $reach * [dbu]}]
     set merged 1
     while {$merged} {
@@ -132,6 +139,7 @@ namespace eval clock_distribution {
           set xs [lmap point $joined {lindex $point 0}]
           set ys [lmap point $joined {lindex $point 1}]
           if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $limit} continue
+          if {$max_load ne "" && [cluster_load $joined] > $max_load} continue
           lassign [centroid $other] ox oy
           set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
           if {$best < 0 || $distance < $best_distance} {
@@ -235,12 +243,32 @@ namespace eval clock_distribution {
       [expr {round($cy - $half_y + ($row + 0.5) * $half_y * 2.0 / (4 / $span))}]]
   }
 
-  # estimated load of a cluster: its pins and a wire of its half perimeter (um) times the clock wire's capacitance
-  proc cluster_load {points pin_cap} {
+  # a sink's input capacitance from its Liberty pin (pF), by master and pin
+  variable pin_caps {}
+  proc pin_cap {iterm} {
+    variable pin_caps
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_caps $key]} {
+      set lib_pins [get_lib_pins -quiet */$key]
+      if {[llength $lib_pins] == 0} {
+        error "clock distribution: no Liberty pin $key"
+      }
+      dict set pin_caps $key [get_property [lindex $lib_pins 0] capacitance]
+    }
+    return [dict get $pin_caps $key]
+  }
+
+  # estimated load of a cluster (pF): its pins' capacitance and a wire of its half perimeter (um) times the clock wire's
+  # capacitance, lengthened for the branches to more than two pins
+  proc cluster_load {points} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([dbu])}]
-    return [expr {[llength $points] * $pin_cap + $wire * 0.215e-3 * (1 + 0.15 * max(0, [llength $points] - 2))}]
+    set pins 0.0
+    foreach point $points {
+      set pins [expr {$pins + [pin_cap [lindex $point 2]]}]
+    }
+    return [expr {$pins + $wire * 0.215e-3 * (1 + 0.15 * max(0, [llength $points] - 2))}]
   }
 
   # The clock gate's cell for one more group of its registers: the gate itself for the first group, on its own gated
@@ -268,6 +296,7 @@ namespace eval clock_distribution {
   proc build {port} {
     variable gated_size
     variable gated_reach
+    variable gated_load
     variable free_size
     variable free_reach
     variable tap_fanout
@@ -313,7 +342,7 @@ namespace eval clock_distribution {
       foreach class [lsort [dict keys $classes]] {
         foreach cluster [bisect [dict get $classes $class] $leaf_size $leaf_reach] {
           lassign [centroid $cluster] x y
-          set load [cluster_load $cluster 0.0018]
+          set load [cluster_load $cluster]
           lassign [driver sky130_fd_sc_hd__clkbuf_8 ${port}_leaf_$leaf_count $x $y] inst net
           $inst swapMaster [master [expr {$load < 0.012 ? "sky130_fd_sc_hd__clkbuf_2" : ($load < 0.03 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8")}]]
           foreach point $cluster {
@@ -351,9 +380,10 @@ namespace eval clock_distribution {
       set gate [dict get $class_gate $class]
       set size [expr {$gate ne "" ? $gated_size : $free_size}]
       set reach [expr {$gate ne "" ? $gated_reach : $free_reach}]
-      foreach cluster [merge_small [bisect [dict get $classes $class] $size $reach] $size $reach] {
+      set max_load [expr {$gate ne "" ? $gated_load : ""}]
+      foreach cluster [merge_small [bisect [dict get $classes $class] $size $reach $max_load] $size $reach $max_load] {
         lassign [centroid $cluster] x y
-        set load [cluster_load $cluster 0.0018]
+        set load [cluster_load $cluster]
         if {$gate ne ""} {
           lassign [gate_for_group $gate kept copies] inst net
         } else {

@@ -159,8 +159,10 @@ namespace eval clock_distribution {
   }
 
   # A size step is kept only where the slew at the cell's output stays within slew_limit (ns, the slowest corner
-  # loaded), so that a light cluster is not slowed by a weak cell's slew.
-  variable slew_limit 0.25
+  # loaded), so that a light cluster is not slowed by a weak cell's slew. 0.25 ns at ss let the balances take gates
+  # down to sdlclkp_1 on clusters that then read 150 to 169 ps at tt once routed (run r22, on structure L), where the
+  # clock slew step holds the clock pins to 130 ps; at ss a leaf's slew is about 1.7 times its slew at tt.
+  variable slew_limit 0.20
 
   # Each stage's cells go towards the stage's median, or towards the value that `targets` gives for the stage's
   # prefix: their own delays in mode delay, their arrivals in mode arrival (see cell_value). `only` limits the pass to

@@ -1,0 +1,65 @@
+r22: buffers at the centre, a balance on the routed database and slew-bounded gate clusters (release 2.0)
+=========================================================================================================
+
+Run r22 continued run r21 on the same placement (``3_place.odb`` of work build r17), beside the fourth release run of 1.1, at two to six threads. It read structure L's routed and extracted database (run r21) with new scripts, and built structures M and N from the placement with ``CLOCK_DISTRIBUTION=centre``, in trial folders holding the scripts of their time. Figures are at ss in ``func`` unless said; "estimate" is the flow's placement estimate after the tree, "extracted" the extraction of the routed database (``ECO_STAGE=extract flow/lib/eco_fix.tcl``) read by ``scripts/clock_skew.tcl`` or by the routed balance.
+
+L's routed database, read again
+-------------------------------
+
+**The SRAMs' falling edge.** The earliest pins of L's extraction were four SRAM ``clk0`` pins (1.694 ns and up). ``scripts/clock_skew.tcl`` takes each pin's launching edge, and an SRAM launches its read data on the falling edge of ``clk0`` (the view's ``dout`` arcs are ``falling_edge``), while the registers launch on the rising edge. On the same leaf net, ``u_capture.u_sram_sample0.u_macro/clk0`` reads 1.694 ns on its falling edge and its two registers 1.805 ns on their rising edge. Following that pin's chain up to the port, stage by stage (arrival of the edge that reaches the registers' rising clock, against the edge that reaches the SRAM's falling clock, ns)::
+
+    clk_core_root/Y     clkinv_16   0.706   0.529   (the registers' edge is the root's falling output)
+    clk_core_half_0_0_0 clkinv_16   1.098   0.911
+    clk_core_branch_0   clkbuf_16   1.358   1.204
+    clk_core_tap_0      clkbuf_16   1.587   1.458
+    clk_core_leaf_11    clkbuf_8    1.805   1.694
+
+The root inverter alone puts the registers' edge 0.18 ns behind the SRAMs' (the buffer stages below take 0.02 to 0.03 ns each back, so 0.11 ns remain at the pins): the constraints model the port's driver as ``sky130_fd_sc_hd__buf_2`` (``set_driving_cell`` on every input), which charges the ``clkinv_16`` input (0.038 pF, against 0.0075 pF for ``clkbuf_16``) slowly, and the root's output drives the trunk with eight more ``clkinv_16`` inputs. The buffer stages below differ by 0.02 to 0.03 ns between edges, in the other direction. Commit 3419b6c makes the root and the eight half-quadrant cells ``clkbuf_16`` buffers (structure M), so that both edges pass the same transitions at every stage.
+
+**A balance on the extraction.** ``flow/tds_sync/clock_routed.tcl`` (commit 3419b6c) reads the routed database with its extraction at ss and sizes the distribution's cells by the arrival at the pins below each cell (their mid-range), stage by stage from the top and then at the extremes (the latest pin's chain one size up, the earliest pin's one size down, kept while the spread does not grow). On L's routed database, before any ECO route::
+
+    clock routed balance: before, 9147 pins, mean 1.970 ns, min 1.694, 5% 1.829, 95% 2.074, max 2.148, spread 0.454 ns
+    clock routed balance: tap cells, round 1, ... spread 0.374 ns
+    clock routed balance: 3 steps at the extremes; after, 9147 pins, mean 1.899 ns, min 1.687, 5% 1.805, 95% 1.991, max 2.033, spread 0.346 ns
+    clock routed balance: 489 cells resized
+
+(606 s at two threads.) Without the four SRAM pins the spread after the balance was 0.292 ns (1.741 to 2.033 ns); the SRAMs' falling edge stayed the floor, since the leaf cells that drive them could not be made slower within the slew guard.
+
+**Clock-pin slew.** The clock slew step (``flow/lib/pin_slew.tcl`` at tt, 130 ps target, a pin up to 140 ps listed where its driver is the largest of its family) then failed on L's balanced sizes: 292 pins over 130 ps in its first round. A reading of L's routed database at tt with its own sizes (explore script, not kept) gave clock-gate leaf cells that the tree step's balance had taken down to ``sdlclkp_1`` and ``sdlclkp_2`` at 150 to 169 ps, where the slew guard of 0.25 ns at ss allowed it (a leaf's slew at ss is about 1.7 times its slew at tt), and 21 of the 832 ``sdlclkp_4`` leaf cells over 120 ps, five over 130 ps: clusters of 8 registers within 74 to 77 um at 123 to 126 ps, and clusters that the merge of small clusters had stretched to 104 to 108 um (or that held an SRAM ``clk0``, 6.9 fF) at 128 to 155 ps, the largest gate with no larger size. The closed level's limit at the clock pins is 142 ps at tt. Two changes follow (structure N): the slew guard of both balances is 0.20 ns at ss, and a gated cluster is split, and a small cluster merged into it, only while its estimated load (pin capacitances from Liberty and its half-perimeter wire) stays within 0.040 pF.
+
+**Through the ECO route.** To see whether the balance holds once the resized cells are placed and routed again, L's balanced sizes (from the 0.25 ns guard) were taken through the closed flow's routed-database stages in L's trial folder (explore script ``eco_chain_l.sh``, not kept: the make recipe's steps in order, two threads), with the clock slew step's listed limit raised to 160 ps for this trial alone so that it would not stop, then extracted again at ss and ff::
+
+    pin slew: round 0, worst 161.4 ps at u_corr_ctrl.u_array.lane[27].u_lane.accumulator_q[3]$_DFF_P_/CLK, 292 pins over 130 ps
+    pin slew: round 1, worst 154.9 ps at cell_noise[38]$_DFFE_PN0P_/CLK, 28 pins over 130 ps
+    eco fix: 0 cells added, 0 removed, 843 resized; 1447 nets changed, 0 of them routed again
+    check: func ss_100C_1v60 setup: worst slack 0.216 ns at pkt_out_data[6]$_DFFE_PN0P_/D, floor 0.000 ns
+    check: func ff_n40C_1v95 hold: worst slack 0.022 ns at fe_word[13]$_DFF_P_/D, floor 0.015 ns
+    eco fix: detailed route in 1725 s
+
+    clock     corner          pins      mean       min        5%       95%       max    spread  latest pin
+    clk_core  ff_n40C_1v95    9147     0.731     0.649     0.710     0.762     0.782     0.132  u_tf_unit.entry_power[0][6]$_DFFE_PP_/CLK
+    clk_core  ss_100C_1v60    9147     1.901     1.689     1.810     1.993     2.035     0.346  cell_noise[38]$_DFFE_PN0P_/CLK
+
+The spread after the ECO route is the balance's own prediction (0.346 ns), with 48 clock cells resized again for slew in between: the balance on the extraction carries over to the routed result, as the placement estimate's did not. The 28 pins left over 130 ps (up to 154.9 ps) would have stopped the step, which is why the trial raised the listed limit; the make recipe keeps 140 ps.
+
+Structures
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Cells
+     - ``clk_core`` estimate after the tree: mean, spread (ns) at ss; at ff
+     - Global route, after its repair: ``func`` setup at ss, hold at ff (ns)
+     - What followed
+   * - M: L with ``clkbuf_16`` at the root and the centre (commit 3419b6c)
+     - 8 half-quadrant buffers, 98 branches, 196 taps, 1,642 leaf cells (1,283 gate copies)
+     - 2.693, 0.615; 1.073, 0.256
+     - -0.515 (TNS -3.782, ``pkt_out_valid`` to ``pkt_out_data``), +0.039
+     - stopped in detailed route once L's slew reading showed that its gate clusters and sizes break the clock slew step; N carries its change
+   * - N: M with the slew guard at 0.20 ns and gated clusters within 0.040 pF
+     - 8 half-quadrant buffers, 99 branches, 198 taps, 1,764 leaf cells (1,405 gate copies)
+     - 2.678, 0.581; 1.067, 0.245
+     - 
+     - 
