@@ -58,8 +58,51 @@ Structures
      - 2.693, 0.615; 1.073, 0.256
      - -0.515 (TNS -3.782, ``pkt_out_valid`` to ``pkt_out_data``), +0.039
      - stopped in detailed route once L's slew reading showed that its gate clusters and sizes break the clock slew step; N carries its change
-   * - N: M with the slew guard at 0.20 ns and gated clusters within 0.040 pF
+   * - N: M with the slew guard at 0.20 ns and gated clusters within 0.040 pF (commit 1b14d06)
      - 8 half-quadrant buffers, 99 branches, 198 taps, 1,764 leaf cells (1,405 gate copies)
      - 2.678, 0.581; 1.067, 0.245
-     - 
-     - 
+     - -0.412 (TNS -2.288, the same paths), -0.026 (TNS -0.138)
+     - routed in detail (3,790 s at six threads, 0 violations, one antenna net left for the later stages), extracted, and taken through the closed flow's routed-database stages (below)
+
+N routed and balanced
+---------------------
+
+Extracted at detailed route, before the routed-database stages::
+
+    clock     corner          pins      mean       min        5%       95%       max    spread  latest pin
+    clk_core  ff_n40C_1v95    9147     0.711     0.644     0.663     0.745     0.768     0.125  codes[54]$_DFF_PN0_/CLK
+    clk_core  ss_100C_1v60    9147     1.894     1.683     1.732     1.999     2.068     0.385  u_cfg.code_shadow[129]$_DFF_PN0_/CLK
+    clk_fe    ff_n40C_1v95     308     0.523     0.484     0.495     0.547     0.547     0.063  u_sample_fifo.storage[9]$_DFFE_PP_/CLK
+    clk_fe    ss_100C_1v60     308     1.340     1.270     1.286     1.377     1.377     0.106  u_sample_fifo.storage[9]$_DFFE_PP_/CLK
+
+Then the closed flow's routed-database stages, in the make recipe's order with its limits (explore script ``eco_chain.sh``, not kept; six threads)::
+
+    clock routed balance: before, 9147 pins, mean 1.894 ns, min 1.683, 5% 1.732, 95% 1.999, max 2.068, spread 0.385 ns
+    clock routed balance: 2 steps at the extremes; after, 9147 pins, mean 1.908 ns, min 1.711, 5% 1.796, 95% 2.002, max 2.032, spread 0.320 ns
+    pin slew: round 0, worst 135.5 ps at u_profile.pair_first[20]$_DFFE_PP_/CLK, 3 pins over 130 ps
+    pin slew: round 1, worst 124.8 ps at u_corr_ctrl.u_array.lane[3].u_lane.chain_in[0]$_DFF_P_/CLK, 0 pins over 130 ps
+    eco fix: 0 cells added, 0 removed, 966 resized; 1621 nets changed, 0 of them routed again
+    check: func ss_100C_1v60 setup: worst slack 0.350 ns at pkt_out_data[3]$_DFFE_PN0P_/D, floor 0.000 ns
+    check: func ff_n40C_1v95 hold: worst slack 0.025 ns at fe_word[7]$_DFF_P_/D, floor 0.015 ns
+
+The gate clusters within 0.040 pF and the 0.20 ns guard brought the clock slew step from 292 pins over 130 ps (L) to 3, all mended in one round. After the balance, the earliest pins are again SRAM ``clk0`` pins (1.711 to 1.746 ns), whose falling edge still leads the rising edge on the same net, now by 0.055 to 0.080 ns (0.063 ns at the root buffer, fed by the port's modelled ``buf_2``, and 0.028 ns at the half-quadrant buffer, less about 0.02 ns given back at each stage below): their leaf cells are at their slowest size already (a ``clkbuf_16`` leaf that a smaller size would make faster, since its input loads the tap less). The latest are ``u_cfg`` code registers on ``sdlclkp_4`` gate copies (6 registers, 0.177 ns slew at ss) under taps of 13 leaf cells at ``clkbuf_16``, the largest sizes.
+
+After the repair, the ECO route (1,295 s at six threads, detailed route 612 s) and a new extraction at ss and ff (explore script, ``extract_parasitics`` on ``5_3_eco_route.odb``), ``scripts/clock_skew.tcl`` read::
+
+    clock     corner          pins      mean       min        5%       95%       max    spread  latest pin
+    clk_core  ff_n40C_1v95    9147     0.716     0.654     0.683     0.747     0.758     0.104  codes[130]$_DFF_PN0_/CLK
+    clk_core  ss_100C_1v60    9147     1.911     1.715     1.798     2.004     2.033     0.318  codes[130]$_DFF_PN0_/CLK
+    clk_fe    ff_n40C_1v95     308     0.523     0.484     0.495     0.547     0.547     0.063  u_sample_fifo.storage[9]$_DFFE_PP_/CLK
+    clk_fe    ss_100C_1v60     308     1.340     1.270     1.286     1.377     1.377     0.106  u_sample_fifo.storage[9]$_DFFE_PP_/CLK
+    MISS clk_core spread 0.318 ns at ss_100C_1v60, over 0.3 ns
+
+This is the best spread so far (L: 0.454 ns; release 1.1's tree on the same placement, run r17: 0.957 ns), 0.206 ns between the 5th and 95th percentiles, and the insertion aim is met (1.911 ns against at most 2.5 ns). The spread aim is missed by 0.018 ns, between the SRAMs' falling edge (1.715 ns) and the ``u_cfg`` code registers (2.033 ns), each at the end of its cells' sizes. Hold cells added on the way: 45 by the tree step, 71 by the ``shift`` hold step and 82 at global route; the routed-database repair resized cells only.
+
+The clock nets after the tree (net stars by stage from ``flow/lib/clock_image.tcl``, reduced by ``scripts/shrink_png.py``): ``runs/r22_clock_small.png``.
+
+What follows
+------------
+
+- The spread aim stays missed after the structures of runs r19, r21 and r22 (best 0.318 ns, structure N with the routed balance). What limits it: an SRAM launches on the falling edge, which the root buffer (fed by the port's modelled ``buf_2``) and the half-quadrant buffers pass 0.063 and 0.028 ns sooner than the rising edge at ss, while the stages below give back about 0.02 ns each, and its leaf cells cannot be slowed further by size; the latest gated registers are on the largest gate below the largest tap. It stays listed under ``clock_skew`` with this figure, and release 2.0 goes on with structure N.
+- ``clk_fe`` arrives 0.571 ns before ``clk_core`` at ss (1.340 against 1.911 ns). Sizing cannot close that: taking every ``clk_fe`` cell of L's routed database down to its smallest size within the slew guard made it earlier (1.403 to 1.275 ns; explore script ``fe_slow.tcl``, not kept), since smaller cells load the stage above less. The match in ``shift`` is still to be chosen between structure and a stated latency.
+- Setup at ss after the routed-database stages is +0.350 ns and hold at ff +0.025 ns in ``func``, read by the flow's own checks; no level has been built or signed off with this distribution yet.

@@ -266,3 +266,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router), one antenna net before the routed-database stage
      - 2913.18 x 2080.80 um
+   * - r22
+     - 1b14d06 (work build, ``CLOCK_DISTRIBUTION=centre``)
+     - 32
+     - release 2.0's distribution, structures M and N on run r17's placement, and the balance on the routed database; N through the closed flow's routed-database stages and extraction: ``clk_core`` 1.911 ns mean insertion and 0.318 ns spread at ss
+     - -0.412 ``func`` at global route (N), +0.350 after the routed-database stages
+     - -2.288 at global route, 0 after
+     - +0.025 ff after the routed-database stages (198 hold buffers to global route)
+     - 0
+     - 0 (router), 0 antenna violations after the ECO route
+     - 2913.18 x 2080.80 um
