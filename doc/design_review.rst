@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), RR-15 to RR-19 from a review of release 1.1 before its release run (run r15), RR-20 to RR-22 from the release runs of 1.1 (run r20), and FX-01 and FX-02 are the functional changes that follow release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that covers it. Rows DR-01 to DR-14 come from that review, DR-15 to DR-20 are faults of the plan found before the RTL was written, TR-01 to TR-07 come from a review of the placed trial netlist of runs r03 and r04, DR-21 to DR-23 from layout runs that departed from the plan, RR-01 to RR-09 from a review of release 1.0 (runs r12 and r12e, and a ``make signoff`` of its commit 69e57db from a clean clone), RR-10 to RR-14 from a review of release 1.0.1 before its release run (run r13), RR-15 to RR-19 from a review of release 1.1 before its release run (run r15), RR-20 to RR-22 from the release runs of 1.1 (runs r20 and r23), and FX-01 and FX-02 are the functional changes that follow release 1.0.1. Bench runs are named by their case (``+case=NAME``), and each runs in the sign-off command's bench check on the RTL and in its gate-level runs on the synthesized and final netlists, which passed in runs r13 and r14. The state says whether the covering test or run meets its target in the last run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - ``make reset-pulse`` failed at all three levels in the release run of commit 39402ba (run r20): the 1.1 reset tree needs a low pulse of 2.068, 2.048 and 2.173 ns at the ports, where the integration notes stated 2.0 ns from run r13's databases (1.051 ns). The tree of ``rst_core_n`` shortens a pulse by up to 1.30 ns in 1.1 against 0.25 ns in run r13; the likely cause is its longer path (delay cells at the reset ports for ``shift`` removal, repair on the routed database), not traced further. No run had made the check on a 1.1 database before.
      - The integration notes state 3.0 ns, with run r20's table (commit 9e450ed).
-     - ``make reset-pulse`` on each level of the next release run of 1.1; on run r20's functional ECO database it passes against 3.0 ns (2.173 ns)
-     - open
+     - ``make reset-pulse`` on each level of the release run of 1.1, run r23 (commit 04b9c30): passes at all three levels against 3.0 ns (2.068, 2.048 and 2.173 ns needed)
+     - met
 
 Noted without a fault: the loop latency (about 2,300 cycles estimated at 48 lanes, 2,251 measured at 32 lanes in the ``workload`` case) is far inside 12,000, the bus hops leave 6.3 ns, one cycle and 6.3 ns, the static IR drop with feeds at the west and east strap ends is 0.237% against 2% (run r12, an estimate), and only 32, 43 and 64 lanes use every lane of the last shift group, so ``LANES`` chosen for size alone may add lanes that give no throughput.

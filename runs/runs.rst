@@ -276,3 +276,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router), 0 antenna violations after the ECO route
      - 2913.18 x 2080.80 um
+   * - r23
+     - 04b9c30 (release run of 1.1, fourth attempt; release 1.1)
+     - 32
+     - the three levels SIGNOFF OPEN with only the ``sdc`` ``tool:`` rows open; every own check passed or missed under its pending row, ``make reset-pulse`` passed at each level against 3.0 ns; ``runs/signoff.csv`` as in run r20
+     - +0.176 closed, +0.111 kit-update, +0.106 functional ECO (``func`` at ss, as run r20)
+     - 0
+     - +0.024, +0.036, +0.036 ff
+     - 0
+     - 0 (router), DRC 0
+     - 2913.18 x 2080.80 um (kit-update 1.17%, functional ECO 4.38% of cells changed)

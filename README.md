@@ -10,9 +10,9 @@ The RTL is frozen at commit beb5132, the last RTL change (skid registers behind 
 
 The block is **not signed off**. Run r14, the release run of 1.0.1 (`make signoff RECORD=1` from a clean clone of commit 0daed56, 8 threads), built the closed database and the kit-update ECO and ran the whole sign-off command on both levels: both ended SIGNOFF OPEN, the closed level with 28 checks passed and the ECO level with 29, each with only the `sdc` item on the SRAM hold-check derate open. It reproduced every figure of run r13, a work build of the same inputs. The open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), the plan's clock aims, which five tree structures and four later steps did not meet, and the bench cases in which the released RTL departs from the specification (`make bench-misses`: `period_lower` and `period_range`, which the functional ECO corrects, and `align_behind_commit`, which it does not). The table below comes from run r14, and runs r13 and r14 give the causes and fixes. Figures that rest on the typical-only SRAM view are estimates.
 
-Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update database with the sample-counter and alignment fixes patched in (plan, section Functional ECO), and the fixes of the reviews of releases 1.0.1 and 1.1. It rebuilds the closed and kit-update levels with the 1.1 stages (the synthesis script keeps register arrays word by word, and the stages on the routed database repair `shift` hold and removal and hold the clock-pin slew), so their databases differ from those of 1.0.1, while their RTL stays the released one. Run r15 tried the functional ECO on the kit-update database of run r13. Run r16, the first work build of the 1.1 candidate, built the closed level, and its kit-update ECO missed setup at ss by 0.105 ns after extraction and moved five resized registers beyond the change check's 40.8 um. Since then both ECO levels end with the closed flow's repair on the routed database, with their own extraction, and legalisation gives a resized cell that would move beyond the bound its old master back. Run r17, the second work build, built the closed level (flow timing as run r16's) and the kit-update ECO, which meets setup and hold at ss and ff in both modes (`func` +0.111 ns setup at ss, +0.034 ns hold at ff, flow with the updated kit) and passes `make eco-check` (978 of 83,416 cells changed, 1.17%, farthest move 26.78 um); the kit-update level's `[frozen]` exceptions come from it. Its functional ECO meets the same targets in the flow (`func` +0.106 ns setup at ss, +0.035 ns hold at ff) and passes its change check (3,659 of 83,518 cells changed, 4.38%; 0 banned), and the functional ECO level's `[frozen]` exceptions come from it. No sign-off run was made on run r17. The release run of 1.1 (run r20) has stopped twice on faults of its commit: `scripts/signoff.sh` lacked its execute bit (commit 84539b8, fixed in 6595d62), and the power source points of the sign-off configurations lay beyond the 1.1 die's east edge, so the closed level's IR check failed with every other check passing (commit 6595d62, fixed in 39402ba, with a CI step that compares the points with the grid). The release run of commit 39402ba (run r20, third attempt) ran `make signoff RECORD=1` to its end over two sessions: all three levels ended SIGNOFF OPEN with only the `sdc` items of the SRAM hold-check derate open under their `tool:` rows (closed 28 passed, kit-update 29, functional ECO 30, with `equiv` against the corrected RTL's own synthesis, `frozen`, `faults`, `ir`, `drc` and `lvs` passing), both `[frozen]` lists came out as committed, and every own check passed or missed under its pending row except `make reset-pulse`, which failed at all three levels: the 1.1 reset tree needs a pulse of 2.068, 2.048 and 2.173 ns at the ports, where the integration notes stated 2.0 ns. The notes now state 3.0 ns (commit 9e450ed), so release 1.1 is not made and needs a fourth attempt from a clean clone of the new head. The table below comes from that run.
+Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update database with the sample-counter and alignment fixes patched in (plan, section Functional ECO), and the fixes of the reviews of releases 1.0.1 and 1.1. It rebuilds the closed and kit-update levels with the 1.1 stages (the synthesis script keeps register arrays word by word, and the stages on the routed database repair `shift` hold and removal and hold the clock-pin slew), so their databases differ from those of 1.0.1, while their RTL stays the released one. Run r15 tried the functional ECO on the kit-update database of run r13. Run r16, the first work build of the 1.1 candidate, built the closed level, and its kit-update ECO missed setup at ss by 0.105 ns after extraction and moved five resized registers beyond the change check's 40.8 um. Since then both ECO levels end with the closed flow's repair on the routed database, with their own extraction, and legalisation gives a resized cell that would move beyond the bound its old master back. Run r17, the second work build, built the closed level (flow timing as run r16's) and the kit-update ECO, which meets setup and hold at ss and ff in both modes (`func` +0.111 ns setup at ss, +0.034 ns hold at ff, flow with the updated kit) and passes `make eco-check` (978 of 83,416 cells changed, 1.17%, farthest move 26.78 um); the kit-update level's `[frozen]` exceptions come from it. Its functional ECO meets the same targets in the flow (`func` +0.106 ns setup at ss, +0.035 ns hold at ff) and passes its change check (3,659 of 83,518 cells changed, 4.38%; 0 banned), and the functional ECO level's `[frozen]` exceptions come from it. No sign-off run was made on run r17. The release run of 1.1 (run r20) has stopped twice on faults of its commit: `scripts/signoff.sh` lacked its execute bit (commit 84539b8, fixed in 6595d62), and the power source points of the sign-off configurations lay beyond the 1.1 die's east edge, so the closed level's IR check failed with every other check passing (commit 6595d62, fixed in 39402ba, with a CI step that compares the points with the grid). The release run of commit 39402ba (run r20, third attempt) ran `make signoff RECORD=1` to its end over two sessions: all three levels ended SIGNOFF OPEN with only the `sdc` items of the SRAM hold-check derate open under their `tool:` rows (closed 28 passed, kit-update 29, functional ECO 30, with `equiv` against the corrected RTL's own synthesis, `frozen`, `faults`, `ir`, `drc` and `lvs` passing), both `[frozen]` lists came out as committed, and every own check passed or missed under its pending row except `make reset-pulse`, which failed at all three levels: the 1.1 reset tree needs a pulse of 2.068, 2.048 and 2.173 ns at the ports, where the integration notes stated 2.0 ns. The notes now state 3.0 ns (commit 9e450ed). The fourth attempt, a clean `make signoff RECORD=1` of commit 04b9c30 (run r23), ended with all three levels SIGNOFF OPEN with only the `sdc` `tool:` rows open, every own check passing or missing under its pending row, `make reset-pulse` passing at every level, and `runs/signoff.csv` the same as run r20's, so release 1.1 is commit 04b9c30. The table below comes from runs r20 and r23, whose figures are the same.
 
-Release 2.0 designs the clock distribution from the centre of the sinks (`flow/tds_sync/clock_centre.tcl`, `make ... CLOCK_DISTRIBUTION=centre`; the default flow keeps release 1.1's tree). Runs r19 and r21 tried twelve structures on run r17's placement. The committed one (run r21, structure L: lighter taps and branches, every stage balanced again by arrival, single-sink clusters merged, SRAM clock pins on the free registers' leaf cells), routed in detail and extracted, gives `clk_core` 1.970 ns of mean insertion and 0.454 ns of spread at ss (`scripts/clock_skew.tcl` at detailed route), against 4.456 and 0.957 ns for release 1.1's tree at the same stage, with 20 hold buffers at global route against 837 hold cells in 1.1's closed database: the insertion aim (2.5 ns) is met there and the spread aim (0.3 ns) is missed by 0.154 ns. Run r21 showed that the placement estimate, in which the passes balance, puts the clock gates' leaf cells 0.18 ns earlier against the clock buffers' than extraction does, so the next step balances on extracted wires. With the distribution, the repair at global route may end congested at one dense gcell column and the design is then routed again in full (`flow/lib/grt.tcl`). No level has been built with the new distribution.
+Release 2.0 designs the clock distribution from the centre of the sinks (`flow/tds_sync/clock_centre.tcl`, `make ... CLOCK_DISTRIBUTION=centre`; the default flow keeps release 1.1's tree). Runs r19, r21 and r22 tried fourteen structures on run r17's placement. The committed one (run r22, structure N: `clkbuf_16` at the root and the centre, gate clusters within 0.040 pF of estimated load, every stage balanced by arrival, SRAM clock pins on the free registers' leaf cells), balanced again on its routed database's extraction (`flow/tds_sync/clock_routed.tcl`, sizes only) and taken through the closed flow's routed-database stages, gives `clk_core` 1.911 ns of mean insertion and 0.318 ns of spread at ss (`scripts/clock_skew.tcl`), against 4.456 and 0.957 ns for release 1.1's tree at the same placement, with 198 hold buffers up to global route against 837 hold cells in 1.1's closed database: the insertion aim (2.5 ns) is met and the spread aim (0.3 ns) is missed by 0.018 ns, between the SRAMs' launching falling edge and the latest gated registers, each at the end of its cells' sizes. `clk_fe` arrives 0.571 ns before `clk_core` there, and its match in `shift` is still open. With the distribution, the repair at global route may end congested at one dense gcell column and the design is then routed again in full (`flow/lib/grt.tcl`). No level has been signed off with the new distribution.
 
 ## Releases
 
@@ -20,7 +20,7 @@ Release 2.0 designs the clock distribution from the centre of the sinks (`flow/t
 | --- | --- | --- | --- | --- |
 | 1.0 | 69e57db | SIGNOFF FAIL in run r12 (27 passed; clocks failed, sdc open) | SIGNOFF FAIL in run r12e (28 passed; clocks failed, sdc open) | one clock pin over the 150 ps slew limit at both levels (151.15 and 153.08 ps), listed as pending; the SRAM hold-check derate (`tool:`); the clock aims. A later `make signoff` from a clean clone of this commit stopped at the final layout picture on a missing `xvfb-run`, and, with that installed, lost the ECO level's sign-off run to the kernel for lack of memory; run alone, the ECO level gave SIGNOFF OPEN (29 passed), and the closed level gave SIGNOFF OPEN (28 passed) once its pin had a pending row. |
 | 1.0.1 | 0daed56 | SIGNOFF OPEN in run r14 (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN in run r14 (29 passed; open: sdc, a `tool:` row) | the SRAM hold-check derate (`tool:`, `make sram-derate` stands in); the clock aims; the bench cases `period_lower`, `period_range` and `align_behind_commit` on the released RTL (`make bench-misses`). `signoff run --release` (run r14): SIGNOFF FAIL at both levels on the `tool:` row's `sdc` items alone, which the release bars count (29 and 30 passed) |
-| 1.1 | not made | run r20 (commit 39402ba): SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | run r20: SIGNOFF OPEN (29 passed; open: sdc); functional ECO level SIGNOFF OPEN (30 passed; open: sdc) | `make reset-pulse` failed at all three levels against the 2.0 ns then stated (2.068, 2.048 and 2.173 ns needed); the notes state 3.0 ns since commit 9e450ed, and the release waits for a clean release run of the new head |
+| 1.1 | 04b9c30 | run r23: SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | run r23: SIGNOFF OPEN (29 passed; open: sdc); functional ECO level SIGNOFF OPEN (30 passed; open: sdc) | the SRAM hold-check derate (`tool:`) at each level; the clock aims (`clock_skew`, `clock_skew_feco`); the listed bench misses of the released RTL (`bench_misses`). Run r20 (commit 39402ba) had the same verdicts and failed `make reset-pulse` against the 2.0 ns then stated. |
 
 | Target | Required | Closed level (run r20) | Kit-update ECO (run r20) | Functional ECO (run r20) | State |
 | --- | --- | --- | --- | --- | --- |
