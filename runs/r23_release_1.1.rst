@@ -25,4 +25,9 @@ At each level only the ``sdc`` items of the SRAM hold-check derate are open, und
 
 ``runs/signoff.csv``, which ``RECORD=1`` writes from the run, came out byte for byte as committed from run r20, so every sign-off figure of run r20 (``runs/r20_release_1.1.rst``, the README's targets table) is also this run's: the flow inputs that decide the databases are the same, and the run repeats at a fixed thread count. Both ``[frozen]`` lists came out as committed.
 
-``signoff run signoff/tds_sync_feco.toml --release`` was started on this build (``--out build/release_feco``) after the run. It had not ended when this record was written.
+``signoff run signoff/tds_sync_feco.toml --release`` on this build (``--out build/release_feco``), after the run::
+
+    FAIL  sdc          21 of 23 items passed, 1110 s
+    SIGNOFF FAIL tds_sync_feco (not signed off): 31 passed; failed: sdc; not applicable: rebuilt, levels
+
+The release bars fail on the two ``sdc`` items of the SRAM hold-check derate alone, the items of the ``tool:`` row, as in run r20; the other two levels were not run with ``--release``.
