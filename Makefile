@@ -3,8 +3,9 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 LANES ?=
-# centre: release 2.0's clock distribution from the centre of the sinks (flow/tds_sync/clock_centre.tcl)
-CLOCK_DISTRIBUTION ?=
+# centre: release 2.0's clock distribution from the centre of the sinks (flow/tds_sync/clock_centre.tcl); builder: the
+# tree builder's tree of release 1.1
+CLOCK_DISTRIBUTION ?= centre
 # with the centre distribution, 1 puts the clock gates at a stage above the leaf buffers
 CLOCK_GATE_LEVEL ?=
 export CLOCK_DISTRIBUTION CLOCK_GATE_LEVEL

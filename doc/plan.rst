@@ -265,17 +265,25 @@ Clocks, resets and scan
      - 50 ns
      - every flip-flop
 
-The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period. In scan shift the tester drives both clock ports from one 20 MHz test clock, in phase at the pins, so the two domains are one clock in that mode and the paths between them have ordinary setup and hold checks.
+The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period. In scan shift the tester drives both clock ports from one 20 MHz test clock, with the ``clk_fe`` edge later by a stated latency (below), so the two domains are one clock in that mode and the paths between them have ordinary setup and hold checks.
 
 Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is reset by the front-end reset and by a synchronized copy of the core reset, and the read side by the core reset and a synchronized copy of the front-end reset, so that neither pointer is ever compared against a stale one. A core-side register that sees the synchronized front-end reset sets the alignment-lost flag and abandons a measurement whose window is not complete. In ``test_mode`` each ``reset_sync`` output follows its reset port.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
 
-Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and the tree builder grows one tree below each root, with leaf clusters of up to 20 sinks within 50 um. The builder gives the clock gates a branch of their own and delays the free registers to match the gated branches. It also leaves some sinks on the upper branch nets of its tree, some hundreds of um from their driver, so the sinks of every branch net are then grouped within 50 um, at most 20 to a group, and each group gets a leaf buffer at its centre (``clkbuf_4`` up to 4 sinks, ``clkbuf_8`` up to 10, ``clkbuf_16`` above). The SRAM clock pins are taken off before the tree is built, and each gets a copy of the nearest leaf buffer of its own clock's register tree, beside it and on the same input, so that each SRAM is clocked with the registers that launch and capture its data.
+Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` on the north edge, ``clk_fe`` on the south edge), and below it a distribution designed from the centre of the clock's sinks is built by ``flow/tds_sync/clock_centre.tcl``, without the tree builder. The script finds its sinks by query from the port: the register and SRAM clock pins on the port's net, and behind each clock gate the pins on its gated net. Each clock has five stages of cells below its pin:
 
-After the tree, each gated branch whose registers arrive more than 0.15 ns before the mean, and each register on a port path more than 0.3 ns before it, gets ``clkbuf_1`` delay cells at its gate's or its own clock pin, so that the port registers stay within the 0.5 ns that sign-off allows around the mean. The ``clk_fe`` tree is short, and ``clkdlybuf4s50_2`` cells between its port and its root buffer make its mean arrival meet that of ``clk_core`` at ss (three cells of 0.87 ns), because both are one clock in scan shift. In the function mode the crossings ignore clock latency, so the delay costs nothing there.
+#. The root buffer drives a trunk to the centre of the frame of the sinks.
+#. There, one ``clkbuf_16`` for each half of a quadrant of the frame drives the wire to the quadrant's centre and on to the centres of the half's two sub-quadrants (four quadrants of four sub-quadrants).
+#. At each sub-quadrant's centre, branch buffers each drive a compact group of at most three taps.
+#. A tap buffer, at the centre of its group, drives at most twelve leaf cells.
+#. A leaf cell drives one cluster of sinks of one class. Free registers are clustered up to 16 within 150 um under a clock buffer. Registers behind one clock gate are clustered up to 8 within 80 um and 0.040 pF of estimated load, and each cluster gets a copy of its gate on the gate's enable and scan test enable (the gate itself drives the first), so gated and free registers stand at the same depth without a delay cell. Each SRAM clock pin joins a cluster of the free registers beside its macro, so that the SRAM is clocked with the registers that launch and capture its data.
 
-The aims are about 0.3 ns of spread over every register and SRAM clock pin and under about 2.5 ns of insertion at ss on ``clk_core``. Run r12 measured 4.47 ns of mean insertion and 0.89 ns of spread (0.49 ns between the 5th and 95th percentiles) with extracted parasitics, after five structures tried in run r06 and the leaf changes of runs r10 to r12, so both aims are open. About 1.1 ns of the insertion is three ``clkbuf_16`` delay buffers that the tree builder puts at the root of the free registers' tree to match the gated branches.
+Every stage is a buffer, so both clock edges pass the same transitions; the SRAMs launch their read data on the falling edge. Once the timer has the tree, each stage's cells are sized towards the stage's median delay and then, from the top, towards the stage's median arrival, within a slew guard of 0.20 ns at ss. On the routed database the distribution's cells are sized once more on the extraction (``flow/tds_sync/clock_routed.tcl``), and the clock-pin slew step and the hold repair there start from those sizes. The kit-update and functional ECO levels keep the closed level's distribution. Neither tree has a delay cell or a balancing chain. ``CLOCK_DISTRIBUTION=builder`` builds release 1.1's tree instead, with the tree builder.
+
+The ``clk_fe`` tree has the same stages with lighter loads (308 flip-flops), and its cells are sized towards ``clk_core``'s stage delays, but it still arrives before ``clk_core``. In ``shift``, where one test clock drives both pins, the constraints state a source latency of 0.19 ns at the ``clk_fe`` pin: the test clock reaches the ``clk_fe`` pin that much after the ``clk_core`` pin, which is the difference of the two trees' mean insertion at ff, where hold is tightest, so that the registers of both trees see one edge there (integration notes, sections Clocks and Scan). At ss and tt the ``clk_fe`` registers still see the edge earlier, and the paths between the domains are timed and repaired with that difference. In ``func`` the crossings ignore clock latency, so the difference does not bear on them.
+
+The aims on ``clk_core``, at ss with extracted parasitics over every register and SRAM clock pin (``scripts/clock_skew.tcl``), are a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns. Release 1.1's tree gave 4.471 ns and 0.885 ns (run r14); the integration notes, section Clocks, give the figures of this distribution.
 
 Full scan uses 16 chains: chain 15 holds the ``clk_fe`` flip-flops and chains 0 to 14 the ``clk_core`` flip-flops, stitched by location, each with at most about 700 flip-flops. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the RTL and connected at scan insertion.
 

@@ -7,9 +7,13 @@ source $layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/tds_sync_func.sdc
 
-# CLOCK_DISTRIBUTION=centre builds release 2.0's distribution from the centre of the sinks; otherwise the tree builder
-# builds the tree of release 1.1, and its balance step follows
-set centre [expr {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION) eq "centre"}]
+# CLOCK_DISTRIBUTION=centre (the Makefile's default) builds release 2.0's distribution from the centre of the sinks;
+# CLOCK_DISTRIBUTION=builder has the tree builder build release 1.1's tree, and its balance step follows
+set distribution [expr {[info exists ::env(CLOCK_DISTRIBUTION)] ? $::env(CLOCK_DISTRIBUTION) : ""}]
+if {$distribution ni {centre builder}} {
+  error "CLOCK_DISTRIBUTION is '$distribution', not centre or builder"
+}
+set centre [expr {$distribution eq "centre"}]
 set start [clock seconds]
 source [expr {$centre ? "flow/tds_sync/clock_centre.tcl" : "flow/tds_sync/clock.tcl"}]
 puts "clock: trees built in [expr {[clock seconds] - $start}] s"

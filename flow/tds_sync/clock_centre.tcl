@@ -1,5 +1,6 @@
 # Clock distribution from the centre of the clock sinks, for release 2.0 (specification, section Clocks, resets and
-# scan). The flow uses it with CLOCK_DISTRIBUTION=centre; without it, the tree builder's tree of release 1.1 stands.
+# scan). The flow uses it with CLOCK_DISTRIBUTION=centre, the default; with CLOCK_DISTRIBUTION=builder, the tree
+# builder's tree of release 1.1 stands.
 #
 # Each clock is built by this script, without the tree builder, in five stages of cells below its port:
 #   1. a root buffer at the port pin drives the trunk to the centre of the clock's sinks;
