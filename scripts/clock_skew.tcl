@@ -62,11 +62,13 @@ puts $channel "clock arrival at register and SRAM clock pins, $parasitics, stage
 puts $channel [format "%-9s %-13s %6s %9s %9s %9s %9s %9s %9s  %s" clock corner pins mean min 5% 95% max spread "latest pin"]
 set failures {}
 set extremes {}
+set means {}
 foreach key [lsort [dict keys $arrivals]] {
   lassign $key clock corner
   set values [lsort -real -index 0 [dict get $arrivals $key]]
   set times [lmap value $values {lindex $value 0}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $clock $corner $mean
   set low [lindex $times 0]
   set high [lindex $times end]
   set count [llength $times]
@@ -92,6 +94,20 @@ foreach extreme $extremes {
   lassign $extreme clock corner early late
   puts $channel "$clock $corner earliest: [join [lmap value $early {format {%.3f %s} {*}$value}] {, }]"
   puts $channel "$clock $corner latest: [join [lmap value $late {format {%.3f %s} {*}$value}] {, }]"
+}
+# In shift one test clock drives both pins, and the constraints state the source latency that brings it to the clk_fe
+# pin after the clk_core pin; beside it, the difference of the two clocks' mean arrival at each corner
+set sdc_channel [open constraints/tds_sync_shift.sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp -line {^set clk_fe_shift_latency ([0-9.]+)$} $sdc_text -> stated]} {
+  error "constraints/tds_sync_shift.sdc states no clk_fe_shift_latency"
+}
+foreach corner [list $slow_corner $fast_corner] {
+  if {[dict exists $means clk_core $corner] && [dict exists $means clk_fe $corner]} {
+    puts $channel [format "clk_fe mean arrival %.3f ns before clk_core's at %s; stated shift latency at the clk_fe pin %.3f ns" \
+      [expr {[dict get $means clk_core $corner] - [dict get $means clk_fe $corner]}] $corner $stated]
+  }
 }
 foreach failure $failures {
   puts $channel "MISS $failure"
