@@ -7,12 +7,13 @@ create_clock -name clk_test -period $shift_period [get_ports {clk_core clk_fe}]
 
 # The clk_fe tree is shorter than the clk_core tree, and neither has a delay cell, so in this mode the test clock
 # reaches the clk_fe pin later than the clk_core pin by a stated source latency (integration notes, section Clocks):
-# the difference of the two trees' mean insertion at ff, where hold is tightest (0.193 ns extracted in run r22). One
+# the difference of the two trees' mean insertion at ff, where hold is tightest (0.288 ns at detailed route, run r24). One
 # figure serves every corner; at ss and tt the clk_fe registers still see the edge earlier than the clk_core
 # registers, and the paths between them are timed with that difference. The figure is the same early and late: the
 # timer takes the early figure on one side of a check and the late one on the other, so two figures would skew every
-# path between the domains by their difference (run r24: 68 hold buffers in shift after the tree with 0.19 and 0.57).
-set clk_fe_shift_latency 0.19
+# path between the domains by their difference (run r24: 68 hold buffers in shift after the tree with 0.19 and
+# 0.57).
+set clk_fe_shift_latency 0.29
 set_clock_latency -source $clk_fe_shift_latency [get_ports clk_fe]
 source constraints/tds_sync_common.sdc
 

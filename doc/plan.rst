@@ -281,7 +281,7 @@ Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` o
 
 Every stage is a buffer, so both clock edges pass the same transitions; the SRAMs launch their read data on the falling edge. Once the timer has the tree, each stage's cells are sized towards the stage's median delay and then, from the top, towards the stage's median arrival, within a slew guard of 0.20 ns at ss. On the routed database the distribution's cells are sized once more on the extraction (``flow/tds_sync/clock_routed.tcl``), and the clock-pin slew step and the hold repair there start from those sizes. The kit-update and functional ECO levels keep the closed level's distribution. Neither tree has a delay cell or a balancing chain. ``CLOCK_DISTRIBUTION=builder`` builds release 1.1's tree instead, with the tree builder.
 
-The ``clk_fe`` tree has the same stages with lighter loads (308 flip-flops), and its cells are sized towards ``clk_core``'s stage delays, but it still arrives before ``clk_core``. In ``shift``, where one test clock drives both pins, the constraints state a source latency of 0.19 ns at the ``clk_fe`` pin: the test clock reaches the ``clk_fe`` pin that much after the ``clk_core`` pin, which is the difference of the two trees' mean insertion at ff, where hold is tightest, so that the registers of both trees see one edge there (integration notes, sections Clocks and Scan). At ss and tt the ``clk_fe`` registers still see the edge earlier, and the paths between the domains are timed and repaired with that difference. In ``func`` the crossings ignore clock latency, so the difference does not bear on them.
+The ``clk_fe`` tree has the same stages with lighter loads (308 flip-flops), and its cells are sized towards ``clk_core``'s stage delays, but it still arrives before ``clk_core``. In ``shift``, where one test clock drives both pins, the constraints state a source latency of 0.29 ns at the ``clk_fe`` pin: the test clock reaches the ``clk_fe`` pin that much after the ``clk_core`` pin, which is the difference of the two trees' mean insertion at ff, where hold is tightest, so that the registers of both trees see one edge there (integration notes, sections Clocks and Scan). At ss and tt the ``clk_fe`` registers still see the edge earlier, and the paths between the domains are timed and repaired with that difference. In ``func`` the crossings ignore clock latency, so the difference does not bear on them.
 
 The aims on ``clk_core``, at ss with extracted parasitics over every register and SRAM clock pin (``scripts/clock_skew.tcl``), are a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns. Release 1.1's tree gave 4.471 ns and 0.885 ns (run r14); the integration notes, section Clocks, give the figures of this distribution.
 

@@ -18,6 +18,13 @@ set start [clock seconds]
 source [expr {$centre ? "flow/tds_sync/clock_centre.tcl" : "flow/tds_sync/clock.tcl"}]
 puts "clock: trees built in [expr {[clock seconds] - $start}] s"
 
+# a net named like a cell is not annotated from a SPEF file, so every later stage's extraction would miss its wires
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[ord::get_db_block] findNet [$inst getName]] ne "NULL"} {
+    error "clock: cell [$inst getName] has the name of a net"
+  }
+}
+
 # port delays now count from the mean clock arrival of the registers
 set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc

@@ -7,22 +7,13 @@ if {![info exists final_input]} {
 read_db $final_input
 set_dont_use $dont_use
 
-# A cell named like a net stops the netlist readers of sign-off. The centre distribution names the net that each of its
-# cells drives after the cell (flow/tds_sync/clock_centre.tcl), so such a net takes the suffix _net here, before the
-# database and the netlist are written; a name that is taken already stops the stage.
+# A cell named like a net stops the netlist readers of sign-off, and such a net is not annotated from a SPEF file
 set block [ord::get_db_block]
-set renamed 0
 foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net eq "NULL"} continue
-  set name [$net getName]_net
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "cell [$inst getName] has the name of a net, and $name is taken"
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "cell [$inst getName] has the name of a net"
   }
-  $net rename $name
-  incr renamed
 }
-puts "final: $renamed nets named like a cell renamed with the suffix _net"
 
 # filler cells, then metal fill to the kit's density rules
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -205,9 +205,12 @@ namespace eval clock_distribution {
   }
 
   # a cell of `master` driving a new clock net, placed at x y
+  # A cell and its output net, which takes the cell's name with the suffix _net unless it is named. A net named like a
+  # cell is not annotated from a SPEF file: the timer then left the wires of every stage below the root out of the
+  # routed database's extraction and read clk_core 0.7 ns early at ss (run r24).
   proc driver {master name x y {net_name ""}} {
     set inst [odb::dbInst_create [db_block] [master $master] $name]
-    set net [odb::dbNet_create [db_block] [expr {$net_name eq "" ? $name : $net_name}]]
+    set net [odb::dbNet_create [db_block] [expr {$net_name eq "" ? "${name}_net" : $net_name}]]
     $net setSigType CLOCK
     [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
     place $inst $x $y
