@@ -1,5 +1,9 @@
 r19: first structures of the clock distribution from the centre (release 2.0)
-============================================================================
+=============================================================================
+
+.. note::
+
+   Correction from run r24: every figure in this record that was read with extracted parasitics of a routed database is not valid. The distribution's script named each cell's output net after the cell, and the timer does not annotate a net named like a cell from a SPEF file, so those readings left out the wires of every stage below the root (the trunk, whose net had a name of its own, was read). On run r24's routed database of structure N the same reading gave 1.908 ns of mean insertion and 0.313 ns of spread at ss with the names as they were, and 2.537 ns and 0.496 ns with the nets renamed. Figures read with the placement estimate (after the tree, at global route) are not affected, since the estimate works on the database's nets. Run r24's record gives the figures with the names kept apart.
 
 Run r19 tried structures for release 2.0's ``clk_core`` and ``clk_fe`` distribution on the placement of work build r17 (``3_place.odb``, the closed flow's placement of release 1.1's candidate), beside the release run of 1.1 at four and six threads. Each structure was built by the script of its time, without the tree builder, and judged right after it with the flow's placement estimate of the wires (clock nets on met3 at 0.215 fF and 0.157 ohm per um, ``setRC.tcl``), since the aims are checked with extracted parasitics only after routing. Structure E is ``flow/tds_sync/clock_centre.tcl`` of commit fd3aa8a, F that of commit 047d174, G the script as committed after them (``make ... CLOCK_DISTRIBUTION=centre``), and H the same script with ``CLOCK_GATE_LEVEL=1``; A to D were earlier states of the script and are not kept. The figures are the clock report that ``flow/lib/cts.tcl`` prints after the tree, over every register and SRAM clock pin.
 

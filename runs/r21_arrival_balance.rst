@@ -1,6 +1,10 @@
 r21: balancing by arrival, merged clusters and the repair's incremental route (release 2.0)
 ===========================================================================================
 
+.. note::
+
+   Correction from run r24: every figure in this record that was read with extracted parasitics of a routed database is not valid. The distribution's script named each cell's output net after the cell, and the timer does not annotate a net named like a cell from a SPEF file, so those readings left out the wires of every stage below the root (the trunk, whose net had a name of its own, was read). On run r24's routed database of structure N the same reading gave 1.908 ns of mean insertion and 0.313 ns of spread at ss with the names as they were, and 2.537 ns and 0.496 ns with the nets renamed. Figures read with the placement estimate (after the tree, at global route) are not affected, since the estimate works on the database's nets. Run r24's record gives the figures with the names kept apart.
+
 Run r21 continued run r19's clock distribution from the centre on the same placement (``3_place.odb`` of work build r17), beside the release run of 1.1, at two to six threads. Each structure was built by ``flow/lib/cts.tcl`` with ``CLOCK_DISTRIBUTION=centre`` in a trial folder holding the scripts of its time and taken through the ``shift`` hold step and global route (``flow/lib/grt.tcl``); K and L were routed in detail (``flow/lib/drt.tcl``, six threads), extracted (``ECO_STAGE=extract flow/lib/eco_fix.tcl``) and read by ``scripts/clock_skew.tcl`` at that stage. The script that L ran is commit 31639c7. Figures after the tree are the flow's placement estimate (``setRC.tcl``: clock wires as met3, 0.215 fF and 0.157 ohm per um), at ss unless said.
 
 Structures

@@ -1,6 +1,10 @@
 r22: buffers at the centre, a balance on the routed database and slew-bounded gate clusters (release 2.0)
 =========================================================================================================
 
+.. note::
+
+   Correction from run r24: every figure in this record that was read with extracted parasitics of a routed database is not valid. The distribution's script named each cell's output net after the cell, and the timer does not annotate a net named like a cell from a SPEF file, so those readings left out the wires of every stage below the root (the trunk, whose net had a name of its own, was read). On run r24's routed database of structure N the same reading gave 1.908 ns of mean insertion and 0.313 ns of spread at ss with the names as they were, and 2.537 ns and 0.496 ns with the nets renamed. Figures read with the placement estimate (after the tree, at global route) are not affected, since the estimate works on the database's nets. Run r24's record gives the figures with the names kept apart.
+
 Run r22 continued run r21 on the same placement (``3_place.odb`` of work build r17), beside the fourth release run of 1.1, at two to six threads. It read structure L's routed and extracted database (run r21) with new scripts, and built structures M and N from the placement with ``CLOCK_DISTRIBUTION=centre``, in trial folders holding the scripts of their time. Figures are at ss in ``func`` unless said; "estimate" is the flow's placement estimate after the tree, "extracted" the extraction of the routed database (``ECO_STAGE=extract flow/lib/eco_fix.tcl``) read by ``scripts/clock_skew.tcl`` or by the routed balance.
 
 L's routed database, read again

@@ -7,7 +7,8 @@
 # register, the falling edge at an SRAM's clk0, which launches its read data), as scripts/clock_skew.tcl reads them:
 #   1. stage by stage from the top (half-quadrant buffers, branch buffers, taps, leaf cells, then taps and leaf cells
 #      again), every cell whose pins' mid-range lies more than the window from the mid-range of all pins gets the next
-#      size of its family towards it, and keeps it only where that brought its pins' mid-range nearer;
+#      size of its family towards it, and keeps it only where that brought its pins' mid-range nearer, and a round
+#      whose kept sizes widen the spread over all pins is undone;
 #   2. then, while it narrows the spread or holds it, the latest pin's chain of cells gets a stronger size and the
 #      earliest pin's a weaker one, the cell nearest the pin first.
 # A weaker size is kept only where the cell's output slew stays within clock_distribution::slew_limit at ss. No cell is
@@ -162,6 +163,9 @@ foreach prefix {half branch tap leaf tap leaf} {
   for {set round 0} {$round < $stage_rounds} {incr round} {
     set rows [all_times]
     set target [expr {([lindex $rows 0 0] + [lindex $rows end 0]) / 2.0}]
+    set round_spread [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+    set resized_before $resized
+    set kept_entries {}
     set tried {}
     foreach inst $cells {
       set value [mid_range [dict get $below [$inst getName]]]
@@ -179,10 +183,23 @@ foreach prefix {half branch tap leaf tap leaf} {
         clock_distribution::resize $inst [expr {-$step}]
       } else {
         dict set resized [$inst getName] [[$inst getMaster] getName]
+        lappend kept_entries $entry
         incr kept
       }
     }
     sta::worst_slack_cmd max
+    # a round whose kept sizes widen the spread over all pins is undone whole: each cell's step judges only its own
+    # pins, and its load moves its neighbours' (run r24, with the wires annotated: 0.496 to 0.536 ns without this)
+    set after_round [all_times]
+    if {$kept > 0 && [lindex $after_round end 0] - [lindex $after_round 0 0] > $round_spread + 0.0001} {
+      foreach entry $kept_entries {
+        lassign $entry inst step value
+        clock_distribution::resize $inst [expr {-$step}]
+      }
+      set resized $resized_before
+      sta::worst_slack_cmd max
+      set kept 0
+    }
     set line [format "clock routed balance: %s cells, round %d, target %.3f ns, %d of %d tried, %d kept; %s" $prefix \
       $round $target [llength $tried] [llength $cells] $kept [summary [all_times]]]
     puts $line
