@@ -239,8 +239,8 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - RR-08
      - medium
      - The clock tree has 4.466 ns of mean insertion and 0.887 ns of spread at ss (run r12), against the plan's aims of about 2.5 ns and 0.3 ns, from a tree builder run below a root at the north edge with delay cells that pad the free registers to the gated branches.
-     - Not in releases 1.0.1 and 1.1. Release 2.0 designs the distribution from the centre of the sinks, with the clock gates copied to the leaves and no delay cell (``flow/tds_sync/clock_centre.tcl``, ``CLOCK_DISTRIBUTION=centre``); runs r19 and r21 tried twelve structures on the 1.1 placement.
-     - ``scripts/clock_skew.tcl``: 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r13); with structure E of run r19 at detailed route, 1.930 ns and 0.483 ns, and with structure L of run r21 (committed), 1.970 ns and 0.454 ns (release 1.1's tree at the same stage: 4.456 and 0.957 ns)
+     - Not in releases 1.0.1 and 1.1. Release 2.0 designs the distribution from the centre of the sinks, with the clock gates copied to the leaves and no delay cell (``flow/tds_sync/clock_centre.tcl``, the flow's default since commit eadad58); runs r19, r21 and r22 tried fourteen structures on the 1.1 placement, and run r24 built the closed level on structure N.
+     - ``scripts/clock_skew.tcl``: 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r13); structure N at detailed route, 2.537 ns and 0.496 ns (run r24). The extracted figures of runs r19 to r22 (1.911 to 1.970 ns and 0.318 to 0.483 ns) left the wires below the root out, because the distribution's nets had the names of their cells, and are not valid (run r24)
      - open
    * - RR-09
      - high
