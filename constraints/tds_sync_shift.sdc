@@ -1,20 +1,22 @@
 source /opt/signoff/sdc.tcl
 set shift_period 50.0
 
-# The tester drives both clock ports from one 20 MHz test clock, so the two domains are one clock in this mode, and
-# every path between them has setup and hold checks.
-create_clock -name clk_test -period $shift_period [get_ports {clk_core clk_fe}]
+# The tester drives both clock ports from one 20 MHz test clock, so the two domains are timed together in this mode,
+# and every path between them has setup and hold checks.
+create_clock -name clk_test -period $shift_period [get_ports clk_core]
 
-# The clk_fe tree is shorter than the clk_core tree, and neither has a delay cell, so in this mode the test clock
+# The clk_fe tree is shorter than the clk_core tree, and neither has a delay cell, so in this mode each test clock edge
 # reaches the clk_fe pin later than the clk_core pin by a stated source latency (integration notes, section Clocks):
-# the difference of the two trees' mean insertion at ff, where hold is tightest (0.288 ns at detailed route, run r24). One
-# figure serves every corner; at ss and tt the clk_fe registers still see the edge earlier than the clk_core
-# registers, and the paths between them are timed with that difference. The figure is the same early and late: the
-# timer takes the early figure on one side of a check and the late one on the other, so two figures would skew every
-# path between the domains by their difference (run r24: 68 hold buffers in shift after the tree with 0.19 and
-# 0.57).
+# the difference of the two trees' mean insertion at ff, where hold is tightest (0.288 ns at detailed route, run r24).
+# One figure serves every corner; at ss and tt the clk_fe registers still see the edge earlier than the clk_core
+# registers, and the paths between them are timed with that difference. The clk_fe pin carries the same test clock
+# under a name of its own, since sign-off takes a source latency on a clock only, and the sign-off configuration
+# relates the two. The figure is the same early and late: the timer takes the early figure on one side of a check
+# and the late one on the other, so two figures would skew every path between the domains by their difference (run
+# r24: 68 hold buffers in shift after the tree with 0.19 and 0.57).
+create_clock -name clk_test_fe -period $shift_period [get_ports clk_fe]
 set clk_fe_shift_latency 0.29
-set_clock_latency -source $clk_fe_shift_latency [get_ports clk_fe]
+set_clock_latency -source $clk_fe_shift_latency [get_clocks clk_test_fe]
 source constraints/tds_sync_common.sdc
 
 # test mode, so every reset comes straight from its port

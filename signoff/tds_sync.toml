@@ -1,6 +1,10 @@
 include = "signoff/tds_sync.limits.toml"
 design = "design.json"
 
+# In scan shift both clock pins carry one test clock, under two names so that the clk_fe pin's stated source latency
+# stands on a clock of its own (constraints, shift mode): they are one clock with a fixed phase.
+related_clocks = [["clk_test", "clk_test_fe"]]
+
 [files]
 synth = "build/tds_sync/1_synth.v"
 odb = "build/tds_sync/6_final.odb"

@@ -1,6 +1,10 @@
 include = "signoff/tds_sync_feco.limits.toml"
 design = "build/tds_sync_feco/design.json"
 
+# In scan shift both clock pins carry one test clock, under two names so that the clk_fe pin's stated source latency
+# stands on a clock of its own (constraints, shift mode): they are one clock with a fixed phase.
+related_clocks = [["clk_test", "clk_test_fe"]]
+
 # equiv compares the layout with the corrected RTL's own synthesis, which the patch does not write
 [files]
 synth = "build/tds_sync_feco/1_synth.v"
