@@ -55,7 +55,7 @@ The pins are placed by the floorplan script of the flow, which finds them by nam
 Clocks
 ------
 
-Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root`` inside the north core edge, ``clk_fe_root`` inside the south core edge), and below each root a distribution designed from the centre of its sinks has five stages of clock cells to every register and SRAM clock pin: a trunk to the centre, half-quadrant buffers, branch buffers, tap buffers and leaf cells, where the leaf cells behind clock gates are copies of the gates (specification, section Clocks, resets and scan). Neither tree has a delay cell. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, and the constraints hold it as one clock, ``clk_test``, on both pins. The ``clk_fe`` tree is shorter, so in ``shift`` the constraints state a source latency of 0.29 ns at the ``clk_fe`` pin: each test clock edge must reach the ``clk_fe`` pin 0.29 ns after it reaches the ``clk_core`` pin, whether it comes from a tester or from the chip's own test clock. That is the difference of the two trees' mean insertion at ff (below), where hold is tightest. The block's ``shift`` timing, and the timing view of that mode, hold the paths between the domains with that latency, and at ss and tt, where the difference is larger, with the remainder. A top that delivers the two edges in phase instead takes 0.29 ns of hold slack in ``shift`` from every path that a ``clk_fe`` register launches into a ``clk_core`` register or an output.
+Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root`` inside the north core edge, ``clk_fe_root`` inside the south core edge), and below each root a distribution designed from the centre of its sinks has five stages of clock cells to every register and SRAM clock pin: a trunk to the centre, half-quadrant buffers, branch buffers, tap buffers and leaf cells, where the leaf cells behind clock gates are copies of the gates (specification, section Clocks, resets and scan). Neither tree has a delay cell. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, which the constraints name ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin and time as one clock (the sign-off configurations declare the two related). The ``clk_fe`` tree is shorter, so in ``shift`` the constraints state a source latency of 0.29 ns on ``clk_test_fe``: each test clock edge must reach the ``clk_fe`` pin 0.29 ns after it reaches the ``clk_core`` pin, whether it comes from a tester or from the chip's own test clock. That is the difference of the two trees' mean insertion at ff (below), where hold is tightest. The block's ``shift`` timing, and the timing view of that mode, hold the paths between the domains with that latency, and at ss and tt, where the difference is larger, with the remainder. A top that delivers the two edges in phase instead takes 0.29 ns of hold slack in ``shift`` from every path that a ``clk_fe`` register launches into a ``clk_core`` register or an output.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ The budgets are the input and output delays of the ``func`` constraints. They co
      - 19.53 (20%)
      - 19.53 (20%)
 
-Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` and both resets included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test``.
+Every minimum delay is 0. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` every port, ``scan_en`` and both resets included, gets 20% of the 50 ns period of ``clk_test`` (10 ns), counted from the mean arrival of ``clk_test`` at the ``clk_core`` registers.
 
 With these budgets run r13 met setup, hold, recovery and removal at every corner in both modes, with sign-off's extraction and no negative slack on any endpoint. The flow's stage on the routed database resizes clock and SRAM input drivers and repairs the last hold misses with extracted parasitics, and in run r13 that took two hold buffers and 344 resized cells. It repairs ``func`` first. Because OpenROAD holds one set of constraints at a time, a second session then repairs hold in ``shift`` with the same margin, and a third times ``func`` again. The kit-update ECO and every later ECO on a routed database take the same three steps. The flow stops with an error when one of these worst slacks at ss or ff falls under its floor:
 
@@ -437,7 +437,7 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 
      - ``clk_fe``
      - 308
 
-The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high (section Resets gives what the tester may do with them in capture), and the tester drives ``clk_core`` and ``clk_fe`` from one 50 ns (20 MHz) clock, with each edge at the ``clk_fe`` pin 0.29 ns after the same edge at the ``clk_core`` pin (section Clocks). The tester may change any input, ``scan_en`` included, from a rising clock edge to 10 ns after it, and reads each output from 10 ns before the next rising edge, both times counted from the mean clock arrival at the block's registers. ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0.
+The 9,447 scan flip-flops are all clocked on the rising edge. For shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held high (section Resets gives what the tester may do with them in capture), and the tester drives ``clk_core`` and ``clk_fe`` from one 50 ns (20 MHz) clock, with each edge at the ``clk_fe`` pin 0.29 ns after the same edge at the ``clk_core`` pin (section Clocks). The tester may change any input, ``scan_en`` included, from a rising clock edge to 10 ns after it, and reads each output from 10 ns before the next rising edge, both times counted from the mean clock arrival at the ``clk_core`` registers. ``scan_en`` also opens every clock gate and holds every SRAM chip select inactive, so the SRAMs keep their content through shift. ``test_mode`` connects each reset port straight to its registers, so that the tester controls resets during capture. In ``func`` both are held at 0.
 
 Outside test, ``scan_out[k]`` shows the functional value of chain k's last flip-flop. Each ``scan_out`` port has a buffer of its own, and the functional loads of the chain's last flip-flop are connected ahead of it (since run r11), so no functional path runs over the port's wire.
 

@@ -261,7 +261,7 @@ Clocks, resets and scan
    * - ``clk_fe``
      - 97.656 ns
      - ``fe_rx``, the FIFO storage and write pointer
-   * - ``clk_test`` on both ports, in scan shift
+   * - ``clk_test`` and ``clk_test_fe``, one test clock on both ports, in scan shift
      - 50 ns
      - every flip-flop
 
