@@ -57,31 +57,31 @@ Clocks
 
 Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root`` inside the north core edge, ``clk_fe_root`` inside the south core edge), and below each root a distribution designed from the centre of its sinks has five stages of clock cells to every register and SRAM clock pin: a trunk to the centre, half-quadrant buffers, branch buffers, tap buffers and leaf cells, where the leaf cells behind clock gates are copies of the gates (specification, section Clocks, resets and scan). Neither tree has a delay cell. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, which the constraints name ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin and time as one clock (the sign-off configurations declare the two related). The ``clk_fe`` tree is shorter, so in ``shift`` the constraints state a source latency of 0.29 ns on ``clk_test_fe``: each test clock edge must reach the ``clk_fe`` pin 0.29 ns after it reaches the ``clk_core`` pin, whether it comes from a tester or from the chip's own test clock. That is the difference of the two trees' mean insertion at ff (below), where hold is tightest. The block's ``shift`` timing, and the timing view of that mode, hold the paths between the domains with that latency, and at ss and tt, where the difference is larger, with the remainder. A top that delivers the two edges in phase instead takes 0.29 ns of hold slack in ``shift`` from every path that a ``clk_fe`` register launches into a ``clk_core`` register or an output.
 
-.. list-table::
+.. list-table:: Clock insertion with extracted parasitics, run r24 at detailed route
    :header-rows: 1
 
    * - Clock
      - Pin
      - Frequency
      - Sinks
-     - Mean insertion, ss / tt / ff (ns)
-     - Spread at ss (ns)
+     - Mean insertion, ss / ff (ns)
+     - Spread, ss / ff (ns)
    * - ``clk_core``
      - north
      - 81.92 MHz (12.207 ns)
-     - 9,139 flip-flops and the eight SRAM ``clk0`` pins, part of them behind 43 clock gates
-     - 4.466 / 2.495 / 1.659
-     - 0.887, 0.49 between the 5th and 95th percentiles
+     - 9,139 flip-flops and the eight SRAM ``clk0`` pins, 6,566 of them behind 43 clock gates and their 1,405 copies
+     - 2.537 / 0.938
+     - 0.496 / 0.157 (0.311 at ss between the 5th and 95th percentiles)
    * - ``clk_fe``
      - south
      - 10.24 MHz (97.656 ns)
      - 308 flip-flops
-     - 4.301 / 2.416 / 1.618
-     - 0.402
+     - 1.712 / 0.650
+     - 0.275 / 0.112
 
-Insertion is measured from the clock pin to every register and SRAM clock pin with extracted parasitics, by ``scripts/clock_skew.tcl`` at ss and ff and by the sign-off clock check at tt (run r13). The mean insertion of ``clk_core`` is 4.471 ns at ss and 1.660 ns at ff, and the spread 0.885 ns at ss and 0.335 ns at ff. The aims of about 0.3 ns of spread and under 2.5 ns of insertion on ``clk_core`` at ss are not met. The registers on port paths are held within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss, 477 ``clk_core`` and 35 ``clk_fe`` port registers), and that is the figure the port budgets below rely on. In ``shift`` every register is a port register of ``clk_test``, and the worst lies 0.557 ns from the mean at ss against a limit of 1.5 ns.
+Insertion is measured from the clock pin to every register and SRAM clock pin, at the edge at which each pin launches (the falling edge at an SRAM's ``clk0``), by ``scripts/clock_skew.tcl``. The figures above are those of the first work build of release 2.0 at detailed route (run r24), before the stages on the routed database; the release run's final figures replace them. The aims on ``clk_core`` at ss, a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns, are both missed. Release 1.1's tree had 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r14), with ``clk_fe`` matched to it by three delay cells. ``clk_fe``'s mean arrives 0.825 ns before ``clk_core``'s at ss and 0.288 ns before it at ff in run r24, which the stated latency of 0.29 ns at ff follows. Release 1.1 held the registers on port paths within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss in run r13), and the port budgets below rely on that bound; the sign-off clock check holds every level to it.
 
-Every sink that the tree builder leaves on a branch net gets a leaf buffer sized by its sinks, and each SRAM clock pin a copy of the nearest leaf buffer. The leaf-buffer step counts the tree builder's dummy loads (``clkload*``, up to 40 fF of input) as sinks, so a leaf buffer sized by its count can drive far more than its registers. The stage on the routed database therefore times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family (one leaf buffer in run r13). A pin up to 140 ps whose driver is already the largest of its family (``clkbuf_16``) is listed, not resized, and one over 140 ps stops the stage; under the updated kit's rules, ten registers behind two ``code_shadow`` clock gate leaves reach 135.3 ps in the kit-update stage of run r16. The worst clock pin has 115.92 ps at tt against 150 ps (run r13, sign-off).
+The stage on the routed database times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family. A pin up to 140 ps whose driver is already the largest of its family is listed, not resized, and one over 140 ps stops the stage. The closed level keeps the sign-off bar of 142 ps, 8 ps under the 150 ps of the sign-off check, for the kit update's wire capacitance.
 
 The timing models count every arc from the clock pin, so each clock-to-output arc and each setup and hold arc at an input contains the block's insertion delay. The top therefore treats the clock pin as a sink whose latency is already in the model, and balances its own registers against the model's arcs, not against the clock pin. A top that clocks its registers at the block's clock pin time gains the insertion delay on paths into the block and loses it on paths out.
 
