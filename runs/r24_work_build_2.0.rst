@@ -80,3 +80,12 @@ The half-quadrant stage and the branch stage behind it take 1.4 ns: each half-qu
 **The routed balance with the wires annotated.** ``flow/tds_sync/clock_routed.tcl`` on the renamed database (explore copy) took the spread from 0.496 to 0.536 ns (345 cells resized): each cell's step is kept where its own pins move towards the target, and its load moves its neighbours'. Commit 5cae797 undoes a whole stage round that widens the spread over all pins; with it, the balance kept 6 cells and held 0.496 ns. It does not narrow the spread of this structure.
 
 **A repeater on each half (trial O).** To cut the half-quadrant stage's wire, a trial copy of the script (not kept) put a ``clkbuf_16`` for each half at its quadrant's centre, driven by the half-quadrant buffer and driving the half's branch buffers, and ran the tree step on this build's placement at six threads. In the placement estimate its stage medians were 0.631 ns (half), 0.639 ns (repeater) and 0.469 ns (branch), 1.739 ns in all against 1.338 ns (0.800 and 0.538 ns) for structure N: the cell's own delay at ss outweighs what it saves on the wire, so the trial was stopped after the tree step's balance of those stages. At ss each clock stage costs 0.33 to 0.6 ns whatever its load, and the distribution has six cells from the pin to a register, so the insertion aim leaves little room for a deeper structure.
+
+**One buffer for each sub-quadrant at the centre (trial P).** A trial copy of the script (not kept) put sixteen buffers at the centre, one for each sub-quadrant (15 with sinks), in place of the eight half-quadrant buffers, so that each drives one run of about 1.75 mm to its sub-quadrant's branch buffers instead of two runs. After the tree step on this build's placement (six threads), with the placement estimate: stage medians 0.697 ns (centre buffers) and 0.449 ns (branch) against N's 0.800 and 0.538 ns, and ``clk_core`` 2.564 ns of mean insertion and 0.605 ns of spread at ss (N: 2.678 and 0.581 ns), 1.026 and 0.233 ns at ff. N's extraction at detailed route read 5% under its placement estimate, so P may meet the insertion aim once routed; it does not narrow the spread. P was then taken through the ``shift`` hold step, global route and detailed route in its trial folder, to be read with its wires (below, where that ended in this session).
+
+The third build
+---------------
+
+With the nets named apart (commit 7d27684), the guarded routed balance (commit 5cae797) and the shift constraints' two test clocks (commit 0110598, below), ``make final`` ran again from placement. The tree step gave the same placement-estimate figures as the second build (the names do not enter it); its ``shift`` hold repair inserted 148 buffers (84 on ``sym_in_data``, 32 on ``pkt_in_data`` and 31 on ``fe_data`` input paths, 32 on paths between registers), since the input budgets of ``shift`` now count from the mean of the ``clk_core`` registers alone and the ``clk_fe`` registers see the edge 0.29 ns later.
+
+**Shift constraints.** An early sign-off run on this build's placement (``signoff run --early``, own output folder) failed its ``sdc`` check on the latency at the ``clk_fe`` port: "set a source latency on the clock, not on a pin or port". The ``shift`` constraints now name the test clock ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin, with the 0.29 ns source latency on ``clk_test_fe``, and the three sign-off configurations declare the two clocks related (``related_clocks``). The early run then passed every check that it runs but the ``sdc`` items of the SRAM hold-check derate (``tool:`` rows, still failed by signoff 1.6d), and ``signoff run --only crossings`` on the second build's final database passed (7 of 7), with the two clocks "declared related, and left to timing".
