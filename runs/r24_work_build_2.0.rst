@@ -89,3 +89,25 @@ The third build
 With the nets named apart (commit 7d27684), the guarded routed balance (commit 5cae797) and the shift constraints' two test clocks (commit 0110598, below), ``make final`` ran again from placement. The tree step gave the same placement-estimate figures as the second build (the names do not enter it); its ``shift`` hold repair inserted 148 buffers (84 on ``sym_in_data``, 32 on ``pkt_in_data`` and 31 on ``fe_data`` input paths, 32 on paths between registers), since the input budgets of ``shift`` now count from the mean of the ``clk_core`` registers alone and the ``clk_fe`` registers see the edge 0.29 ns later.
 
 **Shift constraints.** An early sign-off run on this build's placement (``signoff run --early``, own output folder) failed its ``sdc`` check on the latency at the ``clk_fe`` port: "set a source latency on the clock, not on a pin or port". The ``shift`` constraints now name the test clock ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin, with the 0.29 ns source latency on ``clk_test_fe``, and the three sign-off configurations declare the two clocks related (``related_clocks``). The early run then passed every check that it runs but the ``sdc`` items of the SRAM hold-check derate (``tool:`` rows, still failed by signoff 1.6d), and ``signoff run --only crossings`` on the second build's final database passed (7 of 7), with the two clocks "declared related, and left to timing".
+
+**The closed level's final database (third build, structure N).** The routed-database stages read with the wires: the routed balance kept no size (0.503 ns before and after), the clock slew step found 19 pins over 130 ps at tt (worst 156.3 ps at ``u_est_mem.u_sram_est3.u_macro/clk0``) and none after one round, the repair resized 348 cells, and ``shift`` needed no cell there. Flow timing of the final database (``build/tds_sync/reports/final_*.txt``, flow extraction):
+
+.. code-block:: text
+
+    func  ss_100C_1v60 setup wns 0.096 tns 0.000 hold wns 0.326 tns 0.000
+    func  ff_n40C_1v95 setup wns 3.642 tns 0.000 hold wns 0.044 tns 0.000
+    shift ss_100C_1v60 setup wns 23.816 tns 0.000 hold wns 0.283 tns 0.000
+    shift ff_n40C_1v95 setup wns 24.056 tns 0.000 hold wns 0.044 tns 0.000
+
+``scripts/clock_skew.tcl`` at ``STAGE=6_final``::
+
+    clk_core  ff_n40C_1v95    9147     0.940     0.842     0.881     0.983     0.999     0.157  codes[267]$_DFF_PN0_/CLK
+    clk_core  ss_100C_1v60    9147     2.546     2.231     2.358     2.675     2.733     0.502  cell_noise[38]$_DFFE_PN0P_/CLK
+    clk_fe    ff_n40C_1v95     308     0.650     0.578     0.588     0.686     0.687     0.109  u_sample_fifo.storage[153]$_DFFE_PP_/CLK
+    clk_fe    ss_100C_1v60     308     1.711     1.523     1.565     1.798     1.803     0.280  u_reset_core_in_fe.stage1$_DFF_PN0_/CLK
+    clk_fe mean arrival 0.835 ns before clk_core's at ss_100C_1v60; stated shift latency at the clk_fe pin 0.290 ns
+    clk_fe mean arrival 0.291 ns before clk_core's at ff_n40C_1v95; stated shift latency at the clk_fe pin 0.290 ns
+    MISS clk_core spread 0.502 ns at ss_100C_1v60, over 0.3 ns
+    MISS clk_core mean insertion 2.546 ns at ss_100C_1v60, over 2.5 ns
+
+Cells of the final database (explore script ``count_cells.tcl``, not kept): 193 hold cells (190 ``dlygate4sd3_1``, 3 ``buf_2``) against 837 in release 1.1's release build (run r20); besides them 2 ``dlymetal6s6s_1`` at the reset port, 3 ``dlymetal6s2s_1``, 5 ``clkdlybuf4s18_1`` and 1 ``clkdlybuf4s15_2``, none of them driving a clock net (their origin was not traced, as in run r20). The cells that drive clock nets are 682 ``clkbuf`` cells and 1,448 ``sdlclkp`` cells (43 gates and 1,405 copies); no delay cell stands in either tree. The layout picture is ``runs/r24_final_small.png`` and the clock nets by stage ``runs/r24_clock_small.png``. No sign-off run was made on this database in this record, and clock power was not measured.

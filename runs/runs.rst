@@ -287,12 +287,12 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0 (router), DRC 0
      - 2913.18 x 2080.80 um (kit-update 1.17%, functional ECO 4.38% of cells changed)
    * - r24
-     - eadad58 to 5cae797 (work build, centre distribution as the default)
+     - eadad58 to 61ce9ab (work build, centre distribution as the default)
      - 32
-     - closed level to the final database (second build); the distribution's nets named like their cells were not annotated from the SPEF files, so every routed reading of the distribution left its wires out; with the wires: ``clk_core`` 2.537 ns mean insertion and 0.496 ns spread at ss at detailed route
-     - -0.421 at global route, -0.131 on the final database (second build)
-     - -2.325, -0.229
-     - +0.012 ff on the final database (165 hold cells)
+     - closed level to the final database (third build, structure N); the distribution's nets named like their cells were not annotated from the SPEF files, so every earlier routed reading of the distribution left its wires out; with the wires, ``clk_core`` 2.546 ns mean insertion and 0.502 ns spread at ss on the final database
+     - -0.421 at global route (second build), +0.096 on the final database
+     - 0 on the final database
+     - +0.044 ff on the final database (193 hold cells)
      - 0
      - 0 (router)
      - 2913.18 x 2080.80 um
