@@ -111,3 +111,5 @@ With the nets named apart (commit 7d27684), the guarded routed balance (commit 5
     MISS clk_core mean insertion 2.546 ns at ss_100C_1v60, over 2.5 ns
 
 Cells of the final database (explore script ``count_cells.tcl``, not kept): 193 hold cells (190 ``dlygate4sd3_1``, 3 ``buf_2``) against 837 in release 1.1's release build (run r20); besides them 2 ``dlymetal6s6s_1`` at the reset port, 3 ``dlymetal6s2s_1``, 5 ``clkdlybuf4s18_1`` and 1 ``clkdlybuf4s15_2``, none of them driving a clock net (their origin was not traced, as in run r20). The cells that drive clock nets are 682 ``clkbuf`` cells and 1,448 ``sdlclkp`` cells (43 gates and 1,405 copies); no delay cell stands in either tree. The layout picture is ``runs/r24_final_small.png`` and the clock nets by stage ``runs/r24_clock_small.png``. No sign-off run was made on this database in this record, and clock power was not measured.
+
+**The kit-update ECO on structure N.** ``make eco feco THREADS=8`` then started on this final database. The kit-update ECO stopped at its global route stage's timing check: ``func`` setup -0.017 ns at ss at ``pkt_out_data[1]`` (floor 0.000 ns), with hold +0.061 ns at ff. These are the same ``pkt_out_valid`` to ``pkt_out_data`` paths that were the closed level's worst at global route (-0.421 ns there, +0.096 ns on the final database). The ECO levels are therefore not built on the distribution, and their ``[frozen]`` lists were not regenerated.
