@@ -113,3 +113,13 @@ With the nets named apart (commit 7d27684), the guarded routed balance (commit 5
 Cells of the final database (explore script ``count_cells.tcl``, not kept): 193 hold cells (190 ``dlygate4sd3_1``, 3 ``buf_2``) against 837 in release 1.1's release build (run r20); besides them 2 ``dlymetal6s6s_1`` at the reset port, 3 ``dlymetal6s2s_1``, 5 ``clkdlybuf4s18_1`` and 1 ``clkdlybuf4s15_2``, none of them driving a clock net (their origin was not traced, as in run r20). The cells that drive clock nets are 682 ``clkbuf`` cells and 1,448 ``sdlclkp`` cells (43 gates and 1,405 copies); no delay cell stands in either tree. The layout picture is ``runs/r24_final_small.png`` and the clock nets by stage ``runs/r24_clock_small.png``. No sign-off run was made on this database in this record, and clock power was not measured.
 
 **The kit-update ECO on structure N.** ``make eco feco THREADS=8`` then started on this final database. The kit-update ECO stopped at its global route stage's timing check: ``func`` setup -0.017 ns at ss at ``pkt_out_data[1]`` (floor 0.000 ns), with hold +0.061 ns at ff. These are the same ``pkt_out_valid`` to ``pkt_out_data`` paths that were the closed level's worst at global route (-0.421 ns there, +0.096 ns on the final database). The ECO levels are therefore not built on the distribution, and their ``[frozen]`` lists were not regenerated.
+
+**Trial P routed.** In its trial folder, P went through the ``shift`` hold step, global route and detailed route (six threads, 08:19 to 09:28 UTC). Its routed database, extracted at ss and ff and read by ``scripts/clock_skew.tcl`` at ``STAGE=5_route``::
+
+    clk_core  ff_n40C_1v95    9147     0.921     0.837     0.893     0.955     0.989     0.152  u_capture.sample1_rdata[16]$_DFF_P_/CLK
+    clk_core  ss_100C_1v60    9147     2.471     2.156     2.372     2.580     2.671     0.515  u_profile.pair_first[28]$_DFFE_PP_/CLK
+    clk_fe mean arrival 0.750 ns before clk_core's at ss_100C_1v60; stated shift latency at the clk_fe pin 0.290 ns
+    clk_fe mean arrival 0.270 ns before clk_core's at ff_n40C_1v95; stated shift latency at the clk_fe pin 0.290 ns
+    MISS clk_core spread 0.515 ns at ss_100C_1v60, over 0.3 ns
+
+At detailed route P meets the insertion aim (2.471 ns against at most 2.5 ns; N had 2.537 ns at the same stage). It misses the spread aim (0.515 ns, 0.208 ns between the 5th and 95th percentiles; N had 0.496 and 0.311 ns). P is not committed. Whether it replaces N is to be decided on its routed-database stages and ECO levels.
