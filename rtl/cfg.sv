@@ -17,6 +17,7 @@ module cfg (
   input  logic         align_lost,
 
   output logic [15:0]  period,
+  output logic [15:0]  period_next,
   output logic [15:0]  region_start,
   output logic [7:0]   window_offset,
   output logic [15:0]  apply_chip,
@@ -117,7 +118,7 @@ module cfg (
     .pkt_in_last       (pkt_in_last),
     .pkt_in_data       (pkt_in_data),
     .commit_pending    (commit_pending),
-    .period            (period),
+    .period            (period_next),
     .request_take      (request_take),
     .write_cfg         (write_cfg),
     .write_code        (write_code),
@@ -289,6 +290,9 @@ module cfg (
       commit_apply <= commit_pending & (meas_begin | (align_lost & ~busy));
     end
   end
+
+  // an ALIGN that meets a commit being applied is checked and reduced with the new PERIOD, which numbers its next chip
+  assign period_next = (commit_apply | (commit_pending & (meas_begin | (align_lost & ~busy)))) ? period_shadow : period;
 
   for (genvar c = 0; c < 4; c++) begin : g_restart
     assign cell_changed[c] = cell_shadow[8 * c +: 8] != cell_active[8 * c +: 8];

@@ -73,6 +73,7 @@ module tds_sync #(
 
   // active configuration
   logic [15:0]  period;
+  logic [15:0]  period_next;
   logic [15:0]  region_start;
   logic [7:0]   window_offset;
   logic [15:0]  apply_chip;
@@ -223,6 +224,7 @@ module tds_sync #(
     .chip_valid    (chip_valid),
     .chip_data     (chip_data),
     .period        (period),
+    .period_next   (period_next),
     .region_start  (region_start),
     .window_offset (window_offset),
     .apply_chip    (apply_chip),
@@ -408,6 +410,7 @@ module tds_sync #(
     .meas_begin         (meas_begin),
     .align_lost         (align_lost),
     .period             (period),
+    .period_next        (period_next),
     .region_start       (region_start),
     .window_offset      (window_offset),
     .apply_chip         (apply_chip),
