@@ -72,8 +72,8 @@
       "+case=early",
       "+case=phase",
       "+case=code_rewrite",
-      "+case=align",
-      "+case=unaligned_commit"
+      "+case=align_commit",
+      "+case=commit_period"
     ]
   },
   "spec": "doc/plan.rst",
