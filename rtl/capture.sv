@@ -2,7 +2,8 @@ module capture (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        fe_reset_core,
+  input  logic        fe_clear,
+  input  logic        region_restart,
   input  logic        chip_valid,
   input  logic [63:0] chip_data,
   input  logic [15:0] period,
@@ -25,8 +26,8 @@ module capture (
   output logic [31:0] smp_rd_data
 );
 
-  logic        fe_reset_seen;
   logic        restart;
+  logic        close;
   logic [15:0] align_shift;
   logic [15:0] align_base;
   logic [17:0] align_sum;
@@ -41,6 +42,8 @@ module capture (
   logic [16:0] reduce_step;
   logic        stage1_valid;
   logic        stage2_valid;
+  logic        stage1_stale;
+  logic        stage2_stale;
 
   logic        region_open;
   logic        region_bit;
@@ -62,16 +65,8 @@ module capture (
   logic [31:0] sample1_rdata;
   logic [2:0]  read_antenna;
 
-  // the front-end reset asserts asynchronously, so one register samples it and the logic below uses that copy
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fe_reset_seen <= 1'b0;
-    end else begin
-      fe_reset_seen <= fe_reset_core;
-    end
-  end
-
-  assign restart = fe_reset_seen | align_valid;
+  assign restart = fe_clear | align_valid;
+  assign close = restart | region_restart;
 
   // offsets add up modulo PERIOD until the next chip takes them
   assign align_base = chip_valid ? 16'd0 : align_shift;
@@ -84,7 +79,7 @@ module capture (
     if (!rst_n) begin
       align_lost <= 1'b1;
       align_shift <= '0;
-    end else if (fe_reset_seen) begin
+    end else if (fe_clear) begin
       align_lost <= 1'b1;
       align_shift <= '0;
     end else if (align_valid) begin
@@ -119,7 +114,9 @@ module capture (
       stage2_valid <= 1'b0;
       started <= 1'b0;
       chip_count <= '0;
-    end else if (fe_reset_seen) begin
+      stage1_stale <= 1'b0;
+      stage2_stale <= 1'b0;
+    end else if (fe_clear) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       started <= 1'b0;
@@ -127,6 +124,12 @@ module capture (
     end else begin
       stage1_valid <= chip_valid | (stage1_valid & ~count_done);
       stage2_valid <= stage1_valid & count_done;
+      stage2_stale <= stage1_stale | close;
+      if (chip_valid) begin
+        stage1_stale <= close;
+      end else if (close) begin
+        stage1_stale <= 1'b1;
+      end
       if (chip_valid) begin
         sum_q <= base + {1'b0, align_shift} + 17'd1;
       end else if (stage1_valid & ~count_done) begin
@@ -139,9 +142,10 @@ module capture (
     end
   end
 
-  // capture region
+  // A chip that is counted, or still being numbered, when a region closes keeps its number but is not written, so that
+  // it cannot open the region again after the close.
   assign open_now = ~align_lost & (chip_count == region_start);
-  assign write = stage2_valid & (region_open | open_now);
+  assign write = stage2_valid & ~stage2_stale & (region_open | open_now);
   assign write_bit = region_bit ^ open_now;
   assign write_address = open_now ? 8'd0 : region_address;
   assign window_end = write & (write_address == window_offset + 8'd127);
@@ -159,11 +163,14 @@ module capture (
       abandon <= 1'b0;
       apply_now <= 1'b0;
     end else begin
-      write_q <= write;
       write_address_q <= {write_bit, write_address};
-      meas_start <= window_end;
-      abandon <= restart & region_open & ~window_done & ~window_end;
-      apply_now <= stage2_valid & (chip_count == apply_chip);
+      apply_now <= stage2_valid & ~fe_clear & (chip_count == apply_chip);
+
+      // the front-end reset clears the interpolator's chip word at this edge, so a write not yet issued is dropped
+      write_q <= write & ~fe_clear;
+      meas_start <= window_end & ~fe_clear;
+      abandon <= close & region_open & ~window_done & ~(window_end & ~fe_clear);
+
       if (write) begin
         region_bit <= write_bit;
         region_address <= write_address + 8'd1;
@@ -171,7 +178,7 @@ module capture (
       if (window_end) begin
         meas_region <= write_bit;
       end
-      if (restart) begin
+      if (close) begin
         region_open <= 1'b0;
       end else if (write) begin
         region_open <= write_address != 8'd255;

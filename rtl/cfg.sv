@@ -32,6 +32,7 @@ module cfg (
   output logic [7:0]   xo_ki,
   output logic [511:0] codes,
   output logic [3:0]   cell_restart,
+  output logic         region_restart,
 
   output logic         align_valid,
   output logic [15:0]  align_offset,
@@ -78,6 +79,9 @@ module cfg (
 
   logic         in_reset;
   logic         commit_pending;
+  logic         no_region;
+  logic         commit_now;
+  logic         region_changed;
   logic         commit_apply;
   logic [3:0]   code_written;
   logic [3:0]   cell_changed;
@@ -280,19 +284,27 @@ module cfg (
     assign code_shadow[32 * word +: 32] = bits;
   end
 
+  // A commit also applies at once while the active set can open no region, since no measurement could start it and
+  // every write would be refused meanwhile.
+  assign no_region = region_start >= period;
+  assign commit_now = meas_begin | ((align_lost | no_region) & ~busy);
+  assign region_changed = (period_shadow != period) | (region_start_shadow != region_start);
+
   // commit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_apply <= 1'b0;
+      region_restart <= 1'b0;
     end else begin
-      commit_pending <= commit | (commit_pending & ~meas_begin & ~(align_lost & ~busy));
-      commit_apply <= commit_pending & (meas_begin | (align_lost & ~busy));
+      commit_pending <= commit | (commit_pending & ~commit_now);
+      commit_apply <= commit_pending & commit_now;
+      region_restart <= commit_apply & region_changed;
     end
   end
 
   // an ALIGN that meets a commit being applied is checked and reduced with the new PERIOD, which numbers its next chip
-  assign period_next = (commit_apply | (commit_pending & (meas_begin | (align_lost & ~busy)))) ? period_shadow : period;
+  assign period_next = (commit_apply | (commit_pending & commit_now)) ? period_shadow : period;
 
   for (genvar c = 0; c < 4; c++) begin : g_restart
     assign cell_changed[c] = cell_shadow[8 * c +: 8] != cell_active[8 * c +: 8];

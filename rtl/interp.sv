@@ -1,7 +1,7 @@
 module interp (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        clear_n,
+  input  logic        clear,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic        apply_now,
@@ -14,7 +14,8 @@ module interp (
   output logic [31:0] jd_smp_data,
   output logic        step_pending,
   output logic [3:0]  pending_step,
-  output logic [15:0] applied_timing
+  output logic [15:0] applied_timing,
+  output logic [15:0] applied_timing_next
 );
 
   logic [4:0][31:0] sample_history;
@@ -68,8 +69,10 @@ module interp (
     assign half_sample[8*c +: 8] = (shifted[8] != shifted[7]) ? {shifted[8], {7{~shifted[8]}}} : shifted[7:0];
   end
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else if (clear) begin
       take_q <= 1'b0;
     end else begin
       take_q <= in_valid;
@@ -85,7 +88,7 @@ module interp (
   // step to apply after the chip at APPLY_CHIP, a new step replacing the pending one
   assign step_known = step_valid | step_pending;
   assign step_value = step_valid ? step : pending_step;
-  assign apply = apply_now & step_known;
+  assign apply = apply_now & step_known & ~clear;
   assign step_position = $signed({step_value[3], step_value}) + $signed({4'd0, odd_position});
   assign step_advance = step_position >>> 1;
 
@@ -106,8 +109,11 @@ module interp (
   end
 
   // chip 0 lies at position 8 and waits for input sample 8
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_needed <= 5'sd9;
+      odd_position <= 1'b0;
+    end else if (clear) begin
       samples_needed <= 5'sd9;
       odd_position <= 1'b0;
     end else begin
@@ -119,8 +125,13 @@ module interp (
   end
 
   // chip words, held until the next chip
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_valid <= 1'b0;
+      phase1_valid <= 1'b0;
+      phase0_word <= '0;
+      phase1_word <= '0;
+    end else if (clear) begin
       chip_valid <= 1'b0;
       phase1_valid <= 1'b0;
       phase0_word <= '0;
@@ -141,8 +152,11 @@ module interp (
   assign jd_smp_data = phase1_valid ? phase1_word : phase0_word;
 
   // pending step
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pending <= 1'b0;
+      pending_step <= '0;
+    end else if (clear) begin
       step_pending <= 1'b0;
       pending_step <= '0;
     end else if (apply) begin
@@ -154,11 +168,14 @@ module interp (
     end
   end
 
+  // the frame timer word is formed from the timing after this cycle's apply
+  assign applied_timing_next = apply ? applied_timing + {{12{step_value[3]}}, step_value} : applied_timing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_timing <= '0;
-    end else if (apply) begin
-      applied_timing <= applied_timing + {{12{step_value[3]}}, step_value};
+    end else begin
+      applied_timing <= applied_timing_next;
     end
   end
 

@@ -5,6 +5,7 @@ module sample_fifo (
   input  logic [31:0] wr_data,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_clear,
   output logic        rd_valid,
   output logic [31:0] rd_data
 );
@@ -65,6 +66,10 @@ module sample_fifo (
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_pointer <= '0;
+      rd_gray <= '0;
+      rd_valid <= 1'b0;
+    end else if (rd_clear) begin
       rd_pointer <= '0;
       rd_gray <= '0;
       rd_valid <= 1'b0;

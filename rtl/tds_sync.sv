@@ -42,8 +42,8 @@ module tds_sync #(
   logic rst_core_in_fe_n;
   logic rst_fe_in_core_n;
   logic fe_side_rst_n;
-  logic core_side_clear_n;
   logic fe_reset_core;
+  logic fe_clear;
 
   // sample path
   logic        fe_word_valid;
@@ -58,6 +58,7 @@ module tds_sync #(
   logic        step_pending;
   logic [3:0]  pending_step;
   logic [15:0] applied_timing;
+  logic [15:0] applied_timing_next;
 
   // capture
   logic        meas_start;
@@ -88,6 +89,7 @@ module tds_sync #(
   logic [7:0]   xo_ki;
   logic [511:0] codes;
   logic [3:0]   cell_restart;
+  logic         region_restart;
   logic         align_valid;
   logic [15:0]  align_offset;
 
@@ -172,10 +174,17 @@ module tds_sync #(
     .rst_out_n (rst_fe_in_core_n)
   );
 
-  // either reset clears both sides of the FIFO
+  // The front-end reset asserts with no relation to clk_core, so the core side takes it through two more stages and
+  // every core register that it clears acts at the same clk_core edge, synchronously.
   assign fe_side_rst_n = rst_fe_sync_n & rst_core_in_fe_n;
-  assign core_side_clear_n = rst_core_sync_n & rst_fe_in_core_n;
   assign fe_reset_core = ~rst_fe_in_core_n;
+
+  sync_2ff u_sync_fe_reset (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (fe_reset_core),
+    .q     (fe_clear)
+  );
 
   fe_rx u_fe_rx (
     .clk      (clk_fe),
@@ -192,55 +201,58 @@ module tds_sync #(
     .wr_en    (fe_word_valid),
     .wr_data  (fe_word),
     .rd_clk   (clk_core),
-    .rd_rst_n (core_side_clear_n),
+    .rd_rst_n (rst_core_sync_n),
+    .rd_clear (fe_clear),
     .rd_valid (sample_valid),
     .rd_data  (sample_word)
   );
 
   interp u_interp (
-    .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
-    .clear_n        (core_side_clear_n),
-    .in_valid       (sample_valid),
-    .in_data        (sample_word),
-    .apply_now      (apply_now),
-    .step_valid     (step_valid),
-    .step           (step),
-    .chip_valid     (chip_valid),
-    .chip_data      (chip_data),
-    .jd_smp_valid   (jd_smp_valid),
-    .jd_smp_phase   (jd_smp_phase),
-    .jd_smp_data    (jd_smp_data),
-    .step_pending   (step_pending),
-    .pending_step   (pending_step),
-    .applied_timing (applied_timing)
+    .clk                 (clk_core),
+    .rst_n               (rst_core_sync_n),
+    .clear               (fe_clear),
+    .in_valid            (sample_valid),
+    .in_data             (sample_word),
+    .apply_now           (apply_now),
+    .step_valid          (step_valid),
+    .step                (step),
+    .chip_valid          (chip_valid),
+    .chip_data           (chip_data),
+    .jd_smp_valid        (jd_smp_valid),
+    .jd_smp_phase        (jd_smp_phase),
+    .jd_smp_data         (jd_smp_data),
+    .step_pending        (step_pending),
+    .pending_step        (pending_step),
+    .applied_timing      (applied_timing),
+    .applied_timing_next (applied_timing_next)
   );
 
   capture u_capture (
-    .clk           (clk_core),
-    .rst_n         (rst_core_sync_n),
-    .scan_en       (scan_en),
-    .fe_reset_core (fe_reset_core),
-    .chip_valid    (chip_valid),
-    .chip_data     (chip_data),
-    .period        (period),
-    .period_next   (period_next),
-    .region_start  (region_start),
-    .window_offset (window_offset),
-    .apply_chip    (apply_chip),
-    .align_valid   (align_valid),
-    .align_offset  (align_offset),
-    .apply_now     (apply_now),
-    .meas_start    (meas_start),
-    .meas_region   (meas_region),
-    .abandon       (abandon),
-    .align_lost    (align_lost),
-    .chip_count    (chip_count),
-    .smp_rd_req    (smp_rd_req),
-    .smp_rd_ant    (smp_rd_ant),
-    .smp_rd_addr   (smp_rd_addr),
-    .smp_rd_gnt    (smp_rd_gnt),
-    .smp_rd_data   (smp_rd_data)
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
+    .fe_clear       (fe_clear),
+    .region_restart (region_restart),
+    .chip_valid     (chip_valid),
+    .chip_data      (chip_data),
+    .period         (period),
+    .period_next    (period_next),
+    .region_start   (region_start),
+    .window_offset  (window_offset),
+    .apply_chip     (apply_chip),
+    .align_valid    (align_valid),
+    .align_offset   (align_offset),
+    .apply_now      (apply_now),
+    .meas_start     (meas_start),
+    .meas_region    (meas_region),
+    .abandon        (abandon),
+    .align_lost     (align_lost),
+    .chip_count     (chip_count),
+    .smp_rd_req     (smp_rd_req),
+    .smp_rd_ant     (smp_rd_ant),
+    .smp_rd_addr    (smp_rd_addr),
+    .smp_rd_gnt     (smp_rd_gnt),
+    .smp_rd_data    (smp_rd_data)
   );
 
   corr_ctrl #(
@@ -339,7 +351,7 @@ module tds_sync #(
   );
 
   // the serving-cell taps are dropped by any break in the measurement sequence
-  assign taps_clear = abandon | overrun | cell_restart[0] | fe_reset_core;
+  assign taps_clear = abandon | overrun | cell_restart[0] | fe_clear;
 
   tf_unit u_tf_unit (
     .clk                (clk_core),
@@ -425,6 +437,7 @@ module tds_sync #(
     .xo_ki              (xo_ki),
     .codes              (codes),
     .cell_restart       (cell_restart),
+    .region_restart     (region_restart),
     .align_valid        (align_valid),
     .align_offset       (align_offset),
     .pkt_req            (pkt_req),
