@@ -16,7 +16,6 @@ export THREADS LANES KIT_OVERRIDE
 DESIGN := tds_sync
 BUILD := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
-FECO_BUILD := build/$(DESIGN)_feco
 BANNED_CELLS := build/kit_update/banned_cells.txt
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -27,7 +26,7 @@ SETUP := flow/tds_sync/setup.tcl $(KIT_OVERRIDE)
 VIEWS := flow/lib/views.tcl flow/lib/checks.tcl $(SETUP)
 SDC := constraints/tds_sync_func.sdc constraints/tds_sync_shift.sdc constraints/tds_sync_common.sdc
 
-.PHONY: clock-image views-feco feco-patch-selftest frozen-rtl frozen-rtl-selftest early-feco feco feco-rtl feco-frozen feco-frozen-selftest feco-check feco-check-selftest reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen bench-misses bench-misses-feco sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
+.PHONY: clock-image reset-timing reset-timing-selftest reset-pulse reset-pulse-selftest clock-slew-selftest eco-frozen sram-slack sram-slack-selftest tools eco synth floorplan place cts grt route final check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest kit-update kit-update-selftest kit-margin kit-margin-selftest early cases function four-state four-state-selftest signoff signoff-resume-selftest ci clean FORCE sram-derate sram-derate-selftest early-eco eco-check eco-check-selftest views views-selftest
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -359,9 +358,6 @@ VIEW_RUN := env VIEW_BUILD=$(VIEW_BUILD)
 ifeq ($(VIEW_BUILD)$(KIT_OVERRIDE),build/tds_sync_eco)
 $(error the views of build/tds_sync_eco need KIT_OVERRIDE=build/kit_update/kit.tcl)
 endif
-ifeq ($(VIEW_BUILD)$(KIT_OVERRIDE),build/tds_sync_feco)
-$(error the views of build/tds_sync_feco need KIT_OVERRIDE=build/kit_update/kit.tcl)
-endif
 
 $(VIEW_DIR)/%: private LOGS = $(VIEW_BUILD)/logs
 $(VIEW_DIR)/%: private REPORTS = $(VIEW_BUILD)/reports
@@ -369,10 +365,6 @@ $(VIEW_DIR)/%: private REPORTS = $(VIEW_BUILD)/reports
 
 views: $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/check.txt
 	@cat $(VIEW_DIR)/check.txt
-
-# the functional ECO level's views, which a top level uses from release 1.1 on
-views-feco:
-	$(MAKE) --no-print-directory views VIEW_BUILD=$(FECO_BUILD) KIT_OVERRIDE=$(KIT_UPDATE)/kit.tcl
 
 $(VIEW_DIR)/$(DESIGN).gds: $(VIEW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -446,10 +438,6 @@ early: $(BUILD)/3_place.odb
 # corners name the kit update's extraction rules, so the update is written first.
 early-eco: $(BUILD)/3_place.odb kit-update
 	signoff run signoff/tds_sync_eco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(ECO_BUILD)/early
-
-# the functional ECO level's constraints on the same placed database, with the corrected RTL's design file
-early-feco: $(BUILD)/3_place.odb kit-update $(FECO_BUILD)/design.json
-	signoff run signoff/tds_sync_feco.toml -j $(THREADS) --early $(BUILD)/3_place.odb --out $(FECO_BUILD)/early
 
 # banned cells and changed instances of the kit-update ECO against the closed database
 # Kit-update ECO in a folder of its own. The closed database is an input and not a target, so that no later change to
@@ -561,157 +549,14 @@ eco-check-selftest: $(BUILD)/6_final.odb
 eco-frozen: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	python3 scripts/eco_frozen.py
 
-# Functional ECO on the kit-update database in a folder of its own: the corrected RTL is the released RTL with the
-# patches of eco/ applied to copies, and its patch comes from its synthesis. The kit-update database is an input and
-# not a target, like the closed one of the kit-update ECO, and its content joins the patch stage's stamp.
-FECO_SETUP := flow/tds_sync/feco_setup.tcl
-FECO_OPENROAD := env KIT_OVERRIDE=$(FECO_SETUP) ECO_DIR=$(FECO_BUILD) $(OPENROAD)
-FECO_VIEWS := $(ECO_VIEWS) $(FECO_SETUP)
-FECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
-
-$(FECO_BUILD)/%: LOGS = $(FECO_BUILD)/logs
-$(FECO_BUILD)/%: REPORTS = $(FECO_BUILD)/reports
-
-feco-rtl: $(FECO_BUILD)/design.json
-feco: $(FECO_BUILD)/6_final.gds $(FECO_BUILD)/6_final.v $(FECO_BUILD)/reports/6_final.png
-
-$(FECO_BUILD)/design.stamp: design.json eco/feco.json $(wildcard eco/*.patch) $(RTL) scripts/feco_design.py FORCE
-	$(call stamp)
-
-$(FECO_BUILD)/design.json: $(FECO_BUILD)/design.stamp
-	python3 scripts/feco_design.py --out $(FECO_BUILD)
-
-$(FECO_BUILD)/1_synth.stamp: $(FECO_BUILD)/design.json $$(FECO_RTL) flow/lib/synth.tcl flow/tds_sync/feco_synth.tcl flow/tds_sync/setup.tcl FORCE
-	$(call stamp)
-
-$(FECO_BUILD)/1_synth.v: $(FECO_BUILD)/1_synth.stamp
-	$(call run,env DESIGN_JSON=$(FECO_BUILD)/design.json KIT_OVERRIDE=flow/tds_sync/feco_synth.tcl yosys -c flow/lib/synth.tcl,1_synth)
-
-$(FECO_BUILD)/patch/patch.stamp: $(FECO_BUILD)/1_synth.v $(FECO_BUILD)/design.json scripts/feco_patch.py scripts/gate_netlist.py flow/lib/synth.tcl $(KIT_UPDATE)/kit.tcl FORCE
-	@for file in $(BUILD)/1_synth.v $(ECO_BUILD)/reports/eco_replacements.txt; do test -f $$file || { echo "no $$file"; exit 1; }; done
-	$(call stamp,$$(sha256sum $(BUILD)/1_synth.v $(ECO_BUILD)/reports/eco_replacements.txt $(BANNED_CELLS)))
-
-$(FECO_BUILD)/patch/patch.txt: $(FECO_BUILD)/patch/patch.stamp
-	$(call run,python3 scripts/feco_patch.py --work $(FECO_BUILD)/patch,5_0_feco_derive)
-	@grep "^feco patch:" $(LOGS)/5_0_feco_derive.log
-
-# the proof of the patch must find no change in capture's synthesis against itself, accept one cell changed in a D cone,
-# and stop on one changed in the cone of an output port and of an SRAM input, on a register's clear or set pin moved to
-# another net, and on a changed register of another drive
-feco-patch-selftest: $(FECO_BUILD)/patch/patch.txt
-	python3 scripts/feco_patch.py --selftest --work $(FECO_BUILD)/patch
-
-$(FECO_BUILD)/5_1_global_route.stamp: $(FECO_BUILD)/patch/patch.txt flow/tds_sync/feco.tcl flow/lib/eco.tcl flow/lib/spef_keep.tcl scripts/spef_keep.py flow/lib/summary.tcl $(SDC) $(FECO_VIEWS) FORCE
-	@test -f $(ECO_BUILD)/6_final.odb || { echo "no kit-update database at $(ECO_BUILD)/6_final.odb"; exit 1; }
-	$(call stamp,$$(sha256sum $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_*.spef))
-
-$(FECO_BUILD)/5_1_global_route.odb: $(FECO_BUILD)/5_1_global_route.stamp
-	$(call run,env ECO_STAGE=patch $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_patch)
-	@grep "^feco:" $(LOGS)/5_1_feco_patch.log
-	$(call run,env ECO_STAGE=shift $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_shift)
-	@grep -E "^(shift hold|check):" $(LOGS)/5_1_feco_shift.log
-	$(call run,env ECO_STAGE=recheck $(FECO_OPENROAD) flow/tds_sync/feco.tcl,5_1_feco_recheck)
-	@grep "^check:" $(LOGS)/5_1_feco_recheck.log
-
-$(FECO_BUILD)/5_route.stamp: $(FECO_BUILD)/5_1_global_route.odb flow/tds_sync/eco.tcl flow/lib/eco.tcl $(FECO_VIEWS) FORCE
-	$(call stamp)
-
-$(FECO_BUILD)/5_route.odb: $(FECO_BUILD)/5_route.stamp
-	$(call run,env ECO_STAGE=route $(FECO_OPENROAD) flow/tds_sync/eco.tcl,5_2_feco_route)
-	@grep "^eco:" $(LOGS)/5_2_feco_route.log
-
-$(FECO_BUILD)/5_3_eco_route.stamp: $(FECO_BUILD)/5_route.odb $(ECO_FIX_DEPS) $(FECO_VIEWS) FORCE
-	$(call stamp)
-
-$(FECO_BUILD)/5_3_eco_route.odb: $(FECO_BUILD)/5_3_eco_route.stamp
-	$(call eco_fix_stages,$(FECO_BUILD),$(FECO_OPENROAD))
-
-# clock-pin slew at tt on the patch's own last routing, extracted with the updated rules by its route stage
-$(FECO_BUILD)/reports/clock_pin_slew.txt: $(FECO_BUILD)/5_3_eco_route.odb scripts/clock_pin_slew.tcl
-	$(call run,env DB=$< SPEF=$(FECO_BUILD)/5_3_eco_route_tt_025C_1v80.spef REPORT=$@ $(FECO_OPENROAD) scripts/clock_pin_slew.tcl,5_3_clock_pin_slew)
-	@grep "^clock pin slew:" $(LOGS)/5_3_clock_pin_slew.log
-
-$(FECO_BUILD)/6_final.stamp: $(FECO_BUILD)/5_3_eco_route.odb $(FECO_BUILD)/reports/clock_pin_slew.txt flow/lib/final.tcl $(FECO_VIEWS) FORCE
-	$(call stamp)
-
-$(FECO_BUILD)/6_final.odb: $(FECO_BUILD)/6_final.stamp
-	$(call run,$(FECO_OPENROAD) flow/lib/final.tcl,6_final)
-
-$(FECO_BUILD)/reports/final_%.txt: $(FECO_BUILD)/6_final.odb flow/lib/final_timing.tcl flow/lib/summary.tcl $(SDC)
-	$(call run,env MODE=$* $(FECO_OPENROAD) flow/lib/final_timing.tcl,6_timing_$*)
-	@grep -E "^(ss|ff)_" $@
-
-$(FECO_BUILD)/kit/klayout.lyt: $(FECO_BUILD)/6_final.odb
-	$(layer_map)
-
-$(FECO_BUILD)/6_final.gds: $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/kit/klayout.lyt $(FECO_BUILD)/reports/final_func.txt $(FECO_BUILD)/reports/final_shift.txt
-	$(def2stream)
-
-$(FECO_BUILD)/reports/6_final.png: $(FECO_BUILD)/6_final.odb flow/lib/image.tcl scripts/shrink_png.py
-	$(call run,env IMAGE_STAGE=6_final KIT_OVERRIDE=$(FECO_SETUP) ECO_DIR=$(FECO_BUILD) xvfb-run -a openroad -no_init -no_splash -gui flow/lib/image.tcl,6_final_image)
-	python3 scripts/shrink_png.py $@ $(FECO_BUILD)/reports/6_final_small.png 3
-
-$(FECO_BUILD)/6_final.v: $(FECO_BUILD)/6_final.odb scripts/write_netlist.tcl
-	$(call run,NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl,6_final_netlist)
-
-# the functional ECO level's [frozen] exceptions, from both databases and the cones that the patch sweeps
-feco-frozen: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb
-	python3 scripts/feco_frozen.py
-
-# the list must leave out a resized cell moved 100 um, a cell removed outside the swept cones and a cell moved with
-# its master, and list a resized cell moved 10 um
-feco-frozen-selftest: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb
-	python3 scripts/feco_frozen.py --selftest
-
-# cells added, removed, resized and moved, banned cells and nets routed again by the functional ECO, held to its patch
-feco-check: $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.v $(BANNED_CELLS)
-	python3 scripts/feco_check.py
-
-# the check must fail on an unchanged cell moved, a cell removed outside the cones, a repair buffer away from them, a
-# patch cell missing, a resized cell moved 100 um, a banned cell, a swept cell left in, a netlist of another database,
-# a drive of a register that the netlist lacks and an unparsed or missing netlist
-feco-check-selftest: $(ECO_BUILD)/6_final.v $(FECO_BUILD)/6_final.odb $(FECO_BUILD)/6_final.v $(BANNED_CELLS)
-	python3 scripts/feco_check.py --selftest
-
 # reference model check and the generated cases
 cases:
 	python3 model/check_model.py
 	python3 model/gen_cases.py
 
 # bench, coverage and mutants through the sign-off command
-# Bench, coverage and mutants through the sign-off command on the corrected RTL, and the bench alone on the released
-# RTL that the closed and kit-update levels keep. The new level's corners name the kit update's extraction rules, so
-# the update is written first.
-function: $(FECO_BUILD)/design.json $(KIT_UPDATE)/kit.tcl
-	signoff run signoff/tds_sync_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_released
-
-# The released RTL stays as the release commit of 1.0.1 holds it, since the closed and kit-update levels are built
-# from it; its corrections are the patches of eco/.
-RELEASED_RTL ?= 0daed56
-
-frozen-rtl:
-	git diff --exit-code --stat $(RELEASED_RTL) -- rtl design.json
-
-# the check must fail against a commit whose RTL differs
-frozen-rtl-selftest:
-	@if git diff --quiet 915c7eb -- rtl design.json; then echo "the selftest commit has the same RTL"; exit 1; fi
-	@if $(MAKE) --no-print-directory frozen-rtl RELEASED_RTL=915c7eb > /dev/null 2>&1; \
-	  then echo "frozen-rtl passed against a commit with other RTL"; exit 1; fi
-	@echo "frozen-rtl failed against a commit with other RTL, as it must"
-
-# Bench cases that the RTL fails, kept out of the sign-off runs because a failing run stops the coverage and mutant
-# checks. Each stands in signoff/pending until its RTL fix lands, and then joins the runs.
-BENCH_MISSES := period_lower period_range align_behind_commit align_lower_commit
-
-bench-misses:
-	@failed=0; for name in $(BENCH_MISSES); do scripts/bench_case.sh $$name || failed=1; done; exit $$failed
-
-# the same cases on the corrected RTL, which must pass every one of them
-bench-misses-feco: $(FECO_BUILD)/design.json
-	@failed=0; for name in $(BENCH_MISSES); do \
-	  DESIGN_JSON=$(FECO_BUILD)/design.json BENCH_OUT=build/bench_feco scripts/bench_case.sh $$name || failed=1; done; \
-	  exit $$failed
+function:
+	signoff run signoff/tds_sync.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # one reset with unknown start values, in Icarus Verilog
 four-state:

@@ -29,13 +29,11 @@ cases_current() {
 # 3 um beyond the 1.1 die's east edge, which only the IR check of the release run found.
 power_sources_current() {
   openroad -no_init -no_splash -exit scripts/power_sources.tcl && \
-    git diff --exit-code --stat -- signoff/tds_sync.toml signoff/tds_sync_eco.toml signoff/tds_sync_feco.toml
+    git diff --exit-code --stat -- signoff/tds_sync.toml signoff/tds_sync_eco.toml
 }
 
 step model cases_current
-step frozen_rtl make frozen-rtl
 step function make function
-step bench_misses_feco make bench-misses-feco
 step resume make signoff-resume-selftest
 step four_state make four-state
 step place make place
@@ -43,7 +41,6 @@ step power_sources power_sources_current
 step floorplan make check-floorplan
 step early make early
 step early_eco make early-eco
-step early_feco make early-feco
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -39,7 +39,7 @@ foreach net {VDD VSS} {
 
 # The arrays replace the old ones in place, the first keeping its line. The ECO levels keep the grid, so they take the
 # same points.
-foreach config {signoff/tds_sync.toml signoff/tds_sync_eco.toml signoff/tds_sync_feco.toml} {
+foreach config {signoff/tds_sync.toml signoff/tds_sync_eco.toml} {
   set channel [open $config]
   set lines [split [string trimright [read $channel] \n] \n]
   close $channel

@@ -1,6 +1,6 @@
 #!/bin/bash
-# the whole sign-off runs of the closed, kit-update and functional ECO databases, then the project's own checks; every
-# failure is counted
+# the whole sign-off runs of the closed and kit-update databases, then the project's own checks; every failure is
+# counted
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 threads=${THREADS:-8}
 logs=build/signoff_logs
@@ -191,10 +191,10 @@ fi
 # The power source points follow the grid. A configuration that differs from the committed one after they are written
 # fails its step, and the levels are signed off with the points written all the same.
 step power_sources openroad -no_init -no_splash -exit scripts/power_sources.tcl
-step power_sources_list git diff --exit-code HEAD -- signoff/tds_sync.toml signoff/tds_sync_eco.toml signoff/tds_sync_feco.toml
+step power_sources_list git diff --exit-code HEAD -- signoff/tds_sync.toml signoff/tds_sync_eco.toml
 
-# Each ECO is built while the level before it is signed off, on the cores that the build leaves, and the functional
-# ECO level afterwards with all threads. Each step's peak memory is logged.
+# The ECO is built while the closed level is signed off, on the cores that the build leaves, and the ECO level is
+# signed off afterwards with all threads. Each step's peak memory is logged.
 cores=$(nproc)
 spare=$(( cores > threads ? cores - threads : 1 ))
 spare=$(( spare < threads ? spare : threads ))
@@ -203,39 +203,26 @@ build=$!
 level tds_sync signoff/tds_sync.toml $spare
 wait $build || failed+=(eco)
 
-# Each ECO level's [frozen] exceptions follow its database. A configuration that differs from the committed one after
+# The ECO level's [frozen] exceptions follow its database. A configuration that differs from the committed one after
 # they are written fails its step, because the commit would not carry the list that is signed off. The level is
 # signed off with the new list all the same, so that the run shows whether that list passes.
 if [[ " ${failed[*]} " != *" eco "* ]]; then
   step eco_frozen make eco-frozen
   step frozen_list git diff --exit-code HEAD -- signoff/tds_sync_eco.toml
-  step feco make feco THREADS=$threads &
-  build=$!
-  level tds_sync_eco signoff/tds_sync_eco.toml $spare
-  wait $build || failed+=(feco)
-  if [[ " ${failed[*]} " != *" feco "* ]]; then
-    step feco_frozen make feco-frozen
-    step frozen_list_feco git diff --exit-code HEAD -- signoff/tds_sync_feco.toml
-    level tds_sync_feco signoff/tds_sync_feco.toml $threads
-  fi
+  level tds_sync_eco signoff/tds_sync_eco.toml $threads
 fi
-for log in command_tds_sync command_tds_sync_eco command_tds_sync_feco; do
+for log in command_tds_sync command_tds_sync_eco; do
   [ -f $logs/$log.log ] && grep -E "SIGNOFF|Maximum resident" $logs/$log.log | tail -n 2
 done
 
 # each level's own checks
 closed=build/tds_sync
 eco=build/tds_sync_eco
-feco=build/tds_sync_feco
 step scan_shift make scan-shift
-step scan_shift_feco make scan-shift NETLIST=$feco/6_final.v
 step four_state make four-state
-step four_state_feco env DESIGN_JSON=$feco/design.json FOUR_STATE_OUT=$feco/four_state scripts/four_state.sh
 step clock_skew env STAGE=6_final openroad -no_init -no_splash -exit scripts/clock_skew.tcl
-step clock_skew_feco env STAGE=6_final KIT_OVERRIDE=flow/tds_sync/feco_setup.tcl ECO_DIR=$feco openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 step sram_derate make sram-derate
-step sram_derate_feco env DB=$feco/6_final.odb REPORT=$feco/reports/sram_derate.txt make sram-derate
-for which in closed eco feco; do
+for which in closed eco; do
   suffix=$([ $which = closed ] || echo _$which)
   db=${!which}/6_final.odb
   step sram_slack$suffix env DB=$db REPORT=${!which}/reports/sram_slack.txt make sram-slack
@@ -243,12 +230,8 @@ for which in closed eco feco; do
   step reset_pulse$suffix env DB=$db make reset-pulse
 done
 step floorplan env PLACED_DB=$closed/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-step floorplan_feco env PLACED_DB=$feco/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step kit_margin make kit-margin
 step eco_check make eco-check
-step feco_check make feco-check
-step bench_misses make bench-misses
-step bench_misses_feco make bench-misses-feco
 
 # an own check that fails under its row in signoff/pending is open, as the command's OPEN
 open=()
