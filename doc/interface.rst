@@ -165,7 +165,7 @@ Every port is synchronous to the clock in the clock column, sampled or launched 
 Handshakes
 ~~~~~~~~~~
 
-The estimate stream and both packet ports transfer a word in every cycle in which valid and ready are both high at the clock edge. A word that is offered is held, with its last flag, until it is taken. Valid never waits for ready, and both output ports can give a word a cycle while ready stays high.
+The estimate stream and both packet ports transfer a word in every cycle in which valid and ready are both high at the clock edge. A word that is offered is held, with its last flag, until it is taken. Valid never waits for ready, and both output ports can give a word a cycle while ready stays high. The estimate stream never pauses: from its first word to its last it sends a word in every cycle in which ``jd_est_ready`` is high.
 
 ``pkt_in_ready`` is a register output. It is low during a core reset and rises at the third rising ``clk_core`` edge after ``rst_core_n`` rises. After it takes a word with ``pkt_in_last`` high, pattern ``0xA5`` and type 5 or 6, whether or not the rest of the header is valid, it is low for one cycle, and it stays low while a request waits (section Responses). Otherwise it is high.
 
@@ -178,7 +178,7 @@ The joint-detector sample port has no back-pressure. For each chip it presents t
 Resets
 ~~~~~~
 
-Both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock domain. A port accepts no transfer while the logic behind it is in reset, and every valid output of the core logic is low.
+Each reset is asserted asynchronously in its own clock domain and released through a two-stage synchronizer. The core reset also clears the FIFO write side asynchronously, while the core side takes the front-end reset synchronously, at one ``clk_core`` edge. A port accepts no transfer while the logic behind it is in reset, and every valid output of the core logic is low.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ Both resets are asserted asynchronously and released through a two-stage synchro
      - every core register returns to its reset value, configuration included, ``pkt_in_ready`` is low, a packet or estimate stream in progress is cut without a last word
      - the FIFO write side is held in reset through a synchronized copy, and front-end words are discarded
    * - ``rst_fe_n`` low
-     - the FIFO read side and the interpolator are cleared through a synchronized copy, the sample counter returns to 0, a pending timing step is dropped, a measurement whose window was not complete is abandoned (``abandon_count``), and alignment is lost
+     - the core side takes the reset through two ``clk_core`` stages behind its synchronizer and acts at one edge, the third rising ``clk_core`` edge after ``rst_fe_n`` falls: the FIFO read side and the interpolator are cleared, the sample counter returns to 0, a pending timing step is dropped, a chip not yet written to the sample SRAMs is dropped, a measurement whose window was not complete is abandoned (``abandon_count``), and alignment is lost
      - ``fe_rx`` and the FIFO write side are in reset, and front-end words are discarded
    * - either reset released
      - ``pkt_in_ready`` rises at the third rising ``clk_core`` edge after ``rst_core_n`` rises
@@ -198,7 +198,9 @@ Both resets are asserted asynchronously and released through a two-stage synchro
 
 After either reset, alignment is lost. No capture region opens and no measurement runs until an ``ALIGN`` packet arrives. The symbol bus is not reset, and neither reset clears the content of the SRAMs.
 
-A front-end reset does not stop a measurement whose window was complete. That measurement finishes on its captured window and updates the loops and the status, but the serving-cell taps are cleared, so the next measurement gives no rotation. Its timing step is dropped if it arrives while the synchronized front-end reset is asserted, and stays pending if it arrives after the release.
+The core side holds the front-end reset until the fourth rising ``clk_core`` edge after ``rst_fe_n`` rises. An ``ALIGN`` whose final word is taken from the second rising ``clk_core`` edge after ``rst_fe_n`` falls to the third after it rises is dropped, no error is counted, and alignment stays lost. An ``ALIGN`` whose final word is taken at the fourth edge after the rise or later takes effect.
+
+A front-end reset does not stop a measurement whose window was complete. That measurement finishes on its captured window and updates the loops and the status, but the serving-cell taps are cleared, so the next measurement gives no rotation. Its loop update still sets ``ft_word`` to ``applied_timing`` + u, but if it arrives while the core side is held in the front-end reset, its step is dropped and nothing is pending, so ``ft_word`` then differs from ``applied_timing`` until the next update. A step that arrives after the release stays pending.
 
 In ``test_mode`` every synchronized reset follows its reset port directly.
 
@@ -260,7 +262,7 @@ Packet types
      - ``COMMIT``
      - 0
      - 0 (ignored)
-     - the shadow set becomes active at the next measurement start, or at once while alignment is lost and no measurement runs
+     - the shadow set becomes active at the next measurement start, or at once while no measurement runs and no region can open (alignment lost, or the active ``REGION_START`` at or above the active ``PERIOD``); see section Configuration
    * - 4
      - ``ALIGN``
      - 1
@@ -309,9 +311,9 @@ A packet takes effect only when its final payload word arrives with ``pkt_in_las
 
 The ranges are checked on the bits that the register keeps, so a ``PERIOD`` payload of ``0x0001_00FF`` reads as 255 and is refused. The index and the cell are checked at the header, the values at the payload.
 
-An invalid or refused packet, a packet whose ``pkt_in_last`` comes before its stated length, and one with no ``pkt_in_last`` at its stated length are dropped. Every word up to and including the next word with ``pkt_in_last`` is discarded, and ``packet_error_count`` is incremented once. An invalid header that carries ``pkt_in_last`` is therefore dropped alone, and the word after it is read as a header. After a core reset the parser expects a header.
+An invalid or refused packet, a packet whose ``pkt_in_last`` comes before its stated length, and one with no ``pkt_in_last`` at its stated length are dropped. Every word up to and including the next word with ``pkt_in_last`` is discarded, and ``packet_error_count`` is incremented once, when the word that makes the packet invalid is taken. An invalid header that carries ``pkt_in_last`` is therefore dropped alone, and the word after it is read as a header. After a core reset the parser expects a header.
 
-While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused so that the active set is never a mix of two configurations. Each such packet is dropped whole and counts in ``rejected_write_count``, not in ``packet_error_count``. An out-of-range ``WRITE_CFG`` counts as an error also while a commit is pending. A write sent directly behind a ``COMMIT`` is always refused, because ``commit_pending`` is set before the write is decoded. While alignment is lost and no measurement runs, the commit is pending for two cycles only, so only a write whose header directly follows the ``COMMIT`` header, with its payload in the next cycle, is refused. The host reads ``commit_pending`` in the status to know when writes are accepted again.
+While a commit is pending, ``WRITE_CFG`` and ``WRITE_CODE`` packets are refused so that the active set is never a mix of two configurations. Each such packet is dropped whole and counts in ``rejected_write_count``, not in ``packet_error_count``. An out-of-range ``WRITE_CFG`` counts as an error also while a commit is pending. A write sent directly behind a ``COMMIT`` is always refused, because ``commit_pending`` is set before the write is decoded. While a commit applies at once (section Configuration), it is pending for two cycles only, so only a write whose header directly follows the ``COMMIT`` header, with its payload in the next cycle, is refused. The host reads ``commit_pending`` in the status to know when writes are accepted again.
 
 Packets take effect in the order in which they arrive.
 
@@ -325,9 +327,11 @@ Each payload word is read when it enters the block's output buffer, which holds 
 Configuration
 -------------
 
-Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete, or at once while alignment is lost and no measurement runs. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset. Neither set can be read back, and the status shows only whether a commit is pending.
+Packets write a shadow set of registers and code tables. ``COMMIT`` copies the whole shadow set into the active set at the start of the next measurement, which is the moment its window is complete. While no measurement runs and no region can open, because alignment is lost or the active ``REGION_START`` is at or above the active ``PERIOD``, it is applied at once instead, so that a host can always leave a configuration in which no region opens. The logic reads only the active set. Bits above a register's width are ignored. Both sets take their reset values at a core reset. Neither set can be read back, and the status shows only whether a commit is pending.
 
-The measurement at whose start a commit is applied runs on the new set. Its window is the one that the old ``PERIOD``, ``REGION_START`` and ``WINDOW_OFFSET`` completed, and the capture uses the new values from the next chip counted.
+The measurement at whose start a commit is applied runs on the new set. Its window is the one that the old ``PERIOD``, ``REGION_START`` and ``WINDOW_OFFSET`` completed, and the capture uses the new values from the next chip counted. A commit that changes ``PERIOD`` or ``REGION_START`` closes the open region when it is applied, and the next region opens where the new values place it. No abandon is counted, because the running measurement already has its window. A commit that changes only ``WINDOW_OFFSET`` leaves the region open, so the region can complete a second window at the new offset. That window starts a measurement if the first one has completed, and counts as an overrun otherwise.
+
+A commit that is pending when alignment becomes lost while no measurement runs, for example at a front-end reset between measurements, is applied then. After a front-end reset, ``commit_pending`` falls at the fourth rising ``clk_core`` edge after ``rst_fe_n`` falls. A write whose final word is taken at that edge or earlier is refused, and a later one is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -484,14 +488,14 @@ The ``STATUS`` payload has 18 words. The event counters of words 1 and 2 saturat
      - 31:16
      - 0
 
-Per-cell fields, flags 3 to 5 and word 17 describe the last completed measurement. A disabled cell keeps its last values. A measurement in which cell 0 is disabled clears flags 3 to 5 and word 17, while the per-cell words of cell 0 keep their values, so flag 3 and the ``path_valid`` bit of cell 0 can differ.
+Per-cell fields, flags 3 to 5 and word 17 describe the last completed measurement, with two exceptions. Flag 5 (``previous_taps_valid``) falls as soon as the kept list is cleared (core or front-end reset, abandon, overrun, change of cell 0 at a commit), and a cell's ``profile_valid`` falls at the commit that restarts its profile. A disabled cell keeps its last values. ``xo_word`` and ``ft_word`` are 0 after a core reset. A measurement in which cell 0 is disabled clears flags 3 to 5 and word 17, while the per-cell words of cell 0 keep their values, so flag 3 and the ``path_valid`` bit of cell 0 can differ.
 
 Joint-detector estimate stream
 ------------------------------
 
 After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511. No stream is sent for a measurement in which cell 0 is disabled.
 
-When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one. A window that completes while a measurement runs starts no measurement and cuts no stream. A core reset cuts a stream without an abort word.
+When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one. A stream cut before any of its words reached the port adds no abort word of its own, even while the port still holds a word or the abort word of an earlier cut stream, and ``jd_abort_count`` counts it. A window that completes while a measurement runs starts no measurement and cuts no stream. A core reset cuts a stream without an abort word.
 
 Where requests meet
 -------------------
@@ -527,14 +531,14 @@ Where requests meet
      - ``WRITE_CFG`` or ``WRITE_CODE`` while a commit is pending
      - the packet is refused and counted
    * - shadow set
-     - ``WRITE_CFG`` or ``WRITE_CODE`` sent directly behind a ``COMMIT`` while alignment is lost and no measurement runs
+     - ``WRITE_CFG`` or ``WRITE_CODE`` sent directly behind a ``COMMIT`` that applies at once
      - the packet is refused and counted, although the commit is applied at once (section Errors)
    * - commit
      - ``COMMIT`` while a commit is pending
      - the two are one commit, applied once
    * - active set
      - ``COMMIT`` during a measurement
-     - the copy waits for the next measurement start, so a measurement always runs on one set; while alignment is lost it waits only until the running measurement ends, and an ``ALIGN`` before that end makes it wait for the next measurement start
+     - the copy waits for the next measurement start, so a measurement always runs on one set; while no region can open it waits only until the running measurement ends, and an ``ALIGN`` that lets a region open before that end makes it wait for the next measurement start
    * - active set
      - pending commit, window completed while a measurement runs
      - the skipped measurement applies no commit, which waits for the next measurement start
@@ -542,20 +546,26 @@ Where requests meet
      - ``ALIGN`` while a region is being captured
      - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
    * - sample counter
-     - ``ALIGN`` in the cycle in which a chip is counted
-     - the chip is counted without this offset, which applies to the chip after it
+     - ``ALIGN`` in the cycle in which a chip is counted, or while a chip is still being numbered
+     - the chip is counted without this offset, which applies to the chip after it; the chip is not written, so it neither opens a region nor continues one
+   * - capture region
+     - commit that changes ``PERIOD`` or ``REGION_START`` while a region is open
+     - the region is closed with no abandon counted, and chips still being numbered are not written (section Configuration)
+   * - capture region
+     - front-end reset between the window's last chip and its sample SRAM write
+     - the chip is not written, the measurement does not start, and it is abandoned and counted
    * - sample counter
      - ``COMMIT`` that lowers ``PERIOD`` to half or less of the counter plus one
-     - in the databases of releases 1.0 and 1.0.1 only, the counter is brought into range by one subtraction of ``PERIOD`` a chip, so for (counter - ``PERIOD``) / (``PERIOD`` - 1) chips, rounded down, it stays at or above ``PERIOD`` and reads so in the status; a region start or a step that the block specification places in those chips is missed, and the count then equals the specification's. The corrected RTL numbers the next chip modulo ``PERIOD``, and its count can take up to eight more cycles while the sum is reduced
+     - the next chip is numbered modulo the new ``PERIOD``, and its count can take up to eight more cycles while the sum is reduced
    * - sample counter
      - ``ALIGN`` whose header directly follows the header of a ``COMMIT`` that applies at once and changes ``PERIOD``
-     - in the databases of releases 1.0 and 1.0.1, and at the closed and kit-update levels of 1.1, the offset is checked against and reduced modulo the ``PERIOD`` in force before the commit, so a negative offset o numbers the next chip (c + 1 + o + that ``PERIOD``) mod ``PERIOD`` and not ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``; an ``ALIGN`` sent one chip after the ``COMMIT`` is reduced modulo the new ``PERIOD``. The corrected RTL checks and reduces the offset with the new ``PERIOD``
+     - the offset is checked against and reduced modulo the new ``PERIOD``
    * - window complete
      - a measurement still running
      - the new measurement is skipped, ``overrun_count`` is incremented, and the previous serving-cell taps are cleared
    * - interpolator phase
      - a new timing step while one is pending
-     - the new step replaces the pending one, and ``ft_word`` equals ``applied_timing`` plus ``pending_step`` after every update; a front-end reset drops a pending step and leaves ``ft_word`` as it was until the next update
+     - the new step replaces the pending one, and ``ft_word`` equals ``applied_timing`` plus ``pending_step`` after every update outside a front-end reset, a step applied in the cycle in which the update is formed included; a front-end reset drops a pending step and leaves ``ft_word`` as it was until the next update (section Resets)
    * - interpolator phase
      - a new timing step in the cycle in which the chip at ``APPLY_CHIP`` is applied
      - the new step is applied at once, in place of any pending one, and nothing is left pending
