@@ -35,7 +35,9 @@ Sample counter and capture
 
 The sample counter ``chip_count`` gives each emitted chip a number from 0 to ``PERIOD`` - 1. The first chip after a reset is numbered 0, and each later chip is numbered one more than the previous, modulo ``PERIOD``. An ``ALIGN`` offset o is added once. The first chip counted after it is numbered ((c + 1) mod ``PERIOD`` + o) mod ``PERIOD``, where c is the number of the chip before it, or o mod ``PERIOD`` if it is the first chip after a reset. Two ``ALIGN`` packets before the next chip add up. The status reads 0 before the first chip.
 
-The region address of a chip is r = (``chip_count`` - ``REGION_START``) mod ``PERIOD``. A capture region opens at a chip with r = 0, and its chips up to r = 255 are written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost, and an ``ALIGN`` or a front-end reset closes an open region, so there is never a partial region. Closing a region whose window was not complete abandons its measurement.
+After a ``COMMIT`` that lowers ``PERIOD``, the sum of the previous number, the pending offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until one subtraction brings it into range. ``PERIOD`` is at least 256 and the sum is below 2^17, so that takes at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips. An ``ALIGN`` that meets a commit being applied is checked and reduced with the new ``PERIOD``, which ``cfg`` gives as ``period_next`` in the cycle before the commit is applied and in the cycle of the commit.
+
+The region address of a chip is r = (``chip_count`` - ``REGION_START``) mod ``PERIOD``. A capture region opens at a chip with r = 0, and its chips up to r = 255 are written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost, and an ``ALIGN``, a front-end reset or a commit that changes ``PERIOD`` or ``REGION_START`` closes an open region, so there is never a partial region. Closing a region whose window was not complete abandons its measurement. A chip that is counted in the cycle of a close, or is still being numbered then, keeps its number but is not written, so it cannot open the region again. At a front-end reset, a chip whose write was not yet issued is dropped, and with it the window that it would have completed.
 
 The correlation window is region addresses ``WINDOW_OFFSET`` to ``WINDOW_OFFSET`` + 127. The window is complete when the chip at address ``WINDOW_OFFSET`` + 127 is written. A measurement starts then, on that region, and the rest of the region is still written while it runs. The window of antenna a and phase p is x_(a,p)[i], i = 0 to 127, the samples at region addresses ``WINDOW_OFFSET`` + i.
 
@@ -102,7 +104,7 @@ The rotation is valid when the previous list was valid, the serving cell has a v
 Timing loop
 ~~~~~~~~~~~
 
-With a valid serving path at offset f, the timing step is u = max(-7, min(7, (f * ``TIMING_GAIN``) >>> 4)) eighths of a chip. u becomes the pending step, replacing any step still pending, and ``ft_word`` = ``applied_timing`` + u (16 bits, wrapping).
+With a valid serving path at offset f, the timing step is u = max(-7, min(7, (f * ``TIMING_GAIN``) >>> 4)) eighths of a chip. u becomes the pending step, replacing any step still pending, and ``ft_word`` = ``applied_timing`` + u (16 bits, wrapping), where ``applied_timing`` includes a step that is applied in the cycle in which the update is formed.
 
 A pending step is applied after the chip whose ``chip_count`` equals ``APPLY_CHIP``, as d_k of the interpolator. ``applied_timing`` then adds the step, and nothing is pending. The phase of the received slot therefore changes only in the guard period that ``APPLY_CHIP`` marks, not inside the slot, and a step that wraps the phase drops or repeats a chip there. The host sets ``APPLY_CHIP`` to the guard period after the measured slot.
 
@@ -203,7 +205,7 @@ A result of antenna 0 is written to the estimate SRAM. A result of antenna 1 rea
 Loop latency
 ~~~~~~~~~~~~
 
-The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. At 48 lanes it was about 1,730 cycles in the bench, and at 32 lanes it is 2,251, against the limit of 12,000. The steps at 48 lanes are:
+The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. It is not fixed, because the serving cell's first-path search reads the profile from ``EARLY_MARGIN`` taps ahead of ``REF_TAP`` until the first passing position. At 32 lanes the search ends 2,230 cycles plus one for each position read before that one (up to 255) and five for each climb (up to three) after the window word, and the rotation 2,233 cycles plus its CORDIC normalizing shift after it. The loops pulse at the later of the two, so the latency is 2,233 to 2,500 cycles, and the bench holds every loop update to this rule. Cells 0 and 2 share a profile SRAM, and when cell 2 is measured directly after cell 0 the search also yields to cell 2's readout. That readout takes the port for 64 cycles of every two passes (258 cycles), which adds at most 192 cycles, so the latency stays under about 2,700 cycles at 32 lanes and is shorter at more lanes, far inside the limit of 12,000. No bench case covers that order of cells. The steps at 48 lanes are:
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +269,7 @@ Clocks, resets and scan
 
 The two functional clocks are asynchronous. Only the FIFO's Gray pointers, its storage (read by the core side while the synchronized pointer says that the word is stable) and the resets cross between them. Each crossing has a bounded delay in the constraints, at most one core period. In scan shift the tester drives both clock ports from one 20 MHz test clock, with the ``clk_fe`` edge later by a stated latency (below), so the two domains are one clock in that mode and the paths between them have ordinary setup and hold checks.
 
-Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is reset by the front-end reset and by a synchronized copy of the core reset, and the read side by the core reset and a synchronized copy of the front-end reset, so that neither pointer is ever compared against a stale one. A core-side register that sees the synchronized front-end reset sets the alignment-lost flag and abandons a measurement whose window is not complete. In ``test_mode`` each ``reset_sync`` output follows its reset port.
+Each reset port feeds a ``reset_sync`` in its own domain. The FIFO write side is reset by the front-end reset and by a synchronized copy of the core reset. The synchronized copy of the front-end reset in the ``clk_core`` domain asserts with no relation to ``clk_core``, so it passes two more stages (``sync_2ff``) before the core side uses it. Every core register that the front-end reset concerns, the FIFO read pointer, the interpolator, the sample counter and capture and the kept-tap clear, then takes it synchronously at the same ``clk_core`` edge. The FIFO's synchronized write pointer reaches zero no later than that edge, so the read side never compares its pointer with a stale one. Capture sets the alignment-lost flag, drops a sample SRAM write not yet issued and abandons a measurement whose window is not complete. In ``test_mode`` each ``reset_sync`` output follows its reset port.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, through ``clock_gate``) stop each group of eight lanes while it has no pass, the shadow chain while it has nothing to drain, ``profile`` and ``tf_unit`` between measurements, and the configuration registers between writes. Each gate's test enable is ``scan_en``.
 
@@ -279,7 +281,7 @@ Each clock enters through a ``clkbuf_16`` root buffer at its pin (``clk_core`` o
 #. A tap buffer, at the centre of its group, drives at most twelve leaf cells.
 #. A leaf cell drives one cluster of sinks of one class. Free registers are clustered up to 16 within 150 um under a clock buffer. Registers behind one clock gate are clustered up to 8 within 80 um and 0.040 pF of estimated load, and each cluster gets a copy of its gate on the gate's enable and scan test enable (the gate itself drives the first), so gated and free registers stand at the same depth without a delay cell. Each SRAM clock pin joins a cluster of the free registers beside its macro, so that the SRAM is clocked with the registers that launch and capture its data.
 
-Every stage is a buffer, so both clock edges pass the same transitions; the SRAMs launch their read data on the falling edge. Once the timer has the tree, each stage's cells are sized towards the stage's median delay and then, from the top, towards the stage's median arrival, within a slew guard of 0.20 ns at ss. On the routed database the distribution's cells are sized once more on the extraction (``flow/tds_sync/clock_routed.tcl``), and the clock-pin slew step and the hold repair there start from those sizes. The kit-update and functional ECO levels keep the closed level's distribution. Neither tree has a delay cell or a balancing chain. ``CLOCK_DISTRIBUTION=builder`` builds release 1.1's tree instead, with the tree builder.
+Every stage is a buffer, so both clock edges pass the same transitions; the SRAMs launch their read data on the falling edge. Once the timer has the tree, each stage's cells are sized towards the stage's median delay and then, from the top, towards the stage's median arrival, within a slew guard of 0.20 ns at ss. On the routed database the distribution's cells are sized once more on the extraction (``flow/tds_sync/clock_routed.tcl``), and the clock-pin slew step and the hold repair there start from those sizes. The kit-update ECO keeps the closed level's distribution. Neither tree has a delay cell or a balancing chain. ``CLOCK_DISTRIBUTION=builder`` builds release 1.1's tree instead, with the tree builder.
 
 The ``clk_fe`` tree has the same stages with lighter loads (308 flip-flops), and its cells are sized towards ``clk_core``'s stage delays, but it still arrives before ``clk_core``. In ``shift``, where one test clock drives both pins, the constraints state a source latency of 0.29 ns at the ``clk_fe`` pin: the test clock reaches the ``clk_fe`` pin that much after the ``clk_core`` pin, which is the difference of the two trees' mean insertion at ff, where hold is tightest, so that the registers of both trees see one edge there (integration notes, sections Clocks and Scan). At ss and tt the ``clk_fe`` registers still see the edge earlier, and the paths between the domains are timed and repaired with that difference. In ``func`` the crossings ignore clock latency, so the difference does not bear on them.
 
@@ -507,22 +509,4 @@ That database still holds 6,356 instances of banned cells among the 82,263 of it
 Functional ECO
 --------------
 
-A change of function after release is made on the kit-update database, under the updated kit, in the level ``tds_sync_feco``. Release 1.1 builds all three levels again with its own stages, so that the closed and kit-update databases of 1.1 differ from those of 1.0.1 while their RTL stays the released one. The closed and kit-update levels keep the released RTL in ``rtl/``, which ``make frozen-rtl`` holds to the release commit of 1.0.1. The corrected RTL is that RTL with the patches that eco/feco.json lists applied to copies in ``build/tds_sync_feco/rtl/`` (``scripts/feco_design.py``, which refuses a patch that needs an offset or fuzz), and ``build/tds_sync_feco/design.json`` names those copies and the level's bench runs.
-
-The first such change corrects the sample counter (section Sample counter and capture). After a ``COMMIT`` that lowers ``PERIOD``, the sum of the counter, the pending ``ALIGN`` offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until a single subtraction brings it into range. ``PERIOD`` is at least 256, so the sum, below 2^17, needs at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips.
-
-The second change follows the interface manual, section Packets, for an ``ALIGN`` directly behind a ``COMMIT`` that applies at once. ``PERIOD`` changes at the end of the cycle in which the commit is applied, while the parser checks the offset's range a cycle before and ``capture`` reduces the offset in that cycle, both with the old ``PERIOD``. ``cfg`` therefore drives a new output ``period_next``, which is the shadow ``PERIOD`` in the cycle before a commit is applied and in the cycle of the commit, and the active ``PERIOD`` otherwise. The parser's range check and ``capture``'s reduction of the offset read it, and the sample counter keeps reading ``PERIOD``. The change adds no register, only a 16-bit multiplexer selected by registers, and the top module connects the new port (eco/align_period.patch, on ``cfg``, ``capture`` and the top module, applied after eco/period_lower.patch).
-
-``scripts/feco_patch.py`` derives the patch:
-
-1. Each patched unit is synthesized alone, before and after, with the closed flow's synthesis script (``SYNTH_TOP``). Both netlists are cut at their state cells into combinational modules whose ports are the unit's ports, the outputs of its registers, clock gates and SRAMs, and every input pin of those cells, and Yosys (``equiv_simple``) proves each output of the one equal to the same output of the other. That command uses the other pairs as cut points, so a pair that it cannot prove is taken out of the pairing and the rest proven again, until every pair that is left has been proven. The pins left unproven are the change. The script stops when one of them is an output of the unit, an SRAM input or a register pin other than ``D``, or when a changed register changes its cell.
-2. The whole corrected RTL is synthesized with the closed flow's script (``build/tds_sync_feco/1_synth.v``), and the new cone of each changed register is taken from it, back to registers, ports and constants. Since release 1.1 the synthesis script runs Yosys's memory passes without widening, so that each register array keeps one name per word and both syntheses give every register the same name. Before, whether an array was widened depended on the rest of the flat design, and the corrected RTL's synthesis named the 256 registers of ``tf_unit``'s ``current_estimate`` as two 128-bit words (run r15). Every register at the edge of a cone must exist in the released netlist as the same cell, and the same proof on the two whole netlists, limited to those registers and the changed ones, must find nothing beyond the changed registers' ``D`` pins, or the script stops.
-3. Cells of a banned master take the replacement of the kit-update ECO's table, and any banned master without one stops the script. The patch file lists the new cells, their connections (new nets, the output pins of registers in the database, ports, ties) and the register inputs that they drive.
-
-The level's ``equiv`` check compares the layout with ``build/tds_sync_feco/1_synth.v``, which the patch script reads but never writes, and ``rtl`` compares it with the corrected RTL. A ``[[fault]]`` of the level's configuration disconnects, in a copy of the final database, the driver of one net that the patch puts on a register's ``D`` pin, and ``equiv`` must fail on it.
-
-A unit may gain ports and lose none. Its new outputs are not compared, and where the top module is patched or a unit has a new port, the top's own logic is synthesized with every unit below it a black box (``SYNTH_BLACKBOX``) and compared in the same way, so that the top may only connect the new ports. The script stops on an added or removed register, which a patch of this kind does not handle. The corrected RTL adds none. Its patch changes 53 registers: 35 for the sample counter, the 16 bits of ``align_shift`` in ``capture``, and ``align_valid`` and ``packet_error`` of the parser.
-
-``flow/tds_sync/feco.tcl`` applies the patch to the kit-update database. It disconnects the changed registers' inputs and removes every combinational cell, with its antenna diodes, that then drives nothing, up the old cones. The new cells start at the mean of the pins that they connect to, and the global placer then spreads them over the free sites around that point with every other cell fixed, because the means pile them up where the old cones stood and global routing overflowed there. The legalizer then moves only the new and resized cells. Repair follows in ``func`` with the kit-update database's extraction for the nets whose pins the patch left unchanged and placement estimates for the others; an endpoint that the hold repair leaves under 0.02 ns gets a ``dlymetal6s2s_1`` delay buffer beside its pin where the pin's setup slack is at least 1 ns. Hold and removal in ``shift`` and a last check of ``func`` follow in sessions of their own. The global router takes the new nets and those whose wires were removed, the detailed router routes them on the routed database, and, as in the kit-update ECO, the closed flow's stage on the routed database repairs setup to 0.1 ns and then hold with the level's own extraction under the update's rules before fill and the final extraction.
-
-``scripts/feco_check.py`` (``make feco-check``) counts the changes against the kit-update database. It does not take the swept cells from the flow's own list. It works them out again from the kit-update database's netlist and the patch's drive lines, as the combinational cells, buffers and repair cells among them, that drive nothing live once the changed registers leave their old inputs. The check fails when a removed cell is not among them or one of them is still in the final database. It also fails when an unchanged cell moved, when a resized cell moved more than 40.8 um (the bound of the kit-update level), when the final database holds an instance of a banned master, when a cell of the patch is missing, when a repair change reaches no patched cone through a net, or when either netlist does not hold the cells of its database. ``make feco-frozen`` writes the level's ``[frozen]`` exceptions, which are the removed cells of the swept cones and the resized cells that moved within the bound. A cell removed outside the cones, a cell that moved with its master and a resized cell past the bound are left out, so that the frozen check of the sign-off fails on them as well, and the script exits with an error. ``make feco-check-selftest`` and ``make feco-frozen-selftest`` show both failing on such edits of the real databases.
+The RTL in ``rtl/`` is the one that both levels are built from. A change of function after a release is made in the RTL and taken through a new layout of both levels. Release 1.1 made its two changes to the sample counter as a patch on the kit-update database instead, in a third level ``tds_sync_feco``. That level's patches (``eco/``), scripts (``scripts/feco_*.py``, ``flow/tds_sync/feco*.tcl``) and sign-off configuration are kept, but they are no longer built or run, since ``rtl/`` now carries both changes.

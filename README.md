@@ -51,17 +51,17 @@ The bench runs pass on the RTL and on the netlists, coverage is 98.3% of lines a
 make ci
 ```
 
-runs the model check and compares the regenerated cases with the committed ones, holds the released RTL to the release commit of 1.0.1 (`make frozen-rtl`), runs the sign-off command on the corrected RTL of the functional ECO (`lock`, `design`, `bench`, `coverage`, `mutants`, through `signoff/tds_sync_feco.toml`) and the bench alone on the released RTL, the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the power source points of the three sign-off configurations against what `scripts/power_sources.tcl` writes from that grid, the floorplan and scan check on the placed database, and `signoff run --early` on it for each of the three levels. `.ci/run` installs what these use and calls it.
+runs the model check and compares the regenerated cases with the committed ones, runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the RTL (`make function`), the four-state reset run of the RTL in Icarus Verilog (`make four-state`), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the power source points of both sign-off configurations against what `scripts/power_sources.tcl` writes from that grid, the floorplan and scan check on the placed database, and `signoff run --early` on it for both levels. `.ci/run` installs what these use and calls it.
 
 ```
 make signoff
 ```
 
-rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the stage on the routed database that resizes clock and SRAM input drivers and repairs hold in `func` and then hold and removal in `shift` with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, into `build/kit_update/`), the kit-update ECO (`make eco`, in `build/tds_sync_eco/`) and the functional ECO on the kit-update database (`make feco`, in `build/tds_sync_feco/`), each ECO ending with the same stage on its own routed database, with setup repaired first by sizing. It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) while the kit-update ECO is built, on the cores that the build leaves, then writes that level's `[frozen]` exceptions (`make eco-frozen`) and runs the kit-update level (`signoff/tds_sync_eco.toml`) while the functional ECO is built, then writes its exceptions (`make feco-frozen`) and runs the functional ECO level (`signoff/tds_sync_feco.toml`) alone. A level's exceptions that differ from the committed ones after they are written fail the run. A level's sign-off run is not repeated while the content of its inputs is unchanged (the tracked sources, the build files that its configuration names and the command's version), so a `make signoff` cut short resumes where it stopped. Then come the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the closed and of the functional ECO's netlist (`make scan-shift`), the four-state reset run of the released and of the corrected RTL (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final databases (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`), recovery and removal in `shift` at every clear and set pin (`make reset-timing`), the minimum reset pulse width at the ports against the integration notes (`make reset-pulse`), each of these three at all three levels, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), the bench cases that the RTL fails (`make bench-misses`, listed in `signoff/pending`), the kit-update ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`) and the functional ECO's change count (`make feco-check`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. `RECORD=1` renews `runs/signoff.csv`.
+rebuilds the block from a clean checkout to the GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the stage on the routed database that resizes clock and SRAM input drivers and repairs hold in `func` and then hold and removal in `shift` with extracted parasitics, and `final`, each stage saving its database in `build/tds_sync/` and rerunning only when the content of its inputs changes), then the kit update (`make kit-update`, into `build/kit_update/`) and the kit-update ECO (`make eco`, in `build/tds_sync_eco/`), which ends with the same stage on its own routed database, with setup repaired first by sizing. It runs `signoff run` whole on the closed level (`signoff/tds_sync.toml`) while the kit-update ECO is built, on the cores that the build leaves, then writes the ECO level's `[frozen]` exceptions (`make eco-frozen`) and runs the kit-update level (`signoff/tds_sync_eco.toml`) alone. Exceptions that differ from the committed ones after they are written fail the run. A level's sign-off run is not repeated while the content of its inputs is unchanged (the tracked sources, the build files that its configuration names and the command's version), so a `make signoff` cut short resumes where it stopped. Then come the project's own checks, which the command does not make: the gate-level scan shift through all 16 chains of the closed netlist (`make scan-shift`), the four-state reset run of the RTL (`make four-state`), clock spread and insertion over every register and SRAM clock pin (`scripts/clock_skew.tcl`), the floorplan, pin, layer and scan check on the final databases (`scripts/check_floorplan.tcl`), the SRAM derates against the same timing without them (`make sram-derate`), which stands in for the command's derate rule on the SRAM's hold checks, the SRAM setup slack by pin group with its break-even derate and the 0.2 ns limit on every SRAM input at ss (`make sram-slack`), recovery and removal in `shift` at every clear and set pin (`make reset-timing`), the minimum reset pulse width at the ports against the integration notes (`make reset-pulse`), each of these three at both levels, the timing of the closed database at ss with the kit update's wire capacitance and at least 0.6 ns on the broadcast and symbol-bus nets (`make kit-margin`), and the kit-update ECO's own targets (`make eco-check`: no banned instance, at most 8% of the standard cells added, removed or resized beyond the one-for-one replacement, with the change report in `build/tds_sync_eco/reports/eco_change.txt`). The symbol bus's two-cycle latency is checked by the bench on every run, on the RTL and on the netlists. `RECORD=1` renews `runs/signoff.csv`.
 
-The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes after it, with up to twelve threads of other work beside it for about an hour (largest process 14.0 GB) and the own checks 29 minutes. The functional ECO adds about an hour of build beside the kit-update level's sign-off and a third sign-off run, so `make signoff` with three levels takes about seven hours and is expected to finish in a second session, where it resumes.
+The run of release 1.0.1 (run r14, two levels, at `THREADS=8` on 15 cores and 47 GB) took 4 h 6 min in all: the closed flow about 1 h 50 min, the closed level's sign-off 59 minutes beside the 48-minute kit-update ECO (largest process 12.8 GB), the kit-update level's sign-off 60 minutes after it, with up to twelve threads of other work beside it for about an hour (largest process 14.0 GB) and the own checks 29 minutes.
 
-Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, into all three configurations) and the ECO levels' `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved; `make feco-frozen`: the start cells that the patch removed or moved). `make signoff` writes the points before the first level and each level's exceptions before its run, and a list that then differs from the committed one fails its step.
+Two lists in the sign-off configurations follow the layout and are written by scripts: the power source points (`scripts/power_sources.tcl`, from the grid database, into both configurations) and the ECO level's `[frozen]` exceptions (`make eco-frozen`: the cells whose master changed and that moved). `make signoff` writes the points before the first level and the exceptions before the ECO level's run, and a list that then differs from the committed one fails its step.
 
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also uses Yosys, OpenROAD (with `sta`), KLayout, Magic, Netgen, Verilator, Icarus Verilog, `xvfb-run` (Debian package `xvfb`, for the layout pictures), `/usr/bin/time` (package `time`), `patch`, Python 3 with NumPy, and the sky130A PDK with its SRAM macros and the OpenROAD flow's sky130hd platform from `$PDK_ROOT` and `$FLOW_HOME`. `make tools` looks for all of them, and `make signoff` runs it before it builds anything.
 
@@ -71,7 +71,7 @@ The project needs the `signoff` command installed on the machine: it is the proj
 make views
 ```
 
-writes the views that a top level needs into `build/tds_sync/views/` and checks them. `VIEW_BUILD` names another routed database, such as the kit-update ECO's (`VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`, so that its typical corner is extracted with the update's rules). From release 1.1 on a top level uses the functional ECO's views, which `make views-feco` writes into `build/tds_sync_feco/views/` in the same way. The GDS view is a copy of the flow's `6_final.gds`, so `make views` first builds that when it is out of date.
+writes the views that a top level needs into `build/tds_sync/views/` and checks them. `VIEW_BUILD` names another routed database, such as the kit-update ECO's, which a top level on the updated kit uses (`VIEW_BUILD=build/tds_sync_eco KIT_OVERRIDE=build/kit_update/kit.tcl`, so that its typical corner is extracted with the update's rules). The GDS view is a copy of the flow's `6_final.gds`, so `make views` first builds that when it is out of date.
 
 | File | Content |
 | --- | --- |
@@ -98,15 +98,15 @@ The views pass when every one of these holds:
 
 | Path | Content |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file, top `tds_sync`, as released in 1.0.1 |
-| `eco/` | RTL patches of the functional ECO and its bench runs (`eco/feco.json`) |
+| `rtl/` | SystemVerilog, one module per file, top `tds_sync` |
+| `eco/` | RTL patches and bench runs of release 1.1's functional ECO level, no longer built (they run at commit 04b9c30) |
 | `tb/` | self-checking testbench, scan shift testbench and a quiet model of the SRAM |
 | `model/` | bit-exact reference model and the case generator (`make cases`) |
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib/`) and this block's setup and floorplan (`flow/tds_sync/`) |
 | `scripts/` | scan stitching, the floorplan and scan check, the gate-level scan shift check, the hand-off view checks, CI |
-| `signoff/` | sign-off configurations of the closed, kit-update and functional ECO levels, and the specification's limits |
+| `signoff/` | sign-off configurations of the closed and kit-update levels, and the specification's limits (release 1.1's functional ECO level's configuration is kept but not run) |
 | `doc/` | specification, interface manual, design review, verification plan |
 | `runs/` | runs table and the record of each run that decided something |
 
