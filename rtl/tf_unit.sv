@@ -21,7 +21,7 @@ module tf_unit (
   input  logic [7:0]   timing_gain,
   input  logic [7:0]   xo_kp,
   input  logic [7:0]   xo_ki,
-  input  logic [15:0]  applied_timing,
+  input  logic [15:0]  applied_timing_next,
   input  logic         taps_clear,
   output logic         step_valid,
   output logic [3:0]   step,
@@ -43,6 +43,9 @@ module tf_unit (
   localparam logic [2:0] DONE = 3'd5;
 
   logic         active;
+  logic         loop_pending;
+  logic         begin_held;
+  logic         begin_ready;
   logic         begin_delay;
   logic         cells_delay;
   logic         serving_off;
@@ -112,20 +115,27 @@ module tf_unit (
   logic [17:0]  integral_sum;
   logic [18:0]  word_sum;
 
+  // A measurement can begin a few cycles before the loop update of the previous one when cell 0 is the last
+  // enabled cell. Its begin is held until that update, because the two would otherwise share the loop state.
+  assign loop_pending = path_known & ~loop_finished;
+  assign begin_ready = (meas_begin | begin_held) & ~loop_pending;
+
   // clock gate, open from meas_begin to the loop update
   assign serving_off = cells_delay & ~meas_cells[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      begin_held <= 1'b0;
       begin_delay <= 1'b0;
       cells_delay <= 1'b0;
     end else begin
-      begin_delay <= meas_begin;
+      begin_held <= (meas_begin | begin_held) & loop_pending;
+      begin_delay <= begin_ready;
       cells_delay <= begin_delay;
       if (meas_begin) begin
         active <= 1'b1;
-      end else if (serving_off | loop_update) begin
+      end else if (serving_off | (loop_update & ~begin_held)) begin
         active <= 1'b0;
       end
     end
@@ -560,7 +570,8 @@ module tf_unit (
           step_valid <= 1'b1;
           step <= step_value;
           ft_valid <= 1'b1;
-          ft_word <= applied_timing + {{12{step_value[3]}}, step_value};
+          // the step reaches interp a cycle later, after any apply of this cycle
+          ft_word <= applied_timing_next + {{12{step_value[3]}}, step_value};
         end
         if (rotation_ok & path_ok) begin
           xo_valid <= 1'b1;
