@@ -130,6 +130,8 @@ Measurement sequence
 
 A measurement starts when its window is complete. At that moment a pending commit is applied, and a joint-detector stream still in progress is cut. The enabled cells are then correlated in order 0 to 3. The measurement completes when the last enabled cell's first path is found, and ``measurement_count`` then increments. A measurement with no enabled cell completes at once.
 
+When cell 0 is the last enabled cell, the measurement completes before its loop pulse. ``busy`` falls in the cycle after the path is found, and the loops pulse 6 cycles later, or 6 cycles after the CORDIC ends when the rotation comes last, which is at most about 26 cycles after ``busy`` falls. A window that completes in that gap starts the next measurement, and ``tf_unit`` holds that measurement's start until the previous loop pulse, so both measurements update the loops and the later one with the latency of a lone measurement.
+
 Units and pipeline
 ------------------
 
