@@ -88,7 +88,7 @@ The timing models count every arc from the clock pin, so each clock-to-output ar
 Resets
 ------
 
-``rst_core_n`` and ``rst_fe_n`` are active low and asserted asynchronously. Each is released through a two-stage reset synchronizer in every domain that it clears, so a reset leaves the block at the second rising edge of the destination clock after the port rises. The block needs no relation between the two resets, and either can be asserted alone.
+``rst_core_n`` and ``rst_fe_n`` are active low and asserted asynchronously. Each is released through a two-stage reset synchronizer in every domain that it clears, so a reset leaves the block at the second rising edge of the destination clock after the port rises, except the front-end reset's core side, which is released at the fourth (below). The block needs no relation between the two resets, and either can be asserted alone.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +109,12 @@ Resets
      - ``rst_fe_n``
      - ``clk_fe``
      - ``fe_rx`` and the FIFO write side
-   * - ``u_reset_fe_in_core``
+   * - ``u_reset_fe_in_core``, then ``u_sync_fe_reset``
      - ``rst_fe_n``
      - ``clk_core``
-     - the FIFO read side, the interpolator and the sample counter
+     - the FIFO read side, the interpolator, the sample counter and capture, synchronously at one edge
 
-After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset port reaches every asynchronous clear and set pin of its domains directly. The effect of each reset at the ports is specified in the interface manual, section Resets.
+The core side takes ``rst_fe_n`` through two more ``clk_core`` stages (``u_sync_fe_reset``) behind its reset synchronizer, because that synchronizer's output asserts with no relation to ``clk_core``. Every core register that the front-end reset concerns is then cleared synchronously at the same edge, from the third rising ``clk_core`` edge after ``rst_fe_n`` falls to the fourth after it rises. After ``rst_core_n`` rises, ``pkt_in_ready`` rises at the third rising ``clk_core`` edge. Front-end words are taken from the third rising ``clk_fe`` edge after the later of the two resets rises. In ``func`` the reset ports are bounded by a maximum delay of one core period (12.207 ns) to the synchronizers and have no input budget. In ``test_mode`` the synchronizers are bypassed and each reset port reaches every asynchronous clear and set pin of its domains directly. The effect of each reset at the ports is specified in the interface manual, section Resets.
 
 In test the tester holds both resets high throughout shift and may pulse them low between capture edges. It changes them like any other test input, from a rising clock edge to 10 ns after it, counted from the mean clock arrival at the registers. The ``shift`` constraints time the reset ports with that budget and without case analysis, so recovery and removal are checked at every asynchronous pin in that mode. A removal miss at ff would be common to the whole tree, so the flow puts ``dlymetal6s6s_1`` delay cells between each reset port and its input buffer until the worst path from the port has 0.24 ns of slack after the clock tree (``flow/lib/hold_shift.tcl``). The flow stops with an error when 16 delay cells, or a delay cell that gains less than 0.01 ns, leave a port short of that margin. The margin is the drift of that slack from the tree to the final database in run r13, plus the 0.05 ns of removal slack that the stages on the routed database require:
 
@@ -446,7 +446,7 @@ Shift timing is met in run r13 at every corner (setup +23.636 ns and hold +0.274
 ECO database
 ------------
 
-The kit update is absorbed by an ECO on the closed database, which writes ``build/tds_sync_eco/`` with the file names of ``build/tds_sync/`` (``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and ``6_final_<corner>.spef``). ``make kit-update`` writes the updated kit settings into ``build/kit_update/``, and ``make eco`` starts from ``build/tds_sync/6_final.odb`` under them. The update bans 23 cells (the delay-gate family, the drive-1 clock buffers and inverters and the drive-1 three- and four-input AOI and OAI cells) and raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5.
+The kit update is absorbed by an ECO on the closed database, which writes ``build/tds_sync_eco/``, the database that a top level on the updated kit takes, with the file names of ``build/tds_sync/`` (``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and ``6_final_<corner>.spef``). ``make kit-update`` writes the updated kit settings into ``build/kit_update/``, and ``make eco`` starts from ``build/tds_sync/6_final.odb`` under them. The update bans 23 cells (the delay-gate family, the drive-1 clock buffers and inverters and the drive-1 three- and four-input AOI and OAI cells) and raises the unit wire capacitance by 12% on met1 to met3 and by 8% on met4 and met5.
 
 The ECO keeps the outline, the macros, the pins, the power grid and the clock structure. It replaces each banned instance in place by an allowed cell of the same function, repairs setup and hold with the scaled capacitance, and reroutes only the nets that changed. Replaced or resized cells that no longer fit in their place are moved by the legalizer, and no other cell moves; a resized cell that would move beyond the change check's 40.8 um bound keeps its old master and place instead. Once detailed routing is done, the ECO runs the closed flow's stage on the routed database with its own extraction under the updated rules, which repairs setup to 0.1 ns and then hold, so that a net that the first repair timed by a placement estimate is repaired again on its extracted wire (the kit-update ECO of run r16 passed at global route and missed setup by 0.105 ns after extraction without it). The pin map, the abstract's outline and the power hookup above therefore hold for both databases. What differs is the cells, the routing of the changed nets, and every timing and parasitic view, which for the ECO database are extracted with the scaled rules.
 
@@ -479,36 +479,3 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
      - 0.132 ns
 
 The closed database, timed under the updated kit without the ECO, has +0.268 ns of ``func`` setup slack at ss and +0.015 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction). The ECO level's whole sign-off run on the updated kit (run r13) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,480 moved cells of a new master listed.
-
-Functional ECO database
------------------------
-
-From release 1.1 the top level takes the database of the functional ECO, ``build/tds_sync_feco/``, with the same file names and views (``make views-feco``). It is the kit-update database with the sample-counter correction patched in (plan, section Functional ECO), under the updated kit. The pins, the outline, the macros, the power grid, the clock tree and the scan chains are those of the kit-update database, and every cell outside the patched cones keeps its master and its place. Only the function after a ``COMMIT`` that lowers ``PERIOD`` changes at the ports (interface manual, section Where requests meet), and the count of the chip after such a commit can settle up to eight core cycles later than other chips.
-
-A trial of the patch on the kit-update database of run r13 (run r15, a work build, before its release run) gave these figures. Its sign-off run passed every check but ``equiv``, whose reference has changed since (run r15's record), ``sdc`` on the SRAM derate (a ``tool:`` row) and ``record``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (run r15, ``make feco-check`` and sign-off)
-     - Value
-   * - registers with a changed next state
-     - 35 (``chip_count``, ``sum_q[16:1]``, ``started``, ``stage1_valid``, ``stage2_valid``)
-   * - cells added by the patch, removed by it
-     - 1,366, 371 (the corrected ``capture`` alone synthesizes to 2,411 cells, the released one to 1,657)
-   * - cells added and resized by repair
-     - 13, 3
-   * - unchanged cells moved
-     - 0
-   * - nets routed again, new, removed
-     - 300, 1,379, 371
-   * - ``func`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +0.365, +0.045
-   * - ``shift`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +23.668, +0.045
-   * - ``shift`` removal at ss and ff (ns, sign-off)
-     - +0.523, +0.151
-   * - worst clock-pin slew at tt (ps, sign-off)
-     - 121.13
-   * - static IR drop, VDD and VSS (sign-off); power on the workload
-     - 0.244%, 0.237%; 134.2 mW
