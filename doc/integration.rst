@@ -1,7 +1,7 @@
 Integration notes for tds_sync
 ==============================
 
-``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,936.18 um wide and 2,097.12 um tall (6,157,520 um2), with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
+``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,928.36 um wide and 2,091.68 um tall (6,125,192 um2), and its core runs from (11.50, 8.16) to (2,916.86, 2,083.52) um, with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 The block is not signed off. Run r14, the release run of 1.0.1, ended with ``SIGNOFF OPEN`` at both levels, as run r13 did, with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
@@ -20,37 +20,37 @@ Pin centres are given in um from the die's lower left corner. North and south pi
    * - north
      - met2
      - ``pkt_in_valid``, ``pkt_in_ready``, ``pkt_in_last``, ``pkt_in_data[0:31]``, ``pkt_out_valid``, ``pkt_out_ready``, ``pkt_out_last``, ``pkt_out_data[0:31]``
-     - x = 1,104.23 to 1,421.63, y = 2,096.62
+     - x = 1,100.55 to 1,417.95, y = 2,091.18
    * - north
      - met2
      - ``clk_core``
-     - x = 1,466.25
+     - x = 1,462.57
    * - north
      - met2
      - ``rst_core_n``, ``xo_valid``, ``xo_word[0:15]``, ``ft_valid``, ``ft_word[0:15]``, ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
-     - x = 1,505.81 to 1,818.61
+     - x = 1,502.59 to 1,815.39
    * - south
      - met2
      - ``rst_fe_n``, ``fe_data[16:31]``, ``clk_fe``, ``fe_data[0:15]``, ``fe_valid``
-     - x = 1,204.97 to 1,361.37, y = 0.50 (``clk_fe`` at 1,283.17)
+     - x = 1,201.75 to 1,358.15, y = 0.50 (``clk_fe`` at 1,279.95)
    * - south
      - met2
      - ``jd_smp_valid``, ``jd_smp_phase``, ``jd_smp_data[0:31]``, ``jd_est_valid``, ``jd_est_ready``, ``jd_est_last``, ``jd_est_data[0:31]``
-     - x = 1,566.07 to 1,878.87
+     - x = 1,562.39 to 1,875.19
    * - west
      - met3
      - ``sym_in_data[0:127]``, ``sym_in_valid``
-     - x = 0.50, y = 1,969.62 to 2,056.66
+     - x = 0.50, y = 1,966.90 to 2,053.94
    * - east
      - met3
      - ``sym_out_data[0:127]``, ``sym_out_valid``
-     - x = 2,935.68, y = 1,969.62 to 2,056.66
+     - x = 2,927.86, y = 1,966.90 to 2,053.94
    * - west and east
      - met5
      - ``VDD``, ``VSS``
      - the ends of the met5 straps, see Power
 
-The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The positions above are read from ``build/tds_sync/6_final.def`` of run r12, and they have not moved since run r09. The ECO keeps every pin where it is.
+The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The die, the core and the positions above are read from the floorplan database of run r25 (``build/tds_sync/2_2_pdn.odb``), which the later stages and the ECO keep. The script sizes the die from the scan netlist's area, so the pins move with it: release 1.1 had a die of 2,932.50 x 2,094.40 um and releases 1.0 and 1.0.1 one of 2,936.18 x 2,097.12 um, and their pins lie elsewhere.
 
 Clocks
 ------
@@ -396,7 +396,7 @@ The views of both databases of run r12 pass their checks. The ECO's scaled extra
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 rails, met4 straps over the standard cells (1.6 um wide, 27.14 um pitch) and met5 straps across the whole die (1.6 um wide, 27.2 um pitch for each net). The met5 straps also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The top feeds the block at both ends of every met5 strap on the west and east die edges, which are the pins ``VDD`` and ``VSS``. There are 76 ``VDD`` straps (y = 35.36 to 2,075.36 um) and 77 ``VSS`` straps (y = 21.76 to 2,088.96 um), so 152 and 154 feed points. The grid has no connection on the north and south edges.
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 rails, met4 straps over the standard cells (1.6 um wide, 27.14 um pitch) and met5 straps across the whole die (1.6 um wide, 27.2 um pitch for each net). The met5 straps also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The top feeds the block at both ends of every met5 strap on the west and east die edges, which are the pins ``VDD`` and ``VSS``. There are 76 ``VDD`` straps (y = 35.36 to 2,075.36 um) and 76 ``VSS`` straps (y = 21.76 to 2,061.76 um), so 152 feed points for each net (run r25). The grid has no connection on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 r
    * - static drop, ``VSS``
      - 0.230% (4.14 mV), estimate
 
-The drop is the block's own, with ideal sources at the 306 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
+The drop is the block's own, with ideal sources at the 304 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
 
 Scan
 ----

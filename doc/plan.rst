@@ -326,12 +326,12 @@ The floorplan is derived from the data flow. The eight macros (683.1 um by 416.5
      - routing to the port 1 tie connections
    * - bus channel across the top of both columns, at least 130 um
      - ``sym_in_*`` pins on the west edge and ``sym_out_*`` on the east edge, one met3 track apart within the channel's height; stage 1 at the inner end of the west channel and stage 2 at the inner end of the east channel
-   * - centre, about 1,510 um wide
+   * - centre, about 1,505 um wide
      - south band: ``fe_rx``, FIFO, ``interp``, ``capture``, ``jd_reader``; middle: the lane array; north band: ``cfg``, ``profile``, ``tf_unit``
 
 Every macro pin (``addr0``, ``din0``, ``dout0``, ``wmask0`` and the controls, on met4) lies on the macro edge that faces its channel. The global router works on tiles of 6.9 um and takes every track of a tile that a macro touches, giving back one track for each macro pin in it. A tile that holds a macro edge and rows is therefore closed to every net but the pins' own (DR-21). Each pin edge, and each column's inner edge, stands 0.3 um inside a tile boundary, so that the tile beyond it is whole, and no row is left in a tile that a macro touches.
 
-A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least 20 um and at least 130 um of bus channel, with up to a tile of alignment at each macro: about 2,066 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist of the frozen RTL is 2,784,854 um2, which gives these sizes (run r09):
+A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least 20 um and at least 130 um of bus channel, with up to a tile of alignment at each macro: about 2,066 um, so the core must be at least that tall. The core is sized so that the instance area of the scan netlist (standard cells and macros, without taps) is 46% of it, at 1.4:1 with the long side east-west. At 32 lanes the scan netlist is 2,775,478 um2, which gives these sizes (run r25):
 
 .. list-table::
    :header-rows: 1
@@ -340,20 +340,20 @@ A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least
      - Size
      - Margin
    * - core
-     - 2,913.18 x 2,080.80 um
+     - 2,905.36 x 2,075.36 um, from (11.50, 8.16) um
      - 
    * - die
-     - 2,936.18 x 2,097.12 um (1.4001:1), 6,157,520 um2
+     - 2,928.36 x 2,091.68 um (1.4000:1), 6,125,192 um2
      - 
    * - starting utilization
-     - 45.94%
+     - 46.03%
      - 
    * - macro bottoms (both columns)
      - y = 24.76, 552.30, 990.76 and 1,518.30 um
      - pin edges at 441.30, 552.30, 1,407.30 and 1,518.30 um
    * - column x
-     - 27.30 um (west), 2,222.10 um (east)
-     - inner edges at 710.40 and 2,222.10 um
+     - 27.30 um (west), 2,215.20 um (east)
+     - inner edges at 710.40 and 2,215.20 um
    * - shared channels
      - 110.4 um of rows
      - 
@@ -361,10 +361,10 @@ A column is 4 x 416.54 um of macros, two channels of 110.4 um, a gap of at least
      - 21.92 um
      - 
    * - bus channel
-     - 150.1 um of rows
-     - 62 um beyond the 88 um of bus pins
+     - 144.6 um of rows
+     - 57 um beyond the 88 um of bus pins
    * - centre between the columns
-     - 1,511 um
+     - 1,505 um
      - 
 
 The standard cells cover about 14% of the rows. Global placement aims at twice that density (0.28 in run r06), with one site of padding on each side of every cell and routability-driven inflation, so that each unit spreads over about half of its region in the data-flow order above instead of packing into clumps.
