@@ -168,7 +168,7 @@ def check_unaligned_commit(wrong):
     block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5), (9, 1 << 31)], 0)
     start = block.last_window_time
     block.now = start + 160
-    block.reset_fe()
+    block.reset_fe(block.now + 96)
     block.now = start + (MEASUREMENT_BOUND + 16 if wrong else 200)
     for data, last in write_cfg_words(9, 4096) + [(make_header(PATTERN_IN, COMMIT, 0, 0), 1)]:
         block.packet_word(data, last)

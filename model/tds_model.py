@@ -35,12 +35,27 @@ MEASUREMENT_MIN = 2000
 STREAM_START_MIN = 600
 STREAM_START_BOUND = 4000
 
-# loop update timing of the RTL at 32 lanes, in core cycles after the window word. It holds only while each of
-# the STALL_CHIPS chips after the window is captured, because each capture write stalls a serving pass by a cycle.
+# loop update timing of the RTL at 32 lanes, in core cycles after the window word. It holds while every chip up to
+# the update is captured, because each capture write stalls a serving pass by a cycle. With no chip captured after
+# the window the update comes UNCAPTURED_CYCLES earlier, and the model refuses anything in between.
 LOOP_SEARCH_CYCLES = 2230
 SINGLE_READ_CYCLES = 5
 LOOP_ROTATION_CYCLES = 2233
-STALL_CHIPS = 36
+UNCAPTURED_CYCLES = 32
+
+# exact cycles of the RTL, counted from the clk_core cycle in which clk_fe takes a front-end word. A chip c is numbered
+# in cycles c + 1 to c + 1 + r (r reduction steps), decided for writing in c + 2 + r and written, and applied at
+# APPLY_CHIP, in c + 3 + r, where c is its chip_valid cycle.
+CHIP_CYCLES = 14
+STEP_CHIP_CYCLES = 2
+WRITE_CYCLES = 3
+CELLS_CYCLES = 6
+PACKET_CYCLES = 3
+ACTION_CYCLES = 2
+RESET_FE_CYCLES = 4
+CLEAR_CYCLES = 2
+RELEASE_MARGIN = 8
+COMPLETE_CYCLES = 7
 
 
 class ModelError(Exception):
@@ -205,14 +220,31 @@ def first_path(profile_by_position, rel_thresh, abs_min, ref_tap, early_margin):
     return True, offset, centre, noise
 
 
-def loop_latency(scan_index, climbs, shift):
-    """Cycles from the window word to the loop update; shift is None when the rotation is not computed."""
+def search_latency(scan_index, climbs):
     # the left neighbour is read again only when neither the scan nor a climb has read it
     single_reads = climbs + int(scan_index == 0 and climbs == 0)
-    search = LOOP_SEARCH_CYCLES + scan_index + SINGLE_READ_CYCLES * single_reads
+    return LOOP_SEARCH_CYCLES + scan_index + SINGLE_READ_CYCLES * single_reads
+
+
+def loop_latency(scan_index, climbs, shift):
+    """Cycles from the window word to the loop update; shift is None when the rotation is not computed."""
+    search = search_latency(scan_index, climbs)
     if shift is None:
         return search
     return max(search, LOOP_ROTATION_CYCLES + shift)
+
+
+def reduction_steps(total, period):
+    """Cycles that capture takes to bring the sum of counter, offset and one below twice PERIOD."""
+    steps = 0
+    while total >= 2 * period:
+        step = 2 * period
+        for k in range(2, 9):
+            if total >= period << k:
+                step = period << k
+        total -= step
+        steps += 1
+    return steps
 
 
 def timing_step(offset, gain):
@@ -290,7 +322,13 @@ class TdsSync:
         self.profiles = [np.zeros((2, 128), dtype=np.int64) for _ in range(4)]
         self.sample_memory = [[None] * 256, [None] * 256]
         self.now_late = 0
+        self.gaps = []
+        self.word_exact = None
         self.reset_core(initial=True)
+
+    def word_cycle(self, word):
+        """Cycle in which clk_fe takes front-end word n, counting the gaps before it."""
+        return CYCLES_PER_WORD * word + sum(cycles for start, cycles in self.gaps if start <= word)
 
     # resets
 
@@ -334,13 +372,12 @@ class TdsSync:
         self.stream = None
         self.last_window_time = None
         self.last_cells = False
-        self.last_step = False
-        self.stall_chips = 0
+        self.last_measured = None
+        self.update = None
+        self.span = None
         self.clear_front_end()
 
     def clear_front_end(self):
-        if self.stall_chips:
-            raise ModelError("front-end reset while the capture still sets the loop update's timing")
         self.interpolator = Interpolator()
         self.origin = None
         self.chip_count = 0
@@ -351,20 +388,54 @@ class TdsSync:
         self.region_bit = 0
         self.window_done = False
         self.region_written = set()
+        self.last_chip = None
+        self.align_held = None
 
-    def reset_fe(self):
-        self.settle(self.now, self.now + 4)
-        running = self.measurement_state(self.now, self.now + 4)
-        if running != "idle" and self.last_step:
-            raise ModelError("front-end reset while a measurement that sets a timing step may run")
+    def reset_fe(self, release, exact=False):
+        """Front-end reset falling in cycle now and rising in cycle release."""
+        fall = self.now
+        clear = fall + CLEAR_CYCLES
+        self.settle(fall, fall + 4)
+        self.advance(fall)
+        running = self.measurement_state(fall, fall + 4)
+        if exact:
+            self.clear_meets_chips(clear)
+
+        # a loop update in flight loses its step while the clear holds, and its taps either way
+        update = self.update
+        if update is not None:
+            step_cycle = self.update_cycle() + 1
+            if step_cycle <= release:
+                update["dropped"] = True
+            elif step_cycle < release + RELEASE_MARGIN:
+                raise ModelError("timing step may meet the end of a front-end reset")
+            if update["cells_delay"] >= clear:
+                update["eligible"] = None
+
         if self.region_open and not self.window_done:
             self.abandon()
         self.step_pending = False
         self.pending_step = 0
-        self.previous_taps = None
+        self.clear_taps()
         self.clear_front_end()
         if self.commit_pending:
             self.commit_unaligned(running)
+
+    def clear_meets_chips(self, clear):
+        """The front-end reset clears the core side at the end of cycle clear; every chip before must be written."""
+        chip = self.last_chip
+        if chip is not None and (chip["valid"] + WRITE_CYCLES - 1 + chip["steps"] > clear - 1
+                                 or (chip["step"] and chip["apply"] >= clear)):
+            raise ModelError("front-end reset meets a chip that is still being written")
+        following = self.next_take_word()
+        if following is not None and self.word_cycle(following) + CHIP_CYCLES <= clear:
+            raise ModelError("front-end reset meets a chip being emitted")
+
+    def clear_taps(self):
+        """The serving-cell taps are dropped, and so is the list of a loop update in flight."""
+        self.previous_taps = None
+        if self.update is not None:
+            self.update["spoiled"] = True
 
     def measurement_state(self, early, late):
         """'running' if the last measurement runs from early to late, 'idle' if it has ended, None if either."""
@@ -398,12 +469,14 @@ class TdsSync:
 
     def abandon(self):
         self.abandon_count = min(255, self.abandon_count + 1)
-        self.previous_taps = None
+        self.clear_taps()
         self.notes.append(("abandon", self.now))
 
     def cut_streams(self):
         self.resolve_masks()
         reset_time = self.now
+        self.update = None
+        self.span = None
         if self.stream is not None:
             self.finish_stream(self.stream, reset_time, cut_by_reset=True)
             self.stream = None
@@ -423,32 +496,47 @@ class TdsSync:
         if self.origin is None:
             self.origin = global_index
         self.interpolator.push(word)
+        taken = True
         while self.interpolator.ready():
             take_word = self.origin + self.interpolator.next_take()
             phase0, phase1 = self.interpolator.emit()
-            self.chip(phase0, phase1, take_word)
+            self.chip(phase0, phase1, take_word, taken)
+            taken = False
 
     def next_take_word(self):
         if self.origin is None:
             return None
         return self.origin + self.interpolator.next_take()
 
-    def chip(self, phase0, phase1, take_word):
-        early = take_word * CYCLES_PER_WORD
+    def chip(self, phase0, phase1, take_word, taken=True):
+        early = self.word_cycle(take_word)
         late = early + EMIT_BOUND
+        # a chip that a negative step leaves ready is emitted right after the apply, without a new word
+        valid = early + CHIP_CYCLES if taken else self.last_chip["apply"] + STEP_CHIP_CYCLES
         self.settle(early, late)
         self.events["chip"].append((early, late))
         self.streams["jd_smp"].append(Item(pack_sample(phase0), early, late))
         self.streams["jd_smp"].append(Item((1 << 32) | pack_sample(phase1), early, late))
 
+        # an ALIGN met while this chip was counted applies to the chip after it
+        met = self.align_held is not None
         period = self.active[REGISTER["PERIOD"]]
+        total = self.align_offset % period if self.align_offset is not None else 0
         count = 0 if self.first_chip else (self.chip_count + 1) % period
+        if not self.first_chip:
+            total += self.chip_count + 1
         self.first_chip = False
         if self.align_offset is not None:
             count = (count + self.align_offset) % period
             self.align_offset = None
+        if met:
+            self.align_offset = self.align_held
+            self.align_held = None
         self.chip_count = count
         self.chip_numbers.append((take_word, count))
+        steps = reduction_steps(total, period)
+        apply_cycle = valid + WRITE_CYCLES + steps
+        self.advance(apply_cycle - 1)
 
         step = 0
         if count == self.active[REGISTER["APPLY_CHIP"]]:
@@ -460,14 +548,15 @@ class TdsSync:
                 self.step_pending = False
         self.interpolator.advance(step)
 
-        stalling = self.stall_chips > 0
-        written = self.capture(count, (phase0, phase1), take_word, early)
-        if stalling:
-            if step != 0 or not written:
-                raise ModelError("a chip that sets the loop update's timing is stepped or not captured")
-            self.stall_chips -= 1
+        record = dict(valid=valid, steps=steps, apply=apply_cycle, step=step, written=False, opened=False,
+                      windows=len(self.window_words), memory=None,
+                      state=(self.region_open, self.region_bit, self.window_done, set(self.region_written)))
+        self.follow_span(record)
+        self.last_chip = record
+        if not met:
+            record["written"] = self.capture(count, (phase0, phase1), take_word, early, record)
 
-    def capture(self, count, chip, take_word, early):
+    def capture(self, count, chip, take_word, early, record):
         period = self.active[REGISTER["PERIOD"]]
         region_start = self.active[REGISTER["REGION_START"]]
         window_offset = self.active[REGISTER["WINDOW_OFFSET"]]
@@ -480,31 +569,116 @@ class TdsSync:
             self.region_bit ^= 1
             self.window_done = False
             self.region_written = set()
+            record["opened"] = True
         elif self.region_open and address >= 256:
             self.region_open = False
         if not self.region_open:
             return False
+        record["memory"] = (self.region_bit, address, self.sample_memory[self.region_bit][address])
         self.sample_memory[self.region_bit][address] = chip
         self.region_written.add(address)
-        if address == window_offset + 127 and not self.window_done:
+        # a commit that raises WINDOW_OFFSET alone can complete a second window in the region
+        if address == window_offset + 127:
             self.window_done = True
             self.window_complete(window_offset, take_word, early)
         return True
+
+    def uncapture(self):
+        """Takes back the last chip's write, for a close that met the chip while it was being numbered."""
+        record = self.last_chip
+        if len(self.window_words) != record["windows"]:
+            raise ModelError("close meets a chip that completes a window")
+        self.region_open, self.region_bit, self.window_done, self.region_written = record["state"]
+        if record["memory"] is not None:
+            bit, address, value = record["memory"]
+            self.sample_memory[bit][address] = value
+        record["written"] = False
+        record["opened"] = False
+
+    # loop update timing
+
+    def follow_span(self, record):
+        """Notes a chip of the span between a window and its loop update, whose writes set the update's timing."""
+        span = self.span
+        if span is None:
+            return
+        if record["valid"] > span["end"]:
+            self.check_span()
+            self.span = None
+            return
+        previous = span["chips"][-1] if span["chips"] else None
+        if previous is not None and previous["step"]:
+            raise ModelError("timing step applied between a window and its loop update")
+        span["chips"].append(record)
+
+    def span_captured(self, span):
+        """True when every chip of the span so far was captured, False when none was."""
+        written = {chip["written"] for chip in span["chips"]}
+        if len(written) > 1:
+            raise ModelError("only some chips between a window and its loop update are captured")
+        return written != {False} and bool(written)
+
+    def check_span(self):
+        span = self.span
+        captured = self.span_captured(span)
+        if span["captured"] is not None and captured != span["captured"]:
+            raise ModelError("chip captured after a loop update that assumed none")
+        if not captured:
+            # none of the chips up to the earlier update may be captured either
+            end = span["start"] + span["latency"] - UNCAPTURED_CYCLES - CHIP_CYCLES
+            if any(chip["written"] for chip in span["chips"] if chip["valid"] <= end):
+                raise ModelError("only some chips between a window and its loop update are captured")
+
+    def update_cycle(self):
+        """Cycle in which tf_unit forms the loop update in flight."""
+        update = self.update
+        return update["valid"] + self.update_latency(update) - CHIP_CYCLES - 1
+
+    def update_latency(self, update):
+        shift = update["shift"] if update["eligible"] is not None else None
+        latency = loop_latency(update["scan_index"], update["climbs"], shift)
+        if self.span is not None and self.span["update"] is update and not self.span_captured(self.span):
+            latency -= UNCAPTURED_CYCLES
+        return latency
+
+    def complete_cycle(self, update):
+        """Cycle of meas_complete for a measurement whose last enabled cell is cell 0."""
+        latency = search_latency(update["scan_index"], update["climbs"])
+        if not self.span_captured(self.span):
+            latency -= UNCAPTURED_CYCLES
+        return update["valid"] + latency - CHIP_CYCLES - COMPLETE_CYCLES
+
+    def advance(self, cycle):
+        """Takes the loop update in flight once the cycle in which tf_unit forms it has passed."""
+        if self.update is not None and self.update_cycle() <= cycle:
+            self.finalize()
 
     # measurement
 
     def window_complete(self, window_offset, take_word, time):
         self.events["window"].append((time, time + EMIT_BOUND))
         self.window_words.append(take_word)
+        chip = self.last_chip
+        start = chip["valid"] + WRITE_CYCLES + chip["steps"]
         if self.last_window_time is not None and time < self.last_window_time + MEASUREMENT_BOUND:
-            if time < self.last_window_time + MEASUREMENT_MIN:
+            complete = self.last_complete_cycle()
+            if complete is not None:
+                overrun = start <= complete
+            elif time < self.last_window_time + MEASUREMENT_MIN:
+                overrun = True
+            else:
+                raise ModelError("window completes while the previous measurement may still run")
+            if overrun:
                 self.overrun_count = min(255, self.overrun_count + 1)
-                self.previous_taps = None
+                self.clear_taps()
                 return
-            raise ModelError("window completes while the previous measurement may still run")
         missing = [a for a in range(window_offset, window_offset + 128) if a not in self.region_written]
         if missing:
             raise ModelError("window holds samples of an earlier region")
+
+        # a measurement that begins before the loop update of the one before starts its own loop after that update
+        if self.update is not None:
+            self.finalize()
         self.last_window_time = time
         self.events["busy"].append((time, time + MEASUREMENT_BOUND))
 
@@ -516,9 +690,18 @@ class TdsSync:
             self.stream = None
 
         window = [self.sample_memory[self.region_bit][window_offset + i] for i in range(128)]
-        self.measure(window, take_word, time)
+        self.measure(window, take_word, time, start)
 
-    def measure(self, window, take_word, time):
+    def last_complete_cycle(self):
+        """meas_complete of the last measurement when its end is exact, that is when cell 0 is its only cell."""
+        update = self.last_measured
+        if update is None:
+            return None
+        if "complete" not in update:
+            return self.complete_cycle(update)
+        return update["complete"]
+
+    def measure(self, window, take_word, time, start):
         regs = self.active
         enabled = [bool(regs[REGISTER["CELL0"] + c] & 0x80) for c in range(4)]
         samples = np.array([[chip[p] for p in range(2)] for chip in window], dtype=np.int64)
@@ -558,62 +741,92 @@ class TdsSync:
                     [int(v) for v in by_position], regs[REGISTER["REL_THRESH"]], regs[REGISTER["ABS_MIN"]],
                     regs[REGISTER["REF_TAP"]], regs[REGISTER["EARLY_MARGIN"]])
 
-        ft_valid = False
-        xo_valid = False
-        shift = None
-        self.rotation_valid = False
-        self.rotation = 0
-        self.path_valid_flag = False
-        if enabled[0]:
-            est_i, est_q = new_estimates[0]
-            status = self.cell_status[0]
-            if self.previous_taps is not None and status["path_valid"]:
-                real = 0
-                imag = 0
-                for position, old_i, old_q in self.previous_taps:
-                    phase, tap = position
-                    for antenna in range(2):
-                        new_i = int(est_i[antenna, phase, tap])
-                        new_q = int(est_q[antenna, phase, tap])
-                        real += new_i * old_i[antenna] + new_q * old_q[antenna]
-                        imag += new_q * old_i[antenna] - new_i * old_q[antenna]
-                if saturate(real, 36) != real or saturate(imag, 36) != imag:
-                    raise ModelError("rotation sum leaves 36 bits")
-                if real != 0 or imag != 0:
-                    self.rotation = cordic_angle(real, imag)
-                    self.rotation_valid = True
-                    shift = cordic_shift(real, imag)
-            self.previous_taps = taps_list if status["path_valid"] else None
-
-            self.path_valid_flag = status["path_valid"]
-            self.last_step = status["path_valid"]
-            if status["path_valid"]:
-                step = timing_step(status["offset"], regs[REGISTER["TIMING_GAIN"]])
-                self.pending_step = step
-                self.step_pending = True
-                self.ft_word = (self.applied_timing + step) & 0xFFFF
-                ft_valid = True
-            if self.rotation_valid:
-                self.integral, word = crystal_loop(self.integral, self.rotation,
-                                                   regs[REGISTER["XO_KP"]], regs[REGISTER["XO_KI"]])
-                self.xo_word = word & 0xFFFF
-                xo_valid = True
-        else:
-            self.previous_taps = None
-            self.last_step = False
-
         self.measurement_count = (self.measurement_count + 1) & 0xFFFF
-        if ft_valid or xo_valid:
-            # the search of cell 0 would wait for cell 2's readout on the same profile SRAM
-            if not enabled[1] and enabled[2]:
-                raise ModelError("loop update timing with cell 2 measured right after cell 0")
-            latency = loop_latency(scan_index, climbs, shift)
-            value = ((take_word << 48) | (latency << 34) | (int(xo_valid) << 33) | (int(ft_valid) << 32)
-                     | (self.ft_word << 16) | self.xo_word)
-            self.streams["loops"].append(Item(value, time, time + MEASUREMENT_BOUND))
-            self.stall_chips = STALL_CHIPS
+        self.last_measured = None
         if enabled[0]:
             self.stream = JdStream(list(self.estimates[0]), time)
+        if not enabled[0] or not self.cell_status[0]["path_valid"]:
+            self.previous_taps = None
+            self.rotation_valid = False
+            self.rotation = 0
+            self.path_valid_flag = False
+            return
+
+        # the search of cell 0 would wait for cell 2's readout on the same profile SRAM
+        if not enabled[1] and enabled[2]:
+            raise ModelError("loop update timing with cell 2 measured right after cell 0")
+
+        # rotation sum against the list kept at this measurement's start
+        est_i, est_q = new_estimates[0]
+        real = 0
+        imag = 0
+        for position, old_i, old_q in self.previous_taps or []:
+            phase, tap = position
+            for antenna in range(2):
+                new_i = int(est_i[antenna, phase, tap])
+                new_q = int(est_q[antenna, phase, tap])
+                real += new_i * old_i[antenna] + new_q * old_q[antenna]
+                imag += new_q * old_i[antenna] - new_i * old_q[antenna]
+        if saturate(real, 36) != real or saturate(imag, 36) != imag:
+            raise ModelError("rotation sum leaves 36 bits")
+
+        # the loop update is taken when its cycle has passed, after the events that meet it
+        chip = self.last_chip
+        item = Item(None, time, time + MEASUREMENT_BOUND)
+        self.streams["loops"].append(item)
+        update = dict(valid=chip["valid"], take_word=take_word, cells_delay=start + CELLS_CYCLES - WRITE_CYCLES,
+                      eligible=self.previous_taps, sum=(real, imag), taps=taps_list, scan_index=scan_index,
+                      climbs=climbs, step=timing_step(self.cell_status[0]["offset"], regs[REGISTER["TIMING_GAIN"]]),
+                      gains=(regs[REGISTER["XO_KP"]], regs[REGISTER["XO_KI"]]), spoiled=False, dropped=False,
+                      item=item)
+        update["shift"] = cordic_shift(real, imag) if real or imag else None
+        if update["shift"] is None:
+            update["eligible"] = None
+
+        # chips from here to the update set its timing
+        if self.span is not None:
+            following = (chip["apply"] + STEP_CHIP_CYCLES if chip["step"] < 0
+                         else self.word_cycle(self.next_take_word()) + CHIP_CYCLES)
+            if self.span["end"] >= following:
+                raise ModelError("window completes before the chips of the last loop update's timing")
+            self.check_span()
+        latency = self.update_latency(update)
+        self.span = dict(update=update, start=chip["valid"], end=chip["valid"] + latency - CHIP_CYCLES,
+                         latency=latency, chips=[], captured=None)
+        self.update = update
+        if self.last_cells and not any(enabled[1:]):
+            self.last_measured = update
+
+    def finalize(self):
+        """The loop update in flight: rotation, crystal and timing loops, the kept taps and the loops item."""
+        update = self.update
+        latency = self.update_latency(update)
+        span = self.span
+        if span is not None and span["update"] is update:
+            span["captured"] = self.span_captured(span)
+            update["complete"] = self.complete_cycle(update)
+        self.update = None
+
+        real, imag = update["sum"]
+        self.rotation_valid = update["eligible"] is not None
+        self.rotation = cordic_angle(real, imag) if self.rotation_valid else 0
+        self.previous_taps = None if update["spoiled"] else update["taps"]
+        self.path_valid_flag = True
+
+        # ft_word takes the timing after an apply in the same cycle
+        step = update["step"]
+        self.ft_word = (self.applied_timing + step) & 0xFFFF
+        if not update["dropped"]:
+            self.pending_step = step
+            self.step_pending = True
+        if self.rotation_valid:
+            kp, ki = update["gains"]
+            self.integral, word = crystal_loop(self.integral, self.rotation, kp, ki)
+            self.xo_word = word & 0xFFFF
+
+        pulse = update["valid"] + latency - CHIP_CYCLES - self.word_cycle(update["take_word"])
+        update["item"].value = ((update["take_word"] << 48) | (pulse << 34) | (int(self.rotation_valid) << 33)
+                                | (1 << 32) | (self.ft_word << 16) | self.xo_word)
 
     def strongest_taps(self, power, est_i, est_q):
         entries = [(0, (0, 0), (0, 0), (0, 0))] * 4
@@ -689,6 +902,9 @@ class TdsSync:
         self.jd_ready.set(mode, early, late)
 
     def finish(self, end):
+        self.advance(end)
+        if self.update is not None:
+            raise ModelError("loop update after the end of the run")
         self.resolve_masks()
         if self.stream is not None:
             self.finish_stream(self.stream, end, final=True)
@@ -701,12 +917,18 @@ class TdsSync:
     # configuration
 
     def apply_commit(self):
+        # a commit that moves the region closes the open one, whose measurement already has its window
+        if (self.shadow[REGISTER["PERIOD"]] != self.active[REGISTER["PERIOD"]]
+                or self.shadow[REGISTER["REGION_START"]] != self.active[REGISTER["REGION_START"]]):
+            if self.region_open and not self.window_done:
+                raise ModelError("commit moves a region whose window is not complete")
+            self.region_open = False
         for cell in range(4):
             index = REGISTER["CELL0"] + cell
             if self.shadow[index] != self.active[index] or self.code_written[cell]:
                 self.profile_valid[cell] = False
                 if cell == 0:
-                    self.previous_taps = None
+                    self.clear_taps()
         self.active = list(self.shadow)
         self.active_codes = list(self.shadow_codes)
         self.code_written = [False] * 4
@@ -722,11 +944,17 @@ class TdsSync:
         if any(early <= end for _, end in self.status_reads):
             raise ModelError("packet changes the status while a status response is read")
 
-    def packet_word(self, data, last, label=""):
+    def no_region(self):
+        return self.active[REGISTER["REGION_START"]] >= self.active[REGISTER["PERIOD"]]
+
+    def packet_word(self, data, last, label="", exact=None):
+        """One word on pkt_in; exact is the cycle in which it is taken, when that is certain."""
         early, late = self.input_free
         early = max(early, self.now)
         late = max(late, self.now_late, self.now)
         self.word_time = (early, late)
+        self.word_exact = exact
+        self.advance(early - 1)
         self.input_free = (early + 1, late + 2)
         self.sensitive.append(("window", early, late, label))
         self.settle(early, late)
@@ -812,7 +1040,8 @@ class TdsSync:
             self.shadow_codes[cell] = (self.shadow_codes[cell] & ~mask) | (payload << (32 * word))
             self.code_written[cell] = True
         elif kind == COMMIT:
-            if self.align_lost:
+            # a commit applies at once while no region can open, since no measurement start could apply it
+            if self.align_lost or self.no_region():
                 running = self.measurement_state(early, late)
                 if running == "idle":
                     self.sensitive.append(("chip", early, late, label))
@@ -826,15 +1055,24 @@ class TdsSync:
             if not -period < offset < period:
                 self.packet_error()
                 return
-            self.sensitive.append(("chip", early, late, label))
-            self.commit_due = None
-            if self.align_offset is None:
+            if not self.no_region():
+                self.commit_due = None
+            if self.word_exact is None:
+                self.sensitive.append(("chip", early, late, label))
+                meets = None
+            else:
+                meets = self.align_meets(self.word_exact + ACTION_CYCLES)
+            if meets == "next":
+                self.align_held = offset
+            elif self.align_offset is None:
                 self.align_offset = offset
             else:
                 self.align_offset += offset
             self.align_lost = False
+            if meets == "counting":
+                self.uncapture()
             if self.region_open:
-                if not self.window_done:
+                if not self.window_done and meets != "opening":
                     self.abandon()
                 self.region_open = False
         elif kind == STATUS_REQ:
@@ -848,6 +1086,27 @@ class TdsSync:
             count = self.measurement_count
             words = list(self.estimates[argument]) + [(count << 16) | count]
             self.respond(EST_READ, argument, words, early, late, label)
+
+    def align_meets(self, cycle):
+        """Stage of the chip that an ALIGN acting in this cycle meets: counting, next, opening or None."""
+        chip = self.last_chip
+        if chip is not None:
+            numbered = chip["valid"] + 1 + chip["steps"]
+            if chip["valid"] <= cycle <= numbered:
+                return "counting"
+            if cycle == numbered + 1:
+                # a chip in its write stage is written, and one that opens the region leaves it closed
+                return "opening" if chip["opened"] else None
+        following = self.next_take_word()
+        if following is not None:
+            valid = self.word_cycle(following) + CHIP_CYCLES
+            if valid <= cycle <= valid + 1:
+                if self.align_held is not None or self.align_offset is not None:
+                    raise ModelError("ALIGN meets a chip that another ALIGN numbers")
+                return "next"
+            if cycle > valid + 1:
+                raise ModelError("ALIGN acts after a chip that the model has not counted")
+        return None
 
     def status_words(self):
         words = [0] * STATUS_LENGTH
