@@ -9,9 +9,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tds_model import (  # noqa: E402
-    ABORT_WORD, ALIGN, COMMIT, MEASUREMENT_BOUND, PATTERN_IN, STATUS_REQ, WRITE_CFG, WRITE_CODE, JdStream, TdsSync,
-    cordic_angle, correlate, crystal_loop, first_path, half_sample, loop_latency, make_header, midamble_conjugate,
-    parity, timing_step)
+    ABORT_WORD, ACTION_CYCLES, ALIGN, CHIP_CYCLES, COMMIT, MEASUREMENT_BOUND, PATTERN_IN, STATUS_REQ, WRITE_CFG,
+    WRITE_CODE, JdStream, TdsSync, cordic_angle, correlate, crystal_loop, first_path, half_sample, loop_latency,
+    make_header, midamble_conjugate, parity, timing_step)
 
 CODE = int.from_bytes(np.random.RandomState(7).bytes(16), "little")
 
@@ -123,15 +123,24 @@ def write_cfg_words(index, value):
     return [(make_header(PATTERN_IN, WRITE_CFG, 1, index), 0), (value, 1)]
 
 
-def noiseless_block(settings, delay):
-    """A block configured with settings and cell 0's code, fed one noiseless path until its first window completes."""
+def commit_words():
+    return [(make_header(PATTERN_IN, COMMIT, 0, 0), 1)]
+
+
+def noiseless_block(settings, delay, pending=()):
+    """A block configured with settings and cell 0's code, fed one noiseless path until its first window completes.
+    The pending writes and their commit follow the ALIGN."""
     block = TdsSync()
     words = []
     for index, value in settings:
         words += write_cfg_words(index, value)
     for word in range(4):
         words += [(make_header(PATTERN_IN, WRITE_CODE, 1, word), 0), ((CODE >> (32 * word)) & 0xFFFFFFFF, 1)]
-    words += [(make_header(PATTERN_IN, COMMIT, 0, 0), 1), (make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]
+    words += commit_words() + [(make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]
+    for index, value in pending:
+        words += write_cfg_words(index, value)
+    if pending:
+        words += commit_words()
     for data, last in words:
         block.packet_word(data, last)
 
@@ -148,6 +157,14 @@ def noiseless_block(settings, delay):
         if block.window_words:
             break
     return block
+
+
+def feed_zeros(block, count):
+    """Zero words after the last chip's word."""
+    first = block.chip_numbers[-1][0] + 1
+    for n in range(first, first + count):
+        block.fe_word(n, 0)
+        block.now = block.word_cycle(n)
 
 
 def check_block(wrong):
@@ -256,6 +273,61 @@ def check_loop_latency(wrong):
             and loop_latency(0, 0, None) == 2235 and loop_latency(10, 0, 9) == 2242)
 
 
+def check_commit_no_region(wrong):
+    # REGION_START 300 at or above PERIOD 256 opens no region, so a commit while aligned applies at once
+    block = TdsSync()
+    packets = write_cfg_words(0, 256) + write_cfg_words(1, 200 if wrong else 300) + commit_words()
+    packets += [(make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]
+    for data, last in packets:
+        block.packet_word(data, last)
+    block.now += 64
+    for data, last in write_cfg_words(1, 0) + commit_words():
+        block.packet_word(data, last)
+    return not block.align_lost and not block.commit_pending and block.active[1] == 0
+
+
+def check_moved_region(wrong):
+    # a commit applied at the window that moves REGION_START closes the open region; WINDOW_OFFSET alone leaves it
+    pending = [(2, 100)] if wrong else [(1, 60)]
+    block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)], 0, pending)
+    return block.measurement_count == 1 and not block.commit_pending and not block.region_open
+
+
+def check_apply_before_update(wrong):
+    # a pending step applied between the window and the loop update is in ft_word, and the new step stays pending
+    block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)], 0)
+    block.applied_timing = 0x1C
+    block.step_pending = True
+    block.pending_step = 7
+
+    # the last chip whose apply comes before the update, or the one after it
+    chips = (block.update_cycle() - block.last_chip["valid"] - 3) // 64 + (2 if wrong else 0)
+    block.active[3] = block.chip_count + chips
+    feed_zeros(block, 200)
+    return (block.update is None and block.applied_timing == 0x23 and block.ft_word == 0x23
+            and block.step_pending and block.pending_step == 0)
+
+
+def check_align_meets_chip(wrong):
+    # an ALIGN in the cycle in which the chip at REGION_START is counted leaves the region closed, with no abandon
+    block = TdsSync()
+    packets = write_cfg_words(0, 400) + write_cfg_words(1, 32) + commit_words()
+    for data, last in packets + [(make_header(PATTERN_IN, ALIGN, 1, 0), 0), (0, 1)]:
+        block.packet_word(data, last)
+    word = 0
+    while block.first_chip or block.chip_count != 31:
+        block.fe_word(word, 0)
+        word += 1
+    valid = block.word_cycle(block.next_take_word()) + CHIP_CYCLES - (1 if wrong else 0)
+    block.packet_word(make_header(PATTERN_IN, ALIGN, 1, 0), 0)
+    block.packet_word(0, 1, exact=valid - ACTION_CYCLES)
+    while block.chip_count != 33:
+        block.fe_word(word, 0)
+        word += 1
+    return [number for _, number in block.chip_numbers[-2:]] == [32, 33] and not block.region_open and \
+        block.abandon_count == 0
+
+
 CHECKS = [
     ("correlation of a single path", check_correlation),
     ("cordic angles within three lsb", check_cordic),
@@ -273,6 +345,10 @@ CHECKS = [
     ("write directly behind a commit applied at once refused", check_write_behind_commit),
     ("stream cut behind a full skid register", check_counted_ready),
     ("loop update cycles", check_loop_latency),
+    ("commit applied at once while no region can open", check_commit_no_region),
+    ("commit that moves the region closes it", check_moved_region),
+    ("step applied before the loop update is in ft_word", check_apply_before_update),
+    ("ALIGN as the region's first chip is counted", check_align_meets_chip),
 ]
 
 

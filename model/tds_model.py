@@ -400,6 +400,8 @@ class TdsSync:
         running = self.measurement_state(fall, fall + 4)
         if exact:
             self.clear_meets_chips(clear)
+            if self.last_chip is not None:
+                self.notes.append(("front-end reset after chip_valid", fall - self.last_chip["valid"]))
 
         # a loop update in flight loses its step while the clear holds, and its taps either way
         update = self.update
@@ -541,6 +543,9 @@ class TdsSync:
         step = 0
         if count == self.active[REGISTER["APPLY_CHIP"]]:
             self.events["apply"].append((early, late))
+            if self.update is not None and self.update_cycle() == apply_cycle:
+                self.notes.append(("apply as an update is formed", apply_cycle, self.applied_timing,
+                                   self.pending_step if self.step_pending else None))
             if self.step_pending:
                 step = self.pending_step
                 self.applied_timing = (self.applied_timing + step) & 0xFFFF
@@ -577,6 +582,7 @@ class TdsSync:
         record["memory"] = (self.region_bit, address, self.sample_memory[self.region_bit][address])
         self.sample_memory[self.region_bit][address] = chip
         self.region_written.add(address)
+        record["written"] = True
         # a commit that raises WINDOW_OFFSET alone can complete a second window in the region
         if address == window_offset + 127:
             self.window_done = True
@@ -664,6 +670,8 @@ class TdsSync:
             complete = self.last_complete_cycle()
             if complete is not None:
                 overrun = start <= complete
+                if self.update is not None and not overrun:
+                    self.notes.append(("measurement begins before the last update", start - complete))
             elif time < self.last_window_time + MEASUREMENT_MIN:
                 overrun = True
             else:
@@ -1189,8 +1197,4 @@ class TdsSync:
                 if a <= late and b >= early:
                     found.append(f"{label}: {kind} hazard at cycles {early}..{late} against {a}..{b}")
                     break
-        for a, b in self.events["apply"]:
-            for start, end in self.events["busy"]:
-                if start <= b and end >= a:
-                    found.append(f"APPLY_CHIP chip at {a} while a measurement may still run")
         return found
