@@ -881,6 +881,67 @@ def period_range():
     return Scenario(24, 2, 6600, script, transmitters=transmitters, PERIOD=65535, REGION_START=top_region)
 
 
+def commit_moves_region():
+    # The commit that the window at chip 127 applies moves the region to 500 and the window to 64. The open region
+    # closes there, so no window ends at address 191 (chip 191), and the next one ends at chip 179 of the next period.
+    # The same commit raises ABS_MIN, so that a measurement on that window would show as an estimate stream alone.
+    period = 512
+    moved_start = 500
+    moved_offset = 64
+
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["REF_TAP"]] - 17
+        starts = ([period * p + lead for p in range(3)]
+                  + [period * p + moved_start + moved_offset - period + lead for p in range(3, 5)])
+        serving = Transmitter(numbers[0], None, random_paths(rng, [16 + 3, 16 + 21], [0.7, 0.3]), starts=starts)
+        return [serving]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        yield run.after_window(0, AFTER + 40)
+        run.send(write_cfg(REGISTER["REGION_START"], moved_start) + write_cfg(REGISTER["WINDOW_OFFSET"], moved_offset)
+                 + write_cfg(REGISTER["ABS_MIN"], 1 << 31) + commit(), "commit that moves the region")
+        yield run.after_window(1, AFTER)
+        run.require(run.model.active[REGISTER["REGION_START"]] == moved_start, "commit applied at the window")
+        run.send(status_request(), "status after the region moved")
+        yield run.after_window(1, AFTER + 40)
+        run.send(write_cfg(REGISTER["ABS_MIN"], 200000) + commit(), "commit of the first-path threshold")
+        yield run.after_window(2, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.numbers_after_window(2, 1) == [moved_offset + moved_start + 127 - period],
+                    f"window ends at chip {run.numbers_after_window(2, 1)}")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path in the moved window")
+    return Scenario(27, 1, 7800, script, transmitters=transmitters, PERIOD=period, REGION_START=0, WINDOW_OFFSET=0,
+                    APPLY_CHIP=300)
+
+
+def commit_no_region():
+    # REGION_START 300 with PERIOD 256 opens no region, so no measurement start can apply the next commit. It applies
+    # at once, and the region it places opens at chip 0.
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["WINDOW_OFFSET"]] + values[REGISTER["REF_TAP"]] - 17
+        return [Transmitter(numbers[0], lead, random_paths(rng, [16 + 3, 16 + 21], [0.7, 0.3]))]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.at(run.word + 8)
+        run.send(status_request(), "status with no region")
+        yield run.at(run.word + 8)
+        run.send(write_cfg(REGISTER["REGION_START"], 0) + commit(), "commit while no region can open")
+        run.require(not run.model.commit_pending, "commit applied at once")
+        yield run.at(run.word + 8)
+        run.send(write_cfg(REGISTER["ABS_MIN"], 150000), "write after the commit")
+        yield run.at(run.word + 8)
+        run.send(status_request(), "status after the commit")
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.rejected_write_count == 0 and run.model.cell_status[0]["path_valid"],
+                    "write taken and serving path in the region")
+    return Scenario(28, 1, 2800, script, transmitters=transmitters, PERIOD=256, REGION_START=300, APPLY_CHIP=240)
+
+
 def case_unaligned_commit():
     return unaligned_commit().build("unaligned_commit")
 
@@ -924,7 +985,16 @@ def combined(name, scenarios):
 
 def case_commit_period():
     return combined("commit_period", [("unaligned_commit", unaligned_commit()), ("period_lower", period_lower()),
-                                      ("period_range", period_range())])
+                                      ("period_range", period_range()), ("commit_no_region", commit_no_region()),
+                                      ("commit_moves_region", commit_moves_region())])
+
+
+def case_commit_moves_region():
+    return commit_moves_region().build("commit_moves_region")
+
+
+def case_commit_no_region():
+    return commit_no_region().build("commit_no_region")
 
 
 def case_align_behind_commit():
@@ -959,6 +1029,8 @@ CASES = {
     "align_lower_commit": case_align_lower_commit,
     "commit_period": case_commit_period,
     "align_commit": case_align_commit,
+    "commit_moves_region": case_commit_moves_region,
+    "commit_no_region": case_commit_no_region,
 }
 
 
