@@ -881,6 +881,54 @@ def period_range():
     return Scenario(24, 2, 6600, script, transmitters=transmitters, PERIOD=65535, REGION_START=top_region)
 
 
+def align_meets_chip(counted):
+    # An ALIGN of +57 acts while chip 10, the first of the region, is being numbered: in the cycle in which it is
+    # counted (counted) or in the cycle after (split ALIGN, payload first in its word). The chip keeps its number and
+    # is not written, so the region does not open in that period. An ALIGN of -57 later puts the count back on the
+    # stimulus before the next region.
+    region_start = 10
+    offset = 57
+
+    def transmitters(rng, values, numbers):
+        lead = region_start + values[REGISTER["REF_TAP"]] - 17
+        return [Transmitter(numbers[0], lead, random_paths(rng, [16 + 3, 16 + 21], [0.7, 0.3]))]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        for index in range(2):
+            yield run.after_window(index, AFTER)
+            run.send(status_request(), "status")
+
+        # the chip numbered 10 is taken with the next word but three, two periods on
+        yield run.after_chip(region_start - 1, 4, floating=False)
+        run.require(run.model.next_take_word() == run.model.chip_numbers[-1][0] + 4, "chip 10 taken with this word")
+        measured = run.model.measurement_count
+        before = len(run.model.chip_numbers)
+        if counted:
+            settings_words = []
+            for index in range(REGISTER["REL_THRESH"], REGISTER["XO_KP"] + 1):
+                settings_words += write_cfg(index, settings["registers"][index])
+            run.send(settings_words + align(offset), "loop settings, then an ALIGN as chip 10 is counted", exact=True)
+        else:
+            run.send(align(offset)[:1], "ALIGN header")
+            yield run.at(run.word + 1, floating=False)
+            run.send(align(offset)[1:], "ALIGN payload as chip 10 is numbered", exact=True)
+        yield run.at(run.word + 8)
+        numbers = [number for _, number in run.model.chip_numbers[before:before + 2]]
+        run.require(numbers == [region_start, region_start + 1 + offset], f"chips numbered {numbers}")
+        run.require(not run.model.region_open and run.model.abandon_count == 0, "region never opened")
+        yield run.after_chip(100, 0)
+        run.send(align(-offset), "align back onto the stimulus")
+        yield run.at(run.word + 200)
+        run.send(status_request(), "status after the region that did not open")
+        run.require(run.model.measurement_count == measured, "no measurement on the met region")
+        yield run.after_window(3, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.cell_status[0]["path_valid"], "serving path after the ALIGN")
+    return Scenario(29 + int(counted), 1, 6400, script, transmitters=transmitters, PERIOD=300,
+                    REGION_START=region_start, WINDOW_OFFSET=0, APPLY_CHIP=280)
+
+
 def commit_moves_region():
     # The commit that the window at chip 127 applies moves the region to 500 and the window to 64. The open region
     # closes there, so no window ends at address 191 (chip 191), and the next one ends at chip 179 of the next period.
@@ -989,6 +1037,14 @@ def case_commit_period():
                                       ("commit_moves_region", commit_moves_region())])
 
 
+def case_align_meets_chip():
+    return align_meets_chip(False).build("align_meets_chip")
+
+
+def case_align_meets_count():
+    return align_meets_chip(True).build("align_meets_count")
+
+
 def case_commit_moves_region():
     return commit_moves_region().build("commit_moves_region")
 
@@ -1007,7 +1063,9 @@ def case_align_lower_commit():
 
 def case_align_commit():
     return combined("align_commit", [("align", alignment()), ("align_behind_commit", align_behind_commit()),
-                                     ("align_lower_commit", align_lower_commit())])
+                                     ("align_lower_commit", align_lower_commit()),
+                                     ("align_meets_chip", align_meets_chip(False)),
+                                     ("align_meets_count", align_meets_chip(True))])
 
 
 CASES = {
@@ -1029,6 +1087,8 @@ CASES = {
     "align_lower_commit": case_align_lower_commit,
     "commit_period": case_commit_period,
     "align_commit": case_align_commit,
+    "align_meets_chip": case_align_meets_chip,
+    "align_meets_count": case_align_meets_count,
     "commit_moves_region": case_commit_moves_region,
     "commit_no_region": case_commit_no_region,
 }
