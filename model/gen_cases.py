@@ -495,7 +495,7 @@ def case_freq():
     return build("freq", 12, 2, 8300, script, frequency=180.0)
 
 
-def case_rst_fe():
+def front_end_reset():
     def script(run, settings):
         yield from prologue(run, settings)
         yield run.after_window(0, AFTER)
@@ -512,7 +512,11 @@ def case_rst_fe():
         yield run.after_window(2, AFTER)
         run.send(status_request(), "status")
         run.require(run.model.cell_status[0]["path_valid"], "serving path after realignment")
-    return build("rst_fe", 13, 2, 6700, script)
+    return Scenario(13, 2, 6700, script)
+
+
+def case_rst_fe():
+    return combined("rst_fe", [("rst_fe", front_end_reset()), ("rst_fe_window", rst_fe_window())])
 
 
 def case_rst_core():
@@ -881,6 +885,37 @@ def period_range():
     return Scenario(24, 2, 6600, script, transmitters=transmitters, PERIOD=65535, REGION_START=top_region)
 
 
+def rst_fe_window():
+    # The early serving path and TIMING_GAIN 255 give a step of -7 at APPLY_CHIP 126, so chip 127, the window's last,
+    # follows chip 126 without a new word, 5 cycles later. Behind a gap of one clk_fe cycle the front-end reset then
+    # falls one cycle after chip 127's chip_valid and before its SRAM write. The write goes ahead with the chip as
+    # interpolated, and the measurement runs on it.
+    apply_chip = 126
+
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["REF_TAP"]] - 17 - 2
+        return [Transmitter(numbers[0], lead, random_paths(rng, [16, 16 + 11], [0.7, 0.3]))]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.step_pending and run.model.pending_step == -7, "step of -7 pending")
+
+        # the reset word follows the word that chips 126 and 127 share
+        yield run.after_chip(apply_chip + 1, 1, floating=False)
+        shared = [word for word, number in run.model.chip_numbers[-2:]]
+        run.require(shared[0] == shared[1] and run.model.window_words[-1] == shared[1], "chips 126 and 127 together")
+        run.gap(1)
+        run.reset("fe", 6, exact=True)
+        run.require(("front-end reset after chip_valid", 1) in run.model.notes, "reset one cycle after chip 127")
+        yield run.after_window(1, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.abandon_count == 0 and run.model.measurement_count == 2, "measurement ran")
+    return Scenario(31, 1, 3600, script, transmitters=transmitters, PERIOD=256, REGION_START=0, WINDOW_OFFSET=0,
+                    APPLY_CHIP=apply_chip, TIMING_GAIN=255)
+
+
 def align_meets_chip(counted):
     # An ALIGN of +57 acts while chip 10, the first of the region, is being numbered: in the cycle in which it is
     # counted (counted) or in the cycle after (split ALIGN, payload first in its word). The chip keeps its number and
@@ -1037,6 +1072,10 @@ def case_commit_period():
                                       ("commit_moves_region", commit_moves_region())])
 
 
+def case_rst_fe_window():
+    return rst_fe_window().build("rst_fe_window")
+
+
 def case_align_meets_chip():
     return align_meets_chip(False).build("align_meets_chip")
 
@@ -1087,6 +1126,7 @@ CASES = {
     "align_lower_commit": case_align_lower_commit,
     "commit_period": case_commit_period,
     "align_commit": case_align_commit,
+    "rst_fe_window": case_rst_fe_window,
     "align_meets_chip": case_align_meets_chip,
     "align_meets_count": case_align_meets_count,
     "commit_moves_region": case_commit_moves_region,
