@@ -663,7 +663,7 @@ def case_early():
     return build("early", 18, 2, 6700, script, transmitters=transmitters, REF_TAP=4, EARLY_MARGIN=12)
 
 
-def case_phase():
+def phase_steps():
     def transmitters(rng, values, numbers):
         return [Transmitter(numbers[0], anchor(values, 0), random_paths(rng, [16 + 14, 16 + 35], [0.8, 0.2]))]
 
@@ -675,7 +675,11 @@ def case_phase():
             if index == 2:
                 yield run.after_window(index, AFTER + 4)
                 run.send(write_cfg(REGISTER["REF_TAP"], 18) + commit(), "move the reference tap")
-    return build("phase", 19, 1, 8300, script, transmitters=transmitters, TIMING_GAIN=16)
+    return Scenario(19, 1, 8300, script, transmitters=transmitters, TIMING_GAIN=16)
+
+
+def case_phase():
+    return combined("phase", [("phase", phase_steps()), ("apply_meets_update", apply_meets_update())])
 
 
 def case_code_rewrite():
@@ -916,6 +920,27 @@ def rst_fe_window():
                     APPLY_CHIP=apply_chip, TIMING_GAIN=255)
 
 
+def apply_meets_update():
+    # A path 9 chips late gives steps of +7, and APPLY_CHIP 162 applies each step 35 chips after the window. While the
+    # search ends after that apply, every update leaves its step pending into the next period. The sixth search ends
+    # 2258 cycles after its window word, so the apply comes in the cycle in which tf_unit forms ft_word.
+    length = 7560
+
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["REF_TAP"]] - 17 + 9
+        return [Transmitter(numbers[0], lead, random_paths(rng, [16 + 3, 16 + 21], [0.8, 0.2]))]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.after_window(5, AFTER)
+        run.send(status_request(), "status")
+        met = [note[2:] for note in run.model.notes if note[0] == "apply as an update is formed"]
+        run.require(met == [(0x1C, 7)] and run.model.ft_word == 0x2A and run.model.pending_step == 7,
+                    f"apply as an update is formed with {met}")
+    return Scenario(40, 1, length, script, transmitters=transmitters, PERIOD=256, REGION_START=0, WINDOW_OFFSET=0,
+                    APPLY_CHIP=162, TIMING_GAIN=255)
+
+
 def align_meets_chip(counted):
     # An ALIGN of +57 acts while chip 10, the first of the region, is being numbered: in the cycle in which it is
     # counted (counted) or in the cycle after (split ALIGN, payload first in its word). The chip keeps its number and
@@ -1076,6 +1101,10 @@ def case_rst_fe_window():
     return rst_fe_window().build("rst_fe_window")
 
 
+def case_apply_meets_update():
+    return apply_meets_update().build("apply_meets_update")
+
+
 def case_align_meets_chip():
     return align_meets_chip(False).build("align_meets_chip")
 
@@ -1127,6 +1156,7 @@ CASES = {
     "commit_period": case_commit_period,
     "align_commit": case_align_commit,
     "rst_fe_window": case_rst_fe_window,
+    "apply_meets_update": case_apply_meets_update,
     "align_meets_chip": case_align_meets_chip,
     "align_meets_count": case_align_meets_count,
     "commit_moves_region": case_commit_moves_region,
