@@ -682,7 +682,7 @@ def case_phase():
     return combined("phase", [("phase", phase_steps()), ("apply_meets_update", apply_meets_update())])
 
 
-def case_code_rewrite():
+def code_rewrite():
     def transmitters(rng, values, numbers):
         _, result = standard_transmitters(rng, values, 5)
         return result
@@ -700,7 +700,12 @@ def case_code_rewrite():
         yield run.after_window(3, AFTER)
         run.send(status_request() + estimate_read(3), "new codes")
         run.require(run.model.active_codes[3] == BASIC_CODES[101], "new code active")
-    return build("code_rewrite", 20, 4, 6700, script, transmitters=transmitters)
+    return Scenario(20, 4, 6700, script, transmitters=transmitters)
+
+
+def case_code_rewrite():
+    return combined("code_rewrite", [("code_rewrite", code_rewrite()),
+                                     ("window_after_complete", window_after_complete())])
 
 
 def alignment():
@@ -941,6 +946,35 @@ def apply_meets_update():
                     APPLY_CHIP=162, TIMING_GAIN=255)
 
 
+def window_after_complete():
+    # The commit sent during the first measurement raises WINDOW_OFFSET to 35 at the second window, and the region
+    # then completes a third window 35 chips later. The second search ends 2261 cycles after its window word, so that
+    # window comes after busy falls and before the loop update, and its measurement begins while the loop filters of
+    # the one before still run. jd_est_ready is low across both, so the second stream is cut at its first word.
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["REF_TAP"]] - 17 + 5
+        return [Transmitter(numbers[0], lead, random_paths(rng, [16 + 3], [0.8]))]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        yield run.after_window(0, AFTER + 40)
+        run.send(write_cfg(REGISTER["WINDOW_OFFSET"], 35) + commit(), "commit that raises the window offset")
+        yield run.after_window(0, AFTER + 80)
+        run.ready("jd", ("low",))
+        yield run.after_window(2, 8)
+        run.ready("jd", ("high",))
+        run.require(("measurement begins before the last update", 3) in run.model.notes,
+                    "third window 3 cycles after the second measurement completes")
+        yield run.after_window(2, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.measurement_count == 3 and run.model.overrun_count == 0,
+                    f"{run.model.measurement_count} measured, {run.model.overrun_count} overrun")
+    return Scenario(40, 1, 4150, script, transmitters=transmitters, PERIOD=300, REGION_START=0, WINDOW_OFFSET=0,
+                    APPLY_CHIP=280, TIMING_GAIN=0)
+
+
 def align_meets_chip(counted):
     # An ALIGN of +57 acts while chip 10, the first of the region, is being numbered: in the cycle in which it is
     # counted (counted) or in the cycle after (split ALIGN, payload first in its word). The chip keeps its number and
@@ -1105,6 +1139,10 @@ def case_apply_meets_update():
     return apply_meets_update().build("apply_meets_update")
 
 
+def case_window_after_complete():
+    return window_after_complete().build("window_after_complete")
+
+
 def case_align_meets_chip():
     return align_meets_chip(False).build("align_meets_chip")
 
@@ -1157,6 +1195,7 @@ CASES = {
     "align_commit": case_align_commit,
     "rst_fe_window": case_rst_fe_window,
     "apply_meets_update": case_apply_meets_update,
+    "window_after_complete": case_window_after_complete,
     "align_meets_chip": case_align_meets_chip,
     "align_meets_count": case_align_meets_count,
     "commit_moves_region": case_commit_moves_region,
