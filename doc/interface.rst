@@ -173,7 +173,7 @@ The front end has no back-pressure. A word is taken at each rising ``clk_fe`` ed
 
 The symbol bus has no handshake. ``sym_out_valid`` and ``sym_out_data`` equal ``sym_in_valid`` and ``sym_in_data`` two ``clk_core`` edges earlier, in every cycle, through a core reset too.
 
-The joint-detector sample port has no back-pressure. For each chip it presents two words in consecutive cycles, phase 0 first, each marked by ``jd_smp_valid``, and ``jd_smp_phase`` gives the phase of each.
+The joint-detector sample port has no back-pressure. For each chip it presents two words in consecutive cycles, phase 0 first, each marked by ``jd_smp_valid``, and ``jd_smp_phase`` gives the phase of each. The only exception is a front-end reset that the core side takes between the two words, which drops the phase 1 word (section Resets).
 
 Resets
 ~~~~~~
@@ -547,12 +547,12 @@ Where requests meet
      - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
    * - sample counter
      - ``ALIGN`` in the cycle in which a chip is counted, or while a chip is still being numbered
-     - the chip is counted without this offset, which applies to the chip after it; the chip is not written, so it neither opens a region nor continues one
+     - the chip is counted without this offset, which applies to the chip after it; the chip is not written, so it neither opens a region nor continues one. A chip already in its write stage is written, but a region that it would open stays closed and no abandon is counted
    * - capture region
      - commit that changes ``PERIOD`` or ``REGION_START`` while a region is open
      - the region is closed with no abandon counted, and chips still being numbered are not written (section Configuration)
    * - capture region
-     - front-end reset between the window's last chip and its sample SRAM write
+     - the ``clk_core`` edge at which the core side takes a front-end reset (section Resets), between the window's last chip and its sample SRAM write
      - the chip is not written, the measurement does not start, and it is abandoned and counted
    * - sample counter
      - ``COMMIT`` that lowers ``PERIOD`` to half or less of the counter plus one

@@ -207,7 +207,7 @@ A result of antenna 0 is written to the estimate SRAM. A result of antenna 1 rea
 Loop latency
 ~~~~~~~~~~~~
 
-The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. It is not fixed, because the serving cell's first-path search reads the profile from ``EARLY_MARGIN`` taps ahead of ``REF_TAP`` until the first passing position. At 32 lanes the search ends 2,230 cycles plus one for each position read before that one (up to 255) and five for each climb (up to three) after the window word, and the rotation 2,233 cycles plus its CORDIC normalizing shift after it. The loops pulse at the later of the two, so the latency is 2,233 to 2,500 cycles, and the bench holds every loop update to this rule. Cells 0 and 2 share a profile SRAM, and when cell 2 is measured directly after cell 0 the search also yields to cell 2's readout. That readout takes the port for 64 cycles of every two passes (258 cycles), which adds at most 192 cycles, so the latency stays under about 2,700 cycles at 32 lanes and is shorter at more lanes, far inside the limit of 12,000. No bench case covers that order of cells. The steps at 48 lanes are:
+The loop latency runs from the front-end word that completes the window's last chip to the cycle in which ``ft_valid`` and ``xo_valid`` pulse. It is not fixed, because the serving cell's first-path search reads the profile from ``EARLY_MARGIN`` taps ahead of ``REF_TAP`` until the first passing position. At 32 lanes the search ends 2,230 cycles plus one for each position read before that one (up to 255) and five for each climb (up to three) after the window word, and the rotation 2,233 cycles plus its CORDIC normalizing shift after it. The loops pulse at the later of the two, so the latency is 2,233 to 2,500 cycles, and the bench holds every loop update to this rule. Each capture write stalls a serving-cell pass for a cycle, so where the region ends with the window and no chip after it is written, the update comes 32 cycles earlier (2,219 cycles in the bench's ``commit_period`` and ``rst_fe`` runs). Cells 0 and 2 share a profile SRAM, and when cell 2 is measured directly after cell 0 the search also yields to cell 2's readout. That readout takes the port for 64 cycles of every two passes (258 cycles), which adds at most 192 cycles, so the latency stays under about 2,700 cycles at 32 lanes and is shorter at more lanes, far inside the limit of 12,000. No bench case covers that order of cells. The steps at 48 lanes are:
 
 .. list-table::
    :header-rows: 1
