@@ -21,7 +21,8 @@ if {$pins eq "clock"} {
 if {[info exists ::env(SLEW_TARGET)]} {
   set target $::env(SLEW_TARGET)
 }
-set rounds 4
+# one drive step a round, so six rounds take a drive-1 cell to drive 16 (inv_1 to inv_16 is six steps)
+set rounds 6
 set resize_file $::env(SLEW_RESIZE)
 define_corners $corner
 read_liberty -corner $corner $cell_lib($corner)
