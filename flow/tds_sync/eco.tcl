@@ -102,11 +102,13 @@ if {$stage eq "repair"} {
   close $channel
   report_summary $report
 
-  # repair in the function mode, hold with scan_en and test_mode free as at global route. The setup margin covers
-  # what legalisation, the hold repair and global routing take before the recheck: on the 1.1 closed database a repair
-  # to +0.061 ns ended at -0.004 ns at ss, with the extraction kept only on unchanged nets (run r16), so 0.15 ns.
+  # Repair in the function mode, hold with scan_en and test_mode free as at global route. The setup margin covers
+  # what legalisation, the hold repair and the recheck's placement estimate of every net whose pins changed take: on
+  # the 1.1 closed database a repair to +0.061 ns ended at -0.004 ns at ss (run r16), and on the centre distribution's
+  # a repair to +0.151 ns ended at -0.017 ns on the pkt_out_valid to pkt_out_data paths, whose rebuffered nets the
+  # recheck estimates up to 0.17 ns slower (runs r24 and r25), so 0.35 ns.
   repair_design
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -setup -setup_margin 0.35 -repair_tns 100
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   set_case_analysis 0 [get_ports {scan_en test_mode}]
