@@ -91,11 +91,15 @@ foreach clock {clk_core clk_fe} {
 }
 close $channel
 
-# Flip-flops may be sized again now that their clock is buffered. Setup is repaired in the function mode, and hold
-# with scan_en and test_mode free, so that the shift paths are held too.
+# Flip-flops may be sized again now that their clock is buffered. Each clock gate copy joins its gate's leaf of the
+# scan_en tree, so scan_en and test_mode are free while nets are repaired: under case analysis repair_design left
+# those leaves unbuffered, with 1,402 scan test enable pins at up to 7.1 ns of slew at ss (run r25). Setup is repaired
+# in the function mode, and hold with both free again, so that the shift paths are held too.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
