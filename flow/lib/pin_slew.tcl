@@ -103,11 +103,14 @@ proc driver_cell {pin} {
   return [get_cells -of_objects $drivers]
 }
 
+# The clk1 pins of the SRAMs whose second port is unused are held by a tie cell and carry no edge. Under the kit
+# update's rules two of them read 155 ps at tt behind their conb_1 (run r25), which no drive step can change.
 if {$pins eq "clock"} {
   set sinks [all_registers -clock_pins]
   foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     foreach pin [get_pins -of_objects $sram] {
-      if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+      set driver [driver_cell $pin]
+      if {[get_property $pin lib_pin_name] in {clk0 clk1} && ($driver eq "" || [get_property $driver ref_name] ne $tie_cell)} {
         lappend sinks $pin
       }
     }
