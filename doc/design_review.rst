@@ -215,9 +215,9 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - RR-04
      - medium
      - Two differences between the RTL and the model had no case: a ``COMMIT`` that lowers ``PERIOD`` to half the sample counter or less, and a ``WRITE_CFG`` or ``WRITE_CODE`` right behind a ``COMMIT`` while alignment is lost.
-     - The model accepted the writes behind a ``COMMIT``, which the interface manual refuses, and was corrected; case ``unaligned_commit`` now sends both. Case ``period_lower`` shows the RTL departing from the specification: after ``PERIOD`` falls from 6400 to 400 at count 1299 the status reads 900 where the count modulo ``PERIOD`` gives 100, and the capture region at 101 opens one period late. Its fix is a functional ECO after release 1.0.1.
-     - bench case ``unaligned_commit`` (pass); ``make bench-misses`` runs ``period_lower``, which fails and stands in ``signoff/pending``
-     - open
+     - The model accepted the writes behind a ``COMMIT``, which the interface manual refuses, and was corrected; case ``unaligned_commit`` now sends both. Case ``period_lower`` shows the RTL departing from the specification: after ``PERIOD`` falls from 6400 to 400 at count 1299 the status reads 900 where the count modulo ``PERIOD`` gives 100, and the capture region at 101 opens one period late. Its fix is FX-01.
+     - bench case ``unaligned_commit`` (pass); bench run ``commit_period``, which holds ``period_lower`` and passes on ``rtl/`` (function run of run r25)
+     - met
    * - RR-05
      - medium
      - The SRAM path figures gave no slack by pin group and no derate at which a group fails, and the SRAM address and mask pins were held only to the design's 1.5 ns slew limit, while the view's tables end at 0.04 ns.
@@ -281,15 +281,15 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - FX-01
      - medium
      - Case ``period_lower`` (RR-04): after a ``COMMIT`` that lowers ``PERIOD`` from 6400 to 400 while alignment is lost, with the sample counter at 1299, the released RTL numbers the next chip 900 where the specification gives 100. Case ``period_range`` shows the same at the ends of the range (65535 lowered to 256 at count 65534, status 9434 where 218 is specified).
-     - The corrected RTL (eco/period_lower.patch on ``capture``) reduces the sum of a chip by the largest ``PERIOD`` times a power of two that it holds, one step a cycle and at most eight, before the chip is numbered. The fix reaches the layout as a functional ECO on the kit-update database in level ``tds_sync_feco``, whose patch ``scripts/feco_patch.py`` derives from the corrected RTL's synthesis. The closed and kit-update levels keep the released RTL with these cases as listed misses. Case ``align_behind_commit`` (an ``ALIGN`` directly behind a ``COMMIT`` that changes ``PERIOD``) departed on that corrected RTL too, and FX-02 corrects it.
-     - bench run ``commit_period`` on the corrected RTL (passes, with the other eleven runs, coverage 98.34% of lines and 97.50% of branches, mutants 29 of 30 and 19 of 20); the gate-level runs of the ``tds_sync_feco`` level in the release run of 1.1
-     - open
+     - The corrected RTL (eco/period_lower.patch on ``capture``) reduces the sum of a chip by the largest ``PERIOD`` times a power of two that it holds, one step a cycle and at most eight, before the chip is numbered. Release 1.1 took the fix to the layout as a functional ECO on the kit-update database (level ``tds_sync_feco``), and since commit a75eb18 ``rtl/`` carries it, so both levels are built with it. Case ``align_behind_commit`` (an ``ALIGN`` directly behind a ``COMMIT`` that changes ``PERIOD``) departed on that corrected RTL too, and FX-02 corrects it.
+     - bench run ``commit_period`` (passes with the other eleven runs in the function run of run r25); the gate-level runs of both levels in the sign-off runs of run r25
+     - met
    * - FX-02
      - medium
      - Case ``align_behind_commit``: an ``ALIGN`` directly behind a ``COMMIT`` that applies at once and raises ``PERIOD`` from 6400 to 65535 is reduced modulo the old ``PERIOD``, so the status reads 6186 where 65321 is specified, on the released RTL and on the corrected RTL of FX-01. Case ``align_lower_commit`` shows the same for a lowering ``COMMIT`` (3408 where 1008 is specified). ``PERIOD`` changes at the end of the cycle in which the commit is applied, after the parser's range check and ``capture``'s reduction of the offset.
-     - eco/align_period.patch gives ``cfg`` an output ``period_next``, the shadow ``PERIOD`` in the cycle before a commit is applied and in the cycle of the commit, which the range check and the reduction read. No register is added. The closed and kit-update levels keep the released RTL with both cases as listed misses.
-     - bench run ``align_commit`` (``align``, ``align_behind_commit`` and ``align_lower_commit``) on the corrected RTL and ``make bench-misses-feco``, both passing; the gate-level runs of the ``tds_sync_feco`` level in the release run of 1.1
-     - open
+     - eco/align_period.patch gives ``cfg`` an output ``period_next``, the shadow ``PERIOD`` in the cycle before a commit is applied and in the cycle of the commit, which the range check and the reduction read. No register is added. ``rtl/`` carries the change since commit a75eb18.
+     - bench run ``align_commit`` (``align``, ``align_behind_commit`` and ``align_lower_commit``), passing in the function run of run r25; the gate-level runs of both levels in the sign-off runs of run r25
+     - met
    * - RR-15
      - high
      - The functional ECO level's ``equiv`` compared the layout with a netlist that the patch script wrote from the same register list and cones as the patch, so it showed only that the database edit matched the script. The script found changed registers with 12,800 random patterns, which miss a change that acts at one mid-range count about nine times in ten, compared only the unit's registers, and patched ``D`` alone while flagging other pins as changes.

@@ -57,7 +57,7 @@ Clocks
 
 Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root`` inside the north core edge, ``clk_fe_root`` inside the south core edge), and below each root a distribution designed from the centre of its sinks has five stages of clock cells to every register and SRAM clock pin: a trunk to the centre, half-quadrant buffers, branch buffers, tap buffers and leaf cells, where the leaf cells behind clock gates are copies of the gates (specification, section Clocks, resets and scan). Neither tree has a delay cell. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, which the constraints name ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin and time as one clock (the sign-off configurations declare the two related). The ``clk_fe`` tree is shorter, so in ``shift`` the constraints state a source latency of 0.29 ns on ``clk_test_fe``: each test clock edge must reach the ``clk_fe`` pin 0.29 ns after it reaches the ``clk_core`` pin, whether it comes from a tester or from the chip's own test clock. That is the difference of the two trees' mean insertion at ff (below), where hold is tightest. The block's ``shift`` timing, and the timing view of that mode, hold the paths between the domains with that latency, and at ss and tt, where the difference is larger, with the remainder. A top that delivers the two edges in phase instead takes 0.29 ns of hold slack in ``shift`` from every path that a ``clk_fe`` register launches into a ``clk_core`` register or an output.
 
-.. list-table:: Clock insertion with extracted parasitics, run r24 at detailed route
+.. list-table:: Clock insertion with extracted parasitics, closed level's final database of run r25
    :header-rows: 1
 
    * - Clock
@@ -69,17 +69,17 @@ Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed ne
    * - ``clk_core``
      - north
      - 81.92 MHz (12.207 ns)
-     - 9,139 flip-flops and the eight SRAM ``clk0`` pins, 6,566 of them behind 43 clock gates and their 1,405 copies
-     - 2.537 / 0.938
-     - 0.496 / 0.157 (0.311 at ss between the 5th and 95th percentiles)
+     - 9,146 flip-flops and the eight SRAM ``clk0`` pins, most of them behind clock gates and their copies (1,455 ``sdlclkp`` cells in all)
+     - 2.522 / 0.937
+     - 0.525 / 0.177 (0.348 at ss between the 5th and 95th percentiles)
    * - ``clk_fe``
      - south
      - 10.24 MHz (97.656 ns)
      - 308 flip-flops
-     - 1.712 / 0.650
-     - 0.275 / 0.112
+     - 1.690 / 0.639
+     - 0.296 / 0.114
 
-Insertion is measured from the clock pin to every register and SRAM clock pin, at the edge at which each pin launches (the falling edge at an SRAM's ``clk0``), by ``scripts/clock_skew.tcl``. The figures above are those of the first work build of release 2.0 at detailed route (run r24), before the stages on the routed database; the release run's final figures replace them. The aims on ``clk_core`` at ss, a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns, are both missed. Release 1.1's tree had 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r14), with ``clk_fe`` matched to it by three delay cells. ``clk_fe``'s mean arrives 0.825 ns before ``clk_core``'s at ss and 0.288 ns before it at ff in run r24, which the stated latency of 0.29 ns at ff follows. Release 1.1 held the registers on port paths within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss in run r13), and the port budgets below rely on that bound; the sign-off clock check holds every level to it.
+Insertion is measured from the clock pin to every register and SRAM clock pin, at the edge at which each pin launches (the falling edge at an SRAM's ``clk0``), by ``scripts/clock_skew.tcl``. The figures above are those of the closed level's final database of run r25. The aims on ``clk_core`` at ss, a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns, are both missed. Release 1.1's tree had 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r14), with ``clk_fe`` matched to it by three delay cells. ``clk_fe``'s mean arrives 0.833 ns before ``clk_core``'s at ss and 0.299 ns before it at ff in run r25 (0.288 ns at ff in run r24, which the stated latency of 0.29 ns follows). Release 1.1 held the registers on port paths within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss in run r13), and the port budgets below rely on that bound; the sign-off clock check holds every level to it.
 
 The stage on the routed database times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family. A pin up to 140 ps whose driver is already the largest of its family is listed, not resized, and one over 140 ps stops the stage. The closed level keeps the sign-off bar of 142 ps, 8 ps under the 150 ps of the sign-off check, for the kit update's wire capacitance.
 

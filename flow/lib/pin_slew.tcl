@@ -106,7 +106,13 @@ proc driver_cell {pin} {
 # The clk1 pins of the SRAMs whose second port is unused are held by a tie cell and carry no edge. Under the kit
 # update's rules two of them read 155 ps at tt behind their conb_1 (run r25), which no drive step can change.
 if {$pins eq "clock"} {
-  set sinks [all_registers -clock_pins]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set driver [driver_cell $pin]
+    if {$driver eq "" || [get_property $driver ref_name] ne $tie_cell} {
+      lappend sinks $pin
+    }
+  }
   foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     foreach pin [get_pins -of_objects $sram] {
       set driver [driver_cell $pin]
