@@ -20,14 +20,30 @@ set ::clock_tree_built 1
 read_sdc constraints/tds_sync_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# a pin held by a tie cell, such as the clk1 of an SRAM whose second port is unused, carries no edge
+proc tied {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq $::tie_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # register and SRAM clock pins, each once
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
+  if {![tied $pin]} {
+    dict set sinks [get_full_name $pin] $pin
+  }
 }
 foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   foreach pin [get_pins -of_objects $sram] {
-    if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+    if {[get_property $pin lib_pin_name] in {clk0 clk1} && ![tied $pin]} {
       dict set sinks [get_full_name $pin] $pin
     }
   }

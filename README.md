@@ -6,13 +6,13 @@
 
 ## Status
 
-The RTL is frozen at commit beb5132, the last RTL change (skid registers behind `pkt_out_ready` and `jd_est_ready`). A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL in `rtl/` is the one that both levels are built from. It carries release 1.1's two corrections of the sample counter (commit a75eb18) and six mends of faults at the ports (commits 4a514ec and cf035f9): an `ALIGN` that meets the chip opening a region, the front-end reset's asynchronous clear under logic that it does not reset, `ft_word` one step short after an update in the cycle of an apply, a measurement that lost its loop update, a commit that waited forever while no region could open, and a commit that let the open region complete a window that neither configuration places. The interface manual and the block specification state the rules that these mends follow. Each fault has a bench scenario that fails on the RTL before its mend (verification notes, section Cases).
 
-The block is **not signed off**. Run r14, the release run of 1.0.1 (`make signoff RECORD=1` from a clean clone of commit 0daed56, 8 threads), built the closed database and the kit-update ECO and ran the whole sign-off command on both levels: both ended SIGNOFF OPEN, the closed level with 28 checks passed and the ECO level with 29, each with only the `sdc` item on the SRAM hold-check derate open. It reproduced every figure of run r13, a work build of the same inputs. The open items are the SRAM hold-check derate, which the command misreads (a `tool:` row; `make sram-derate` stands in and passes), the plan's clock aims, which five tree structures and four later steps did not meet, and the bench cases in which the released RTL departs from the specification (`make bench-misses`: `period_lower` and `period_range`, which the functional ECO corrects, and `align_behind_commit`, which it does not). The table below comes from run r14, and runs r13 and r14 give the causes and fixes. Figures that rest on the typical-only SRAM view are estimates.
+The block is **not signed off**. Run r25 built both levels anew on this RTL with the centre clock distribution (`flow/tds_sync/clock_centre.tcl`, the flow's default; `CLOCK_DISTRIBUTION=builder` builds release 1.1's tree) and ran the whole sign-off command on each (work build at `THREADS=8`, not a release run from a clean clone). SIGNOFF_RESULTS The new RTL moves the die to 2,928.36 x 2,091.68 um, so the pins of this layout differ from release 1.1's (integration notes, section Pins).
 
-Release 1.1 adds the functional ECO level `tds_sync_feco`, the kit-update database with the sample-counter and alignment fixes patched in (plan, section Functional ECO), and the fixes of the reviews of releases 1.0.1 and 1.1. It rebuilds the closed and kit-update levels with the 1.1 stages (the synthesis script keeps register arrays word by word, and the stages on the routed database repair `shift` hold and removal and hold the clock-pin slew), so their databases differ from those of 1.0.1, while their RTL stays the released one. Run r15 tried the functional ECO on the kit-update database of run r13. Run r16, the first work build of the 1.1 candidate, built the closed level, and its kit-update ECO missed setup at ss by 0.105 ns after extraction and moved five resized registers beyond the change check's 40.8 um. Since then both ECO levels end with the closed flow's repair on the routed database, with their own extraction, and legalisation gives a resized cell that would move beyond the bound its old master back. Run r17, the second work build, built the closed level (flow timing as run r16's) and the kit-update ECO, which meets setup and hold at ss and ff in both modes (`func` +0.111 ns setup at ss, +0.034 ns hold at ff, flow with the updated kit) and passes `make eco-check` (978 of 83,416 cells changed, 1.17%, farthest move 26.78 um); the kit-update level's `[frozen]` exceptions come from it. Its functional ECO meets the same targets in the flow (`func` +0.106 ns setup at ss, +0.035 ns hold at ff) and passes its change check (3,659 of 83,518 cells changed, 4.38%; 0 banned), and the functional ECO level's `[frozen]` exceptions come from it. No sign-off run was made on run r17. The release run of 1.1 (run r20) has stopped twice on faults of its commit: `scripts/signoff.sh` lacked its execute bit (commit 84539b8, fixed in 6595d62), and the power source points of the sign-off configurations lay beyond the 1.1 die's east edge, so the closed level's IR check failed with every other check passing (commit 6595d62, fixed in 39402ba, with a CI step that compares the points with the grid). The release run of commit 39402ba (run r20, third attempt) ran `make signoff RECORD=1` to its end over two sessions: all three levels ended SIGNOFF OPEN with only the `sdc` items of the SRAM hold-check derate open under their `tool:` rows (closed 28 passed, kit-update 29, functional ECO 30, with `equiv` against the corrected RTL's own synthesis, `frozen`, `faults`, `ir`, `drc` and `lvs` passing), both `[frozen]` lists came out as committed, and every own check passed or missed under its pending row except `make reset-pulse`, which failed at all three levels: the 1.1 reset tree needs a pulse of 2.068, 2.048 and 2.173 ns at the ports, where the integration notes stated 2.0 ns. The notes now state 3.0 ns (commit 9e450ed). The fourth attempt, a clean `make signoff RECORD=1` of commit 04b9c30 (run r23), ended with all three levels SIGNOFF OPEN with only the `sdc` `tool:` rows open, every own check passing or missing under its pending row, `make reset-pulse` passing at every level, and `runs/signoff.csv` the same as run r20's, so release 1.1 is commit 04b9c30. The table below comes from runs r20 and r23, whose figures are the same.
+Open items: the SRAM hold-check derate, which the command misreads (a `tool:` row, `make sram-derate` stands in and passes); the plan's clock aims (`clock_skew`: 2.522 ns of mean insertion and 0.525 ns of spread at ss, against 2.5 and 0.3 ns); and the margin of the broadcast's code ring under the kit update's capacitance (`kit_margin`: 0.304 ns against 0.6 ns at the closed level). The runs table and the record of run r25 give the causes, and the three fixes of the flow that this run needed (six rounds in the SRAM input slew step, a setup margin of 0.35 ns in the kit-update ECO's repair, and scan_en nets repaired at the clock tree stage).
 
-Release 2.0 designs the clock distribution from the centre of the sinks (`flow/tds_sync/clock_centre.tcl`), the flow's default since commit eadad58 (`CLOCK_DISTRIBUTION=builder` builds release 1.1's tree). Runs r19, r21 and r22 tried fourteen structures on run r17's placement. Their extracted figures are not valid: the script named each cell's output net after the cell, the timer does not annotate such a net from a SPEF file, and every reading of a routed database left the wires below the root out (run r24; commit 7d27684 names the nets apart and stops the tree step on a clash). Read with the wires, the committed structure N gives `clk_core` 2.537 ns of mean insertion and 0.496 ns of spread at ss at detailed route (0.938 and 0.157 ns at ff; run r24), against 4.471 and 0.885 ns for release 1.1's tree (run r14): both aims (2.5 and 0.3 ns) are missed, and no delay cell stands in either tree. `clk_fe` is matched to `clk_core` in `shift` by a stated source latency of 0.29 ns at its pin, the two trees' difference at ff (integration notes, section Clocks). Run r24, the first work build on the distribution, found the naming fault at its final stage; its third build took the closed level to a final database with the nets named apart: `clk_core` 2.546 ns and 0.502 ns at ss, `func` setup +0.096 ns at ss and hold +0.044 ns at ff in the flow's own timing, and 193 hold cells against 837 in release 1.1's release build (run r20). No level has been signed off with the new distribution, and the kit-update and functional ECO levels have not been built on it yet.
+Release 1.1 (commit 04b9c30) delivered a third level, `tds_sync_feco`, the kit-update database with the corrections patched in. Since `rtl/` carries them, that level is no longer built or run. Its patches (`eco/`), scripts (`scripts/feco_*.py`, `flow/tds_sync/feco*.tcl`) and sign-off configuration stay in the tree and run at commit 04b9c30.
 
 ## Releases
 
