@@ -1,18 +1,18 @@
 name,figure,value
 tds_sync,bench_loop_latency_cycles,2251
-tds_sync,cell_area_um2,771111
-tds_sync,core_area_um2,6.04617e+06
-tds_sync,die_area_um2,6.14183e+06
-tds_sync,excepted_endpoints,100
+tds_sync,cell_area_um2,735669
+tds_sync,core_area_um2,6.02967e+06
+tds_sync,die_area_um2,6.12519e+06
+tds_sync,excepted_endpoints,102
 tds_sync,exceptions,9
-tds_sync,hold_slack_ns,0.023729
+tds_sync,hold_slack_ns,0.051658
 tds_sync,max_delays_ns,12.207
 tds_sync,period_ns,12.207
-tds_sync,power_mw,131.47
-tds_sync,setup_slack_ns,0.176176
-tds_sync,synth_cells,62412
-tds_sync,timed_endpoints,54390
-tds_sync,wire_length_um,4.26519e+06
+tds_sync,power_mw,130.74
+tds_sync,setup_slack_ns,0.259428
+tds_sync,synth_cells,59428
+tds_sync,timed_endpoints,58676
+tds_sync,wire_length_um,4.24598e+06
 tds_sync_eco,bench_loop_latency_cycles,2251
 tds_sync_eco,cell_area_um2,798093
 tds_sync_eco,core_area_um2,6.04617e+06
