@@ -141,9 +141,9 @@ The slack after the tree is taken with placement parasitics, and the later figur
 
 The scan testbench drives the resets by the same rule and pulses them once with ``scan_en`` low, then checks every flip-flop's reset value through the chains.
 
-Every reset pulse must hold its port low for the minimum reset pulse width of 3.0 ns, in function and in test. Each port reaches the clear pins of its synchronizers directly in every mode, and in ``test_mode`` it reaches every clear and set pin of its domains. At ss these pins need a low pulse of 0.52 to 1.00 ns at their own slew (the ``min_pulse_width`` tables of ``sdfrtp`` and ``sdfstp``), and the reset tree shortens a pulse on its way to each pin by the late falling delay less the early rising delay. On the databases of release 1.1's release run (run r20) the widest need at a port is 2.068 ns at the closed level, 2.048 ns at the kit-update level and 2.173 ns at the functional ECO level, so the stated width leaves about 0.8 ns for later layouts. Release 1.0.1 stated 2.0 ns from the databases of run r13, whose widest need was 1.051 ns; in release 1.1 the reset tree of ``rst_core_n`` shortens a pulse by up to 1.30 ns where it shortened it by 0.25 ns, since its falling delay to the farthest pins is about 1.2 ns longer than its early rising delay (at ``rotation[15]``: 8.118 ns falling late, 6.868 ns rising early), and that release run failed ``make reset-pulse`` at all three levels against 2.0 ns. In test, a pulse that falls and rises within the same 10 ns window must therefore rise at least 3.0 ns after it falls. OpenSTA checks pulse width only where a clock arrives, so ``make reset-pulse`` derives the width on the final database and fails when it exceeds the width stated here.
+Every reset pulse must hold its port low for the minimum reset pulse width of 3.0 ns, in function and in test. Each port reaches the clear pins of its synchronizers directly in every mode, and in ``test_mode`` it reaches every clear and set pin of its domains. At ss these pins need a low pulse of 0.52 to 1.00 ns at their own slew (the ``min_pulse_width`` tables of ``sdfrtp`` and ``sdfstp``), and the reset tree shortens a pulse on its way to each pin by the late falling delay less the early rising delay. On the databases of run r25 the widest need at a port is 1.082 ns at the closed level and 1.046 ns at the kit-update level. The stated width keeps the margin that release 1.1 needed, whose reset tree shortened a pulse by up to 1.30 ns and needed up to 2.173 ns (run r20). In test, a pulse that falls and rises within the same 10 ns window must therefore rise at least 3.0 ns after it falls. OpenSTA checks pulse width only where a clock arrives, so ``make reset-pulse`` derives the width on the final database and fails when it exceeds the width stated here.
 
-.. list-table:: Reset pulse width at ss, databases of run r20 (``make reset-pulse``)
+.. list-table:: Reset pulse width at ss, databases of run r25 (``make reset-pulse``)
    :header-rows: 1
 
    * - Level
@@ -153,34 +153,26 @@ Every reset pulse must hold its port low for the minimum reset pulse width of 3.
      - Widest need at the port (ns)
    * - closed
      - ``rst_core_n``
-     - 2,894
-     - up to 1.293
-     - 2.068 (``rotation[15]``, ``sdfrtp_2``)
+     - 2,901
+     - up to 0.159
+     - 1.082 (``u_corr_ctrl.u_bcast.group[0].copy_enable``, ``sdfrtp_4``)
    * - closed
      - ``rst_fe_n``
-     - 114
-     - up to 0.280
-     - 0.878
+     - 20
+     - up to 0.225
+     - 0.855 (``u_sample_fifo.wr_pointer[2]``, ``sdfrtp_1``)
    * - kit-update ECO
      - ``rst_core_n``
-     - 2,894
-     - up to 1.296
-     - 2.048 (``u_cfg.rejected_write_count[3]``, ``sdfrtp_2``)
+     - 2,901
+     - up to 0.102
+     - 1.046 (``u_corr_ctrl.u_bcast.group[0].copy_enable``, ``sdfrtp_4``)
    * - kit-update ECO
      - ``rst_fe_n``
-     - 114
-     - up to 0.271
-     - 0.929
-   * - functional ECO
-     - ``rst_core_n``
-     - 2,894
-     - up to 1.296
-     - 2.173 (``u_capture.align_shift[11]``, ``sdfrtp_4``)
-   * - functional ECO
-     - ``rst_fe_n``
-     - 114
-     - up to 0.271
-     - 1.077
+     - 20
+     - up to 0.195
+     - 0.851 (``u_sample_fifo.wr_pointer[2]``, ``sdfrtp_1``)
+
+``rst_fe_n`` reaches only 20 clear pins, its synchronizers and the FIFO's write side, because the core side takes the front-end reset synchronously.
 
 Port budgets
 ------------
@@ -401,20 +393,20 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 r
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r13)
+   * - Figure (closed level, sign-off run of run r25)
      - Value
    * - power on the ``workload`` case, ``func`` at tt
-     - 132.3 mW, estimate (79.1 mW of it the SRAMs: 64 mW that the sign-off limits add, 8 mW for each SRAM, and 15.1 mW of internal power from the SRAM's typical view on the workload)
+     - 130.7 mW, estimate (79.1 mW of it the SRAMs: 64 mW that the sign-off limits add, 8 mW for each SRAM, and the rest from the SRAM's typical view on the workload)
    * - clock network power
-     - 22.9 mW
+     - 21.9 mW
    * - average supply current
-     - 73.5 mA, estimate (132.3 mW at 1.8 V)
+     - 72.6 mA, estimate (130.7 mW at 1.8 V)
    * - static drop, ``VDD``
-     - 0.237% (4.26 mV), estimate, worst at ``clk_core_root_buffer`` in the north centre
+     - 0.230% (4.13 mV), estimate, worst at ``clk_core_root`` in the north centre
    * - static drop, ``VSS``
-     - 0.230% (4.14 mV), estimate
+     - 0.229% (4.12 mV), estimate
 
-The drop is the block's own, with ideal sources at the 304 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
+The drop is the block's own, with ideal sources at the 304 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``, an earlier layout) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
 
 Scan
 ----
@@ -453,29 +445,29 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ECO of run r13, ``make eco-check``)
+   * - Figure (ECO of run r25, ``make eco-check``)
      - Value
    * - banned instances left
      - 0
    * - replaced one for one (the replacement table's cell)
-     - 7,164
+     - 6,104
    * - added, removed, resized
-     - 100, 0, 867
+     - 62, 0, 744
    * - changed beyond the replacements
-     - 967 of 83,877 standard cells (1.15%, limit 8%)
+     - 806 of 78,329 standard cells (1.03%, limit 8%)
    * - cells of a new master moved by the legalizer
-     - 4,480, at most 33.10 um (bound 40.8 um)
+     - 3,061, at most 31.28 um (bound 40.8 um)
    * - nets rerouted
-     - 22,904
+     - 20,608
    * - ``func`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +0.366, +0.046
+     - +0.333, +0.053
    * - ``shift`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +23.668, +0.046
+     - +23.739, +0.069
    * - ``shift`` removal at ss and ff (ns, sign-off)
-     - +0.522, +0.151
+     - +0.892, +0.272
    * - worst clock-pin slew at tt
-     - 121.13 ps
+     - 129.26 ps
    * - worst SRAM input slew at ss
-     - 0.132 ns
+     - 0.143 ns
 
-The closed database, timed under the updated kit without the ECO, has +0.268 ns of ``func`` setup slack at ss and +0.015 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction). The ECO level's whole sign-off run on the updated kit (run r13) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.244% on VDD and 0.237% on VSS, power is 134.1 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 4,480 moved cells of a new master listed.
+The closed database, timed under the updated kit without the ECO, has +0.094 ns of ``func`` setup slack at ss and +0.056 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction, run r25). The ECO level's whole sign-off run on the updated kit (run r25) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.237% on VDD and 0.236% on VSS, power is 132.7 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 3,061 moved cells of a new master listed.

@@ -70,7 +70,7 @@ Flow timing on the final database (``build/tds_sync/reports/final_*.txt``)::
 
 The final database holds 80,165 cells without fill, taps and decap cells, 79 of them ``dlygate4sd3_1`` hold cells (193 in run r24 and 837 in release 1.1's release build, run r20). The layout picture is ``runs/r25_final_small.png``.
 
-The closed level's sign-off run (``signoff run signoff/tds_sync.toml -j 5``) passed every check but two: ``sdc``, open under its ``tool:`` row, and ``record``, whose figures had moved from release 1.1's (``synth_cells`` 59,428 against 62,412, ``cell_area_um2`` 735,669 against 771,111, ``timed_endpoints`` 58,676 against 54,390, ``excepted_endpoints`` 102 against 100). A second run with ``--record`` renewed ``runs/signoff.csv``. Its figures:
+The closed level's sign-off run (``signoff run signoff/tds_sync.toml -j 5``) passed every check but two: ``sdc``, open under its ``tool:`` row, and ``record``, whose figures had moved from release 1.1's (``synth_cells`` 59,428 against 62,412, ``cell_area_um2`` 735,669 against 771,111, ``timed_endpoints`` 58,676 against 54,390, ``excepted_endpoints`` 102 against 100). A second run with ``--record`` renewed ``runs/signoff.csv`` and ended SIGNOFF OPEN with 28 checks passed and only ``sdc`` open. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,26 @@ The closed level's sign-off run (``signoff run signoff/tds_sync.toml -j 5``) pas
      - 59,428, 80,157
 
 The project's own checks on the closed database: ``make scan-shift`` (16 chains, reset of 9,454 flip-flops), ``make four-state``, ``make sram-derate``, ``make sram-slack`` (worst SRAM input 0.146 ns at ss), ``make reset-timing`` (removal +0.813 ns at ss and +0.247 ns at ff), ``make reset-pulse`` (1.082 ns needed at ``rst_core_n``, 3.0 ns stated) and the floorplan check pass. ``scripts/clock_skew.tcl`` misses both aims (pending row ``clock_skew``). ``make kit-margin`` fails on the code ring group, 0.304 ns under the update's capacitance against 0.6 ns (0.714 ns before the update), at lane 10's accumulate path with 11.06 ns of data and 0.098 ns of skew between its two leaf cells. Release 1.1 kept 1.290 ns there (run r13), and no earlier run held the centre distribution to this check. It stands in ``signoff/pending`` (``kit_margin``).
+
+Kit-update ECO
+--------------
+
+``make kit-update eco`` on the closed database of this run, with the setup margin of 0.35 ns and the tie-held clock pins left out. Its global-route check and final timing::
+
+    check: func ss_100C_1v60 setup: worst slack 0.331 ns at jd_smp_data[23], floor 0.000 ns
+    check: func ff_n40C_1v95 hold: worst slack 0.052 ns at u_sync_fe_reset.stage1$_DFF_PN0_/RESET_B, floor 0.015 ns
+    func  ss_100C_1v60 setup wns 0.331 tns 0.000 hold wns 0.252 tns 0.000
+    func  ff_n40C_1v95 setup wns 3.931 tns 0.000 hold wns 0.052 tns 0.000
+    shift ss_100C_1v60 setup wns 23.741 tns 0.000 hold wns 0.214 tns 0.000
+    shift ff_n40C_1v95 setup wns 24.034 tns 0.000 hold wns 0.068 tns 0.000
+
+``make eco-check``: no banned instance left, 6,104 cells replaced one for one, 62 added, 744 resized beyond that, 806 of 78,329 standard cells changed (1.03%, limit 8%), 3,061 cells of a new master moved (farthest 31.28 um, bound 40.8 um), 20,608 nets rerouted. ``make eco-frozen`` wrote those 3,061 cells into the level's ``[frozen]`` exceptions. ``make sram-slack`` (0.143 ns), ``make reset-timing`` (removal +0.892 ns at ss, +0.273 ns at ff) and ``make reset-pulse`` (1.046 ns needed) pass on the ECO database.
+
+While the kit-update target wrote its exceptions, make also rebuilt the closed level's routed-database stage, whose stamp had taken in the two slew-step changes. The rebuilt stage gave the same input to the final stage, whose stamp was left unchanged, so the closed database that was signed off is the one that those scripts now build.
+
+The kit-update level's sign-off run (``signoff run signoff/tds_sync_eco.toml -j 8 --record``, on the updated kit) ended SIGNOFF OPEN with 29 checks passed, ``frozen`` among them, and only ``sdc`` open under its ``tool:`` row: ``func`` setup +0.333 ns at ss, hold +0.053 ns at ff, static IR drop 0.2368%, power 132.71 mW with 22.66 mW in the clock group, DRC and LVS clean.
+
+Not run or not checked
+----------------------
+
+This is a work build, not the release run: ``make signoff`` from a clean clone was not run, so the sign-off runs above ran by hand, and the hand-off views (``make views``) were not written. ``make kit-margin`` fails (``kit_margin``) and the clock aims are missed (``clock_skew``), both listed in ``signoff/pending``. The closed level was signed off on the database built before the two changes of the clock slew steps for tie-held pins; the rebuilt routed stage fed the final stage the same content, as its unchanged stamp shows. The loop latency when cell 2 is measured directly after cell 0 has no bench case (block specification, section Loop latency).

@@ -296,3 +296,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router)
      - 2913.18 x 2080.80 um
+   * - r25
+     - a75eb18 to e19337b (closed level), to e06934b (kit-update ECO); work build
+     - 32
+     - both levels to the final database and the whole sign-off run of each, on the RTL with six mends at the ports and the centre distribution; stops on the SRAM input slew rounds, the unbuffered scan_en leaves of the clock gate copies (sign-off ``electrical``), the ECO's global-route check and the tie-held SRAM clock pins, each fixed
+     - +0.259 closed, +0.333 kit-update (sign-off)
+     - 0
+     - +0.052 ff closed (79 hold cells), +0.053 ff kit-update
+     - 0
+     - 0 (router), DRC 0
+     - 2905.36 x 2075.36 um (kit-update 1.03% of cells changed)
