@@ -16,6 +16,7 @@ module capture (
   output logic        apply_now,
   output logic        meas_start,
   output logic        meas_region,
+  input  logic        read_region,
   output logic        abandon,
   output logic        align_lost,
   output logic [15:0] chip_count,
@@ -48,7 +49,7 @@ module capture (
   logic        region_open;
   logic        region_bit;
   logic [7:0]  region_address;
-  logic        window_done;
+  logic        window_ahead;
   logic        open_now;
   logic        write;
   logic        window_end;
@@ -143,19 +144,23 @@ module capture (
   end
 
   // A chip that is counted, or still being numbered, when a region closes keeps its number but is not written, so that
-  // it cannot open the region again after the close.
+  // it cannot open the region again after the close. A new region takes the sample SRAM half that the last measurement
+  // started does not read, so that regions opened and closed while a measurement runs never overwrite its window.
   assign open_now = ~align_lost & (chip_count == region_start);
   assign write = stage2_valid & ~stage2_stale & (region_open | open_now);
-  assign write_bit = region_bit ^ open_now;
+  assign write_bit = open_now ? ~read_region : region_bit;
   assign write_address = open_now ? 8'd0 : region_address;
   assign window_end = write & (write_address == window_offset + 8'd127);
+
+  // The window ahead is the region's first, or a second one that a commit of WINDOW_OFFSET alone placed after the
+  // next address. WINDOW_OFFSET is at most 128, so its last address fits in 8 bits.
+  assign window_ahead = region_open & (region_address <= window_offset + 8'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       region_open <= 1'b0;
       region_bit <= 1'b0;
       region_address <= '0;
-      window_done <= 1'b0;
       write_q <= 1'b0;
       write_address_q <= '0;
       meas_start <= 1'b0;
@@ -169,7 +174,8 @@ module capture (
       // the front-end reset clears the interpolator's chip word at this edge, so a write not yet issued is dropped
       write_q <= write & ~fe_clear;
       meas_start <= window_end & ~fe_clear;
-      abandon <= close & region_open & ~window_done & ~(window_end & ~fe_clear);
+      // a commit that moves the region closes it only when a measurement starts, with no window ahead
+      abandon <= restart & window_ahead & ~(window_end & ~fe_clear);
 
       if (write) begin
         region_bit <= write_bit;
@@ -182,11 +188,6 @@ module capture (
         region_open <= 1'b0;
       end else if (write) begin
         region_open <= write_address != 8'd255;
-      end
-      if (open_now) begin
-        window_done <= 1'b0;
-      end else if (window_end) begin
-        window_done <= 1'b1;
       end
     end
   end

@@ -7,6 +7,7 @@ module corr_ctrl #(
 
   input  logic         meas_start,
   input  logic         meas_region,
+  output logic         read_region,
   input  logic [7:0]   window_offset,
   input  logic [3:0]   cell_enable,
   input  logic [511:0] codes,
@@ -171,6 +172,9 @@ module corr_ctrl #(
   // a commit reaches the active set two cycles after meas_begin, so the enables are taken then
   // and passed straight on in that cycle
   assign meas_cells = launch ? cell_enable : cells_latched;
+
+  // sample half of the running or last measurement
+  assign read_region = region;
 
   // pass sequence: cell, phase, shift group, antenna
   assign next_cell = cells_pending[0] ? 2'd0 :

@@ -63,6 +63,7 @@ module tds_sync #(
   // capture
   logic        meas_start;
   logic        meas_region;
+  logic        read_region;
   logic        abandon;
   logic        align_lost;
   logic [15:0] chip_count;
@@ -245,6 +246,7 @@ module tds_sync #(
     .apply_now      (apply_now),
     .meas_start     (meas_start),
     .meas_region    (meas_region),
+    .read_region    (read_region),
     .abandon        (abandon),
     .align_lost     (align_lost),
     .chip_count     (chip_count),
@@ -263,6 +265,7 @@ module tds_sync #(
     .scan_en        (scan_en),
     .meas_start     (meas_start),
     .meas_region    (meas_region),
+    .read_region    (read_region),
     .window_offset  (window_offset),
     .cell_enable    (cell_enable),
     .codes          (codes),
