@@ -198,7 +198,7 @@ Each reset is asserted asynchronously in its own clock domain and released throu
 
 After either reset, alignment is lost. No capture region opens and no measurement runs until an ``ALIGN`` packet arrives. The symbol bus is not reset, and neither reset clears the content of the SRAMs.
 
-The core side holds the front-end reset until the fourth rising ``clk_core`` edge after ``rst_fe_n`` rises. An ``ALIGN`` whose final word is taken from the second rising ``clk_core`` edge after ``rst_fe_n`` falls to the third after it rises is dropped, no error is counted, and alignment stays lost. An ``ALIGN`` whose final word is taken at the fourth edge after the rise or later takes effect.
+The core side holds the front-end reset until the fourth rising ``clk_core`` edge after ``rst_fe_n`` rises. An ``ALIGN`` whose final word is taken from the first rising ``clk_core`` edge after ``rst_fe_n`` falls to the second after it rises is dropped, no error is counted, and alignment stays lost. An ``ALIGN`` whose final word is taken at the third edge after the rise or later takes effect.
 
 A front-end reset does not stop a measurement whose window was complete. That measurement finishes on its captured window and updates the loops and the status, but the serving-cell taps are cleared, so the next measurement gives no rotation. Its loop update still sets ``ft_word`` to ``applied_timing`` + u, but if it arrives while the core side is held in the front-end reset, its step is dropped and nothing is pending, so ``ft_word`` then differs from ``applied_timing`` until the next update. A step that arrives after the release stays pending.
 
@@ -331,7 +331,7 @@ Packets write a shadow set of registers and code tables. ``COMMIT`` copies the w
 
 The measurement at whose start a commit is applied runs on the new set. Its window is the one that the old ``PERIOD``, ``REGION_START`` and ``WINDOW_OFFSET`` completed, and the capture uses the new values from the next chip counted. A commit that changes ``PERIOD`` or ``REGION_START`` closes the open region when it is applied, and the next region opens where the new values place it. No abandon is counted, because the running measurement already has its window. A commit that changes only ``WINDOW_OFFSET`` leaves the region open, so the region can complete a second window at the new offset. That window starts a measurement if the first one has completed, and counts as an overrun otherwise.
 
-A commit that is pending when alignment becomes lost while no measurement runs, for example at a front-end reset between measurements, is applied then. After a front-end reset, ``commit_pending`` falls at the fourth rising ``clk_core`` edge after ``rst_fe_n`` falls. A write whose final word is taken at that edge or earlier is refused, and a later one is accepted.
+A commit that is pending when alignment becomes lost while no measurement runs, for example at a front-end reset between measurements, is applied then. After a front-end reset, ``commit_pending`` falls at the fourth rising ``clk_core`` edge after ``rst_fe_n`` falls. A write whose final word is taken before that edge is refused, and one taken at it or later is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +495,7 @@ Joint-detector estimate stream
 
 After the serving cell's estimates of a measurement are all written, ``jd_reader`` sends the 512 words of estimate SRAM 0 in address order (antenna, phase, tap), one transfer a word, with ``jd_est_last`` on address 511. No stream is sent for a measurement in which cell 0 is disabled.
 
-When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one. A stream cut before any of its words reached the port adds no abort word of its own, even while the port still holds a word or the abort word of an earlier cut stream, and ``jd_abort_count`` counts it. A window that completes while a measurement runs starts no measurement and cuts no stream. A core reset cuts a stream without an abort word.
+When the next measurement starts before the last word is on the port, the stream is cut so that the measurement is never delayed. A last word already on the port is not cut, and stays until it is taken. The word on the port, if any, stays until it is taken. It is followed by the abort word ``0x8000_8000`` with ``jd_est_last`` high, the remaining words are dropped, and ``jd_abort_count`` is incremented. The value -32768 never occurs in an estimate, so the abort word cannot be mistaken for one. A cut adds its own abort word, except while the abort word of an earlier cut still waits behind the word on the port, which then stands for both. ``jd_abort_count`` counts every cut stream. A window that completes while a measurement runs starts no measurement and cuts no stream. A core reset cuts a stream without an abort word.
 
 Where requests meet
 -------------------
