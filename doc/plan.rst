@@ -37,7 +37,7 @@ The sample counter ``chip_count`` gives each emitted chip a number from 0 to ``P
 
 After a ``COMMIT`` that lowers ``PERIOD``, the sum of the previous number, the pending offset and one can reach twice ``PERIOD`` or more. ``capture`` then holds the chip in its first stage and subtracts, one step a cycle, the largest ``PERIOD`` times 2, 4, ..., 256 that the sum holds, until one subtraction brings it into range. ``PERIOD`` is at least 256 and the sum is below 2^17, so that takes at most eight steps, and the chip is numbered at most eight cycles late, far inside the 64 cycles between chips. An ``ALIGN`` that meets a commit being applied is checked and reduced with the new ``PERIOD``, which ``cfg`` gives as ``period_next`` in the cycle before the commit is applied and in the cycle of the commit.
 
-The region address of a chip is r = (``chip_count`` - ``REGION_START``) mod ``PERIOD``. A capture region opens at a chip with r = 0, and its chips up to r = 255 are written to both sample SRAMs at address {region, r[7:0]}. The region bit alternates from one region to the next, so the current and the previous region are held. No region opens while alignment is lost, and an ``ALIGN``, a front-end reset or a commit that changes ``PERIOD`` or ``REGION_START`` closes an open region, so there is never a partial region. Closing a region whose window was not complete abandons its measurement. A chip that is counted in the cycle of a close, or is still being numbered then, keeps its number but is not written, so it cannot open the region again. At a front-end reset, a chip whose write was not yet issued is dropped, and with it the window that it would have completed.
+The region address of a chip is r = (``chip_count`` - ``REGION_START``) mod ``PERIOD``. A capture region opens at a chip with r = 0, and its chips up to r = 255 are written to both sample SRAMs at address {region, r[7:0]}. A region takes the half that the last measurement started does not read, so regions alternate from one measurement to the next, and a region opened while a measurement runs never overwrites that measurement's window, however many regions open and close meanwhile. No region opens while alignment is lost, and an ``ALIGN``, a front-end reset or a commit that changes ``PERIOD`` or ``REGION_START`` closes an open region, so there is never a partial region. An ``ALIGN`` or a front-end reset that closes a region while a window lies ahead of its next address abandons that window's measurement. That window is the region's first, or a second one that a commit of ``WINDOW_OFFSET`` alone placed after the next address. A chip that is counted in the cycle of a close, or is still being numbered then, keeps its number but is not written, so it cannot open the region again. At a front-end reset, a chip whose write was not yet issued is dropped, and with it the window that it would have completed.
 
 The correlation window is region addresses ``WINDOW_OFFSET`` to ``WINDOW_OFFSET`` + 127. The window is complete when the chip at address ``WINDOW_OFFSET`` + 127 is written. A measurement starts then, on that region, and the rest of the region is still written while it runs. The window of antenna a and phase p is x_(a,p)[i], i = 0 to 127, the samples at region addresses ``WINDOW_OFFSET`` + i.
 
