@@ -328,6 +328,16 @@ def check_align_meets_chip(wrong):
         block.abandon_count == 0
 
 
+def check_second_window_abandon(wrong):
+    # WINDOW_OFFSET 100, committed at the first window, places a second window ahead of the region's next address,
+    # so a front-end reset before it abandons that window; at 60 the second window lies behind and nothing is abandoned
+    pending = [(2, 60)] if wrong else [(2, 100)]
+    block = noiseless_block([(0, 400), (1, 32), (2, 64), (4, 0x80 | 5)], 0, pending)
+    feed_zeros(block, 40)
+    block.reset_fe(block.now + 96)
+    return block.measurement_count == 1 and block.abandon_count == 1
+
+
 CHECKS = [
     ("correlation of a single path", check_correlation),
     ("cordic angles within three lsb", check_cordic),
@@ -349,6 +359,7 @@ CHECKS = [
     ("commit that moves the region closes it", check_moved_region),
     ("step applied before the loop update is in ft_word", check_apply_before_update),
     ("ALIGN as the region's first chip is counted", check_align_meets_chip),
+    ("front-end reset ahead of a second window abandons it", check_second_window_abandon),
 ]
 
 

@@ -386,7 +386,7 @@ class TdsSync:
         self.align_lost = True
         self.region_open = False
         self.region_bit = 0
-        self.window_done = False
+        self.region_next = 0
         self.region_written = set()
         self.last_chip = None
         self.align_held = None
@@ -414,7 +414,7 @@ class TdsSync:
             if update["cells_delay"] >= clear:
                 update["eligible"] = None
 
-        if self.region_open and not self.window_done:
+        if self.window_ahead():
             self.abandon()
         self.step_pending = False
         self.pending_step = 0
@@ -555,7 +555,7 @@ class TdsSync:
 
         record = dict(valid=valid, steps=steps, apply=apply_cycle, step=step, written=False, opened=False,
                       windows=len(self.window_words), memory=None,
-                      state=(self.region_open, self.region_bit, self.window_done, set(self.region_written)))
+                      state=(self.region_open, self.region_bit, self.region_next, set(self.region_written)))
         self.follow_span(record)
         self.last_chip = record
         if not met:
@@ -572,7 +572,6 @@ class TdsSync:
         if address == 0 and not self.align_lost:
             self.region_open = True
             self.region_bit ^= 1
-            self.window_done = False
             self.region_written = set()
             record["opened"] = True
         elif self.region_open and address >= 256:
@@ -582,19 +581,25 @@ class TdsSync:
         record["memory"] = (self.region_bit, address, self.sample_memory[self.region_bit][address])
         self.sample_memory[self.region_bit][address] = chip
         self.region_written.add(address)
+        self.region_next = address + 1
         record["written"] = True
         # a commit that raises WINDOW_OFFSET alone can complete a second window in the region
         if address == window_offset + 127:
-            self.window_done = True
             self.window_complete(window_offset, take_word, early)
         return True
+
+    def window_ahead(self):
+        """True when closing the open region abandons a window: its first, or a second one that a commit of
+        WINDOW_OFFSET alone placed ahead of the region's next address."""
+        last = self.active[REGISTER["WINDOW_OFFSET"]] + 127
+        return self.region_open and self.region_next <= last
 
     def uncapture(self):
         """Takes back the last chip's write, for a close that met the chip while it was being numbered."""
         record = self.last_chip
         if len(self.window_words) != record["windows"]:
             raise ModelError("close meets a chip that completes a window")
-        self.region_open, self.region_bit, self.window_done, self.region_written = record["state"]
+        self.region_open, self.region_bit, self.region_next, self.region_written = record["state"]
         if record["memory"] is not None:
             bit, address, value = record["memory"]
             self.sample_memory[bit][address] = value
@@ -928,7 +933,7 @@ class TdsSync:
         # a commit that moves the region closes the open one, whose measurement already has its window
         if (self.shadow[REGISTER["PERIOD"]] != self.active[REGISTER["PERIOD"]]
                 or self.shadow[REGISTER["REGION_START"]] != self.active[REGISTER["REGION_START"]]):
-            if self.region_open and not self.window_done:
+            if self.window_ahead():
                 raise ModelError("commit moves a region whose window is not complete")
             self.region_open = False
         for cell in range(4):
@@ -1080,7 +1085,7 @@ class TdsSync:
             if meets == "counting":
                 self.uncapture()
             if self.region_open:
-                if not self.window_done and meets != "opening":
+                if self.window_ahead() and meets != "opening":
                     self.abandon()
                 self.region_open = False
         elif kind == STATUS_REQ:
