@@ -516,7 +516,8 @@ def front_end_reset():
 
 
 def case_rst_fe():
-    return combined("rst_fe", [("rst_fe", front_end_reset()), ("rst_fe_window", rst_fe_window())])
+    return combined("rst_fe", [("rst_fe", front_end_reset()), ("rst_fe_window", rst_fe_window()),
+                               ("rst_fe_during_measurement", rst_fe_during_measurement())])
 
 
 def case_rst_core():
@@ -1023,6 +1024,86 @@ def align_meets_chip(counted):
                     REGION_START=region_start, WINDOW_OFFSET=0, APPLY_CHIP=280)
 
 
+def align_during_measurement():
+    # The third measurement, on all four cells, runs on its window at chips 10 to 137. An ALIGN opens a region at the
+    # second chip after that window, a second ALIGN abandons it three chips later and opens another, and a third one
+    # abandons that too and puts the count back on the stimulus. Neither region may be written into the sample SRAM
+    # half that the measurement reads.
+    region_start = 10
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        for index in range(2):
+            yield run.after_window(index, AFTER)
+            run.send(status_request(), "status")
+        measured = run.model.measurement_count
+        abandoned = run.model.abandon_count
+
+        yield run.after_chip(region_start + 128, 3)
+        run.require(run.model.measurement_count == measured + 1, "measurement on the window at chip 137")
+        run.send(align(region_start - 139), "ALIGN that opens a region as the measurement runs")
+        yield run.after_chip(region_start + 2, 3)
+        run.send(align(-3), "ALIGN that abandons the region and opens another")
+        run.require(run.model.abandon_count == abandoned + 1 and not run.model.region_open, "first region abandoned")
+        yield run.after_chip(100, 3)
+        run.send(align(132), "ALIGN back onto the stimulus")
+        run.require(run.model.abandon_count == abandoned + 2, "second region abandoned")
+
+        yield run.after_window(2, AFTER)
+        run.send(status_request(), "status after the measurement")
+        run.require(run.model.measurement_count == measured + 1 and run.model.overrun_count == 0,
+                    "no window in the regions that were abandoned")
+        yield run.after_window(3, AFTER)
+        run.send(status_request(), "status")
+        run.require(all(run.model.cell_status[c]["path_valid"] for c in range(4)), "every cell has a path")
+    return Scenario(32, 4, 4560, script, PERIOD=256, REGION_START=region_start, WINDOW_OFFSET=0, APPLY_CHIP=200)
+
+
+def rst_fe_during_measurement():
+    # As in align_during_measurement, but a front-end reset abandons the first region, and an ALIGN of 10 right after
+    # the release opens the next one at the first chip. The pause of the reset would move the loop update of the
+    # running measurement by the capture writes that it leaves out, so a commit of ABS_MIN 2^31 gives that measurement
+    # no path.
+    region_start = 10
+    period = 256
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        for index in range(2):
+            yield run.after_window(index, AFTER)
+            run.send(status_request(), "status")
+        yield run.after_window(1, AFTER + 40)
+        run.send(write_cfg(REGISTER["ABS_MIN"], 1 << 31) + commit(), "commit of a threshold that no path passes")
+        measured = run.model.measurement_count
+        abandoned = run.model.abandon_count
+
+        yield run.after_chip(region_start + 128, 3)
+        run.require(run.model.measurement_count == measured + 1 and not run.model.commit_pending,
+                    "measurement without a path on the window at chip 137")
+        run.send(align(region_start - 139), "ALIGN that opens a region as the measurement runs")
+        yield run.after_chip(region_start + 1, 3)
+        run.reset("fe", 1)
+        run.require(run.model.abandon_count == abandoned + 1, "first region abandoned")
+        yield run.at(run.first_accepted + 2, floating=False)
+        run.send(align(region_start), "ALIGN that numbers the first chip after the reset 10")
+        yield run.after_chip(region_start, 0)
+        run.require(run.model.region_open and run.model.region_next == 1, "region opened at the first chip")
+        yield run.after_chip(100, 3)
+        run.send(align(run.realign_offset(period, -region_start)), "ALIGN back onto the stimulus")
+        run.require(run.model.abandon_count == abandoned + 2, "second region abandoned")
+
+        yield run.after_window(2, AFTER)
+        run.send(status_request(), "status after the measurement")
+        run.require(run.model.measurement_count == measured + 1 and run.model.overrun_count == 0,
+                    "no window in the regions that were abandoned")
+        yield run.after_window(2, AFTER + 40)
+        run.send(write_cfg(REGISTER["ABS_MIN"], 200000) + commit(), "commit of the first-path threshold")
+        yield run.after_window(3, AFTER)
+        run.send(status_request(), "status")
+        run.require(all(run.model.cell_status[c]["path_valid"] for c in range(4)), "every cell has a path")
+    return Scenario(33, 4, 4560, script, PERIOD=period, REGION_START=region_start, WINDOW_OFFSET=0, APPLY_CHIP=200)
+
+
 def commit_moves_region():
     # The commit that the window at chip 127 applies moves the region to 500 and the window to 64. The open region
     # closes there, so no window ends at address 191 (chip 191), and the next one ends at chip 179 of the next period.
@@ -1151,6 +1232,14 @@ def case_align_meets_count():
     return align_meets_chip(True).build("align_meets_count")
 
 
+def case_align_during_measurement():
+    return align_during_measurement().build("align_during_measurement")
+
+
+def case_rst_fe_during_measurement():
+    return rst_fe_during_measurement().build("rst_fe_during_measurement")
+
+
 def case_commit_moves_region():
     return commit_moves_region().build("commit_moves_region")
 
@@ -1171,7 +1260,8 @@ def case_align_commit():
     return combined("align_commit", [("align", alignment()), ("align_behind_commit", align_behind_commit()),
                                      ("align_lower_commit", align_lower_commit()),
                                      ("align_meets_chip", align_meets_chip(False)),
-                                     ("align_meets_count", align_meets_chip(True))])
+                                     ("align_meets_count", align_meets_chip(True)),
+                                     ("align_during_measurement", align_during_measurement())])
 
 
 CASES = {
@@ -1200,6 +1290,8 @@ CASES = {
     "align_meets_count": case_align_meets_count,
     "commit_moves_region": case_commit_moves_region,
     "commit_no_region": case_commit_no_region,
+    "align_during_measurement": case_align_during_measurement,
+    "rst_fe_during_measurement": case_rst_fe_during_measurement,
 }
 
 
