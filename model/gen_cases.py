@@ -517,7 +517,8 @@ def front_end_reset():
 
 def case_rst_fe():
     return combined("rst_fe", [("rst_fe", front_end_reset()), ("rst_fe_window", rst_fe_window()),
-                               ("rst_fe_during_measurement", rst_fe_during_measurement())])
+                               ("rst_fe_during_measurement", rst_fe_during_measurement()),
+                               ("rst_fe_second_window", second_window("fe"))])
 
 
 def case_rst_core():
@@ -1104,6 +1105,51 @@ def rst_fe_during_measurement():
     return Scenario(33, 4, 4560, script, PERIOD=period, REGION_START=region_start, WINDOW_OFFSET=0, APPLY_CHIP=200)
 
 
+def second_window(closed_by):
+    # WINDOW_OFFSET 60, committed at the window at chip 127, gives the region a second window at chip 187, after that
+    # measurement has ended. A front-end reset that drops chip 187, or an ALIGN of 0 before it, closes the region and
+    # abandons that window.
+    period = 300
+    moved_offset = 60
+
+    def transmitters(rng, values, numbers):
+        lead = values[REGISTER["REF_TAP"]] - 17
+        starts = [period + lead] + [period * p + moved_offset + lead for p in range(2, 5)]
+        return [Transmitter(numbers[0], None, random_paths(rng, [16 + 3, 16 + 21], [0.7, 0.3]), starts=starts)]
+
+    def script(run, settings):
+        yield from prologue(run, settings)
+        yield run.at(run.word + 8)
+        run.send(write_cfg(REGISTER["WINDOW_OFFSET"], moved_offset) + commit(), "commit of the window offset")
+        run.require(run.model.commit_pending, "commit waits for the first window")
+        measured = run.model.measurement_count
+        abandoned = run.model.abandon_count
+
+        yield run.after_window(0, 8)
+        if closed_by == "fe":
+            # rst_fe_n falls 4 cycles before the clk_fe edge that would take chip 187's last word
+            yield run.after_chip(moved_offset + 126, 4, floating=False)
+            run.require(run.model.next_take_word() == run.model.chip_numbers[-1][0] + 4, "chip 187 taken next")
+            run.reset("fe", 1, exact=True)
+        else:
+            yield run.after_chip(moved_offset + 126, 3)
+            run.send(align(0), "ALIGN of 0 ahead of the second window")
+        run.require(run.model.measurement_count == measured + 1 and run.model.abandon_count == abandoned + 1,
+                    "second window abandoned")
+        if closed_by == "fe":
+            yield run.at(run.word + 24)
+            run.send(align(run.realign_offset(period)), "realign")
+
+        yield run.after_window(0, AFTER)
+        run.send(status_request(), "status")
+        yield run.after_window(1, AFTER)
+        run.send(status_request(), "status")
+        run.require(run.model.measurement_count == measured + 2 and run.model.cell_status[0]["path_valid"],
+                    "serving path in the window at chip 187")
+    return Scenario(34 + int(closed_by == "fe"), 1, 4150, script, transmitters=transmitters, PERIOD=period,
+                    REGION_START=0, WINDOW_OFFSET=0, APPLY_CHIP=280)
+
+
 def commit_moves_region():
     # The commit that the window at chip 127 applies moves the region to 500 and the window to 64. The open region
     # closes there, so no window ends at address 191 (chip 191), and the next one ends at chip 179 of the next period.
@@ -1240,6 +1286,14 @@ def case_rst_fe_during_measurement():
     return rst_fe_during_measurement().build("rst_fe_during_measurement")
 
 
+def case_align_second_window():
+    return second_window("align").build("align_second_window")
+
+
+def case_rst_fe_second_window():
+    return second_window("fe").build("rst_fe_second_window")
+
+
 def case_commit_moves_region():
     return commit_moves_region().build("commit_moves_region")
 
@@ -1261,7 +1315,8 @@ def case_align_commit():
                                      ("align_lower_commit", align_lower_commit()),
                                      ("align_meets_chip", align_meets_chip(False)),
                                      ("align_meets_count", align_meets_chip(True)),
-                                     ("align_during_measurement", align_during_measurement())])
+                                     ("align_during_measurement", align_during_measurement()),
+                                     ("align_second_window", second_window("align"))])
 
 
 CASES = {
@@ -1292,6 +1347,8 @@ CASES = {
     "commit_no_region": case_commit_no_region,
     "align_during_measurement": case_align_during_measurement,
     "rst_fe_during_measurement": case_rst_fe_during_measurement,
+    "align_second_window": case_align_second_window,
+    "rst_fe_second_window": case_rst_fe_second_window,
 }
 
 
