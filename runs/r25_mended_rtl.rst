@@ -31,7 +31,29 @@ The mends
      - ``capture`` counted on from the region's opening whatever the active set
      - ``cfg`` pulses ``region_restart`` when an applied commit changes ``PERIOD`` or ``REGION_START``, and ``capture`` closes the open region
 
-Each fault has a scenario of its own in the bench, joined to an existing run, that fails on the RTL of commit d68764c and passes on that of commit cf035f9 (verification notes, section Cases). The function run (``make function``) passes all twelve runs with 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 19 of 20 (verification notes, section Mutants).
+Each fault has a scenario of its own in the bench, joined to an existing run, that fails on the RTL of commit d68764c and passes on that of commit cf035f9. The table gives the first mismatch of each case and joined run on the old RTL. ``commit_period`` stops before its new scenarios, because the commits of ``period_range`` leave that region open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case or run
+     - First mismatch on the RTL of commit d68764c
+   * - ``rst_fe_window``, ``rst_fe``
+     - ``jd_smp`` line 1279 (4632 in ``rst_fe``), the phase-1 word of chip 127 missing, because the asynchronous clear takes the interpolator in the cycle after ``chip_valid``. The chip is also written to the sample SRAMs as zeros.
+   * - ``apply_meets_update``, ``phase``
+     - ``loops`` line 5 (11), ``ft_word`` 0x0023 where 0x002a is expected
+   * - ``window_after_complete``, ``code_rewrite``
+     - ``pkt_out`` line 23 (1109), ``xo_word`` 0x0005 in the status, because the third window's measurement never updates the loops
+   * - ``align_meets_chip``, ``align_meets_count``, ``align_commit``
+     - ``pkt_out`` line 40 (138), ``abandon_count`` 1, because chip 10 opened a region that the ``ALIGN`` of -57 then abandons
+   * - ``commit_moves_region``
+     - ``jd_est`` line 1024, the stream of a measurement on chips 64 to 191
+   * - ``commit_no_region``
+     - ``pkt_out`` line 21, ``rejected_write_count`` 1, because the commit stays pending and refuses the write
+   * - ``commit_period``
+     - ``loops`` line 4, the update of the window at 65534 at 2,251 cycles where 2,219 are expected
+
+The function run (``make function``) passes all twelve runs with 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 19 of 20 (verification notes, section Mutants).
 
 Floorplan
 ---------
