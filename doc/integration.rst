@@ -3,7 +3,7 @@ Integration notes for tds_sync
 
 ``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,928.36 um wide and 2,091.68 um tall (6,125,192 um2), and its core runs from (11.50, 8.16) to (2,916.86, 2,083.52) um, with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. Run r14, the release run of 1.0.1, ended with ``SIGNOFF OPEN`` at both levels, as run r13 did, with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
+The block is not signed off. Run r26, the latest build of both levels, ended with ``SIGNOFF OPEN`` at both levels with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
 Pins
 ----
@@ -50,14 +50,14 @@ Pin centres are given in um from the die's lower left corner. North and south pi
      - ``VDD``, ``VSS``
      - the ends of the met5 straps, see Power
 
-The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The die, the core and the positions above are read from the floorplan database of run r25 (``build/tds_sync/2_2_pdn.odb``), which the later stages and the ECO keep. The script sizes the die from the scan netlist's area, so the pins move with it: release 1.1 had a die of 2,932.50 x 2,094.40 um and releases 1.0 and 1.0.1 one of 2,936.18 x 2,097.12 um, and their pins lie elsewhere.
+The pins are placed by the floorplan script of the flow, which finds them by name, and the floorplan check holds their edges, layers and the symbol-bus band. The die, the core and the positions above are read from the floorplan database of run r25 (``build/tds_sync/2_2_pdn.odb``), which the later stages and the ECO keep, and run r26 gave the same floorplan. The script sizes the die from the scan netlist's area, so the pins move with it: release 1.1 had a die of 2,932.50 x 2,094.40 um and releases 1.0 and 1.0.1 one of 2,936.18 x 2,097.12 um, and their pins lie elsewhere.
 
 Clocks
 ------
 
 Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed next to their pin (``clk_core_root`` inside the north core edge, ``clk_fe_root`` inside the south core edge), and below each root a distribution designed from the centre of its sinks has five stages of clock cells to every register and SRAM clock pin: a trunk to the centre, half-quadrant buffers, branch buffers, tap buffers and leaf cells, where the leaf cells behind clock gates are copies of the gates (specification, section Clocks, resets and scan). Neither tree has a delay cell. In ``func`` the two clocks are asynchronous to each other, and only the sample FIFO's Gray pointers, its storage and the resets cross between them. In scan shift the tester drives both clock pins from one 20 MHz test clock, which the constraints name ``clk_test`` at the ``clk_core`` pin and ``clk_test_fe`` at the ``clk_fe`` pin and time as one clock (the sign-off configurations declare the two related). The ``clk_fe`` tree is shorter, so in ``shift`` the constraints state a source latency of 0.29 ns on ``clk_test_fe``: each test clock edge must reach the ``clk_fe`` pin 0.29 ns after it reaches the ``clk_core`` pin, whether it comes from a tester or from the chip's own test clock. That is the difference of the two trees' mean insertion at ff (below), where hold is tightest. The block's ``shift`` timing, and the timing view of that mode, hold the paths between the domains with that latency, and at ss and tt, where the difference is larger, with the remainder. A top that delivers the two edges in phase instead takes 0.29 ns of hold slack in ``shift`` from every path that a ``clk_fe`` register launches into a ``clk_core`` register or an output.
 
-.. list-table:: Clock insertion with extracted parasitics, closed level's final database of run r25
+.. list-table:: Clock insertion with extracted parasitics, closed level's final database of run r26
    :header-rows: 1
 
    * - Clock
@@ -69,17 +69,17 @@ Both clocks enter through a ``sky130_fd_sc_hd__clkbuf_16`` root buffer placed ne
    * - ``clk_core``
      - north
      - 81.92 MHz (12.207 ns)
-     - 9,146 flip-flops and the eight SRAM ``clk0`` pins, most of them behind clock gates and their copies (1,455 ``sdlclkp`` cells in all)
-     - 2.522 / 0.937
-     - 0.525 / 0.177 (0.348 at ss between the 5th and 95th percentiles)
+     - 9,145 flip-flops and the eight SRAM ``clk0`` pins, most of them behind clock gates and their copies (1,455 ``sdlclkp`` cells in all)
+     - 2.504 / 0.930
+     - 0.621 / 0.201 (0.376 at ss between the 5th and 95th percentiles)
    * - ``clk_fe``
      - south
      - 10.24 MHz (97.656 ns)
      - 308 flip-flops
-     - 1.690 / 0.639
-     - 0.296 / 0.114
+     - 1.708 / 0.644
+     - 0.228 / 0.096
 
-Insertion is measured from the clock pin to every register and SRAM clock pin, at the edge at which each pin launches (the falling edge at an SRAM's ``clk0``), by ``scripts/clock_skew.tcl``. The figures above are those of the closed level's final database of run r25. The aims on ``clk_core`` at ss, a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns, are both missed. Release 1.1's tree had 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r14), with ``clk_fe`` matched to it by three delay cells. ``clk_fe``'s mean arrives 0.833 ns before ``clk_core``'s at ss and 0.299 ns before it at ff in run r25 (0.288 ns at ff in run r24, which the stated latency of 0.29 ns follows). Release 1.1 held the registers on port paths within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss in run r13), and the port budgets below rely on that bound; the sign-off clock check holds every level to it.
+Insertion is measured from the clock pin to every register and SRAM clock pin, at the edge at which each pin launches (the falling edge at an SRAM's ``clk0``), by ``scripts/clock_skew.tcl``. The figures above are those of the closed level's final database of run r26. The aims on ``clk_core`` at ss, a mean insertion of at most 2.5 ns and a spread of at most 0.3 ns, are both missed. Release 1.1's tree had 4.471 ns of mean insertion and 0.885 ns of spread at ss (run r14), with ``clk_fe`` matched to it by three delay cells. ``clk_fe``'s mean arrives 0.796 ns before ``clk_core``'s at ss and 0.285 ns before it at ff in run r26 (0.288 ns at ff in run r24, which the stated latency of 0.29 ns follows). Release 1.1 held the registers on port paths within 0.5 ns of the mean arrival in ``func`` (0.398 ns at ss in run r13), and the port budgets below rely on that bound; the sign-off clock check holds every level to it.
 
 The stage on the routed database times the clock pins at tt with its own extraction and gives every clock driver over 130 ps the next drive of its family. A pin up to 140 ps whose driver is already the largest of its family is listed, not resized, and one over 140 ps stops the stage. The closed level keeps the sign-off bar of 142 ps, 8 ps under the 150 ps of the sign-off check, for the kit update's wire capacitance.
 
@@ -141,9 +141,9 @@ The slack after the tree is taken with placement parasitics, and the later figur
 
 The scan testbench drives the resets by the same rule and pulses them once with ``scan_en`` low, then checks every flip-flop's reset value through the chains.
 
-Every reset pulse must hold its port low for the minimum reset pulse width of 3.0 ns, in function and in test. Each port reaches the clear pins of its synchronizers directly in every mode, and in ``test_mode`` it reaches every clear and set pin of its domains. At ss these pins need a low pulse of 0.52 to 1.00 ns at their own slew (the ``min_pulse_width`` tables of ``sdfrtp`` and ``sdfstp``), and the reset tree shortens a pulse on its way to each pin by the late falling delay less the early rising delay. On the databases of run r25 the widest need at a port is 1.082 ns at the closed level and 1.046 ns at the kit-update level. The stated width keeps the margin that release 1.1 needed, whose reset tree shortened a pulse by up to 1.30 ns and needed up to 2.173 ns (run r20). In test, a pulse that falls and rises within the same 10 ns window must therefore rise at least 3.0 ns after it falls. OpenSTA checks pulse width only where a clock arrives, so ``make reset-pulse`` derives the width on the final database and fails when it exceeds the width stated here.
+Every reset pulse must hold its port low for the minimum reset pulse width of 3.0 ns, in function and in test. Each port reaches the clear pins of its synchronizers directly in every mode, and in ``test_mode`` it reaches every clear and set pin of its domains. At ss these pins need a low pulse of 0.52 to 1.00 ns at their own slew (the ``min_pulse_width`` tables of ``sdfrtp`` and ``sdfstp``), and the reset tree shortens a pulse on its way to each pin by the late falling delay less the early rising delay. On the databases of run r26 the widest need at a port is 1.845 ns at the closed level and 1.817 ns at the kit-update level. The stated width keeps the margin that release 1.1 needed, whose reset tree shortened a pulse by up to 1.30 ns and needed up to 2.173 ns (run r20). In test, a pulse that falls and rises within the same 10 ns window must therefore rise at least 3.0 ns after it falls. OpenSTA checks pulse width only where a clock arrives, so ``make reset-pulse`` derives the width on the final database and fails when it exceeds the width stated here.
 
-.. list-table:: Reset pulse width at ss, databases of run r25 (``make reset-pulse``)
+.. list-table:: Reset pulse width at ss, databases of run r26 (``make reset-pulse``)
    :header-rows: 1
 
    * - Level
@@ -153,24 +153,24 @@ Every reset pulse must hold its port low for the minimum reset pulse width of 3.
      - Widest need at the port (ns)
    * - closed
      - ``rst_core_n``
-     - 2,901
-     - up to 0.159
-     - 1.082 (``u_corr_ctrl.u_bcast.group[0].copy_enable``, ``sdfrtp_4``)
+     - 2,900
+     - up to 0.931
+     - 1.845 (``u_corr_ctrl.u_bcast.group[2].copy_enable``, ``sdfrtp_4``)
    * - closed
      - ``rst_fe_n``
      - 20
-     - up to 0.225
-     - 0.855 (``u_sample_fifo.wr_pointer[2]``, ``sdfrtp_1``)
+     - up to 0.204
+     - 0.809 (``u_sample_fifo.u_sync_rd_gray.stage1[3]``, ``sdfrtp_1``)
    * - kit-update ECO
      - ``rst_core_n``
-     - 2,901
-     - up to 0.102
-     - 1.046 (``u_corr_ctrl.u_bcast.group[0].copy_enable``, ``sdfrtp_4``)
+     - 2,900
+     - up to 0.892
+     - 1.817 (``u_corr_ctrl.u_bcast.group[2].copy_enable``, ``sdfrtp_4``)
    * - kit-update ECO
      - ``rst_fe_n``
      - 20
-     - up to 0.195
-     - 0.851 (``u_sample_fifo.wr_pointer[2]``, ``sdfrtp_1``)
+     - up to 0.170
+     - 0.812 (``u_sample_fifo.u_sync_rd_gray.stage1[3]``, ``sdfrtp_1``)
 
 ``rst_fe_n`` reaches only 20 clear pins, its synchronizers and the FIFO's write side, because the core side takes the front-end reset synchronously.
 
@@ -388,23 +388,23 @@ The views of both databases of run r12 pass their checks. The ECO's scaled extra
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 rails, met4 straps over the standard cells (1.6 um wide, 27.14 um pitch) and met5 straps across the whole die (1.6 um wide, 27.2 um pitch for each net). The met5 straps also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The top feeds the block at both ends of every met5 strap on the west and east die edges, which are the pins ``VDD`` and ``VSS``. There are 76 ``VDD`` straps (y = 35.36 to 2,075.36 um) and 76 ``VSS`` straps (y = 21.76 to 2,061.76 um), so 152 feed points for each net (run r25). The grid has no connection on the north and south edges.
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The grid has met1 rails, met4 straps over the standard cells (1.6 um wide, 27.14 um pitch) and met5 straps across the whole die (1.6 um wide, 27.2 um pitch for each net). The met5 straps also meet the SRAMs' met4 supply pins (``vccd1``, ``vssd1``). The top feeds the block at both ends of every met5 strap on the west and east die edges, which are the pins ``VDD`` and ``VSS``. There are 76 ``VDD`` straps (y = 35.36 to 2,075.36 um) and 76 ``VSS`` straps (y = 21.76 to 2,061.76 um), so 152 feed points for each net (runs r25 and r26). The grid has no connection on the north and south edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (closed level, sign-off run of run r25)
+   * - Figure (closed level, sign-off run of run r26)
      - Value
    * - power on the ``workload`` case, ``func`` at tt
-     - 130.7 mW, estimate (79.1 mW of it the SRAMs: 64 mW that the sign-off limits add, 8 mW for each SRAM, and the rest from the SRAM's typical view on the workload)
+     - 130.9 mW, estimate (79.1 mW of it the SRAMs: 64 mW that the sign-off limits add, 8 mW for each SRAM, and the rest from the SRAM's typical view on the workload)
    * - clock network power
-     - 21.9 mW
+     - 22.0 mW
    * - average supply current
-     - 72.6 mA, estimate (130.7 mW at 1.8 V)
+     - 72.7 mA, estimate (130.9 mW at 1.8 V)
    * - static drop, ``VDD``
-     - 0.230% (4.13 mV), estimate, worst at ``clk_core_root`` in the north centre
+     - 0.224% (4.03 mV), estimate, worst at ``clk_core_root`` in the north centre
    * - static drop, ``VSS``
-     - 0.229% (4.12 mV), estimate
+     - 0.223% (4.02 mV), estimate
 
 The drop is the block's own, with ideal sources at the 304 feed points. The maps of run r13 (``runs/r13_ir_vdd.png``, ``runs/r13_ir_vss.png``, an earlier layout) show the least drop at the west and east strap ends and leave the SRAMs black, because the SRAMs are not in the voltage tables. The limit of 2% per rail is shared with the top, because the drops add, so the top's grid may drop at most 1.76% of 1.8 V (31.7 mV) at the strap ends while it delivers the block's current. The SRAMs' power, and every figure that includes it, rests on the SRAM's typical-only view and on the 8 mW for each macro that the specification sets. The sign-off limits add those 8 mW to the view's own power of each SRAM (0.7 to 2.3 mW on the workload), so the drop analysis is given 8.7 to 10.3 mW for each SRAM (its run script in the sign-off output, run r13).
 
@@ -445,29 +445,29 @@ The ECO keeps the outline, the macros, the pins, the power grid and the clock st
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ECO of run r25, ``make eco-check``)
+   * - Figure (ECO of run r26, ``make eco-check``)
      - Value
    * - banned instances left
      - 0
    * - replaced one for one (the replacement table's cell)
-     - 6,104
+     - 6,289
    * - added, removed, resized
-     - 62, 0, 744
+     - 96, 0, 857
    * - changed beyond the replacements
-     - 806 of 78,329 standard cells (1.03%, limit 8%)
+     - 953 of 78,215 standard cells (1.22%, limit 8%)
    * - cells of a new master moved by the legalizer
-     - 3,061, at most 31.28 um (bound 40.8 um)
+     - 3,312, at most 19.04 um (bound 40.8 um)
    * - nets rerouted
-     - 20,608
+     - 21,460
    * - ``func`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +0.333, +0.053
+     - +0.213, +0.058
    * - ``shift`` setup WNS at ss, hold WNS at ff (ns, sign-off)
-     - +23.739, +0.069
+     - +23.632, +0.058
    * - ``shift`` removal at ss and ff (ns, sign-off)
-     - +0.892, +0.272
+     - +1.090, +0.358
    * - worst clock-pin slew at tt
-     - 129.26 ps
+     - 129.96 ps
    * - worst SRAM input slew at ss
      - 0.143 ns
 
-The closed database, timed under the updated kit without the ECO, has +0.094 ns of ``func`` setup slack at ss and +0.056 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction, run r25). The ECO level's whole sign-off run on the updated kit (run r25) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.237% on VDD and 0.236% on VSS, power is 132.7 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 3,061 moved cells of a new master listed.
+The closed database, timed under the updated kit without the ECO, misses ``func`` setup by 0.121 ns at ss (TNS -0.189 ns) and has +0.035 ns of hold slack at ff (the ECO flow's own timing with the scaled extraction, run r26), so a top on the updated kit must take the ECO database. The ECO level's whole sign-off run on the updated kit (run r26) gave SIGNOFF OPEN with 29 checks passed and only the ``sdc`` item on the SRAM hold-check derate open, a matter of the command. Static IR drop is 0.231% on VDD and 0.230% on VSS, power is 132.9 mW, DRC with the density rules and LVS are clean, and the ``[frozen]`` check passes with the 3,312 moved cells of a new master listed.

@@ -306,3 +306,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router), DRC 0
      - 2905.36 x 2075.36 um (kit-update 1.03% of cells changed)
+   * - r26
+     - 652edd1 (RTL), 668ded6 (sign-off lists); work build
+     - 32
+     - both levels to the final database and ``make signoff RECORD=1``, on the RTL with the two mends of capture; no stop
+     - +0.137 closed, +0.213 kit-update (sign-off)
+     - 0
+     - +0.036 ff closed (79 hold cells), +0.058 ff kit-update
+     - 0
+     - 0 (router), DRC 0
+     - 2905.36 x 2075.36 um (kit-update 1.22% of cells changed)

@@ -2,15 +2,15 @@
 
 `tds_sync` is the TD-SCDMA midamble channel-estimation and synchronization block of a handset baseband. It takes both receive antennas' samples from the front end on their own clock, interpolates them to an eighth of a chip, correlates the midamble with the codes of the serving cell and three neighbours in an array of 32 complex lanes, averages the tap power, finds the first significant path and the frequency error of the serving cell, and drives the frame timer word `ft_word` and the crystal word `xo_word`. The joint detector reads the serving-cell estimates as a stream, and its 128-bit symbol bus crosses the block through two register stages. It is one flat block on sky130hd (`sky130_fd_sc_hd`) at 81.92 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![routed layout of the closed level, run r25](runs/r25_final_small.png)
+![routed layout of the closed level, run r26](runs/r26_final_small.png)
 
 ## Status
 
-The RTL in `rtl/` is the one that both levels are built from. It carries release 1.1's two corrections of the sample counter (commit a75eb18) and six mends of faults at the ports (commits 4a514ec and cf035f9): an `ALIGN` that meets the chip opening a region, the front-end reset's asynchronous clear under logic that it does not reset, `ft_word` one step short after an update in the cycle of an apply, a measurement that lost its loop update, a commit that waited forever while no region could open, and a commit that let the open region complete a window that neither configuration places. The interface manual and the block specification state the rules that these mends follow. Each fault has a bench scenario that fails on the RTL before its mend (verification notes, section Cases).
+The RTL in `rtl/` is the one that both levels are built from. It carries release 1.1's two corrections of the sample counter (commit a75eb18) and six mends of faults at the ports (commits 4a514ec and cf035f9): an `ALIGN` that meets the chip opening a region, the front-end reset's asynchronous clear under logic that it does not reset, `ft_word` one step short after an update in the cycle of an apply, a measurement that lost its loop update, a commit that waited forever while no region could open, and a commit that let the open region complete a window that neither configuration places. Two mends of capture follow (commit 652edd1): a region opened while a measurement ran could be followed by one written into the sample half that the measurement was reading, and a region closed before its second window completed counted no abandon. The interface manual and the block specification state the rules that these mends follow. Each fault has a bench scenario that fails on the RTL before its mend (records of runs r25 and r26).
 
-The block is **not signed off**. Run r25 built both levels anew on this RTL with the centre clock distribution (`flow/tds_sync/clock_centre.tcl`, the flow's default; `CLOCK_DISTRIBUTION=builder` builds release 1.1's tree) and ran the whole sign-off command on each (work build at `THREADS=8`, not a release run from a clean clone). The closed level ended SIGNOFF OPEN with 28 checks passed and the kit-update level, on the updated kit, SIGNOFF OPEN with 29 passed, each with only the `sdc` item of the SRAM hold-check derate open, and both runs renewed `runs/signoff.csv`. The project's own checks pass at both levels except the two listed below. The new RTL moves the die to 2,928.36 x 2,091.68 um, so the pins of this layout differ from release 1.1's (integration notes, section Pins).
+The block is **not signed off**. Run r26 built both levels anew on this RTL with the centre clock distribution (`flow/tds_sync/clock_centre.tcl`, the flow's default; `CLOCK_DISTRIBUTION=builder` builds release 1.1's tree) and ran `make signoff RECORD=1` on them (work build at `THREADS=8` in the working checkout, not a release run from a clean clone). The closed level ended SIGNOFF OPEN with 28 checks passed and the kit-update level, on the updated kit, SIGNOFF OPEN with 29 passed, each with only the `sdc` item of the SRAM hold-check derate open, and both runs renewed `runs/signoff.csv`. The project's own checks pass at both levels except `clock_skew`, listed below. The die is run r25's, 2,928.36 x 2,091.68 um, so the pins are those of run r25 and differ from release 1.1's (integration notes, section Pins).
 
-Open items: the SRAM hold-check derate, which the command misreads (a `tool:` row, `make sram-derate` stands in and passes); the plan's clock aims (`clock_skew`: 2.522 ns of mean insertion and 0.525 ns of spread at ss, against 2.5 and 0.3 ns); and the margin of the broadcast's code ring under the kit update's capacitance (`kit_margin`: 0.304 ns against 0.6 ns at the closed level). The record of run r25 gives their causes and the four fixes of the flow that the run needed: six rounds in the SRAM input slew step, scan_en nets repaired at the clock tree stage, a setup margin of 0.35 ns in the kit-update ECO's repair, and tie-held SRAM clock pins left out of the clock slew checks.
+Open items: the SRAM hold-check derate, which the command misreads (a `tool:` row, `make sram-derate` stands in and passes; version 1.6d of the command still reads it so in run r26), and the plan's clock aims (`clock_skew`: 2.504 ns of mean insertion and 0.621 ns of spread at ss, against 2.5 and 0.3 ns). The broadcast's margin under the kit update's capacitance, open after run r25, passes in run r26 (`make kit-margin`, code ring 1.035 ns against 0.6 ns). The records of runs r25 and r26 give the causes and the four fixes of the flow that run r25 needed.
 
 Release 1.1 (commit 04b9c30) delivered a third level, `tds_sync_feco`, the kit-update database with the corrections patched in. Since `rtl/` carries them, that level is no longer built or run. Its patches (`eco/`), scripts (`scripts/feco_*.py`, `flow/tds_sync/feco*.tcl`) and sign-off configuration stay in the tree and run at commit 04b9c30.
 
@@ -22,28 +22,28 @@ Release 1.1 (commit 04b9c30) delivered a third level, `tds_sync_feco`, the kit-u
 | 1.0.1 | 0daed56 | SIGNOFF OPEN in run r14 (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN in run r14 (29 passed; open: sdc, a `tool:` row) | the SRAM hold-check derate (`tool:`, `make sram-derate` stands in); the clock aims; the bench cases `period_lower`, `period_range` and `align_behind_commit` on the released RTL (`make bench-misses`). `signoff run --release` (run r14): SIGNOFF FAIL at both levels on the `tool:` row's `sdc` items alone, which the release bars count (29 and 30 passed) |
 | 1.1 | 04b9c30 | run r23: SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | run r23: SIGNOFF OPEN (29 passed; open: sdc); functional ECO level SIGNOFF OPEN (30 passed; open: sdc) | the SRAM hold-check derate (`tool:`) at each level; the clock aims (`clock_skew`, `clock_skew_feco`); the listed bench misses of the released RTL (`bench_misses`). Run r20 (commit 39402ba) had the same verdicts and failed `make reset-pulse` against the 2.0 ns then stated. |
 
-| Target | Required | Closed level (run r25) | Kit-update ECO (run r25) | State |
+| Target | Required | Closed level (run r26) | Kit-update ECO (run r26) | State |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.259 ns at ss, +3.319 tt, +4.006 ff; TNS 0 | +0.333 ss, +3.233 tt, +3.932 ff; TNS 0 (updated kit) | met |
-| hold, 50 ps uncertainty | not negative at ss and ff | +0.255 ss, +0.052 ff (`func` and `shift`); TNS 0 | +0.254 ss, +0.053 ff (`func`), +0.214 ss, +0.069 ff (`shift`) | met |
-| recovery and removal | not negative at ss and ff (`make reset-timing`) | removal +0.813 ss, +0.247 ff; recovery +36.905 ff | removal +0.892 ss, +0.273 ff | met |
-| reset pulse width | within the 3.0 ns that the integration notes state (`make reset-pulse`) | 1.082 ns needed | 1.046 ns | met |
-| scan shift timing | `shift` met at 20 MHz | setup +23.723 ns at ss | +23.739 ns | met |
-| clock-pin slew | 150 ps at tt (at most 142 ps at the closed level, to leave room for the update) | 128.2 ps | 129.3 ps | met |
-| SRAM input slew | 0.2 ns at ss (`make sram-slack`) | 0.146 ns | 0.143 ns | met |
-| power | sustained workload | 130.74 mW; clock group 21.86 mW; SRAMs 79.12 mW (an estimate on the typical-only view) | 132.71 mW; clock 22.66 mW | measured |
-| static IR drop | within 2% per rail, SRAMs at 8 mW, fed at the met5 strap ends west and east | 0.2296% (4.13 mV) | 0.2368% (4.26 mV) | met |
+| core clock, setup | 81.92 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns uncertainty | `func` WNS +0.137 ns at ss, +3.083 tt, +3.862 ff; TNS 0 | +0.213 ss, +3.129 tt, +3.877 ff; TNS 0 (updated kit) | met |
+| hold, 50 ps uncertainty | not negative at ss and ff | +0.300 ss, +0.036 ff (`func` and `shift`); TNS 0 | +0.314 ss, +0.058 ff (`func` and `shift`) | met |
+| recovery and removal | not negative at ss and ff (`make reset-timing`) | removal +1.046 ss, +0.344 ff; recovery +36.595 ff | removal +1.088 ss, +0.357 ff | met |
+| reset pulse width | within the 3.0 ns that the integration notes state (`make reset-pulse`) | 1.845 ns needed | 1.817 ns | met |
+| scan shift timing | `shift` met at 20 MHz | setup +23.631 ns at ss | +23.632 ns | met |
+| clock-pin slew | 150 ps at tt (at most 142 ps at the closed level, to leave room for the update) | 127.5 ps | 130.0 ps | met |
+| SRAM input slew | 0.2 ns at ss (`make sram-slack`) | 0.138 ns | 0.143 ns | met |
+| power | sustained workload | 130.87 mW; clock group 22.00 mW; SRAMs 79.12 mW (an estimate on the typical-only view) | 132.88 mW; clock 22.80 mW | measured |
+| static IR drop | within 2% per rail, SRAMs at 8 mW, fed at the met5 strap ends west and east | 0.2237% (4.03 mV) | 0.2308% (4.16 mV) | met |
 | loop latency | at most 12,000 core cycles | 2,251 to 2,273 cycles in the bench runs; 2,233 to 2,500 at 32 lanes by the pipeline (specification, section Loop latency) | same RTL | met |
-| size | about 37,000 cells, LANES 32 to 64 | 59,428 cells synthesized at LANES 32 (56,957 without buffers and ties); 80,157 placed cells with taps, buffers and tree, fill aside | 80,256 placed | estimate exceeded, check passes |
+| size | about 37,000 cells, LANES 32 to 64 | 59,137 cells synthesized at LANES 32 (56,659 without buffers and ties); 80,003 placed cells with taps, buffers and tree, fill aside | 80,136 placed | estimate exceeded, check passes |
 | outline | 1.4:1, long side east-west, die at most 6,200,000 um2 | 2,928.36 x 2,091.68 um, 6,125,192 um2 | same | met |
 | routing, DRC, LVS | met1 to met4, met5 power only; clean | 0 router violations, DRC 0, LVS clean (SRAMs as black boxes) | the same | met |
 | scan | full scan, chains of at most about 700 | 15 chains of 609 or 610 on `clk_core`, one of 308 on `clk_fe`; shift and reset simulation of all 16 chains passes | same chains | met |
-| kit update ECO | no banned instance, at most 8% changed beyond one-for-one | | 0 banned; 806 of 78,329 cells changed (1.03%); 6,104 replaced one for one; farthest move 31.28 um | met |
-| clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 2.522 ns mean insertion, 0.525 ns spread (`clock_skew`) | | open (pending) |
-| broadcast margin for the update | at least 0.6 ns on the broadcast and symbol-bus nets under the update's capacitance (`make kit-margin`) | code ring 0.304 ns; sample 2.558, chip phase 1.468, symbol bus 3.300 ns | | open (pending) |
+| kit update ECO | no banned instance, at most 8% changed beyond one-for-one | | 0 banned; 953 of 78,215 cells changed (1.22%); 6,289 replaced one for one; farthest move 19.04 um | met |
+| clock aims of the plan | about 0.3 ns spread, under about 2.5 ns insertion at ss | 2.504 ns mean insertion, 0.621 ns spread (`clock_skew`) | | open (pending) |
+| broadcast margin for the update | at least 0.6 ns on the broadcast and symbol-bus nets under the update's capacitance (`make kit-margin`) | code ring 1.035 ns; sample 2.276, chip phase 1.240, symbol bus 3.211 ns | | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN (29 passed, `frozen` among them; open: sdc, a `tool:` row) | open |
 
-The twelve bench runs pass on the RTL and on the netlists (run r25), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 19 of 20. Of the three survivors two are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show (verification notes, section Mutants).
+The twelve bench runs pass on the RTL and on the netlists (run r26), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 18 of 20. Of the four survivors three are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show (verification notes, section Mutants).
 
 ## Test
 
