@@ -106,7 +106,7 @@ Without the ECO, the closed database under the update misses ``func`` setup by 0
 
 The kit-update level's sign-off run (``signoff run signoff/tds_sync_eco.toml -j 8 --record``, 34 minutes) ended SIGNOFF OPEN with 29 checks passed, ``frozen`` among them, and only ``sdc`` open under its ``tool:`` row: ``func`` setup +0.213 ns at ss, hold +0.058 ns at ff, static IR drop 0.2308%, power 132.88 mW with 22.80 mW in the clock group, DRC and LVS clean.
 
-The first ``make signoff`` ended with one failed step, ``frozen_list``, because the exceptions that it wrote from the new ECO database differed from the committed ones of run r25, as they must after a new layout. Both levels had been signed off with the new list. The list, the renewed ``runs/signoff.csv`` and the pending rows were committed (commit 668ded6), and ``make signoff RECORD=1`` was run again on that commit. A change of ``signoff/pending`` changes both levels' inputs, so both sign-off runs were repeated.
+The first ``make signoff`` ended with one failed step, ``frozen_list``, because the exceptions that it wrote from the new ECO database differed from the committed ones of run r25, as they must after a new layout. Both levels had been signed off with the new list. The list, the renewed ``runs/signoff.csv`` and the pending rows were committed (commit 668ded6), and ``make signoff RECORD=1`` was run again on that commit. A change of ``signoff/pending`` changes both levels' inputs, so both sign-off runs were repeated (32 and 31 minutes, 12.1 and 14.4 GB at most). They gave the same verdicts and figures, ``runs/signoff.csv`` did not change, ``frozen_list`` passed, and the run ended with every step passed but ``clock_skew``, open under ``signoff/pending``.
 
 Not run or not checked
 ----------------------
