@@ -544,7 +544,7 @@ Where requests meet
      - the skipped measurement applies no commit, which waits for the next measurement start
    * - sample counter
      - ``ALIGN`` while a region is being captured
-     - the offset applies, and a measurement whose window was not yet complete is abandoned and counted
+     - the offset applies, and a measurement whose window was not yet complete is abandoned and counted. A measurement that already runs finishes on its captured window, however many regions open and close meanwhile.
    * - sample counter
      - ``ALIGN`` in the cycle in which a chip is counted, or while a chip is still being numbered
      - the chip is counted without this offset, which applies to the chip after it; the chip is not written, so it neither opens a region nor continues one. A chip already in its write stage is written, but a region that it would open stays closed and no abandon is counted
