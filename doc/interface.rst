@@ -554,6 +554,9 @@ Where requests meet
    * - capture region
      - the ``clk_core`` edge at which the core side takes a front-end reset (section Resets), between the window's last chip and its sample SRAM write
      - the chip is not written, the measurement does not start, and it is abandoned and counted
+   * - interpolator phase
+     - the ``clk_core`` edge at which the core side takes a front-end reset (section Resets), at the sample SRAM write of the chip at ``APPLY_CHIP``
+     - the chip is written, and its step is dropped with the other pending ones
    * - sample counter
      - ``COMMIT`` that lowers ``PERIOD`` to half or less of the counter plus one
      - the next chip is numbered modulo the new ``PERIOD``, and its count can take up to eight more cycles while the sum is reduced
