@@ -43,7 +43,7 @@ Release 1.1 (commit 04b9c30) delivered a third level, `tds_sync_feco`, the kit-u
 | broadcast margin for the update | at least 0.6 ns on the broadcast and symbol-bus nets under the update's capacitance (`make kit-margin`) | code ring 1.035 ns; sample 2.276, chip phase 1.240, symbol bus 3.211 ns | | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN (29 passed, `frozen` among them; open: sdc, a `tool:` row) | open |
 
-The twelve bench runs pass on the RTL and on the netlists (run r26), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 18 of 20. Of the four survivors three are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show (verification notes, section Mutants).
+The twelve bench runs pass on the RTL and on the netlists (run r26), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 18 of 20. Since run r26, `early` also runs the scenario `correction_tie`, which holds the eighth-chip correction where 4 (R - L) equals -C. With it, `make function` passes on the RTL with the same coverage and mutant figures; the netlists have not run it. Of the four survivors three are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show. The verification notes (section Mutants) also list a second weakness: no case meets 4 (R - L) = C, so a comparison with C that takes that tie passes every case.
 
 ## Test
 
