@@ -3,7 +3,7 @@ Integration notes for tds_sync
 
 ``tds_sync`` is delivered as one flat hard block on sky130hd. The die is 2,928.36 um wide and 2,091.68 um tall (6,125,192 um2), and its core runs from (11.50, 8.16) to (2,916.86, 2,083.52) um, with 504 pins on the die edge: 502 signal pins on met2 and met3 and the two supplies on met5. Signals are routed on met1 to met4 and the block keeps met5 for its own power straps, so the top routes no signal over the block. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two columns at the west and east edges, and the logic fills the centre. The figures below come from the closed database of run r13 (``build/tds_sync/6_final.odb``, commit bccb2fe) unless another run is named, and figures of the kit-update ECO from the ECO of that database. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. Run r26, the latest build of both levels, ended with ``SIGNOFF OPEN`` at both levels with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
+The block is not signed off. Run r26 and run r27, the latest builds of both levels, which gave the same layout, ended with ``SIGNOFF OPEN`` at both levels with only the command's misreading of the SRAM hold-check derate open, and the open items are listed in the verification plan, section Results. Those that concern the top are repeated here.
 
 Pins
 ----

@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is at ``ss_100C_1v
      - 0
      - 0 (router), DRC 0
      - 2905.36 x 2075.36 um (kit-update 1.22% of cells changed)
+   * - r27
+     - 6f87d3a (bench with ``correction_tie``); work build
+     - 32
+     - both levels to the final database and ``make signoff RECORD=1`` on run r26's RTL and flow; the same layout and figures as run r26, and the bench's 24 netlist runs with ``correction_tie`` pass
+     - +0.137 closed, +0.213 kit-update (sign-off)
+     - 0
+     - +0.036 ff closed, +0.058 ff kit-update
+     - 0
+     - 0 (router), DRC 0
+     - 2905.36 x 2075.36 um (kit-update 1.22% of cells changed)

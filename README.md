@@ -8,7 +8,7 @@
 
 The RTL in `rtl/` is the one that both levels are built from. It carries release 1.1's two corrections of the sample counter (commit a75eb18) and six mends of faults at the ports (commits 4a514ec and cf035f9): an `ALIGN` that meets the chip opening a region, the front-end reset's asynchronous clear under logic that it does not reset, `ft_word` one step short after an update in the cycle of an apply, a measurement that lost its loop update, a commit that waited forever while no region could open, and a commit that let the open region complete a window that neither configuration places. Two mends of capture follow (commit 652edd1): a region opened while a measurement ran could be followed by one written into the sample half that the measurement was reading, and a region closed before its second window completed counted no abandon. The interface manual and the block specification state the rules that these mends follow. Each fault has a bench scenario that fails on the RTL before its mend (records of runs r25 and r26).
 
-The block is **not signed off**. Run r26 built both levels anew on this RTL with the centre clock distribution (`flow/tds_sync/clock_centre.tcl`, the flow's default; `CLOCK_DISTRIBUTION=builder` builds release 1.1's tree) and ran `make signoff RECORD=1` on them (work build at `THREADS=8` in the working checkout, not a release run from a clean clone). The closed level ended SIGNOFF OPEN with 28 checks passed and the kit-update level, on the updated kit, SIGNOFF OPEN with 29 passed, each with only the `sdc` item of the SRAM hold-check derate open, and both runs renewed `runs/signoff.csv`. The project's own checks pass at both levels except `clock_skew`, listed below. The die is run r25's, 2,928.36 x 2,091.68 um, so the pins are those of run r25 and differ from release 1.1's (integration notes, section Pins).
+The block is **not signed off**. Run r26 built both levels anew on this RTL with the centre clock distribution (`flow/tds_sync/clock_centre.tcl`, the flow's default; `CLOCK_DISTRIBUTION=builder` builds release 1.1's tree) and ran `make signoff RECORD=1` on them (work build at `THREADS=8` in the working checkout, not a release run from a clean clone). The closed level ended SIGNOFF OPEN with 28 checks passed and the kit-update level, on the updated kit, SIGNOFF OPEN with 29 passed, each with only the `sdc` item of the SRAM hold-check derate open, and both runs renewed `runs/signoff.csv`. The project's own checks pass at both levels except `clock_skew`, listed below. Run r27 built both levels again from an empty build folder on the same RTL and flow, with the bench of commit 6f87d3a, and `make signoff RECORD=1` gave the same layout, verdicts and figures, so the figures below are those of both runs. The die is run r25's, 2,928.36 x 2,091.68 um, so the pins are those of run r25 and differ from release 1.1's (integration notes, section Pins).
 
 Open items: the SRAM hold-check derate, which the command misreads (a `tool:` row, `make sram-derate` stands in and passes; version 1.6d of the command still reads it so in run r26), and the plan's clock aims (`clock_skew`: 2.504 ns of mean insertion and 0.621 ns of spread at ss, against 2.5 and 0.3 ns). The broadcast's margin under the kit update's capacitance, open after run r25, passes in run r26 (`make kit-margin`, code ring 1.035 ns against 0.6 ns). The records of runs r25 and r26 give the causes and the four fixes of the flow that run r25 needed.
 
@@ -43,7 +43,7 @@ Release 1.1 (commit 04b9c30) delivered a third level, `tds_sync_feco`, the kit-u
 | broadcast margin for the update | at least 0.6 ns on the broadcast and symbol-bus nets under the update's capacitance (`make kit-margin`) | code ring 1.035 ns; sample 2.276, chip phase 1.240, symbol bus 3.211 ns | | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: sdc, a `tool:` row) | SIGNOFF OPEN (29 passed, `frozen` among them; open: sdc, a `tool:` row) | open |
 
-The twelve bench runs pass on the RTL and on the netlists (run r26), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 18 of 20. Since run r26, `early` also runs the scenario `correction_tie`, which holds the eighth-chip correction where 4 (R - L) equals -C. With it, `make function` passes on the RTL with the same coverage and mutant figures; the netlists have not run it. Of the four survivors three are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show. The verification notes (section Mutants) also list a second weakness: no case meets 4 (R - L) = C, so a comparison with C that takes that tie passes every case.
+The twelve bench runs pass on the RTL and on the netlists (run r26), coverage is 98.37% of lines and 97.53% of branches, and the mutant check catches 28 of 30 and 18 of 20. Since run r26, `early` also runs the scenario `correction_tie`, which holds the eighth-chip correction where 4 (R - L) equals -C. With it, the bench passes on the RTL and, in run r27, on the netlists (24 of 24 gate-level runs at each level), with the same coverage and mutant figures. Of the four survivors three are shown equivalent, and one, an inverted bit of the sample FIFO's read pointer, is a listed weakness that the testbench's fixed clock ratio cannot show. The verification notes (section Mutants) also list a second weakness: no case meets 4 (R - L) = C, so a comparison with C that takes that tie passes every case.
 
 ## Test
 
